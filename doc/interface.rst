@@ -1,0 +1,220 @@
+.. ======================================================================
+.. interface.rst    Ports, framing and registers of the slice
+.. ======================================================================
+
+######################################
+Bannerfish-TSSB slice interface
+######################################
+
+1 Ports
+=======
+
+Every port on ``fe_*``, ``dm_*`` and ``apb_*`` is a flip-flop at the pin.
+The table below lists the ports of ``tssb_slice``.
+
+=====================  =====  ======  =======  ==============================================
+Port                   Dir    Width   Clock    Function
+=====================  =====  ======  =======  ==============================================
+clk_dsp                in     1       ..       Datapath clock, 1.5 GHz
+pclk                   in     1       ..       APB clock, 100 MHz
+dsp_rst_n              in     1       async    clk_dsp domain reset, active low
+presetn                in     1       async    pclk domain reset, active low
+fe_upper_valid         in     1       clk_dsp  Upper sample valid
+fe_upper_ready         out    1       clk_dsp  Upper sample accepted when valid and ready
+fe_upper_i, _q         in     8 + 8   clk_dsp  Upper sample, signed
+fe_upper_start         in     1       clk_dsp  First sample of an upper block
+fe_lower_*             ..     ..      clk_dsp  As fe_upper_* for the lower sideband
+dm_upper_valid         out    1       clk_dsp  Upper symbol valid, one symbol a beat
+dm_upper_i, _q         out    10 + 10 clk_dsp  Upper equalized symbol y, signed
+dm_lower_*             out    ..      clk_dsp  As dm_upper_* for the lower sideband
+apb_psel               in     1       pclk     APB4 select
+apb_penable            in     1       pclk     APB4 enable
+apb_pwrite             in     1       pclk     APB4 write
+apb_paddr              in     12      pclk     Byte address, bits 1:0 ignored
+apb_pwdata             in     32      pclk     Write data
+apb_pstrb              in     4       pclk     Write strobes
+apb_pprot              in     3       pclk     Ignored
+apb_prdata             out    32      pclk     Read data
+apb_pready             out    1       pclk     Transfer done
+apb_pslverr            out    1       pclk     Transfer refused
+scan_en                in     1       ..       Scan enable, low in function
+scan_in                in     8       ..       Scan chain inputs
+scan_out               out    8       ..       Scan chain outputs
+=====================  =====  ======  =======  ==============================================
+
+2 Field input framing
+=====================
+
+2.1 Beats and pairs
+-------------------
+
+A beat is transferred on a sideband at a rising clk_dsp edge where its
+``valid`` and ``ready`` are both high. ``fe_upper_ready`` and
+``fe_lower_ready`` are registered and equal for the enabled sidebands. A
+disabled sideband holds its ``ready`` low and its inputs are ignored. Both
+readies are low while clk_dsp is in reset and while the input buffers have
+no room. ``ready`` can fall with a beat already presented, so a source
+must hold its beat until it is transferred.
+
+The enabled sidebands are the active set. A beat pair is an edge at which
+every sideband of the active set transfers a beat. An edge at which some but
+not all of them transfer is a framing fault. The distributor is expected to
+drive the valids of both sidebands together.
+
+2.2 Blocks
+----------
+
+A block pair is a beat pair in which every active sideband has ``start``
+set, followed by 63 beat pairs in which no active sideband has ``start``
+set. Each completed block pair is written to the input buffers and tagged
+with the active set.
+
+The framer drops the partial block pair, counts it once in DROP_COUNT and
+waits, on any of these faults:
+
+* a beat pair inside a block with ``start`` set on any active sideband,
+* a beat pair that should begin a block (directly after a completed block)
+  without ``start`` on every active sideband,
+* a framing fault (a beat on some active sidebands only) inside a block or
+  where a block should begin,
+* a change of the enable bits inside a block.
+
+While waiting, the framer discards beat pairs until one has ``start`` on
+every active sideband, which begins a block. A beat pair with ``start`` on
+every active sideband that is itself a fault (an early start) begins the
+next block. After reset the framer waits, and nothing is counted until the
+first block has begun.
+
+3 Output stream
+===============
+
+``dm_upper_valid`` is high for one clk_dsp cycle for each equalized symbol,
+with the symbol on ``dm_upper_i`` and ``dm_upper_q``. A valid block gives 32
+symbols, in order, within its output slot (section 4.1 of the
+Specification), and an invalid block gives none. The output of block n leaves
+during slot n+3, so the last three blocks of a burst stay inside until more
+blocks arrive. ``dm_*_valid`` is low during and after a clk_dsp reset until
+the first valid block leaves.
+
+4 APB
+=====
+
+4.1 Transfers
+-------------
+
+The slave follows APB4. Every access is passed to clk_dsp and back, so
+``apb_pready`` rises some pclk cycles after the access phase begins. An
+access ends with ``apb_pslverr`` high and changes nothing in these cases:
+
+* the address is not in the register map,
+* a write to a read-only register,
+* a table write with ``apb_pstrb`` other than 4'b1111,
+* a table access refused by the rules of section 5,
+* the APB side sees the clk_dsp reset during the access.
+
+Register writes honour ``apb_pstrb`` per byte. Read data of an access that
+ends with PSLVERR is zero. ``apb_pprot`` is ignored.
+
+4.2 Registers
+-------------
+
+The table below gives the registers. Addresses are byte addresses.
+
+=======  ===========  ====  ============  ===========================================
+Address  Name         Type  Reset         Fields
+=======  ===========  ====  ============  ===========================================
+0x000    CONTROL      RW    0x0000_0018   [0] run, [1] enable_upper, [2] enable_lower,
+                                          [3] freeze_upper, [4] freeze_lower
+0x004    STEP         RW    0x0000_0000   [3:0] step_upper, [11:8] step_lower
+0x008    STATUS       RO    ..            [0] slot running, [1] freeze in effect upper,
+                                          [2] freeze in effect lower, [7:4] blocks in
+                                          the input buffers (0 to 8)
+0x00C    BLOCK_COUNT  RO    0             Slots started since reset, wraps
+0x010    DROP_COUNT   RO    0             Dropped block pairs since reset, wraps
+=======  ===========  ====  ============  ===========================================
+
+Undefined bits read as zero and are ignored on writes. ``run``, the enables,
+the freeze bits and the step exponents are sampled at each slot start
+(section 4.2 of the Specification). Setting ``run`` from 0 to 1 clears the
+valid tags inside the pipeline and restarts the slot numbering. Clearing
+``run`` lets the running slot finish and starts no other.
+
+4.3 Tables
+----------
+
+The coefficient and dispersion tables are mapped as two APB words to an
+entry. The table below gives their address ranges.
+
+==============  ==========================  ============================================
+Range           Table                       Entry and word
+==============  ==========================  ============================================
+0x400 - 0x5FC   Coefficients, upper         Bin k at 0x400 + 8k: word 0 C1, word 1 C2
+0x600 - 0x7FC   Coefficients, lower         Bin k at 0x600 + 8k
+0x800 - 0x8FC   Dispersion, upper           Word w at 0x800 + 8w: word 0 bits 31:0,
+                                            word 1 bits 45:32 in its bits 13:0
+0x900 - 0x9FC   Dispersion, lower           Word w at 0x900 + 8w
+==============  ==========================  ============================================
+
+A coefficient APB word holds I in [15:0] and Q in [31:16]. A coefficient
+write writes that half of the entry in both copies. A coefficient read
+returns copy B.
+
+A dispersion entry is written in two accesses. A write of word 0 is held in
+a staging register shared by both tables. A write of word 1 commits the
+staging register and its own bits 13:0 to the entry, so word 0 must be
+written first. A read of either word reads the entry.
+
+5 Shared resources
+==================
+
+Requests can meet on one address or resource in the cases below, each with
+its outcome.
+
+===============================  ===============================================
+Case                             Outcome
+===============================  ===============================================
+APB coefficient access while     Allowed only while the freeze of that sideband
+the update engine runs           is in effect (STATUS), else PSLVERR. While it is
+                                 in effect the update engine writes nothing, so
+                                 the two never meet.
+APB coefficient write while the  Allowed. Copy A takes the write between two
+combiner reads copy A            combiner reads, and which block first uses the
+                                 new value is free.
+APB dispersion access while the  Allowed only while ``run`` is clear and no slot
+combiner reads the table         runs, else PSLVERR. The two never meet.
+Freeze changed in mid-slot       Takes effect at the next slot start.
+Enable changed in mid-slot       Takes effect in the framer at once (a change
+                                 inside a block drops it) and in the tags of
+                                 the next block pair framed.
+Step changed in mid-slot         Takes effect at the next slot start.
+``run`` set in mid-slot          The running slot finishes. Its blocks and every
+                                 block inside the pipeline become invalid.
+clk_dsp reset during an APB      The access ends with PSLVERR. A write may have
+access                           landed before the reset.
+pclk reset during an APB access  The access is lost on the APB side. A write that
+                                 reached clk_dsp lands.
+Access in the first pclk cycle   Waits until the slave leaves reset and the
+after presetn ends               handshake is idle, then completes normally.
+Access in the first pclk cycle   Waits until the APB side no longer sees the
+after dsp_rst_n ends             reset and the handshake is idle, then completes
+                                 normally.
+===============================  ===============================================
+
+6 Resets
+========
+
+The minimum length of either reset is 40 ns (four pclk periods). The table
+below gives what each reset clears and what it leaves.
+
+===========  =============================================  ==========================
+Reset        Clears                                         Leaves working
+===========  =============================================  ==========================
+dsp_rst_n    Datapath, tags, framers, buffer pointers,      APB slave, which ends
+             slot state, counters, registers, handshake     accesses with PSLVERR
+             on the clk_dsp side                            while it sees the reset
+presetn      APB slave and handshake on the pclk side       clk_dsp domain, streams
+===========  =============================================  ==========================
+
+Memory contents are not reset, so the tables must be loaded after power-up.
+At reset both sidebands are frozen and disabled, so the coefficient tables
+can be loaded at once and the dispersion tables while ``run`` is clear.

@@ -1,0 +1,525 @@
+.. ======================================================================
+.. specification.rst    Specification of the TSSB receiver slice
+.. ======================================================================
+
+######################################
+Bannerfish-TSSB receiver slice
+######################################
+
+1 Design
+========
+
+The ``tssb_slice`` block equalizes the upper and the lower sideband of one
+twin-single-sideband wavelength. Each sideband carries 24 GBd 16QAM at
+1.5 samples per symbol. The block receives 64-sample overlap-save blocks of
+both sidebands, removes chromatic dispersion with a fixed coefficient per
+frequency bin, cancels the image crosstalk and the mutual beat between the
+two sidebands with adaptive coefficients per bin, and delivers one stream of
+equalized symbols per sideband. Decisions on the 16QAM grid only form the
+error that drives the adaptation.
+
+The chip holds 64 slices, 32 per wavelength, and a distributor hands each
+slice every 32nd block. 36 GS/s per sideband over 32 slices is
+1.125 GS/s per slice, and a block brings 48 new samples in 64, so the block
+must process 0.75 new samples per cycle at 1.5 GHz. One block pair is
+processed every 64 cycles.
+
+The block is hardened flat in ASAP7 and timed at the SS corner
+(0.63 V, 100 C) with 5% on-chip variation. The interface seen at the ports
+and registers is given in the Interface document. This document gives the
+function, the arithmetic, the schedule, the clocking and the floorplan.
+
+1.1 Size parameter
+------------------
+
+``LANES`` sets the number of datapath lanes.
+
+=====  ===========================================================  =================
+LANES  Datapath                                                     Block pair slot
+=====  ===========================================================  =================
+2      One lane per sideband (signed-off configuration)             64 cycles
+1      One lane serves both sidebands in alternate cycles           128 cycles
+=====  ===========================================================  =================
+
+Both values give exactly the same results for the same input blocks and
+register writes. One lane halves the throughput, so it is not signed off.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, and they are asynchronous to each other.
+
+=========  ==========  ==========  ===================================================
+Clock      Function    Shift       Domain
+=========  ==========  ==========  ===================================================
+clk_dsp    666.7 ps    5 ns        Datapath, memories, framing, control registers
+pclk       10 ns       5 ns        APB slave only
+=========  ==========  ==========  ===================================================
+
+Each APB access is passed to clk_dsp by a four-phase request and
+acknowledge handshake with a two-flop synchronizer in each direction. The
+address, write data, write flag and strobes are held in pclk registers while
+the request is up, and the read data and error flag are held in clk_dsp
+registers while the acknowledge is up. The only other crossing is the raw
+``dsp_rst_n``, which enters pclk through its own synchronizer.
+
+2.2 Resets
+----------
+
+Both resets are asynchronous inputs, active low. Every register uses a
+synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
+reset. Each reset enters its own domain through a two-flop synchronizer.
+
+Every clock gate is held open while its domain's synchronized reset is
+asserted, so gated registers see the reset. Memory contents are not reset.
+
+The minimum length of either reset is four pclk periods (40 ns, 60 clk_dsp
+periods). This covers the two-flop synchronizer of the reset in its own
+domain, one clock edge through the open clock gates, and the two pclk edges
+that the APB side needs to see a clk_dsp reset.
+
+A reset of one domain alone leaves the other domain working:
+
+* ``dsp_rst_n`` alone clears the datapath, the framers, the slot state, the
+  counters and the control registers. Any APB access during which the APB
+  side sees the clk_dsp reset ends with PSLVERR. After the reset the clk_dsp
+  side accepts a request only once it has seen the request low.
+* ``presetn`` alone clears the APB slave. An access that had already reached
+  clk_dsp completes there, so a write may land. After the reset the APB side
+  issues no request until it sees the acknowledge low.
+
+2.3 Modes
+---------
+
+The functional mode ``func`` times clk_dsp at 666.7 ps and pclk at 10 ns.
+The scan shift mode ``shift`` drives both clock ports at 200 MHz with
+``scan_en`` high. Every clock gate takes ``scan_en`` on its test enable. Full
+scan has eight chains, stitched by location after placement, with the pclk
+registers at the head of one chain behind a lockup latch.
+
+3 Arithmetic
+============
+
+3.1 Rules
+---------
+
+Every number is a two's complement integer. Three operations are used
+throughout.
+
+==============  =============================================================
+Operation       Definition
+==============  =============================================================
+rnd(v, s)       floor((v + 2^(s-1)) / 2^s) for s > 0, and v for s = 0
+                (round half up)
+sat_w(v)        v limited to the range -2^(w-1) to 2^(w-1) - 1
+half(v)         rnd(v, 1)
+==============  =============================================================
+
+Complex values are written as (re, im). Every product is formed in full
+precision, and the sum of two products that makes the real or imaginary part
+is also exact before it is rounded. Each stage then rounds and saturates
+once, as given below. Rounding and saturation of the real and imaginary
+parts are independent.
+
+3.2 Formats
+-----------
+
+Each format in the table below is given per real and imaginary part.
+
+=============================  ======  ========================================
+Quantity                       Bits    Meaning
+=============================  ======  ========================================
+Input sample x                 8       Integer
+Transform input and bins       16      Integer
+Twiddle factor                 12      1024 is 1.0
+Dispersion coefficient d       11      1024 is 1.0, scaled by 2^shift
+Dispersion shift               2       0 to 3, one per dispersion word
+Adaptive coefficient c         16      32768 is 1.0
+Equalized symbol y             10      Integer
+Decision and error             10      Integer
+Step exponent m                4       0 to 15
+=============================  ======  ========================================
+
+3.3 Twiddle factors
+-------------------
+
+The twiddle table holds, for e from 0 to 63,
+
+    TW(e) = ( rnd(1024 cos(2 pi e / 64)), rnd(-1024 sin(2 pi e / 64)) ),
+
+where rnd of a real number is floor(v + 0.5). The forward transforms
+multiply by TW(e) and the inverse transform by its conjugate. A factor
+W_L^e of a sub-transform of length L is TW(e * 64 / L).
+
+The twiddle product of a value a = (ar, ai) by t = (tr, ti) is
+
+    ( sat_16(rnd(ar tr - ai ti, 10)), sat_16(rnd(ar ti + ai tr, 10)) ).
+
+3.4 Forward transform
+---------------------
+
+The forward transform is a 64-point decimation-in-frequency FFT with the
+radix-2² structure. It takes 64 values in natural order and leaves bin k at
+position bitrev6(k). Every butterfly halves its results, so the six radix-2
+stages scale the result by 1/64. The input values are scaled so that the
+result equals the DFT of the samples.
+
+The transform is defined by the procedure below, which the reference model
+implements as written. Here ``mul_minus_j((re, im)) = (im, -re)``, exact in
+17 bits, and every butterfly output is saturated to 16 bits after halving
+(only the value 32768 can occur out of range).
+
+.. code-block:: text
+
+   for L in 64, 16, 4:                      # radix-2² stage of length L
+     for each sub-block of L positions:
+       h = L/2, q = L/4
+       for n in 0 .. h-1:                   # BF2I
+         a, b = v[n], v[n+h]
+         v[n], v[n+h] = sat16(half(a+b)), sat16(half(a-b))
+       for base, k1 in (0, 0), (h, 1):      # BF2II
+         for n in 0 .. q-1:
+           a, b = v[base+n], v[base+n+q]
+           if k1 = 1: b = mul_minus_j(b)
+           v[base+n], v[base+n+q] = sat16(half(a+b)), sat16(half(a-b))
+       if L > 4:                            # twiddles
+         for p in 0 .. L-1:
+           k1, k2, n3 = p div h, (p mod h) div q, p mod q
+           v[p] = twiddle_product(v[p], W_L^(n3 (k1 + 2 k2)))
+
+The transform input from the input buffer is x * 64 for each part of each
+sample x, so the bins equal DFT(x). The error transform input is described
+in section 3.8.
+
+3.5 Inverse transform
+---------------------
+
+The inverse transform is the decimation-in-time radix-2² FFT with
+conjugated twiddles. It takes bins in bit-reversed order (position p holds
+bin bitrev6(p)) and leaves samples in natural order. The butterflies of the
+stages of length 4 and 16 halve their results, and those of the stage of
+length 64 do not, so the result is 4 * IDFT(Y). ``mul_plus_j((re, im)) =
+(-im, re)`` is saturated to 16 bits.
+
+.. code-block:: text
+
+   for L in 4, 16, 64:
+     scale = half if L < 64 else identity
+     for each sub-block of L positions:
+       h = L/2, q = L/4
+       if L > 4:                            # conjugate twiddles
+         for p in 0 .. L-1:
+           k1, k2, n3 = p div h, (p mod h) div q, p mod q
+           v[p] = twiddle_product(v[p], conj(W_L^(n3 (k1 + 2 k2))))
+       for base, k1 in (0, 0), (h, 1):      # BF2II, transposed
+         for n in 0 .. q-1:
+           u, w = v[base+n], v[base+n+q]
+           v[base+n] = sat16(scale(u+w))
+           d = sat16(scale(u-w))
+           if k1 = 1: d = sat16(mul_plus_j(d))
+           v[base+n+q] = d
+       for n in 0 .. h-1:                   # BF2I
+         u, w = v[n], v[n+h]
+         v[n], v[n+h] = sat16(scale(u+w)), sat16(scale(u-w))
+
+3.6 Combiner
+------------
+
+For bin k of sideband s, with o the other sideband and
+mk = (64 - k) mod 64 the mirror bin (bins 0 and 32 are their own mirrors),
+the combiner forms
+
+    P0 = D_s(k) X_s(k)
+    P1 = C1_s(k) conj(X_o(mk))
+    P2 = C2_s(k) X_o(k)
+    Y_s(k) = sat_16(sat_16(P0 - P1) - P2)
+
+Each product is rounded and saturated to 16 bits. The dispersion product
+uses the shift of the dispersion word that holds D_s(k):
+
+    P0 = ( sat_16(rnd(dr Xr - di Xi, 10 - shift)),
+           sat_16(rnd(dr Xi + di Xr, 10 - shift)) )
+
+and the coefficient products round by 15 bits:
+
+    P1 = ( sat_16(rnd(c1r Or + c1i Oi, 15)), sat_16(rnd(c1i Or - c1r Oi, 15)) )
+    P2 = ( sat_16(rnd(c2r Pr - c2i Pi, 15)), sat_16(rnd(c2r Pi + c2i Pr, 15)) )
+
+where (Or, Oi) = X_o(mk) and (Pr, Pi) = X_o(k). The subtraction is done per
+part. When block n of the other sideband is not valid (section 4.2), P1 and
+P2 are zero.
+
+3.7 Output stage
+----------------
+
+The inverse transform gives 64 samples v[0] to v[63] of a block. Samples 0
+to 15 are the overlap and are dropped. Symbol j (0 to 31) lies at sample
+16 + 1.5 j:
+
+* symbol 2m is v[16 + 3m],
+* symbol 2m+1 is half(v[17 + 3m] + v[18 + 3m]),
+
+for m from 0 to 15. Each part is then saturated to 10 bits, and this value y
+is the equalized symbol driven on ``dm_*``. The decision d takes each part
+of y to the nearest 16QAM level:
+
+=================  ========
+Part of y          Decision
+=================  ========
+128 or more        192
+0 to 127           64
+-128 to -1         -64
+below -128         -192
+=================  ========
+
+The error is e = y - d per part. It lies between -320 and 319 and needs no
+saturation.
+
+3.8 Error transform
+-------------------
+
+The errors of a block are placed on its sample grid by the transpose of the
+decimator, scaled by 2 so that no rounding is needed:
+
+* g[p] = 0 for p from 0 to 15,
+* g[16 + 3m] = 2 e[2m],
+* g[17 + 3m] = g[18 + 3m] = e[2m + 1],
+
+for m from 0 to 15. The error transform is the forward transform of section
+3.4 with input g * 16 for each part, so its bins are E = DFT(g) / 4.
+
+3.9 Coefficient update
+----------------------
+
+The update of sideband s from block n, with step exponent m, forms for each
+bin k
+
+    A = E_s(k) X_o(mk)
+    B = E_s(k) conj(X_o(k))
+    C1_s(k) = sat_16(C1_s(k) + sat_16(rnd(A, 8 + m)))
+    C2_s(k) = sat_16(C2_s(k) + sat_16(rnd(B, 8 + m)))
+
+per part, where A and B are exact complex products. X_o is the spectrum of
+block n of the other sideband, and E_s the error transform of block n of
+sideband s.
+
+4 Block processing
+==================
+
+4.1 Slots
+---------
+
+The pipeline is driven by blocks. A slot is a fixed run of cycles (64 at two
+lanes, 128 at one) in which every unit advances. The slot sequencer starts a
+slot when ``run`` is set and the input buffers hold a whole block pair, and
+the datapath holds its state in every cycle outside a slot. Every unit keeps
+its state between slots, so the sequence of results depends only on the
+sequence of input blocks and register writes, never on their timing.
+
+Slots are numbered from 0 after each reset and each setting of ``run``.
+Slot n reads block pair n from the input buffers. The work on block n is
+spread over the slots below.
+
+========  ==================================================================
+Slot      Work on block n
+========  ==================================================================
+n         Forward transforms read block n from the input buffers
+n+1       Bins written to the mirror and input spectra memories
+n+2       Combiner reads the mirror memories, inverse transform input
+n+3       Inverse transform output, output stage, symbols and errors
+n+4..n+6  Errors held in the error delay, error transform input in n+6
+n+7       Error transform output and coefficient read, update and write
+========  ==================================================================
+
+Pipeline registers make each unit's work lag its slot by a fixed number of
+cycles. The offsets are chosen so that the order above holds.
+
+4.2 Block tags
+--------------
+
+Each block carries tags through every stage:
+
+==============  ===========================================================
+Tag             Meaning
+==============  ===========================================================
+valid_upper     The upper sideband was enabled when the block pair was framed
+valid_lower     The lower sideband was enabled when the block pair was framed
+freeze_upper    Freeze bit of the upper sideband, sampled at the slot start
+freeze_lower    Freeze bit of the lower sideband, sampled at the slot start
+step_upper      Step exponent of the upper sideband, sampled at the slot start
+step_lower      Step exponent of the lower sideband, sampled at the slot start
+==============  ===========================================================
+
+Reset and every setting of ``run`` clear the valid tags of every block
+inside the pipeline, so the pipeline starts empty. Output beats are driven
+only for valid blocks.
+
+4.3 Adaptation latency
+----------------------
+
+The update from block n is written in slot n+7, for every bin, if and only
+if all of these hold:
+
+* block n is valid on both sidebands,
+* the freeze tag of sideband s is clear in slot n+6 and in slot n+7,
+
+and it uses the step exponent sampled at the start of slot n+7.
+
+The combiner reads bin k of block n+5 in slot n+7 as well. The update engine
+follows the combiner in the same bin order at a fixed offset of fewer than
+64 cycles, so each bin is rewritten after block n+5 has read it and before
+block n+6 reads it. The coefficients written from block n are therefore in
+use from block n+6, exactly:
+
+    C_s in use for block j = C_s at the last setting of run
+                             + every update written from blocks 0 .. j-6.
+
+At two lanes this loop takes 384 cycles. Pipeline stages added for timing
+come out of the error delay, never out of this bound.
+
+4.4 Freeze and enable
+---------------------
+
+A frozen sideband keeps its forward and inverse transforms running, because
+both sidebands and its own output need them. Its error transform and update
+engine are gated. After an unfreeze, coefficient writes resume with the
+first block whose error transform ran whole, by the rule of section 4.3.
+
+A sideband's freeze is in effect while its freeze bit is set and its update
+engine is idle. The update engine is busy from the start of a slot whose
+freeze tag is clear until the last coefficient write of that slot.
+
+An enabled sideband joins at a beat pair in which every enabled sideband
+presents a start flag. A cross term of a block that is not valid on the other
+sideband is zero, and no coefficient is written from such a block, so
+neither start-up contents nor a newly enabled sideband can reach the
+coefficients.
+
+4.5 Clock gating
+----------------
+
+Clock gates are placed on the forward, inverse and error transforms and on
+the update engine of each lane. While no slot runs every one of them is
+closed. In a slot, a transform or update engine is gated when no valid block
+of its sideband is inside it, and the error transform and update engine of a
+sideband are gated in a slot whose freeze tag of that sideband is set. Every
+gate is open during reset and in scan shift.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+Each sideband has seven macros. The table below gives each macro's use in a
+slot.
+
+======================  ===================  =================================
+Memory                  Kit macro            Use
+======================  ===================  =================================
+Input buffer 256x32     fakeram7_256x32      One write and one read every two
+                                             cycles, eight blocks
+Dispersion 32x46        fakeram_32x46        One read a cycle, APB access only
+                                             while stopped
+Mirror 64x64            fakeregfile_64x64    Two spectra, one read and one
+                                             write a cycle
+Input spectra 128x64    2 x                  Eight spectra, one read and one
+                        fakeregfile_128x64   write a cycle
+Coefficients 64x64      2 x                  Copy A read by the combiner, copy
+                        fakeregfile_64x64    B read by the update engine, both
+                                             written by it
+======================  ===================  =================================
+
+Every memory output is registered before any logic. While the datapath holds
+between slots, each memory keeps its address and read enable, so a held read
+returns the same word.
+
+5.2 Word layouts
+----------------
+
+The mirror, input spectra and dispersion memories share one layout, in which
+word w holds a bin and its mirror. The table below gives the bins of word w.
+
+==========  ===========================  ==========================
+Word        Low half                     High half
+==========  ===========================  ==========================
+0           bin 0                        bin 32
+1 to 31     bin w                        bin 64 - w
+==========  ===========================  ==========================
+
+Each half is written alone by the write mask. A spectrum takes 32 words.
+
+======================  ======================================================
+Memory                  Word format and address
+======================  ======================================================
+Input buffer            Sample 2i in [15:0], sample 2i+1 in [31:16], each with
+                        I in the low byte; address {block mod 8, i}
+Mirror                  Bin I in [15:0], Q in [31:16] of each half; address
+                        {block mod 2, w}
+Input spectra           As mirror; spectrum of block n in macro (n mod 8)
+                        div 4 at address {n mod 4, w}
+Dispersion              [10:0] I and [21:11] Q of the low bin, [32:22] I and
+                        [43:33] Q of the high bin, [45:44] shift; address w
+Coefficients            [15:0] C1 I, [31:16] C1 Q, [47:32] C2 I, [63:48] C2 Q;
+                        address k
+======================  ======================================================
+
+6 Timing budget
+===============
+
+At SS the clk_dsp cycle of 666.7 ps leaves about 490 ps of logic delay after
+20 ps of uncertainty, 5% derate, the scan flip-flop's 90 ps clock-to-output
+and its setup. A stage that starts at a memory output has about 350 ps,
+because the macro's 218 ps typical-only view is derated by 10%. Every memory
+output is therefore registered before any logic. Each complex multiplier with
+rounding and saturation takes three or four pipeline stages, and each
+butterfly one or two. Every port on ``fe_*``, ``dm_*`` and ``apb_*`` is a
+flip-flop with no logic between it and the pin.
+
+7 Floorplan
+===========
+
+The outline is an L. Its bounding box is 1.6 wide by 1 high, and the notch
+of the field reconstruction front end takes the northeast 40% of the width
+and 50% of the height. The core is sized for 62% starting utilization
+(cells, taps and macros over the L-shaped core). Signal routing uses M1 to
+M7, and M8 and M9 carry only power. The die and core corners follow from the
+first synthesis and are fixed at RTL freeze.
+
+The regions follow the data flow. The upper sideband runs westward along the
+north leg and the lower sideband along the south leg. The framers, input
+buffers and forward transforms sit by the notch's inner vertical edge, where
+the field inputs enter. The combiners sit where the legs meet, with the
+mirror, dispersion and copy A coefficient macros around them. The inverse
+transforms and output stages lie to the west, by the output pins on the west
+edge. The error transforms and update engines take the southeast corner under
+the notch, with the input spectra and copy B coefficient macros. APB, clocks,
+resets and scan enter on the south edge.
+
+Every macro keeps its pin edge vertical, in orientation R0 or MY, so the
+vertical M5 straps cross its horizontal M4 supply stripes. Macros stand in
+pairs whose pin edges face a shared logic channel, with a halo and room for
+about five hold buffers on every input.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps
+that carry the block's supply pins. Each rail is fed along the M9 straps
+under each 16 um bump pad on the chip's 50 um bump pitch. Static IR drop is
+at most 3% of VDD on each rail. Power figures that rest on the SRAM
+estimates of the requirements (3 mW for each 1R1W macro and 2 mW for each
+single-port macro at full rate) are estimates.
+
+clk_dsp enters at the south edge and reaches about 22,000 flip-flops and the
+14 macros. The macro clock pins hang on the register tree.
+
+8 Vt mix and leakage recovery
+=============================
+
+Synthesis maps logic to LVT, RVT and SLVT cells, with SLVT at most 35% of
+cells. After the routed design signs off, a leakage recovery ECO swaps cells
+with slack to RVT on the same routed database, without moving a cell, until
+at least 30% of cells are RVT with setup, hold and TNS still free of
+violations. The Vt mix and the TT leakage are reported before and after from
+that one database.
