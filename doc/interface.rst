@@ -12,35 +12,36 @@ Bannerfish-TSSB slice interface
 Every port on ``fe_*``, ``dm_*`` and ``apb_*`` is a flip-flop at the pin.
 The table below lists the ports of ``tssb_slice``.
 
-=====================  =====  ======  =======  ==============================================
-Port                   Dir    Width   Clock    Function
-=====================  =====  ======  =======  ==============================================
-clk_dsp                in     1       ..       Datapath clock, 1.5 GHz
-pclk                   in     1       ..       APB clock, 100 MHz
-dsp_rst_n              in     1       async    clk_dsp domain reset, active low
-presetn                in     1       async    pclk domain reset, active low
-fe_upper_valid         in     1       clk_dsp  Upper sample valid
-fe_upper_ready         out    1       clk_dsp  Upper sample accepted when valid and ready
-fe_upper_i, _q         in     8 + 8   clk_dsp  Upper sample, signed
-fe_upper_start         in     1       clk_dsp  First sample of an upper block
-fe_lower_*             ..     ..      clk_dsp  As fe_upper_* for the lower sideband
-dm_upper_valid         out    1       clk_dsp  Upper symbol valid, one symbol a beat
-dm_upper_i, _q         out    10 + 10 clk_dsp  Upper equalized symbol y, signed
-dm_lower_*             out    ..      clk_dsp  As dm_upper_* for the lower sideband
-apb_psel               in     1       pclk     APB4 select
-apb_penable            in     1       pclk     APB4 enable
-apb_pwrite             in     1       pclk     APB4 write
-apb_paddr              in     12      pclk     Byte address, bits 1:0 ignored
-apb_pwdata             in     32      pclk     Write data
-apb_pstrb              in     4       pclk     Write strobes
-apb_pprot              in     3       pclk     Ignored
-apb_prdata             out    32      pclk     Read data
-apb_pready             out    1       pclk     Transfer done
-apb_pslverr            out    1       pclk     Transfer refused
-scan_en                in     1       ..       Scan enable, low in function
-scan_in                in     8       ..       Scan chain inputs
-scan_out               out    8       ..       Scan chain outputs
-=====================  =====  ======  =======  ==============================================
+==============  ===  =====  =======  ==============================================
+Port            Dir  Width  Clock    Function
+==============  ===  =====  =======  ==============================================
+Port            Dir  Width  Clock    Function
+clk_dsp         in   1      ..       Datapath clock, 1.5 GHz
+pclk            in   1      ..       APB clock, 100 MHz
+dsp_rst_n       in   1      async    clk_dsp domain reset, active low
+presetn         in   1      async    pclk domain reset, active low
+fe_upper_valid  in   1      clk_dsp  Upper sample valid
+fe_upper_ready  out  1      clk_dsp  Upper sample accepted when valid and ready
+fe_upper_i,     _q   in     8        + 8   clk_dsp  Upper sample, signed
+fe_upper_start  in   1      clk_dsp  First sample of an upper block
+fe_lower_*      ..   ..     clk_dsp  As fe_upper_* for the lower sideband
+dm_upper_valid  out  1      clk_dsp  Upper symbol valid, one symbol a beat
+dm_upper_i,     _q   out    10       + 10 clk_dsp  Upper equalized symbol y, signed
+dm_lower_*      out  ..     clk_dsp  As dm_upper_* for the lower sideband
+apb_psel        in   1      pclk     APB4 select
+apb_penable     in   1      pclk     APB4 enable
+apb_pwrite      in   1      pclk     APB4 write
+apb_paddr       in   12     pclk     Byte address, bits 1:0 ignored
+apb_pwdata      in   32     pclk     Write data
+apb_pstrb       in   4      pclk     Write strobes
+apb_pprot       in   3      pclk     Ignored
+apb_prdata      out  32     pclk     Read data
+apb_pready      out  1      pclk     Transfer done
+apb_pslverr     out  1      pclk     Transfer refused
+scan_en         in   1      ..       Scan enable, low in function
+scan_in         in   8      ..       Scan chain inputs
+scan_out        out  8      ..       Scan chain outputs
+==============  ===  =====  =======  ==============================================
 
 2 Field input framing
 =====================

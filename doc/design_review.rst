@@ -1,0 +1,78 @@
+.. ======================================================================
+.. design_review.rst    Findings of the architecture review
+.. ======================================================================
+
+######################################
+Design review of the slice
+######################################
+
+1 Scope
+=======
+
+The architecture was reviewed before any design work, against the
+requirements and the plan alone. Each finding below was worked as a concrete
+failing case, and the architecture was changed as stated. The last column
+names the testbench run (``test=NAME`` of the bench in design.json), the
+flow run or the sign-off check that covers the finding. A run that does not
+exist yet is marked as planned, with the stage of the work that will make it.
+
+2 Findings
+==========
+
+The table below gives each finding with its severity, fix and coverage.
+
+=====  ==========================================  ========  ============================================  ==============================================
+Item   Failing case                                Severity  Fix                                           Covered by
+=====  ==========================================  ========  ============================================  ==============================================
+R1     After reset the combiner reads unwritten    Serious   Valid tag per sideband on every block,        Bench: every run compares each output beat
+       mirror halves, symbols of blocks -3 to -1             cleared by reset and by setting run. Output   and the final coefficients with the model.
+       leave, and their errors update the                    beats only for valid blocks. Coefficient      Sign-off gatesim from random starts
+       coefficients from power-up contents.                  writes only for blocks valid on both          (planned, first full sign-off run).
+                                                             sidebands (Specification 4.2, 4.3).
+R2     Freezing one sideband gated its forward     Serious   Freeze gates only the error transform and     Bench ``test=freeze``.
+       and inverse transforms, so the other                  update engine. Writes resume with the first
+       sideband used stale spectra and its                   block whose error transform ran whole
+       output stopped.                                       (Specification 4.3, 4.4).
+R3     ``dm_*`` carried the decision, so           Serious   ``dm_*`` carries y saturated to 10 bits. The  Bench ``test=workload`` compares every beat
+       y = (37, -101) left as (32, -96).                     decision only forms the error                 with the model's y.
+                                                             (Specification 3.7).
+R4     One lane gives 128 cycles per block         Serious   LANES = 2 is signed off. LANES = 1 is built   One-lane bench run outside sign-off and the
+       against the locked bound of 64.             (one      and simulated against the model only.         cell counts of the first synthesis at both
+                                                   lane)                                                   values (runs table).
+R5     Word 0 of the dispersion table held D(0)    Minor     The dispersion table takes the mirror         Bench ``test=bins``.
+       twice and bin 32 had no entry.                        layout. Word 0 holds bins 0 and 32
+                                                             (Specification 5.2).
+R6     An extra start on one stream shifted the    Serious   Beat pairs are accepted on both enabled       Bench ``test=framing`` and ``test=reset_dsp``.
+       pairing of the sidebands for good.                    sidebands in the same cycle. A lone start,
+                                                             an early or missing start drops the block
+                                                             pair, counts it, and both framers wait for
+                                                             a pair with both starts (Interface 2).
+R7     An APB access that met a clk_dsp reset      Serious   The raw clk_dsp reset is synchronized into    Bench ``test=reset_dsp``, ``test=reset_apb``
+       hung or returned wrong data.                          pclk. An access during which it is seen ends  and ``test=reset_min``.
+                                                             with PSLVERR. clk_dsp accepts a request only
+                                                             after seeing it low (Specification 2.2).
+R8     Registers behind closed clock gates         Serious   Every clock gate is open while its domain's   Four-state reset simulation (planned, first
+       missed the synchronous reset.                         reset is asserted. The minimum reset length   full pass) and sign-off gatesim from random
+                                                             covers the gate (Specification 2.2).          starts (planned, first full sign-off run).
+R9     A sideband enabled in mid-stream fed        Serious   Enable and freeze are sampled as block tags.  Bench ``test=enable``.
+       unwritten spectra to the other.                       A cross term from an invalid block is zero.
+                                                             A new sideband joins at a pair with both
+                                                             starts (Specification 4.4).
+R10    Toggling freeze while streaming reaches     Serious   As R2.                                        Bench ``test=freeze``.
+       the fault of R2.
+R11    Seven macros per sideband need 162 um of    Serious   Only the macros that the combiners read       First floorplan, its picture and the
+       row against 144 um of leg.                            every cycle sit where the legs meet. Input    floorplan check in CI (runs table).
+                                                             spectra and copy B macros sit with the
+                                                             update engines in the southeast
+                                                             (Specification 7).
+R12    Static IR drop over 3% with one feed        Serious   Feed along the M9 straps under each bump      ir check of the first full sign-off run
+       point a bump.                                         pad. Straps sized from a full-rate power      (planned, first full pass).
+                                                             estimate (Specification 7).
+R13    The logic budget per stage was              Serious   Every memory output registered. Three or      Placed timing at SS within 5% of the period
+       overstated (550 ps against 490 ps).                   four stages per complex multiplier            (runs table).
+                                                             (Specification 6).
+R14    Macros turned by 90 degrees miss the M5     Serious   Macros keep R0 or MY.                         Floorplan check in CI; grid and macros checks
+       straps.                                                                                             of the first full sign-off run (planned).
+R15    30% RVT cannot be reached from logic        Minor     The recovery also swaps flip-flops with       Vt mix report before and after recovery
+       alone.                                                slack (Specification 8).                      (planned, leakage recovery).
+=====  ==========================================  ========  ============================================  ==============================================
