@@ -15,7 +15,6 @@ The table below lists the ports of ``tssb_slice``.
 ==============  ===  =====  =======  ==============================================
 Port            Dir  Width  Clock    Function
 ==============  ===  =====  =======  ==============================================
-Port            Dir  Width  Clock    Function
 clk_dsp         in   1      ..       Datapath clock, 1.5 GHz
 pclk            in   1      ..       APB clock, 100 MHz
 dsp_rst_n       in   1      async    clk_dsp domain reset, active low
