@@ -278,5 +278,208 @@ class Words(unittest.TestCase):
                          ((1, -1), (-32768, 32767)))
 
 
+
+# ======================================================================
+# Slice
+# ======================================================================
+
+BOTH = tm.RUN | tm.ENABLE["upper"] | tm.ENABLE["lower"]
+UNIT_WORDS = [tm.pack_dispersion_word((1023, 0), (1023, 0), 0)] * tm.WORDS
+
+
+def started_slice(coefficient_limit=3000, step=0x202, control=BOTH, seed=21):
+    generator = random.Random(seed)
+    coefficients = {s: [tm.pack_coefficient_word(
+                            (generator.randint(-coefficient_limit, coefficient_limit),
+                             generator.randint(-coefficient_limit, coefficient_limit)),
+                            (generator.randint(-coefficient_limit, coefficient_limit),
+                             generator.randint(-coefficient_limit, coefficient_limit)))
+                        for _ in range(tm.POINTS)] for s in tm.SIDEBANDS}
+    model = tm.Slice({s: UNIT_WORDS for s in tm.SIDEBANDS}, coefficients)
+    model.apb_write(tm.STEP, step)
+    model.apb_write(tm.CONTROL, control)
+    return model, generator
+
+
+def direct_symbols(model, block_spectra, coefficient_words, sideband, other_valid=True):
+    """Symbols of one block from its spectra and a coefficient snapshot."""
+    other = tm.OTHER[sideband]
+    dispersion, shifts = tm.dispersion_by_bin(model.dispersion[sideband])
+    pairs = [tm.unpack_coefficient_word(word) for word in coefficient_words]
+    bins = tm.combine_block(block_spectra[sideband],
+                            block_spectra.get(other, [(0, 0)] * 64),
+                            dispersion, shifts, [c1 for c1, _ in pairs],
+                            [c2 for _, c2 in pairs], other_valid)
+    return tm.output_stage(tm.fft_inverse(tm.to_bit_reversed(bins)))[0]
+
+
+class Adaptation(unittest.TestCase):
+
+    def test_latency_of_six_blocks(self):
+        model, generator = started_slice()
+        blocks = [(random_block(generator, 60), random_block(generator, 60))
+                  for _ in range(20)]
+        for upper, lower in blocks:
+            model.push_block(upper, lower)
+        self.assertEqual(len(model.slots), 20)
+        self.assertEqual([r.updated["upper"] for r in model.slots],
+                         [False] * 7 + [True] * 13)
+
+        # block j must use every update from blocks 0 .. j-6 and none later
+        for j in range(17):
+            spectra = {"upper": tm.to_natural(tm.input_transform(blocks[j][0])),
+                       "lower": tm.to_natural(tm.input_transform(blocks[j][1]))}
+            snapshot = model.slots[j + 1].coefficients["upper"]
+            expected = direct_symbols(model, spectra, snapshot, "upper")
+            emitted = [y for _, number, y in model.outputs["upper"] if number == j]
+            self.assertEqual(emitted, expected)
+            if j >= 6:
+                later = model.slots[j + 2].coefficients["upper"]
+                self.assertNotEqual(snapshot, later)
+
+    def test_freeze_needs_two_clear_slots(self):
+        model, generator = started_slice()
+        for n in range(20):
+            if n == 10:
+                model.apb_write(tm.CONTROL, BOTH | tm.FREEZE["lower"])
+            if n == 13:
+                model.apb_write(tm.CONTROL, BOTH)
+            model.push_block(random_block(generator, 60), random_block(generator, 60))
+        lower = [r.updated["lower"] for r in model.slots]
+        self.assertEqual(lower[7:], [True] * 3 + [False] * 4 + [True] * 6)
+        self.assertTrue(all(r.updated["upper"] for r in model.slots[7:]))
+
+    def test_lanes_do_not_matter(self):
+        results = []
+        for lanes in (1, 2):
+            model, generator = started_slice()
+            model.lanes = lanes
+            for _ in range(12):
+                model.push_block(random_block(generator, 60), random_block(generator, 60))
+            results.append((model.outputs, model.coefficient_words("upper")))
+        self.assertEqual(results[0], results[1])
+
+
+class Tags(unittest.TestCase):
+
+    def test_other_sideband_invalid(self):
+        model, generator = started_slice(control=tm.RUN | tm.ENABLE["lower"])
+        blocks = [random_block(generator, 60) for _ in range(10)]
+        for lower in blocks:
+            model.push_block(random_block(generator, 60), lower)
+        self.assertEqual(model.outputs["upper"], [])
+        self.assertEqual(len(model.outputs["lower"]), 7 * 32)
+        self.assertFalse(any(r.updated["lower"] for r in model.slots))
+        spectra = {"lower": tm.to_natural(tm.input_transform(blocks[4]))}
+        expected = direct_symbols(model, spectra, model.coefficient_words("lower"),
+                                  "lower", other_valid=False)
+        self.assertEqual([y for _, n, y in model.outputs["lower"] if n == 4], expected)
+
+    def test_setting_run_empties_the_pipeline(self):
+        model, generator = started_slice()
+        for _ in range(6):
+            model.push_block(random_block(generator, 60), random_block(generator, 60))
+        self.assertEqual(len(model.outputs["upper"]), 3 * 32)
+        model.apb_write(tm.CONTROL, BOTH & ~tm.RUN)
+        model.push_block(random_block(generator, 60), random_block(generator, 60))
+        self.assertEqual(model.apb_read(tm.STATUS)[0] >> 4, 1)
+        model.apb_write(tm.CONTROL, BOTH)
+        for _ in range(3):
+            model.push_block(random_block(generator, 60), random_block(generator, 60))
+        numbers = sorted({n for _, n, _ in model.outputs["upper"]})
+        self.assertEqual(numbers, [0, 1, 2, 6])
+        self.assertEqual(model.apb_read(tm.BLOCK_COUNT), (10, False))
+
+    def test_reset_keeps_memories(self):
+        model, generator = started_slice()
+        for _ in range(10):
+            model.push_block(random_block(generator, 60), random_block(generator, 60))
+        words = model.coefficient_words("upper")
+        model.reset_dsp()
+        self.assertEqual(model.apb_read(tm.CONTROL), (0x18, False))
+        self.assertEqual(model.apb_read(tm.STATUS), (0x06, False))
+        self.assertEqual(model.coefficient_words("upper"), words)
+        self.assertEqual(model.apb_read(tm.coefficient_address("upper", 3, 1)),
+                         (words[3] >> 32, False))
+
+
+class Framing(unittest.TestCase):
+
+    def feed(self, model, starts=None, skip=None, count=64):
+        starts = starts or {}
+        for n in range(count):
+            flags = starts.get(n, (int(n == 0), int(n == 0)))
+            upper = (0, 0, 0, 0) if skip == n else (1, flags[0], n, 1)
+            model.beat(upper, (1, flags[1], n, 2))
+
+    def test_faults(self):
+        model, _ = started_slice()
+        self.feed(model, starts={0: (0, 0)})
+        self.assertEqual(model.drop_count, 0)
+        cases = [({30: (1, 0)}, None), ({40: (1, 1)}, None), ({0: (0, 0)}, None),
+                 ({0: (1, 0)}, None), ({}, 20)]
+        for starts, skip in cases:
+            self.feed(model)
+            before = model.drop_count
+            self.feed(model, starts=starts, skip=skip)
+            self.assertEqual(model.drop_count - before, 1, starts)
+
+        # the block begun by the early start is cut by the next start
+        self.feed(model)
+        self.assertEqual(model.drop_count, 6)
+        self.assertEqual(model.block_count, 6)
+
+    def test_enable_change_inside_block(self):
+        model, _ = started_slice()
+        self.feed(model, count=10)
+        model.apb_write(tm.CONTROL, tm.RUN | tm.ENABLE["upper"])
+        self.feed(model, count=54)
+        self.assertEqual(model.drop_count, 1)
+        self.feed(model)
+        self.assertEqual(model.buffer, [])
+        self.assertEqual(model.pipeline[0].valid, {"upper": True, "lower": False})
+
+    def test_disabled_only_stalls(self):
+        model, _ = started_slice(control=tm.RUN | tm.ENABLE["upper"])
+        with self.assertRaises(tm.StreamStall):
+            model.beat((0, 0, 0, 0), (1, 1, 0, 0))
+
+
+class Registers(unittest.TestCase):
+
+    def test_coefficient_access_rules(self):
+        model, generator = started_slice()
+        address = tm.coefficient_address("upper", 7, 0)
+        self.assertEqual(model.apb_read(address), (0, True))
+        model.push_block(random_block(generator), random_block(generator))
+        model.apb_write(tm.CONTROL, BOTH | tm.FREEZE["upper"])
+        with self.assertRaises(tm.OrderFree):
+            model.apb_read(address)
+        model.push_block(random_block(generator), random_block(generator))
+        self.assertFalse(model.apb_write(address, 0x8001FFFF))
+        self.assertEqual(model.apb_read(address), (0x8001FFFF, False))
+        self.assertTrue(model.apb_write(address, 0, strobes=0x7))
+
+    def test_dispersion_staging(self):
+        model = tm.Slice()
+        self.assertFalse(model.apb_write(tm.dispersion_address("upper", 2, 0), 0xDEADBEEF))
+        self.assertEqual(model.dispersion["upper"][2], 0)
+        self.assertFalse(model.apb_write(tm.dispersion_address("lower", 9, 1), 0xFFFFFFFF))
+        self.assertEqual(model.dispersion["lower"][9], 0x3FFF_DEADBEEF)
+        self.assertEqual(model.apb_read(tm.dispersion_address("lower", 9, 1)), (0x3FFF, False))
+        model.apb_write(tm.CONTROL, tm.RUN)
+        self.assertEqual(model.apb_read(tm.dispersion_address("lower", 9, 0)), (0, True))
+
+    def test_map_and_strobes(self):
+        model = tm.Slice()
+        self.assertTrue(model.apb_write(tm.STATUS, 0))
+        self.assertEqual(model.apb_read(0x014), (0, True))
+        self.assertEqual(model.apb_read(0xA00), (0, True))
+        model.apb_write(tm.STEP, 0xFFFFFFFF, strobes=0x2)
+        self.assertEqual(model.apb_read(tm.STEP | 1), (0xF00, False))
+        model.apb_write(tm.CONTROL, 0xFFFFFFFF, strobes=0xE)
+        self.assertEqual(model.apb_read(tm.CONTROL), (0x18, False))
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -418,3 +418,418 @@ def pack_coefficient_word(c1, c2):
 
 def unpack_coefficient_word(word):
     return unpack_bin(word & 0xFFFFFFFF), unpack_bin(word >> 32)
+
+
+# ======================================================================
+# Registers and address map
+# ======================================================================
+
+SIDEBANDS = ("upper", "lower")
+OTHER = {"upper": "lower", "lower": "upper"}
+
+CONTROL = 0x000
+STEP = 0x004
+STATUS = 0x008
+BLOCK_COUNT = 0x00C
+DROP_COUNT = 0x010
+
+CONTROL_RESET = 0x18
+RUN = 1 << 0
+ENABLE = {"upper": 1 << 1, "lower": 1 << 2}
+FREEZE = {"upper": 1 << 3, "lower": 1 << 4}
+STEP_SHIFT = {"upper": 0, "lower": 8}
+
+COEFFICIENT_BASE = {"upper": 0x400, "lower": 0x600}
+DISPERSION_BASE = {"upper": 0x800, "lower": 0x900}
+
+BUFFER_BLOCKS = 8
+
+
+def coefficient_address(sideband, k, word):
+    return COEFFICIENT_BASE[sideband] + 8 * k + 4 * word
+
+
+def dispersion_address(sideband, w, word):
+    return DISPERSION_BASE[sideband] + 8 * w + 4 * word
+
+
+def merge_strobes(old, new, strobes):
+    mask = 0
+    for byte in range(4):
+        if strobes >> byte & 1:
+            mask |= 0xFF << (8 * byte)
+    return (old & ~mask) | (new & mask)
+
+
+class OrderFree(Exception):
+    """The specification leaves the outcome of this request free."""
+
+
+class StreamStall(Exception):
+    """The stream cannot go on, so a testbench would hang here."""
+
+
+# ======================================================================
+# Slice
+# ======================================================================
+
+class Block:
+
+    def __init__(self, number, samples, valid):
+        self.number = number
+        self.samples = samples
+        self.valid = dict(valid)
+        self.spectrum = {}
+        self.symbols = {}
+        self.errors = {}
+
+
+class SlotResult:
+
+    def __init__(self, slot, number, freeze, step):
+        self.slot = slot
+        self.number = number
+        self.freeze = freeze
+        self.step = step
+        self.output_block = None
+        self.symbols = {}
+        self.errors = {}
+        self.updated = {sideband: False for sideband in SIDEBANDS}
+        self.coefficients = {}
+
+
+class Slice:
+    """Block-level model of tssb_slice at one or two lanes.
+
+    Every request is taken between slots, and a slot starts as soon as run
+    is set and a whole block pair waits in the input buffers. Memory
+    contents persist over both resets.
+    """
+
+    def __init__(self, dispersion=None, coefficients=None, lanes=2):
+        assert lanes in (1, 2)
+        self.lanes = lanes
+        self.dispersion = {}
+        self.coefficients = {}
+        for sideband in SIDEBANDS:
+            if dispersion:
+                self.dispersion[sideband] = list(dispersion[sideband])
+            else:
+                self.dispersion[sideband] = [0] * WORDS
+            if coefficients:
+                self.coefficients[sideband] = [unpack_coefficient_word(word)
+                                               for word in coefficients[sideband]]
+            else:
+                self.coefficients[sideband] = [((0, 0), (0, 0))] * POINTS
+        self.phase = 0
+        self.outputs = {sideband: [] for sideband in SIDEBANDS}
+        self.slots = []
+        self._reset_state()
+
+    # ------------------------------------------------------------------
+    # Resets
+    # ------------------------------------------------------------------
+
+    def _reset_state(self):
+        self.control = CONTROL_RESET
+        self.step = 0
+        self.staging = 0
+        self.block_count = 0
+        self.drop_count = 0
+        self.buffer = []
+        self.framer_state = "wait"
+        self.framer_beats = {sideband: [] for sideband in SIDEBANDS}
+        self.pipeline = {}
+        self.slot_number = 0
+        self.slot_freeze = {}
+        self.last_freeze = None
+
+    def reset_dsp(self):
+        self.phase += 1
+        self._reset_state()
+
+    def reset_apb(self):
+        pass
+
+    # ------------------------------------------------------------------
+    # State seen at the registers
+    # ------------------------------------------------------------------
+
+    def running(self):
+        return bool(self.control & RUN)
+
+    def enabled(self, sideband):
+        return bool(self.control & ENABLE[sideband])
+
+    def active_set(self):
+        return tuple(s for s in SIDEBANDS if self.enabled(s))
+
+    def step_exponent(self, sideband):
+        return (self.step >> STEP_SHIFT[sideband]) & 0xF
+
+    def freeze_in_effect(self, sideband):
+        """True, False, or None where the outcome depends on timing."""
+        if not self.control & FREEZE[sideband]:
+            return False
+        if self.last_freeze is None or self.last_freeze[sideband]:
+            return True
+        return None
+
+    def status(self):
+        value = len(self.buffer) << 4
+        for bit, sideband in ((1, "upper"), (2, "lower")):
+            in_effect = self.freeze_in_effect(sideband)
+            if in_effect is None:
+                raise OrderFree(f"freeze in effect of {sideband} is free")
+            if in_effect:
+                value |= 1 << bit
+        return value
+
+    def coefficient_words(self, sideband):
+        return [pack_coefficient_word(c1, c2)
+                for c1, c2 in self.coefficients[sideband]]
+
+    # ------------------------------------------------------------------
+    # APB
+    # ------------------------------------------------------------------
+
+    def _coefficient_allowed(self, sideband):
+        in_effect = self.freeze_in_effect(sideband)
+        if in_effect is None:
+            raise OrderFree(f"coefficient access of {sideband} is free")
+        return in_effect
+
+    def apb_write(self, address, data, strobes=0xF):
+        """Returns the PSLVERR of a write."""
+        address &= 0xFFC
+        data &= 0xFFFFFFFF
+
+        if address == CONTROL:
+            self._write_control(merge_strobes(self.control, data, strobes) & 0x1F)
+            return False
+        if address == STEP:
+            self.step = merge_strobes(self.step, data, strobes) & 0xF0F
+            return False
+        if address in (STATUS, BLOCK_COUNT, DROP_COUNT):
+            return True
+
+        for sideband in SIDEBANDS:
+            base = COEFFICIENT_BASE[sideband]
+            if base <= address < base + 0x200:
+                if strobes != 0xF or not self._coefficient_allowed(sideband):
+                    return True
+                k, word = (address - base) >> 3, (address >> 2) & 1
+                value = unpack_bin(data)
+                c1, c2 = self.coefficients[sideband][k]
+                if word:
+                    c2 = value
+                else:
+                    c1 = value
+                self.coefficients[sideband][k] = (c1, c2)
+                return False
+
+            base = DISPERSION_BASE[sideband]
+            if base <= address < base + 0x100:
+                if strobes != 0xF or self.running():
+                    return True
+                w, word = (address - base) >> 3, (address >> 2) & 1
+                if word:
+                    entry = self.staging | (data & 0x3FFF) << 32
+                    self.dispersion[sideband][w] = entry
+                else:
+                    self.staging = data
+                return False
+        return True
+
+    def apb_read(self, address):
+        """Returns (PRDATA, PSLVERR) of a read."""
+        address &= 0xFFC
+        registers = {
+            CONTROL: lambda: self.control,
+            STEP: lambda: self.step,
+            STATUS: self.status,
+            BLOCK_COUNT: lambda: self.block_count & 0xFFFFFFFF,
+            DROP_COUNT: lambda: self.drop_count & 0xFFFFFFFF,
+        }
+        if address in registers:
+            return registers[address](), False
+
+        for sideband in SIDEBANDS:
+            base = COEFFICIENT_BASE[sideband]
+            if base <= address < base + 0x200:
+                if not self._coefficient_allowed(sideband):
+                    return 0, True
+                k, word = (address - base) >> 3, (address >> 2) & 1
+                return pack_bin(self.coefficients[sideband][k][word]), False
+
+            base = DISPERSION_BASE[sideband]
+            if base <= address < base + 0x100:
+                if self.running():
+                    return 0, True
+                w, word = (address - base) >> 3, (address >> 2) & 1
+                entry = self.dispersion[sideband][w]
+                return (entry >> 32 if word else entry & 0xFFFFFFFF), False
+        return 0, True
+
+    def _write_control(self, value):
+        old = self.control
+        self.control = value
+        enables = sum(ENABLE.values())
+        if (old ^ value) & enables and self.framer_state == "block":
+            self._drop()
+        if value & RUN and not old & RUN:
+            self.pipeline = {}
+            self.slot_number = 0
+            self.slot_freeze = {}
+        self._start_slots()
+
+    # ------------------------------------------------------------------
+    # Framing
+    # ------------------------------------------------------------------
+
+    def _drop(self):
+        self.drop_count += 1
+        self.framer_state = "wait"
+        self.framer_beats = {sideband: [] for sideband in SIDEBANDS}
+
+    def _begin(self, beats):
+        self.framer_state = "block"
+        self.framer_beats = {sideband: [] for sideband in SIDEBANDS}
+        self._take(beats)
+
+    def _take(self, beats):
+        for sideband, (start, i, q) in beats.items():
+            self.framer_beats[sideband].append((i, q))
+        if max(len(b) for b in self.framer_beats.values()) == POINTS:
+            samples = {s: self.framer_beats[s] for s in beats}
+            valid = {s: s in beats for s in SIDEBANDS}
+            self.buffer.append((samples, valid))
+            self.framer_state = "next"
+            self.framer_beats = {sideband: [] for sideband in SIDEBANDS}
+            self._start_slots()
+
+    def beat(self, upper, lower):
+        """One stream entry per sideband, each (valid, start, i, q)."""
+        entries = {"upper": upper, "lower": lower}
+        if not any(entry[0] for entry in entries.values()):
+            return
+        active = self.active_set()
+        transferred = {s: entries[s][1:] for s in active if entries[s][0]}
+        if not transferred:
+            raise StreamStall("beat offered on disabled sidebands only")
+        if len(self.buffer) >= BUFFER_BLOCKS:
+            raise StreamStall("input buffers full")
+
+        pair = len(transferred) == len(active)
+        all_start = pair and all(start for start, _, _ in transferred.values())
+        any_start = any(start for start, _, _ in transferred.values())
+
+        if self.framer_state == "wait":
+            if all_start:
+                self._begin(transferred)
+        elif self.framer_state == "next":
+            if all_start:
+                self._begin(transferred)
+            else:
+                self._drop()
+        elif not pair or any_start:
+            self._drop()
+            if all_start:
+                self._begin(transferred)
+        else:
+            self._take(transferred)
+
+    def push_block(self, upper=None, lower=None):
+        """Offers a whole block pair, 64 (i, q) per sideband or None."""
+        for n in range(POINTS):
+            entries = []
+            for samples in (upper, lower):
+                if samples is None:
+                    entries.append((0, 0, 0, 0))
+                else:
+                    i, q = samples[n]
+                    entries.append((1, int(n == 0), i, q))
+            self.beat(*entries)
+
+    # ------------------------------------------------------------------
+    # Slots
+    # ------------------------------------------------------------------
+
+    def _start_slots(self):
+        while self.running() and self.buffer:
+            self._slot()
+
+    def _slot(self):
+        samples, valid = self.buffer.pop(0)
+        t = self.slot_number
+        freeze = {s: bool(self.control & FREEZE[s]) for s in SIDEBANDS}
+        step = {s: self.step_exponent(s) for s in SIDEBANDS}
+        result = SlotResult(t, self.block_count, freeze, step)
+        self.slot_freeze[t] = freeze
+        self.last_freeze = freeze
+        self.slot_number += 1
+        self.block_count += 1
+
+        # forward transforms
+        block = Block(result.number, samples, valid)
+        self.pipeline[t] = block
+        for s in SIDEBANDS:
+            if valid[s]:
+                block.spectrum[s] = to_natural(input_transform(samples[s]))
+
+        # combiner and output stage of block t-2
+        combined = self.pipeline.get(t - 2)
+        if combined:
+            self._combine(combined)
+
+        # output beats of block t-3
+        leaving = self.pipeline.get(t - 3)
+        if leaving:
+            result.output_block = leaving.number
+            for s in SIDEBANDS:
+                if leaving.valid[s]:
+                    result.symbols[s] = leaving.symbols[s]
+                    result.errors[s] = leaving.errors[s]
+                    for symbol in leaving.symbols[s]:
+                        self.outputs[s].append((self.phase, leaving.number, symbol))
+
+        # coefficient update from block t-7
+        source = self.pipeline.get(t - 7)
+        if source and all(source.valid.values()):
+            for s in SIDEBANDS:
+                if not self.slot_freeze[t - 1][s] and not freeze[s]:
+                    self._update(source, s, step[s])
+                    result.updated[s] = True
+
+        self.pipeline.pop(t - 8, None)
+        self.slot_freeze.pop(t - 8, None)
+        result.coefficients = {s: self.coefficient_words(s) for s in SIDEBANDS}
+        self.slots.append(result)
+
+    def _combine(self, block):
+        for s in SIDEBANDS:
+            if not block.valid[s]:
+                continue
+            o = OTHER[s]
+            dispersion, shifts = dispersion_by_bin(self.dispersion[s])
+            c1 = [pair[0] for pair in self.coefficients[s]]
+            c2 = [pair[1] for pair in self.coefficients[s]]
+            if block.valid[o]:
+                other = block.spectrum[o]
+            else:
+                other = [(0, 0)] * POINTS
+            bins = combine_block(block.spectrum[s], other, dispersion, shifts,
+                                 c1, c2, block.valid[o])
+            samples = fft_inverse(to_bit_reversed(bins))
+            symbols, _, errors = output_stage(samples)
+            block.symbols[s] = symbols
+            block.errors[s] = errors
+
+    def _update(self, block, s, step):
+        error = to_natural(error_transform(block.errors[s]))
+        other = block.spectrum[OTHER[s]]
+        table = self.coefficients[s]
+        for k in range(POINTS):
+            c1, c2 = table[k]
+            table[k] = update_bin(c1, c2, error[k], other[mirror_bin(k)],
+                                  other[k], step)
