@@ -573,6 +573,8 @@ class Slice:
             return False
         if self.last_freeze is None or self.last_freeze[sideband]:
             return True
+
+        # After a slot with the tag clear the engine may still be writing
         return None
 
     def status(self):
@@ -677,6 +679,8 @@ class Slice:
         enables = sum(ENABLE.values())
         if (old ^ value) & enables and self.framer_state == "block":
             self._drop()
+        # Blocks waiting in the input buffers keep their tags, because they
+        # have not entered the pipeline yet.
         if value & RUN and not old & RUN:
             self.pipeline = {}
             self.slot_number = 0
