@@ -32,11 +32,28 @@
   ],
   "bench": {
     "top": "tssb_slice_tb",
-    "files": ["tb/tssb_slice_tb.sv"],
+    "files": [
+      "tb/tssb_tb_pkg.sv",
+      "tb/apb_master.sv",
+      "tb/field_source.sv",
+      "tb/symbol_monitor.sv",
+      "tb/tssb_slice_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": null,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=freeze",
+      "+test=enable",
+      "+test=framing",
+      "+test=reset_dsp",
+      "+test=reset_apb",
+      "+test=reset_min +verilator+rand+reset+2",
+      "+test=tables",
+      "+test=saturation",
+      "+test=bins"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tssb_model.py",
