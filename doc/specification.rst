@@ -390,7 +390,12 @@ first block whose error transform ran whole, by the rule of section 4.3.
 
 A sideband's freeze is in effect while its freeze bit is set and its update
 engine is idle. The update engine is busy from the start of a slot whose
-freeze tag is clear until the last coefficient write of that slot.
+freeze tag is clear until the last coefficient write of that slot. Because
+the update engine lags the combiner, the last writes of a slot fall in the
+first cycles of the next slot, and they wait while no slot runs. A freeze
+set while the streams are stopped after an unfrozen slot therefore takes
+effect only once one more slot has started. After reset the update engine
+is idle, so the freeze of reset is in effect at once.
 
 An enabled sideband joins at a beat pair in which every enabled sideband
 presents a start flag. A cross term of a block that is not valid on the other
