@@ -21,47 +21,42 @@ module complex_multiplier
   output logic signed [15:0]                        p_im
 );
 
-  localparam int LOW_WIDTH    = B_WIDTH / 2;
-  localparam int HIGH_WIDTH   = B_WIDTH - LOW_WIDTH;
-  localparam int LOW_PRODUCT  = A_WIDTH + LOW_WIDTH + 1;
-  localparam int HIGH_PRODUCT = A_WIDTH + HIGH_WIDTH;
-  localparam int SUM_WIDTH    = A_WIDTH + B_WIDTH + 1;
+  // b is cut into pieces of at most 6 bits, so that a stage holds a multiplier
+  // of 16 by 6 bits and no long carry chain. The top piece carries the sign.
+
+  localparam int PIECES        = (B_WIDTH + 5) / 6;
+  localparam int PIECE_WIDTH   = B_WIDTH / PIECES;
+  localparam int TOP_WIDTH     = B_WIDTH - (PIECES - 1) * PIECE_WIDTH;
+  localparam int PIECE_BITS    = TOP_WIDTH > PIECE_WIDTH ? TOP_WIDTH : PIECE_WIDTH + 1;
+  localparam int PRODUCT_WIDTH = A_WIDTH + PIECE_BITS;
+  localparam int SUM_WIDTH     = A_WIDTH + B_WIDTH + 1;
 
   // ==========================================================================
   // Partial products
   // ==========================================================================
 
-  // Each real product is split at the middle of b, so that a stage holds a
-  // multiplier of half the width and no long carry chain.
+  logic signed [PIECE_BITS-1:0]    b_re_piece [PIECES];
+  logic signed [PIECE_BITS-1:0]    b_im_piece [PIECES];
+  logic signed [PRODUCT_WIDTH-1:0] re_re [PIECES];
+  logic signed [PRODUCT_WIDTH-1:0] im_im [PIECES];
+  logic signed [PRODUCT_WIDTH-1:0] re_im [PIECES];
+  logic signed [PRODUCT_WIDTH-1:0] im_re [PIECES];
 
-  logic signed [LOW_WIDTH:0]      b_re_low;
-  logic signed [LOW_WIDTH:0]      b_im_low;
-  logic signed [HIGH_WIDTH-1:0]   b_re_high;
-  logic signed [HIGH_WIDTH-1:0]   b_im_high;
+  for (genvar k = 0; k < PIECES; k++) begin : g_piece
+    if (k == PIECES - 1) begin : g_top
+      assign b_re_piece[k] = $signed(b_re[B_WIDTH-1 -: TOP_WIDTH]);
+      assign b_im_piece[k] = $signed(b_im[B_WIDTH-1 -: TOP_WIDTH]);
+    end else begin : g_low
+      assign b_re_piece[k] = $signed({1'b0, b_re[k*PIECE_WIDTH +: PIECE_WIDTH]});
+      assign b_im_piece[k] = $signed({1'b0, b_im[k*PIECE_WIDTH +: PIECE_WIDTH]});
+    end
 
-  assign b_re_low = $signed({1'b0, b_re[LOW_WIDTH-1:0]});
-  assign b_im_low = $signed({1'b0, b_im[LOW_WIDTH-1:0]});
-  assign b_re_high = b_re[B_WIDTH-1:LOW_WIDTH];
-  assign b_im_high = b_im[B_WIDTH-1:LOW_WIDTH];
-
-  logic signed [LOW_PRODUCT-1:0]  re_re_low;
-  logic signed [LOW_PRODUCT-1:0]  im_im_low;
-  logic signed [LOW_PRODUCT-1:0]  re_im_low;
-  logic signed [LOW_PRODUCT-1:0]  im_re_low;
-  logic signed [HIGH_PRODUCT-1:0] re_re_high;
-  logic signed [HIGH_PRODUCT-1:0] im_im_high;
-  logic signed [HIGH_PRODUCT-1:0] re_im_high;
-  logic signed [HIGH_PRODUCT-1:0] im_re_high;
-
-  always_ff @(posedge clk) begin
-    re_re_low <= a_re * b_re_low;
-    im_im_low <= a_im * b_im_low;
-    re_im_low <= a_re * b_im_low;
-    im_re_low <= a_im * b_re_low;
-    re_re_high <= a_re * b_re_high;
-    im_im_high <= a_im * b_im_high;
-    re_im_high <= a_re * b_im_high;
-    im_re_high <= a_im * b_re_high;
+    always_ff @(posedge clk) begin
+      re_re[k] <= a_re * b_re_piece[k];
+      im_im[k] <= a_im * b_im_piece[k];
+      re_im[k] <= a_re * b_im_piece[k];
+      im_re[k] <= a_im * b_re_piece[k];
+    end
   end
 
   // ==========================================================================
@@ -85,16 +80,25 @@ module complex_multiplier
   // Sums
   // ==========================================================================
 
-  logic signed [SUM_WIDTH-1:0] re_re;
-  logic signed [SUM_WIDTH-1:0] im_im;
-  logic signed [SUM_WIDTH-1:0] re_im;
-  logic signed [SUM_WIDTH-1:0] im_re;
+  logic signed [SUM_WIDTH-1:0] re_re_sum;
+  logic signed [SUM_WIDTH-1:0] im_im_sum;
+  logic signed [SUM_WIDTH-1:0] re_im_sum;
+  logic signed [SUM_WIDTH-1:0] im_re_sum;
   logic signed [SUM_WIDTH-1:0] round_constant;
 
-  assign re_re = (SUM_WIDTH'(re_re_high) <<< LOW_WIDTH) + SUM_WIDTH'(re_re_low);
-  assign im_im = (SUM_WIDTH'(im_im_high) <<< LOW_WIDTH) + SUM_WIDTH'(im_im_low);
-  assign re_im = (SUM_WIDTH'(re_im_high) <<< LOW_WIDTH) + SUM_WIDTH'(re_im_low);
-  assign im_re = (SUM_WIDTH'(im_re_high) <<< LOW_WIDTH) + SUM_WIDTH'(im_re_low);
+  always_comb begin
+    re_re_sum = '0;
+    im_im_sum = '0;
+    re_im_sum = '0;
+    im_re_sum = '0;
+    for (int k = 0; k < PIECES; k++) begin
+      re_re_sum += SUM_WIDTH'(re_re[k]) <<< (k * PIECE_WIDTH);
+      im_im_sum += SUM_WIDTH'(im_im[k]) <<< (k * PIECE_WIDTH);
+      re_im_sum += SUM_WIDTH'(re_im[k]) <<< (k * PIECE_WIDTH);
+      im_re_sum += SUM_WIDTH'(im_re[k]) <<< (k * PIECE_WIDTH);
+    end
+  end
+
   assign round_constant = SUM_WIDTH'(1) <<< (SHIFT_MIN - 1 + int'(shift_products));
 
   logic signed [SUM_WIDTH-1:0] sum_re;
@@ -102,13 +106,13 @@ module complex_multiplier
 
   if (CONJUGATE) begin : g_conjugate
     always_ff @(posedge clk) begin
-      sum_re <= re_re + im_im + round_constant;
-      sum_im <= im_re - re_im + round_constant;
+      sum_re <= re_re_sum + im_im_sum + round_constant;
+      sum_im <= im_re_sum - re_im_sum + round_constant;
     end
   end else begin : g_plain
     always_ff @(posedge clk) begin
-      sum_re <= re_re - im_im + round_constant;
-      sum_im <= re_im + im_re + round_constant;
+      sum_re <= re_re_sum - im_im_sum + round_constant;
+      sum_im <= re_im_sum + im_re_sum + round_constant;
     end
   end
 
