@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module apb_master (
+module apb_master
+  import tssb_tb_pkg::*;
+(
   input  logic        pclk,
   input  logic        presetn,
   output logic        psel,
@@ -91,7 +93,7 @@ module apb_master (
     end else if (!pready) begin
       hangs++;
       $display("ERROR apb: no PREADY %0d cycles after the %s of 0x%03x at %0t", cycles,
-               write ? "write" : "read", address, $time);
+               choose(write, "write", "read"), address, $time);
     end else begin
       done      = 1'b1;
       error     = pslverr;

@@ -280,7 +280,7 @@ module tssb_slice_tb;
     bit done;
     apb.transfer(write, address, data, strobes, 1'b0, done, error, read_data);
     if (!done)
-      fail($sformatf("APB %s of 0x%03x did not complete", write ? "write" : "read", address));
+      fail($sformatf("APB %s of 0x%03x did not complete", choose(write, "write", "read"), address));
     if (done && write && !error)
       note_write(address, data, strobes);
   endtask
@@ -637,8 +637,9 @@ module tssb_slice_tb;
     phase++;
     skipped[UPPER] = upper_monitor.skip_to_phase(phase);
     skipped[LOWER] = lower_monitor.skip_to_phase(phase);
-    $display("clk_dsp reset at %0t: %0d upper and %0d lower symbols of phase %0d skipped", $time,
-             skipped[UPPER], skipped[LOWER], phase - 1);
+    if (skipped[UPPER] + skipped[LOWER] > 0)
+      $display("clk_dsp reset at %0t: %0d upper and %0d lower symbols of phase %0d skipped", $time,
+               skipped[UPPER], skipped[LOWER], phase - 1);
   endfunction
 
   // A read that starts in the first pclk cycle after a reset ends, and
@@ -930,9 +931,9 @@ module tssb_slice_tb;
 
     dsp_side = kind != 1;
     apb_side = kind != 0;
-    what     = $sformatf("%s reset of 40 ns at cycle %0d + %0.1f ns of a %s",
-                         kind == 0 ? "clk_dsp" : kind == 1 ? "pclk" : "combined", cycle, offset,
-                         write ? "write" : "read");
+    what     = choose(kind == 0, "clk_dsp", choose(kind == 1, "pclk", "combined"));
+    what     = $sformatf("%s reset of 40 ns at cycle %0d + %0.1f ns of a %s", what, cycle, offset,
+                         choose(write, "write", "read"));
 
     old_step = $urandom() & STEP_MASK;
     new_step = ~old_step & STEP_MASK;

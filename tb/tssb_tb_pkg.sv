@@ -64,6 +64,13 @@ package tssb_tb_pkg;
     logic [9:0] q;
   } symbol_t;
 
+  // A conditional on two literals would pad the shorter one with spaces.
+  function automatic string choose(bit condition, string chosen, string other);
+    if (condition)
+      return chosen;
+    return other;
+  endfunction
+
   function automatic string side_name(int side);
     return side == UPPER ? "upper" : "lower";
   endfunction
