@@ -2,9 +2,9 @@
 // combiner_tb.sv    Unit testbench of the combiner
 // ============================================================================
 
-module combiner_tb
+module combiner_tb;
+
   import tssb_pkg::*;
-;
 
   localparam int MAX_BINS = 1 << 16;
 

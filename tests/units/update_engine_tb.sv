@@ -2,9 +2,9 @@
 // update_engine_tb.sv    Unit testbench of the update engine
 // ============================================================================
 
-module update_engine_tb
+module update_engine_tb;
+
   import tssb_pkg::*;
-;
 
   localparam int MAX_BINS = 1 << 16;
 
