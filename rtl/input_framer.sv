@@ -1,0 +1,245 @@
+// ======================================================================
+// input_framer.sv    Joint block framing of both field inputs
+// ======================================================================
+
+module input_framer (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic       enable_upper,
+  input  logic       enable_lower,
+  input  logic [3:0] buffer_level,
+
+  // Field inputs, registered at the pins
+  input  logic       fe_upper_valid,
+  input  logic       fe_upper_start,
+  input  logic [7:0] fe_upper_i,
+  input  logic [7:0] fe_upper_q,
+  output logic       fe_upper_ready,
+  input  logic       fe_lower_valid,
+  input  logic       fe_lower_start,
+  input  logic [7:0] fe_lower_i,
+  input  logic [7:0] fe_lower_q,
+  output logic       fe_lower_ready,
+
+  // Samples of the block being framed, to both input buffers
+  output logic       write_upper,
+  output logic       write_lower,
+  output logic [5:0] write_index,
+  output logic [7:0] upper_i,
+  output logic [7:0] upper_q,
+  output logic [7:0] lower_i,
+  output logic [7:0] lower_q,
+
+  // Completed block pair with its tags, and a dropped one
+  output logic       commit,
+  output logic       commit_valid_upper,
+  output logic       commit_valid_lower,
+  output logic       block_dropped
+);
+
+  // ====================================================================
+  // Pin registers
+  // ====================================================================
+
+  logic       upper_valid_pin;
+  logic       upper_start_pin;
+  logic [7:0] upper_i_pin;
+  logic [7:0] upper_q_pin;
+  logic       lower_valid_pin;
+  logic       lower_start_pin;
+  logic [7:0] lower_i_pin;
+  logic [7:0] lower_q_pin;
+
+  always_ff @(posedge clk) begin
+    upper_valid_pin <= fe_upper_valid;
+    upper_start_pin <= fe_upper_start;
+    upper_i_pin     <= fe_upper_i;
+    upper_q_pin     <= fe_upper_q;
+    lower_valid_pin <= fe_lower_valid;
+    lower_start_pin <= fe_lower_start;
+    lower_i_pin     <= fe_lower_i;
+    lower_q_pin     <= fe_lower_q;
+  end
+
+  // ====================================================================
+  // Beats seen in this cycle
+  // ====================================================================
+
+  // offered is the ready that was at the pin for the beat now in the pin
+  // registers, and beat_active the enables that went with it.
+  logic       active_upper;
+  logic       active_lower;
+  logic       offered_upper;
+  logic       offered_lower;
+  logic       beat_active_upper;
+  logic       beat_active_lower;
+  logic       transfer_upper;
+  logic       transfer_lower;
+  logic       start_upper;
+  logic       start_lower;
+  logic       any_beat;
+  logic       pair;
+  logic       any_start;
+  logic       all_start;
+
+  assign transfer_upper = upper_valid_pin & offered_upper;
+  assign transfer_lower = lower_valid_pin & offered_lower;
+  assign start_upper    = transfer_upper & upper_start_pin;
+  assign start_lower    = transfer_lower & lower_start_pin;
+  assign any_beat       = transfer_upper | transfer_lower;
+  assign any_start      = start_upper | start_lower;
+  assign pair           = any_beat && transfer_upper == beat_active_upper && transfer_lower == beat_active_lower;
+  assign all_start      = pair && start_upper == beat_active_upper && start_lower == beat_active_lower;
+
+  // ====================================================================
+  // Framing state
+  // ====================================================================
+
+  logic       in_block;
+  logic       expect_start;
+  logic [5:0] beat_index;
+  logic       block_active_upper;
+  logic       block_active_lower;
+  logic       active_changed;
+  logic       begin_block;
+  logic       take_beat;
+  logic       drop;
+  logic       last_beat;
+  logic       in_block_next;
+  logic       block_done_next;
+  logic [5:0] index_next;
+
+  assign active_changed = beat_active_upper != block_active_upper || beat_active_lower != block_active_lower;
+  assign last_beat      = beat_index == 6'd63;
+
+  // A pair with start on every active sideband always begins a block,
+  // also where it ends the previous one as a fault.
+  always_comb begin
+    begin_block = 1'b0;
+    take_beat   = 1'b0;
+    drop        = 1'b0;
+    if (in_block) begin
+      if (active_changed || (any_beat && (!pair || any_start))) begin
+        drop        = 1'b1;
+        begin_block = all_start;
+      end else begin
+        take_beat = pair;
+      end
+    end else if (expect_start) begin
+      begin_block = all_start;
+      drop        = any_beat && !all_start;
+    end else begin
+      begin_block = all_start;
+    end
+  end
+
+  assign block_done_next = take_beat && last_beat;
+  assign in_block_next   = begin_block || (in_block && !drop && !block_done_next);
+
+  always_comb begin
+    if (begin_block)
+      index_next = 6'd1;
+    else if (take_beat)
+      index_next = beat_index + 6'd1;
+    else
+      index_next = beat_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_block     <= 1'b0;
+      expect_start <= 1'b0;
+      beat_index   <= 6'd0;
+    end else begin
+      in_block <= in_block_next;
+      if (begin_block || drop)
+        expect_start <= 1'b0;
+      else if (block_done_next)
+        expect_start <= 1'b1;
+      beat_index <= index_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_block) begin
+      block_active_upper <= beat_active_upper;
+      block_active_lower <= beat_active_lower;
+    end
+  end
+
+  // ====================================================================
+  // Ready
+  // ====================================================================
+
+  // The ready set at this edge governs the beat after the one that the
+  // pin registers take at it. That beat needs a free buffer block beyond
+  // the committed ones, the commit in flight and the block in progress,
+  // unless it cannot begin a block. It cannot while more than one beat of
+  // the current block is due, or when only the last one is due and the
+  // ready now at the pins is low, so that no beat is in flight.
+  logic [3:0] occupied;
+  logic       ready_now;
+  logic       room;
+
+  assign occupied  = buffer_level + {3'd0, commit} + {3'd0, in_block_next || block_done_next};
+  assign ready_now = fe_upper_ready | fe_lower_ready;
+  assign room      = (in_block_next && (index_next != 6'd63 || !ready_now)) || occupied < 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fe_upper_ready    <= 1'b0;
+      fe_lower_ready    <= 1'b0;
+      active_upper      <= 1'b0;
+      active_lower      <= 1'b0;
+      offered_upper     <= 1'b0;
+      offered_lower     <= 1'b0;
+      beat_active_upper <= 1'b0;
+      beat_active_lower <= 1'b0;
+    end else begin
+      fe_upper_ready    <= room & enable_upper;
+      fe_lower_ready    <= room & enable_lower;
+      active_upper      <= enable_upper;
+      active_lower      <= enable_lower;
+      offered_upper     <= fe_upper_ready;
+      offered_lower     <= fe_lower_ready;
+      beat_active_upper <= active_upper;
+      beat_active_lower <= active_lower;
+    end
+  end
+
+  // ====================================================================
+  // Outputs to the input buffers
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_upper   <= 1'b0;
+      write_lower   <= 1'b0;
+      commit        <= 1'b0;
+      block_dropped <= 1'b0;
+    end else begin
+      write_upper   <= (begin_block || take_beat) && beat_active_upper;
+      write_lower   <= (begin_block || take_beat) && beat_active_lower;
+      commit        <= block_done_next;
+      block_dropped <= drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_block || take_beat) begin
+      write_index <= begin_block ? 6'd0 : beat_index;
+      upper_i     <= upper_i_pin;
+      upper_q     <= upper_q_pin;
+      lower_i     <= lower_i_pin;
+      lower_q     <= lower_q_pin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_done_next) begin
+      commit_valid_upper <= block_active_upper;
+      commit_valid_lower <= block_active_lower;
+    end
+  end
+
+endmodule
