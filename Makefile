@@ -1,0 +1,180 @@
+# ======================================================================
+# Makefile    Build stages of the receiver slice
+# ======================================================================
+
+SHELL := /bin/bash
+empty :=
+space := $(empty) $(empty)
+
+DESIGN_JSON ?= design.json
+BUILD       ?= build
+LANES       ?= 2
+THREADS     ?= 8
+
+export DESIGN_TOP     := $(shell python3 flow/design_info.py $(DESIGN_JSON) top)
+export DESIGN_FILES   := $(shell python3 flow/design_info.py $(DESIGN_JSON) files)
+export DESIGN_INC     := $(shell python3 flow/design_info.py $(DESIGN_JSON) inc)
+export DESIGN_DEFINES := $(shell python3 flow/design_info.py $(DESIGN_JSON) defines)
+export FLOW_THREADS   := $(THREADS)
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+VT_NAMES := LVT RVT SLVT
+VT_TAGS  := L R SL
+MACROS   := fakeram7_256x32 fakeram_32x46 fakeregfile_64x64 fakeregfile_128x64
+
+lib_set = $(foreach vt,$(VT_NAMES), \
+            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export LIB_FILES       := $(strip $(call lib_set,SS))
+export MACRO_LIB_FILES := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS         := $(foreach tag,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export MACRO_LEFS      := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+export PLATFORM_DIR
+export SDC_HELPER_DIR  := /opt/signoff
+
+# The platform's small-drive cells crowd pin access. DFFHQx4 and the
+# other flops below have no scan twin, so plain flops map to DFFHQN*
+# and are swapped to SDFH* after the floorplan.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                         DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+SDC_FUNC ?= constraints/tssb_slice_func.sdc
+export FLOW_SDC := $(abspath $(SDC_FUNC))
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_DIR := $(BUILD)/synth$(if $(filter 2,$(LANES)),,_lanes$(LANES))
+NETLIST   := $(SYNTH_DIR)/$(DESIGN_TOP).v
+export SYNTH_SDC := $(FLOW_SDC)
+
+SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_SDC) $(TOOL_FILES) \
+                LANES=$(LANES) DONT_USE=$(subst $(space),_,$(DONT_USE_CELLS)) \
+                EFFORT=$(SYNTH_EFFORT) LEAK=$(SYNTH_LEAK_PRICE)
+
+.PHONY: FORCE $(addprefix stage-,$(STAGES)) synth synth-counts floorplan place timing picture check-floorplan clean-flow
+FORCE:
+
+synth: $(NETLIST)
+
+$(NETLIST): $(SYNTH_DIR)/.stamp
+	@echo "== synthesis LANES=$(LANES) -> $(SYNTH_DIR)"
+	@start=$$(date +%s); \
+	$(call run_synth,$(SYNTH_DIR),$(LANES)); \
+	echo $$(( $$(date +%s) - start )) > $(SYNTH_DIR)/seconds
+	@python3 flow/vt_mix.py $@ | tee $(SYNTH_DIR)/vt_mix.txt
+
+$(SYNTH_DIR)/.stamp: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@python3 flow/stamp.py $@ $(SYNTH_INPUTS)
+
+# Cell counts at both lane settings
+synth-counts:
+	$(MAKE) synth LANES=2
+	$(MAKE) synth LANES=1
+	@grep -H . $(BUILD)/synth/vt_mix.txt $(BUILD)/synth_lanes1/vt_mix.txt
+
+# ----------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------
+
+FLOW_DIR := $(BUILD)/flow
+export FLOW_BUILD := $(abspath $(FLOW_DIR))
+export FLOW_NETLIST := $(abspath $(NETLIST))
+
+STAGES := 2_1_floorplan 2_2_scan 2_3_macros 2_4_tap 2_5_pdn 2_6_pins \
+          3_1_global_place 3_2_detail_place
+
+script_2_1_floorplan    := flow/floorplan.tcl
+script_2_2_scan         := flow/scan_swap.tcl
+script_2_3_macros       := flow/macro_place.tcl
+script_2_4_tap          := flow/tap.tcl
+script_2_5_pdn          := flow/pdn.tcl
+script_2_6_pins         := flow/pin_place.tcl
+script_3_1_global_place := flow/global_place.tcl
+script_3_2_detail_place := flow/detail_place.tcl
+
+extra_3_1_global_place  := flow/scan_stitch.tcl
+
+COMMON_STAGE_INPUTS := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(TOOL_FILES) \
+                       THREADS=$(THREADS)
+
+STAGE_INPUTS := $(NETLIST) $(patsubst %,$(FLOW_DIR)/%.odb,$(filter-out $(lastword $(STAGES)),$(STAGES)))
+
+define stage_rules
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/.stamp/$(1)
+	@echo "== $(1)"
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@start=$$$$(date +%s); \
+	STAGE=$(1) PREVIOUS=$(abspath $(2)) $(call run_pnr,$(script_$(1)),$(FLOW_DIR)/logs/$(1).log); \
+	echo $$$$(( $$$$(date +%s) - start )) > $(FLOW_DIR)/logs/$(1).seconds
+
+$(FLOW_DIR)/.stamp/$(1): $(2) FORCE
+	@python3 flow/stamp.py $$@ $(2) $(script_$(1)) $(extra_$(1)) $(COMMON_STAGE_INPUTS)
+endef
+
+$(foreach i,$(shell seq 1 $(words $(STAGES))), \
+  $(eval $(call stage_rules,$(word $(i),$(STAGES)),$(word $(i),$(STAGE_INPUTS)))))
+
+floorplan: $(FLOW_DIR)/2_6_pins.odb
+place: $(FLOW_DIR)/3_2_detail_place.odb
+
+# ----------------------------------------------------------------------
+# Reports, picture and checks
+# ----------------------------------------------------------------------
+
+TIMING_REPORT := $(FLOW_DIR)/reports/3_timing.txt
+
+timing: $(TIMING_REPORT)
+
+$(TIMING_REPORT): $(FLOW_DIR)/.stamp/3_timing
+	@echo "== placed timing"
+	@STAGE=3_timing PREVIOUS=$(abspath $(FLOW_DIR)/3_2_detail_place.odb) \
+	  $(call run_pnr,flow/report_timing.tcl,$(FLOW_DIR)/logs/3_timing.log)
+	@grep -E "^(wns|tns|worst hold)" $@ || true
+
+$(FLOW_DIR)/.stamp/3_timing: $(FLOW_DIR)/3_2_detail_place.odb FORCE
+	@python3 flow/stamp.py $@ $(FLOW_DIR)/3_2_detail_place.odb flow/report_timing.tcl $(COMMON_STAGE_INPUTS)
+
+PICTURE := $(FLOW_DIR)/placed.png
+
+picture: $(PICTURE)
+
+doc/images/placed.png: $(PICTURE)
+	mkdir -p doc/images
+	cp $(PICTURE) $@
+
+$(PICTURE): $(FLOW_DIR)/3_2_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_WIDTH=2700 DEF=$(abspath $(FLOW_DIR)/3_2_detail_place.def) \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	convert $@ -resize 900x -colors 64 $@
+
+check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
+	python3 checks/check_floorplan.py \
+	  --def $(FLOW_DIR)/3_2_detail_place.def --start-def $(FLOW_DIR)/2_6_pins.def \
+	  --settings flow/settings.tcl --netlist $(NETLIST) \
+	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS))
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+$(addprefix stage-,$(STAGES)): stage-%: $(FLOW_DIR)/%.odb

@@ -1,0 +1,113 @@
+# ======================================================================
+# settings.tcl    Floorplan, grid and placement settings by stage
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Bounding box 1.6:1, the notch takes the northeast 40% x 50%.
+set outline_aspect        1.6
+set notch_width_share     0.40
+set notch_height_share    0.50
+set target_utilization    0.62
+set core_margin           1.08
+set notch_spacing         0.1
+
+# Fixed die size in um once known (empty: sized from the netlist).
+set die_width             {}
+set die_height            {}
+
+set site_name             asap7sc7p5t
+set row_height            0.27
+set site_width            0.054
+
+# ----------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------
+
+# M1 stays inside the cells, as on the platform
+set signal_layers         M2-M7
+set clock_layers          M4-M7
+set supply_only_layers    {M8 M9}
+set all_layers            {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_enable_port      scan_en
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+set scan_chain_count      8
+set scan_flop_map         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# Instance name patterns that tell the sidebands and the macro roles.
+set sideband_patterns     {upper *upper* lower *lower*}
+set macro_roles {
+    input_buffer   fakeram7_256x32    *
+    dispersion     fakeram_32x46      *
+    spectra        fakeregfile_128x64 *
+    mirror         fakeregfile_64x64  *mirror*
+    coef_a         fakeregfile_64x64  *coef*a*
+    coef_b         fakeregfile_64x64  *coef*b*
+}
+set macro_orientations    {R0 MY}
+
+# Keep-out around each macro, and the logic channel between the pin
+# edges of a pair: 14 um of rows with taps plus the two keep-outs.
+set macro_halo            2.16
+set macro_channel         18.36
+set macro_gap             2.16
+
+# Combiner macros straddle the junction of the legs, at this share of
+# the north leg's width from the west edge.
+set junction_x_share      0.40
+
+# Strip between the input buffers and the notch edge for the framers
+set framer_strip          15.12
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+# The kit's rule is 30 um from a tap along each well; tapcell puts one
+# every two distances in a row, staggered by row.
+set tap_cell              TAPCELL_ASAP7_75t_R
+set tap_distance          25
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set rail_width            0.018
+set m5_strap              {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set m6_strap              {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap              {width 0.544 spacing 0.256 pitch 21.6 offset 3.0}
+set m8_strap              {width 1.6   spacing 2.4   pitch 8.0  offset 2.0}
+set m9_strap              {width 1.6   spacing 2.4   pitch 8.0  offset 2.0}
+
+# Cut pitches that keep the V6 and V8 arrays legal under the kit's deck
+set cut_pitch_m6_m7       0.078
+set cut_pitch_m8_m9       0.114
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+set pin_depth             0.3
+set pin_pitch             0.384
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density         0.70
+set timing_derate_late    1.05
+set timing_derate_early   0.95

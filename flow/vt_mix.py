@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+# ======================================================================
+# vt_mix.py    Cell count and Vt mix of a gate netlist
+# ======================================================================
+import collections
+import re
+import sys
+
+CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL))\s+\S+\s*\(")
+MACRO = re.compile(r"^\s*(fakeram\w+|fakeregfile\w+)\s+\S+\s*\(")
+
+counts = collections.Counter()
+flops = 0
+macros = 0
+with open(sys.argv[1]) as handle:
+    for line in handle:
+        match = CELL.match(line)
+        if match:
+            counts[match.group(2)] += 1
+            if re.match(r"(DFF|SDF)", match.group(1)):
+                flops += 1
+        elif MACRO.match(line):
+            macros += 1
+
+total = sum(counts.values())
+if total == 0:
+    sys.exit(f"vt_mix.py: no ASAP7 cells in {sys.argv[1]}")
+print(f"cells {total} flops {flops} macros {macros}")
+for tag, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")):
+    print(f"{name} {counts[tag]} {100.0 * counts[tag] / total:.1f}%")
