@@ -13,6 +13,9 @@
     "rtl/input_framer.sv",
     "rtl/input_buffer.sv",
     "rtl/slot_sequencer.sv",
+    "rtl/complex_multiplier.sv",
+    "rtl/fft_twiddle.sv",
+    "rtl/fft_butterfly.sv",
     "rtl/fft64.sv",
     "rtl/spectrum_store.sv",
     "rtl/combiner.sv",
