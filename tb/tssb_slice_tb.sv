@@ -203,9 +203,10 @@ module tssb_slice_tb;
   // Register shadows
   // ====================================================================
 
-  logic [31:0] control_shadow = CONTROL_RESET;
-  logic [31:0] step_shadow    = STEP_RESET;
-  int          control_age    = 0;
+  logic [31:0] control_shadow   = CONTROL_RESET;
+  logic [31:0] step_shadow      = STEP_RESET;
+  int          control_age      = 0;
+  bit          control_changing = 1'b0;
 
   function automatic void set_control(logic [31:0] value);
     control_shadow = value & CONTROL_MASK;
@@ -252,7 +253,7 @@ module tssb_slice_tb;
       else fail($sformatf("dm valid high %0d cycles into a clk_dsp reset", dsp_reset_cycles));
     end
 
-    if (dsp_rst_n && control_age >= 8) begin
+    if (dsp_rst_n && !control_changing && control_age >= 8) begin
       assert (control_shadow[ENABLE_UPPER_BIT] || !fe_upper_ready)
       else fail("fe_upper_ready high while the upper sideband is disabled");
       assert (control_shadow[ENABLE_LOWER_BIT] || !fe_lower_ready)
@@ -278,7 +279,11 @@ module tssb_slice_tb;
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         input logic [3:0] strobes, output bit error, output logic [31:0] read_data);
     bit done;
+
+    // CONTROL changes in clk_dsp before the write completes
+    control_changing = write && {address[11:2], 2'b00} == CONTROL_ADDRESS;
     apb.transfer(write, address, data, strobes, 1'b0, done, error, read_data);
+    control_changing = 1'b0;
     if (!done)
       fail($sformatf("APB %s of 0x%03x did not complete", choose(write, "write", "read"), address));
     if (done && write && !error)
@@ -638,8 +643,8 @@ module tssb_slice_tb;
     skipped[UPPER] = upper_monitor.skip_to_phase(phase);
     skipped[LOWER] = lower_monitor.skip_to_phase(phase);
     if (skipped[UPPER] + skipped[LOWER] > 0)
-      $display("clk_dsp reset at %0t: %0d upper and %0d lower symbols of phase %0d skipped", $time,
-               skipped[UPPER], skipped[LOWER], phase - 1);
+      $display("clk_dsp reset at %0t: %0d upper and %0d lower expected symbols skipped", $time,
+               skipped[UPPER], skipped[LOWER]);
   endfunction
 
   // A read that starts in the first pclk cycle after a reset ends, and
@@ -983,9 +988,7 @@ module tssb_slice_tb;
   task automatic run_reset_min();
     int          stop;
     int          length;
-    logic [31:0] data;
-    bit          error;
-    bit          done;
+    int          taken;
 
     // from a random start state, both resets together
     power_up(MIN_RESET_NS);
@@ -1013,8 +1016,9 @@ module tssb_slice_tb;
     upper_monitor.clear();
     lower_monitor.clear();
     expect_symbols(0, prefix_blocks - 3);
-    play(block_entry(5), 1'b1);
-    while (source.beats[UPPER] < 64 * 3 + 20)
+    taken = source.beats[UPPER];
+    play(stop, 1'b1);
+    while (source.beats[UPPER] < taken + 64 * 5 + 37)
       @(negedge clk_dsp);
     dsp_rst_n = 1'b0;
     #(MIN_RESET_NS);
@@ -1027,9 +1031,10 @@ module tssb_slice_tb;
 
     // the same blocks again, with a pclk reset alone in mid-stream
     expect_symbols(0, prefix_blocks - 3);
+    taken = source.beats[UPPER];
     fork
       begin
-        while (source.beats[UPPER] < 64 * 2 + 10)
+        while (source.beats[UPPER] < taken + 64 * 2 + 10)
           @(negedge clk_dsp);
         presetn = 1'b0;
         #(MIN_RESET_NS);

@@ -19,6 +19,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Slot length in clk_dsp cycles, by lane count
 SLOT_CYCLES = {2: 64, 1: 128}
 
+# Kit cells that the RTL instantiates, from the platform's own models
+KIT_CELLS = os.path.expandvars("$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+
 WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
             "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
 
@@ -42,7 +45,7 @@ def build(design, models, lanes, folder, jobs):
     command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale") or "1ns/1ps",
                *WARNINGS, "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", bench["top"], "-o", "bench", "--Mdir", os.path.join(folder, "obj"),
-               "-j", str(jobs), *defines, *sources]
+               "-j", str(jobs), *defines, "-v", KIT_CELLS, *sources]
     log = os.path.join(folder, "build.log")
     started = time.time()
     with open(log, "w") as handle:
