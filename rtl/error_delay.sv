@@ -130,13 +130,14 @@ module error_delay #(
     zero <= ahead_position < 6'd16 || (TICKS == 2 && ahead_relative[0]);
   end
 
-  logic signed [19:0] window [TAPS];
+  logic signed [19:0] window [2**SELECT_BITS];
   logic signed [19:0] chosen;
   logic signed [9:0]  chosen_re;
   logic signed [9:0]  chosen_im;
 
-  for (genvar i = 0; i < TAPS; i++) begin : g_window
-    assign window[i] = line[LOW_DEPTH + i];
+  // Taps past the deepest one are never chosen and repeat it
+  for (genvar i = 0; i < 2**SELECT_BITS; i++) begin : g_window
+    assign window[i] = line[(i < TAPS) ? LOW_DEPTH + i : HIGH_DEPTH];
   end
 
   assign chosen = window[tap];

@@ -865,6 +865,210 @@ module tssb_slice
       .new_c2_im(new_coefficients[1][63:48])
     );
 
+  end else begin : g_shared_lane
+
+    // One lane serves the upper sideband in the even ticks of each unit and
+    // the lower sideband in the odd ones.
+
+    logic forward_clock;
+    logic inverse_clock;
+    logic error_clock;
+    logic update_clock;
+
+    clock_gate u_clock_gate_forward (
+      .clk        (clk_dsp),
+      .enable     (|forward_enable),
+      .test_enable(scan_en),
+      .gated_clk  (forward_clock)
+    );
+
+    clock_gate u_clock_gate_inverse (
+      .clk        (clk_dsp),
+      .enable     (|inverse_enable),
+      .test_enable(scan_en),
+      .gated_clk  (inverse_clock)
+    );
+
+    clock_gate u_clock_gate_error (
+      .clk        (clk_dsp),
+      .enable     (|error_enable),
+      .test_enable(scan_en),
+      .gated_clk  (error_clock)
+    );
+
+    clock_gate u_clock_gate_update (
+      .clk        (clk_dsp),
+      .enable     (|update_enable),
+      .test_enable(scan_en),
+      .gated_clk  (update_clock)
+    );
+
+    // Sideband of the value presented at this tick
+    logic [CYCLE_BITS-1:0] forward_relative;
+    logic [CYCLE_BITS-1:0] error_relative;
+    logic                  forward_lower;
+    logic                  error_lower;
+
+    assign forward_relative = slot_cycle - CYCLE_BITS'(FORWARD_START % SLOT);
+    assign error_relative = slot_cycle - CYCLE_BITS'(ERROR_START % SLOT);
+    assign forward_lower = forward_relative[0];
+    assign error_lower = error_relative[0];
+
+    // ------------------------------------------------------------------------
+    // Forward transform
+    // ------------------------------------------------------------------------
+
+    logic signed [15:0] forward_out_re;
+    logic signed [15:0] forward_out_im;
+
+    fft64 #(
+      .INVERSE (0),
+      .CHANNELS(2)
+    ) u_forward_fft (
+      .clk      (forward_clock),
+      .reset    (dsp_reset),
+      .in_first (forward_first),
+      .in_re    (forward_lower ? input_re[1] : input_re[0]),
+      .in_im    (forward_lower ? input_im[1] : input_im[0]),
+      .out_first(),
+      .out_re   (forward_out_re),
+      .out_im   (forward_out_im)
+    );
+
+    assign forward_re[0] = forward_out_re;
+    assign forward_im[0] = forward_out_im;
+    assign forward_re[1] = forward_out_re;
+    assign forward_im[1] = forward_out_im;
+
+    // ------------------------------------------------------------------------
+    // Combiner
+    // ------------------------------------------------------------------------
+
+    logic        own;
+    logic [63:0] own_word;
+    logic [63:0] other_word;
+    logic [31:0] combine_own;
+    logic [31:0] combine_mirror;
+    logic [31:0] combine_other;
+    logic [45:0] dispersion_word;
+    logic [21:0] combine_dispersion;
+    logic [63:0] coefficient_word;
+    logic signed [15:0] y_re;
+    logic signed [15:0] y_im;
+
+    assign own = combine_sideband;
+    assign own_word = own ? mirror_read_data[1] : mirror_read_data[0];
+    assign other_word = own ? mirror_read_data[0] : mirror_read_data[1];
+    assign combine_own = word_half(own_word, combine_own_high);
+    assign combine_other = word_half(other_word, combine_own_high);
+    assign combine_mirror = word_half(other_word, combine_mirror_high);
+    assign dispersion_word = own ? dispersion_read_data[1] : dispersion_read_data[0];
+    assign combine_dispersion = combine_own_high ? dispersion_word[43:22] : dispersion_word[21:0];
+    assign coefficient_word = own ? coefficient_a_read_data[1] : coefficient_a_read_data[0];
+
+    combiner u_combiner (
+      .clk             (slot_clock[0]),
+      .own_re          (combine_own[15:0]),
+      .own_im          (combine_own[31:16]),
+      .mirror_re       (combine_mirror[15:0]),
+      .mirror_im       (combine_mirror[31:16]),
+      .other_re        (combine_other[15:0]),
+      .other_im        (combine_other[31:16]),
+      .dispersion_re   (combine_dispersion[10:0]),
+      .dispersion_im   (combine_dispersion[21:11]),
+      .dispersion_shift(dispersion_word[45:44]),
+      .c1_re           (coefficient_word[15:0]),
+      .c1_im           (coefficient_word[31:16]),
+      .c2_re           (coefficient_word[47:32]),
+      .c2_im           (coefficient_word[63:48]),
+      .other_valid     (other_valid[own]),
+      .y_re            (y_re),
+      .y_im            (y_im)
+    );
+
+    // ------------------------------------------------------------------------
+    // Inverse transform
+    // ------------------------------------------------------------------------
+
+    logic signed [15:0] inverse_out_re;
+    logic signed [15:0] inverse_out_im;
+
+    fft64 #(
+      .INVERSE (1),
+      .CHANNELS(2)
+    ) u_inverse_fft (
+      .clk      (inverse_clock),
+      .reset    (dsp_reset),
+      .in_first (inverse_first),
+      .in_re    (y_re),
+      .in_im    (y_im),
+      .out_first(),
+      .out_re   (inverse_out_re),
+      .out_im   (inverse_out_im)
+    );
+
+    assign inverse_re[0] = inverse_out_re;
+    assign inverse_im[0] = inverse_out_im;
+    assign inverse_re[1] = inverse_out_re;
+    assign inverse_im[1] = inverse_out_im;
+
+    // ------------------------------------------------------------------------
+    // Error transform and update engine
+    // ------------------------------------------------------------------------
+
+    logic signed [15:0] error_bin_re;
+    logic signed [15:0] error_bin_im;
+
+    fft64 #(
+      .INVERSE (0),
+      .CHANNELS(2)
+    ) u_error_fft (
+      .clk      (error_clock),
+      .reset    (dsp_reset),
+      .in_first (error_first),
+      .in_re    (error_lower ? grid_re[1] : grid_re[0]),
+      .in_im    (error_lower ? grid_im[1] : grid_im[0]),
+      .out_first(),
+      .out_re   (error_bin_re),
+      .out_im   (error_bin_im)
+    );
+
+    logic        target;
+    logic [63:0] update_spectrum;
+    logic [31:0] update_mirror;
+    logic [31:0] update_other;
+    logic [63:0] update_coefficients;
+    logic [63:0] new_word;
+
+    // The update of a sideband reads the spectra of the other one
+    assign target = update_sideband;
+    assign update_spectrum = spectra_read_data[!target][spectra_macro];
+    assign update_mirror = word_half(update_spectrum, update_mirror_high);
+    assign update_other = word_half(update_spectrum, update_own_high);
+    assign update_coefficients = target ? coefficient_b_read_data[1] : coefficient_b_read_data[0];
+
+    update_engine u_update_engine (
+      .clk      (update_clock),
+      .error_re (error_bin_re),
+      .error_im (error_bin_im),
+      .mirror_re(update_mirror[15:0]),
+      .mirror_im(update_mirror[31:16]),
+      .other_re (update_other[15:0]),
+      .other_im (update_other[31:16]),
+      .c1_re    (update_coefficients[15:0]),
+      .c1_im    (update_coefficients[31:16]),
+      .c2_re    (update_coefficients[47:32]),
+      .c2_im    (update_coefficients[63:48]),
+      .step     (update_step[target]),
+      .new_c1_re(new_word[15:0]),
+      .new_c1_im(new_word[31:16]),
+      .new_c2_re(new_word[47:32]),
+      .new_c2_im(new_word[63:48])
+    );
+
+    assign new_coefficients[0] = new_word;
+    assign new_coefficients[1] = new_word;
+
   end
 
   // ==========================================================================

@@ -172,13 +172,13 @@ def rules_program(seed, rule_model):
 # Bench
 # ======================================================================
 
-def build(folder, jobs):
+def build(folder, jobs, lanes):
     sources = [os.path.join(ROOT, "sim", f"{name}.v") for name in MODELS]
     sources += [os.path.join(ROOT, "rtl", f"{name}.sv") for name in RTL]
     sources.append(os.path.join(ROOT, "tests", "integration", "smoke_tb.sv"))
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-TIMESCALEMOD", "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", "smoke_tb", "-o", "smoke", "--Mdir", os.path.join(folder, "obj"),
+               "--top-module", "smoke_tb", f"-GLANES={lanes}", "-o", "smoke", "--Mdir", os.path.join(folder, "obj"),
                "-j", str(jobs), "-v", KIT_CELLS, *sources]
     log = os.path.join(folder, "build.log")
     with open(log, "w") as handle:
@@ -242,13 +242,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=2)
     parser.add_argument("--spec-rule", action="store_true",
                         help="check the rule run against the unchanged model, which must fail")
     arguments = parser.parse_args()
 
-    folder = os.path.join(ROOT, "build", "rtl_top")
+    folder = os.path.join(ROOT, "build", "rtl_top", f"lanes{arguments.lanes}")
     os.makedirs(folder, exist_ok=True)
-    binary = build(folder, arguments.jobs)
+    binary = build(folder, arguments.jobs, arguments.lanes)
 
     plain = plain_program(arguments.seed)
     passed = compare("plain", plain, run(binary, folder, "plain", plain))

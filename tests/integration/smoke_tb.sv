@@ -2,7 +2,9 @@
 // smoke_tb.sv    Program-driven smoke bench of the slice top
 // ============================================================================
 
-module smoke_tb;
+module smoke_tb #(
+  parameter int LANES = 2
+);
 
   // ==========================================================================
   // Clocks and resets
@@ -52,7 +54,7 @@ module smoke_tb;
   logic [7:0]  scan_out;
 
   tssb_slice #(
-    .LANES(2)
+    .LANES(LANES)
   ) dut (
     .clk_dsp       (clk_dsp),
     .pclk          (pclk),
