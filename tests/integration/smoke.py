@@ -206,8 +206,18 @@ def signed(text, width):
     return model.to_signed(int(text, 16), width)
 
 
-def compare(name, program, log):
+def compare(name, program, log, closed_slots=0, slot=64):
     failures = []
+
+    # A frozen upper sideband closes its error transform and update engine
+    # for exactly the frozen slots, and no other gate.
+    gates = {int(f[1]): (int(f[2]), int(f[3])) for f in log if f[0] == "G"}
+    for unit, label in enumerate(("forward", "inverse", "error", "update")):
+        upper, lower = gates[unit]
+        wanted = closed_slots * slot if label in ("error", "update") else 0
+        if lower - upper != wanted:
+            failures.append(f"{label} gate open {upper} cycles upper, {lower} lower, "
+                            f"expected a difference of {wanted}")
 
     accesses = [" ".join(fields) for fields in log if fields[0] in "WR"]
     if len(accesses) != len(program.expected):
@@ -232,6 +242,8 @@ def compare(name, program, log):
     symbols = sum(len(program.model.outputs[s]) for s in model.SIDEBANDS)
     print(f"{name}: {slots} slots ({gapped} after a gap), {cycles} cycles, {symbols} symbols, "
           f"{updates} coefficient updates, {len(program.expected)} APB accesses")
+    print(f"{name}: gates open (upper, lower) " +
+          ", ".join(f"{label} {gates[unit]}" for unit, label in enumerate(("forward", "inverse", "error", "update"))))
     for failure in failures[:12]:
         print(f"  {failure}")
     print(f"{name}: {'FAIL' if failures else 'PASS'}")
@@ -255,7 +267,8 @@ def main():
     passed = compare("plain", plain, run(binary, folder, "plain", plain))
     rule_model = model.Slice() if arguments.spec_rule else ScheduleSlice()
     rules = rules_program(arguments.seed + 1, rule_model)
-    passed &= compare("rules", rules, run(binary, folder, "rules", rules))
+    passed &= compare("rules", rules, run(binary, folder, "rules", rules), closed_slots=6,
+                      slot=64 * (3 - arguments.lanes))
     sys.exit(0 if passed else 1)
 
 

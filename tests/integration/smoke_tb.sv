@@ -123,6 +123,26 @@ module smoke_tb #(
     running_before <= dut.u_sequencer.slot_tick;
   end
 
+  // Cycles in which each gate was open outside reset, upper then lower
+  int open_cycles [4][2];
+
+  initial begin
+    for (int unit = 0; unit < 4; unit++) begin
+      open_cycles[unit] = '{0, 0};
+    end
+  end
+
+  always @(negedge clk_dsp) begin
+    if (!dut.dsp_reset) begin
+      for (int s = 0; s < 2; s++) begin
+        open_cycles[0][s] += int'(dut.forward_enable[s]);
+        open_cycles[1][s] += int'(dut.inverse_enable[s]);
+        open_cycles[2][s] += int'(dut.error_enable[s]);
+        open_cycles[3][s] += int'(dut.update_enable[s]);
+      end
+    end
+  end
+
   // ==========================================================================
   // APB master
   // ==========================================================================
@@ -247,6 +267,9 @@ module smoke_tb #(
     end
 
     $fdisplay(log_file, "S %0d %0d %0d", slots, gapped, cycle);
+    for (int unit = 0; unit < 4; unit++) begin
+      $fdisplay(log_file, "G %0d %0d %0d", unit, open_cycles[unit][0], open_cycles[unit][1]);
+    end
     $fclose(log_file);
     $finish;
   end
