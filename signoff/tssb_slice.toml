@@ -53,7 +53,6 @@ model = ["sim/fakeregfile_128x64.v"]
 scheme = "synchroniser"
 from   = ["u_apb*"]
 to     = ["u_regs*u_request_sync*"]
-modes  = ["func"]
 reason = "four-phase request of the APB handshake"
 
 # Acknowledge back into pclk
@@ -61,7 +60,6 @@ reason = "four-phase request of the APB handshake"
 scheme = "synchroniser"
 from   = ["u_regs*"]
 to     = ["u_apb*u_ack_sync*"]
-modes  = ["func"]
 reason = "four-phase acknowledge of the APB handshake"
 
 # Raw clk_dsp reset seen by the APB side
@@ -69,20 +67,17 @@ reason = "four-phase acknowledge of the APB handshake"
 scheme = "synchroniser"
 from   = ["dsp_rst_n"]
 to     = ["u_dsp_reset_pclk_sync*"]
-modes  = ["func"]
 reason = "the APB side ends an access with PSLVERR while clk_dsp is in reset"
 
 # Held APB fields and read result
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb*"]
-modes  = ["func"]
 reason = "address, write data, write flag and strobes stay in pclk registers while the request is up"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs*"]
-modes  = ["func"]
 reason = "read data and error flag stay in clk_dsp registers while the acknowledge is up"
 
 # Reset inputs into their own domains
@@ -90,7 +85,6 @@ reason = "read data and error flag stay in clk_dsp registers while the acknowled
 scheme = "reset"
 from   = ["dsp_rst_n", "presetn"]
 to     = ["u_dsp_reset_sync*", "u_pclk_reset_sync*"]
-modes  = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own domain before it resets any register"
 
 # ======================================================================
