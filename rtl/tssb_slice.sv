@@ -665,15 +665,19 @@ module tssb_slice
     logic signed [15:0] y_im [2];
 
     for (genvar s = 0; s < 2; s++) begin : g_feed
+      logic [31:0] held [3];
       logic [31:0] bypass [4];
 
-      assign bypass[0] = {forward_im[1-s], forward_re[1-s]};
-
       always_ff @(posedge slot_clock[s]) begin
-        for (int d = 1; d < 4; d++) begin
-          bypass[d] <= bypass[d-1];
-        end
+        held[0] <= {forward_im[1-s], forward_re[1-s]};
+        held[1] <= held[0];
+        held[2] <= held[1];
       end
+
+      assign bypass[0] = {forward_im[1-s], forward_re[1-s]};
+      assign bypass[1] = held[0];
+      assign bypass[2] = held[1];
+      assign bypass[3] = held[2];
 
       assign combine_own[s] = word_half(mirror_read_data[s], combine_own_high);
       assign combine_other[s] = word_half(mirror_read_data[1-s], combine_own_high);
