@@ -12,13 +12,6 @@ file mkdir $report_dir
 
 set_thread_count $::env(FLOW_THREADS)
 
-proc run_hook {name} {
-    set hook $::env(FLOW_HOOKS)/$name.tcl
-    if {[file exists $hook]} {
-        source $hook
-    }
-}
-
 proc read_views {} {
     foreach lib $::env(LIB_FILES) {
         read_liberty $lib
@@ -42,8 +35,10 @@ proc load_stage {} {
     }
     read_sdc $::env(FLOW_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {$::stage ne "2_1_floorplan"} {
+        set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    }
     set_dont_use $::env(DONT_USE_CELLS)
-    run_hook load
 }
 
 proc save_stage {} {
@@ -83,4 +78,37 @@ proc macros {} {
         }
     }
     return $result
+}
+
+# Endpoints under a slack, counted by the module of their register. The
+# netlist is flat, so the module is the instance path without the
+# register's own name.
+proc report_endpoints_by_module {channel slack_limit} {
+    set paths [find_timing_paths -path_delay max -group_path_count 5000 \
+                   -endpoint_path_count 1 -slack_max $slack_limit]
+    set by_module {}
+    foreach path $paths {
+        set pin    [get_full_name [$path pin]]
+        set inst   [file dirname [string map {. /} [regsub {/[^/]+$} $pin {}]]]
+        set module [string map {/ .} [regsub {\[[0-9]+\]\$.*$} $inst {}]]
+        if {$module eq "."} {
+            set module (top)
+        }
+        set slack [expr {[$path slack] * 1e12}]
+        if {![dict exists $by_module $module]} {
+            dict set by_module $module [list 0 $slack]
+        }
+        lassign [dict get $by_module $module] count worst
+        dict set by_module $module [list [incr count] [expr {min($worst, $slack)}]]
+    }
+    puts $channel [format "endpoints under %.1f ps: %d" $slack_limit [llength $paths]]
+    puts $channel [format "%-64s %9s %9s" module endpoints worst_ps]
+    set rows {}
+    dict for {module figures} $by_module {
+        lappend rows [list $module {*}$figures]
+    }
+    foreach row [lsort -real -index 2 $rows] {
+        lassign $row module count worst
+        puts $channel [format "%-64s %9d %9.1f" $module $count $worst]
+    }
 }

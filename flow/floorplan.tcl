@@ -51,7 +51,7 @@ proc tap_estimate {width height} {
 
 # Height in steps of two rows keeps the notch on a row edge, and width
 # in steps of 0.27 um keeps its inner edge on the site grid.
-if {$die_width eq {} || $die_height eq {}} {
+if {[llength $die_corners] == 0} {
     set height 20.0
     while 1 {
         set width [expr {$outline_aspect * $height}]
@@ -61,24 +61,31 @@ if {$die_width eq {} || $die_height eq {}} {
         }
         set height [expr {$height + 0.54}]
     }
-    set die_height [format %.3f [expr {0.54 * round($height / 0.54)}]]
-    set die_width  [format %.3f [expr {0.27 * round($outline_aspect * $die_height / 0.27)}]]
-    puts "Sized outline: die_width $die_width die_height $die_height"
+    set die_height [expr {0.54 * round($height / 0.54)}]
+    set die_width  [expr {0.27 * round($outline_aspect * $die_height / 0.27)}]
+    set notch_x [expr {$die_width * (1.0 - $notch_width_share)}]
+    set notch_y [expr {$die_height * (1.0 - $notch_height_share)}]
+    set margin  $core_margin
+    set die_corners [list \
+        0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y  $notch_x $die_height  0 $die_height]
+    set core_corners [list \
+        $margin $margin \
+        [expr {$die_width - $margin}] $margin \
+        [expr {$die_width - $margin}] [expr {$notch_y - $margin}] \
+        [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
+        [expr {$notch_x - $margin}] [expr {$die_height - $margin}] \
+        $margin [expr {$die_height - $margin}]]
+    puts "Sized outline, to be fixed in the settings:"
+    puts "  die_corners  [lmap value $die_corners {format %.3f $value}]"
+    puts "  core_corners [lmap value $core_corners {format %.3f $value}]"
 }
 
-set notch_x [expr {$die_width * (1.0 - $notch_width_share)}]
-set notch_y [expr {$die_height * (1.0 - $notch_height_share)}]
-set margin  $core_margin
-
-set die_polygon [list \
-    0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y  $notch_x $die_height  0 $die_height]
-set core_polygon [list \
-    $margin $margin \
-    [expr {$die_width - $margin}] $margin \
-    [expr {$die_width - $margin}] [expr {$notch_y - $margin}] \
-    [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
-    [expr {$notch_x - $margin}] [expr {$die_height - $margin}] \
-    $margin [expr {$die_height - $margin}]]
+set die_width  [lindex $die_corners 2]
+set die_height [lindex $die_corners end]
+set notch_x    [lindex $die_corners 6]
+set notch_y    [lindex $die_corners 7]
+set die_polygon  $die_corners
+set core_polygon $core_corners
 
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site_name
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

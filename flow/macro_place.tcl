@@ -41,11 +41,12 @@ proc macro_size {inst} {
 }
 
 # Lower left corners on the M4 track and row grid (0.432 x 2.16 um), so
-# that the pins of R0 and MY copies land on tracks alike.
+# that the pins of R0 and MY copies land on tracks alike. Rounding down
+# keeps a macro that is set against the north or east edge inside.
 set placed {}
 proc put_macro {inst x y orientation} {
-    set x [expr {0.432 * round($x / 0.432)}]
-    set y [expr {2.16 * round($y / 2.16)}]
+    set x [expr {0.432 * floor($x / 0.432)}]
+    set y [expr {2.16 * floor($y / 2.16)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
     lappend ::placed [list [$inst getName] $x $y $orientation]

@@ -14,9 +14,16 @@ set target_utilization    0.62
 set core_margin           1.08
 set notch_spacing         0.1
 
-# Fixed die size in um once known (empty: sized from the netlist).
-set die_width             {}
-set die_height            {}
+# Fixed from the first synthesis of the whole RTL (62% of the L core);
+# empty lists size the outline from the netlist again.
+set die_corners {
+      0.000   0.000    282.420   0.000    282.420  88.290
+    169.452  88.290    169.452 176.580      0.000 176.580
+}
+set core_corners {
+      1.080   1.080    281.340   1.080    281.340  87.210
+    168.372  87.210    168.372 175.500      1.080 175.500
+}
 
 set site_name             asap7sc7p5t
 set row_height            0.27
@@ -53,15 +60,15 @@ set macro_roles {
     dispersion     fakeram_32x46      *
     spectra        fakeregfile_128x64 *
     mirror         fakeregfile_64x64  *mirror*
-    coef_a         fakeregfile_64x64  *coef*a*
-    coef_b         fakeregfile_64x64  *coef*b*
+    coef_a         fakeregfile_64x64  *coefficient_a*
+    coef_b         fakeregfile_64x64  *coefficient_b*
 }
 set macro_orientations    {R0 MY}
 
 # Keep-out around each macro, and the logic channel between the pin
 # edges of a pair: 14 um of rows with taps plus the two keep-outs.
 set macro_halo            2.16
-set macro_channel         18.36
+set macro_channel         19.44
 set macro_gap             2.16
 
 # Combiner macros straddle the junction of the legs, at this share of
@@ -109,5 +116,7 @@ set pin_pitch             0.384
 # ----------------------------------------------------------------------
 
 set place_density         0.70
-set timing_derate_late    1.05
-set timing_derate_early   0.95
+set placed_setup_margin   0
+
+# Endpoints nearer than 5% of the period are listed by module
+set watch_slack           33.3

@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+SLVT_LIMIT_PCT = 35.0
+
 CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL))\s+\S+\s*\(")
 MACRO = re.compile(r"^\s*(fakeram\w+|fakeregfile\w+)\s+\S+\s*\(")
 
@@ -28,3 +30,6 @@ if total == 0:
 print(f"cells {total} flops {flops} macros {macros}")
 for tag, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")):
     print(f"{name} {counts[tag]} {100.0 * counts[tag] / total:.1f}%")
+slvt_pct = 100.0 * counts["SL"] / total
+if slvt_pct > SLVT_LIMIT_PCT:
+    sys.exit(f"vt_mix.py: SLVT is {slvt_pct:.1f}% of cells, over {SLVT_LIMIT_PCT}%")
