@@ -10,19 +10,15 @@ SYNTH_LEAK_PRICE ?= 0.04
 
 export SYNTH_EFFORT SYNTH_LEAK_PRICE
 
-# Hooks hold the layout tool's own commands; flow scripts source them
-# by stage name where a file of that name exists.
-export FLOW_HOOKS := $(CURDIR)/tools/hooks
-
-TOOL_FILES := tools/synth.tcl $(wildcard tools/hooks/*.tcl)
+TOOL_FILES := tools/synth.tcl
 
 # run_synth OUT_DIR LANES
 define run_synth
 	SYNTH_OUT_DIR=$(1) DESIGN_LANES=$(2) $(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 \
-	  || (tail -30 $(1)/synth.log; exit 1)
+	  || { tail -30 $(1)/synth.log; exit 1; }
 endef
 
 # run_pnr SCRIPT LOG
 define run_pnr
-	$(PNR_TOOL) -exit $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
+	$(PNR_TOOL) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
