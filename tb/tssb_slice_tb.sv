@@ -317,7 +317,7 @@ module tssb_slice_tb;
   task automatic check_reset_values(input string what);
     check_register(CONTROL_ADDRESS, CONTROL_RESET, 1'b0, {what, ", CONTROL"});
     check_register(STEP_ADDRESS, STEP_RESET, 1'b0, {what, ", STEP"});
-    check_register(STATUS_ADDRESS, 32'h0000_0006, 1'b0, {what, ", STATUS"});
+    check_register(STATUS_ADDRESS, STATUS_RESET, 1'b0, {what, ", STATUS"});
     check_register(BLOCK_COUNT_ADDRESS, 32'h0, 1'b0, {what, ", BLOCK_COUNT"});
     check_register(DROP_COUNT_ADDRESS, 32'h0, 1'b0, {what, ", DROP_COUNT"});
   endtask
@@ -981,7 +981,7 @@ module tssb_slice_tb;
 
   task automatic check_reset_values_except_step(input string what);
     check_register(CONTROL_ADDRESS, CONTROL_RESET, 1'b0, {what, ", CONTROL"});
-    check_register(STATUS_ADDRESS, 32'h0000_0006, 1'b0, {what, ", STATUS"});
+    check_register(STATUS_ADDRESS, STATUS_RESET, 1'b0, {what, ", STATUS"});
     check_register(BLOCK_COUNT_ADDRESS, 32'h0, 1'b0, {what, ", BLOCK_COUNT"});
   endtask
 

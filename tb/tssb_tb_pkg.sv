@@ -23,6 +23,7 @@ package tssb_tb_pkg;
 
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0018;
   localparam logic [31:0] STEP_RESET    = 32'h0000_0000;
+  localparam logic [31:0] STATUS_RESET  = 32'h0000_0006;
 
   // CONTROL fields
   localparam int RUN_BIT          = 0;
@@ -34,10 +35,7 @@ package tssb_tb_pkg;
   localparam logic [31:0] STEP_MASK    = 32'h0000_0F0F;
 
   // STATUS fields
-  localparam int RUNNING_BIT         = 0;
-  localparam int FROZEN_UPPER_BIT    = 1;
-  localparam int FROZEN_LOWER_BIT    = 2;
-  localparam int LEVEL_LOW_BIT       = 4;
+  localparam int RUNNING_BIT = 0;
 
   localparam int UPPER = 0;
   localparam int LOWER = 1;
