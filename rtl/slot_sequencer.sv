@@ -4,7 +4,7 @@
 
 module slot_sequencer #(
   parameter int LANES           = 2,
-  parameter int LEAD            = 4,    // cycles from a slot decision to its first tick
+  parameter int LEAD            = 3,    // cycles from a slot decision to its first tick
   parameter int FORWARD_START   = 0,
   parameter int STORE_START     = 76,
   parameter int COMBINE_START   = 110,
@@ -24,6 +24,7 @@ module slot_sequencer #(
 
   // Control registers
   input  logic                  run,
+  input  logic                  run_set,
   input  logic                  freeze_upper,
   input  logic                  freeze_lower,
   input  logic [3:0]            step_upper,
@@ -236,7 +237,6 @@ module slot_sequencer #(
   logic [1:0]       valid_history  [HISTORY];
   logic [1:0]       freeze_history [FREEZES];
   logic [1:0][3:0]  step_history   [2];
-  logic             run_before;
   logic             clear;
 
   logic [1:0]       new_valid;
@@ -248,7 +248,7 @@ module slot_sequencer #(
   logic [1:0]       freeze_age [FREEZES];
   logic [1:0][3:0]  step_age   [2];
 
-  assign clear = run && !run_before;
+  assign clear = run_set;
   assign new_valid = waiting_tags[waiting_head];
   assign new_freeze = {freeze_lower, freeze_upper};
   assign new_step = {step_lower, step_upper};
@@ -364,10 +364,8 @@ module slot_sequencer #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      run_before <= 1'b0;
       block_take <= 1'b0;
     end else begin
-      run_before <= run;
       block_take <= start;
     end
   end

@@ -82,6 +82,12 @@ module tssb_slice
   localparam int UPDATE_START  = WRITE_START - UPDATE_LATENCY;
   localparam int ERROR_START   = UPDATE_START - TRANSFORM;
 
+  // The error transform of block n takes its first nonzero input in slot
+  // n+5 and the update engine starts on it in slot n+6, so the freeze tags
+  // of slots n+5 to n+7 and the step of slot n+6 decide its update.
+  localparam int FREEZE_FIRST  = 5;
+  localparam int STEP_SLOT     = 6;
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -270,11 +276,14 @@ module tssb_slice
     .OUTPUT_START (OUTPUT_START),
     .ERROR_START  (ERROR_START),
     .UPDATE_START (UPDATE_START),
-    .WRITE_START  (WRITE_START)
+    .WRITE_START  (WRITE_START),
+    .FREEZE_FIRST (FREEZE_FIRST),
+    .STEP_SLOT    (STEP_SLOT)
   ) u_sequencer (
     .clk                    (clk_dsp),
     .reset                  (dsp_reset),
     .run                    (run),
+    .run_set                (run_set),
     .freeze_upper           (freeze_upper),
     .freeze_lower           (freeze_lower),
     .step_upper             (step_upper),
