@@ -5,8 +5,8 @@
 module slot_sequencer #(
   parameter int LANES           = 2,
   parameter int LEAD            = 3,    // cycles from a slot decision to its first tick
-  parameter int FORWARD_START   = 0,
-  parameter int STORE_START     = 76,
+  parameter int FORWARD_START   = 3,
+  parameter int STORE_START     = 79,
   parameter int COMBINE_START   = 110,
   parameter int INVERSE_START   = 116,
   parameter int OUTPUT_START    = 192,

@@ -4,7 +4,7 @@
 
 module spectrum_store #(
   parameter int LANES = 2,
-  parameter int START = 76,     // tick of position 0 of this sideband's bins
+  parameter int START = 79,     // tick of position 0 of this sideband's bins
   localparam int TICKS      = 3 - LANES,
   localparam int SLOT       = 64 * TICKS,
   localparam int CYCLE_BITS = $clog2(SLOT)

@@ -202,6 +202,37 @@ def run(binary, folder, name, program):
         return [line.split() for line in handle if line.strip()]
 
 
+def check_schedule(log, lanes):
+    """Timing rules of the schedule, on the starts that the top elaborated."""
+    value = {f[1]: int(f[2]) for f in log if f[0] == "P"}
+    ticks = 3 - lanes
+    slot = 64 * ticks
+    rules = [
+        ("first symbol in slot n+3", value["OUTPUT_START"] + 16 * ticks, ">=", 3 * slot),
+        ("last symbol in slot n+3", value["OUTPUT_START"] + 64 * ticks - 1, "<=", 4 * slot - 1),
+        ("update write after the combiner read of block n+5",
+         value["WRITE_START"] - value["COMBINE_START"], ">=", 5 * slot),
+        ("update write before the combiner read of block n+6",
+         value["WRITE_START"] - value["COMBINE_START"], "<=", 6 * slot - 3),
+        ("copy B read after the previous write", value["UPDATE_LATENCY"], "<=", slot - 3),
+        ("error transform input from slot n+FREEZE_FIRST", value["ERROR_START"], ">=",
+         value["FREEZE_FIRST"] * slot),
+        ("update engine input from slot n+STEP_SLOT", value["UPDATE_START"], ">=",
+         value["STEP_SLOT"] * slot),
+        ("last write in slot n+7", value["WRITE_START"] + 64 * ticks - 1, "<=", 8 * slot - 1),
+    ]
+    failures = []
+    print("schedule (ticks from the first tick of slot n): " +
+          ", ".join(f"{name.lower()} {v}" for name, v in value.items()))
+    for label, figure, relation, bound in rules:
+        met = figure >= bound if relation == ">=" else figure <= bound
+        margin = figure - bound if relation == ">=" else bound - figure
+        print(f"  {label}: {figure} {relation} {bound}, margin {margin}")
+        if not met:
+            failures.append(label)
+    return failures
+
+
 def signed(text, width):
     return model.to_signed(int(text, 16), width)
 
@@ -264,7 +295,10 @@ def main():
     binary = build(folder, arguments.jobs, arguments.lanes)
 
     plain = plain_program(arguments.seed)
-    passed = compare("plain", plain, run(binary, folder, "plain", plain))
+    plain_log = run(binary, folder, "plain", plain)
+    broken = check_schedule(plain_log, arguments.lanes)
+    print(f"schedule: {'FAIL ' + ', '.join(broken) if broken else 'PASS'}")
+    passed = compare("plain", plain, plain_log) and not broken
     rule_model = model.Slice() if arguments.spec_rule else ScheduleSlice()
     rules = rules_program(arguments.seed + 1, rule_model)
     passed &= compare("rules", rules, run(binary, folder, "rules", rules), closed_slots=6,

@@ -267,6 +267,20 @@ module smoke_tb #(
     end
 
     $fdisplay(log_file, "S %0d %0d %0d", slots, gapped, cycle);
+    $fdisplay(log_file, "P FORWARD_START %0d", dut.FORWARD_START);
+    $fdisplay(log_file, "P STORE_START %0d", dut.STORE_START);
+    $fdisplay(log_file, "P COMBINE_START %0d", dut.COMBINE_START);
+    $fdisplay(log_file, "P INVERSE_START %0d", dut.INVERSE_START);
+    $fdisplay(log_file, "P OUTPUT_START %0d", dut.OUTPUT_START);
+    $fdisplay(log_file, "P STROBE_START %0d", dut.STROBE_START);
+    $fdisplay(log_file, "P ERROR_START %0d", dut.ERROR_START);
+    $fdisplay(log_file, "P UPDATE_START %0d", dut.UPDATE_START);
+    $fdisplay(log_file, "P WRITE_START %0d", dut.WRITE_START);
+    $fdisplay(log_file, "P FREEZE_FIRST %0d", dut.FREEZE_FIRST);
+    $fdisplay(log_file, "P STEP_SLOT %0d", dut.STEP_SLOT);
+    $fdisplay(log_file, "P TRANSFORM %0d", dut.TRANSFORM);
+    $fdisplay(log_file, "P UPDATE_LATENCY %0d", tssb_pkg::UPDATE_LATENCY);
+    $fdisplay(log_file, "P ERROR_DEPTH %0d", dut.u_error_delay_upper.HIGH_DEPTH + 1);
     for (int unit = 0; unit < 4; unit++) begin
       $fdisplay(log_file, "G %0d %0d %0d", unit, open_cycles[unit][0], open_cycles[unit][1]);
     end
