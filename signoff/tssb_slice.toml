@@ -88,6 +88,15 @@ to     = ["u_dsp_reset_sync*", "u_pclk_reset_sync*"]
 reason = "asynchronous reset inputs, each synchronized in its own domain before it resets any register"
 
 # ======================================================================
+# Structure
+# ======================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are word aligned and the slave ignores the protection type"
+
+# ======================================================================
 # Scan
 # ======================================================================
 
