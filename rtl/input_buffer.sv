@@ -47,8 +47,19 @@ module input_buffer #(
   logic [4:0] read_word;
   logic       release_block;
 
-  assign head_valid    = block_valid[read_block];
-  assign release_block = read_issue && read_word == 5'd31;
+  assign head_valid = block_valid[read_block];
+
+  // The head block is released with the read of its last word. Slot
+  // cycles follow each other without a gap, so the flag is set a cycle
+  // ahead from the slot position, which keeps slot_active off the level.
+  localparam logic [6:0] LAST_READ = 7'(62 * SPACING);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      release_block <= 1'b0;
+    else
+      release_block <= slot_active && slot_cycle == LAST_READ - 7'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

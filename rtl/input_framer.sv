@@ -171,19 +171,26 @@ module input_framer (
   // Ready
   // ====================================================================
 
-  // The ready set at this edge governs the beat after the one that the
-  // pin registers take at it. That beat needs a free buffer block beyond
-  // the committed ones, the commit in flight and the block in progress,
-  // unless it cannot begin a block. It cannot while more than one beat of
-  // the current block is due, or when only the last one is due and the
-  // ready now at the pins is low, so that no beat is in flight.
-  logic [3:0] occupied;
-  logic       ready_now;
+  // The ready set at this edge governs the beat two edges on, and it is
+  // taken from registers alone, so the beats at the pins now and at the
+  // next edge are not yet known. A beat two edges on can begin a block
+  // only if the framer is between blocks or its block may end on those
+  // two beats, and then needs a buffer block beyond the committed ones,
+  // the commit in flight and the block in progress. With no beat in
+  // flight the framing state is exact and a block never needs one more.
+  logic [4:0] held;
+  logic       in_flight;
   logic       room;
 
-  assign occupied  = buffer_level + {3'd0, commit} + {3'd0, in_block_next || block_done_next};
-  assign ready_now = fe_upper_ready | fe_lower_ready;
-  assign room      = (in_block_next && (index_next != 6'd63 || !ready_now)) || occupied < 4'd8;
+  assign held      = {1'b0, buffer_level} + {4'd0, commit};
+  assign in_flight = offered_upper | offered_lower | fe_upper_ready | fe_lower_ready;
+
+  always_comb begin
+    if (!in_block)
+      room = held < 5'd8;
+    else
+      room = beat_index < 6'd62 || held < 5'd7 || !in_flight;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -225,14 +232,14 @@ module input_framer (
     end
   end
 
+  // Index and samples load in every cycle and count only with a write
+  // strobe. A taken beat has no start flag and a first beat has one.
   always_ff @(posedge clk) begin
-    if (begin_block || take_beat) begin
-      write_index <= begin_block ? 6'd0 : beat_index;
-      upper_i     <= upper_i_pin;
-      upper_q     <= upper_q_pin;
-      lower_i     <= lower_i_pin;
-      lower_q     <= lower_q_pin;
-    end
+    write_index <= (in_block && !any_start) ? beat_index : 6'd0;
+    upper_i     <= upper_i_pin;
+    upper_q     <= upper_q_pin;
+    lower_i     <= lower_i_pin;
+    lower_q     <= lower_q_pin;
   end
 
   always_ff @(posedge clk) begin

@@ -509,6 +509,22 @@ module apb_control_tb;
     end
   endtask
 
+  // Inputs held high for count cycles, to carry across counter bytes
+  task automatic hold_counter_inputs(input int starts, input int drops);
+    @(negedge clk_dsp);
+    slot_start    = starts > 0;
+    block_dropped = drops > 0;
+    for (int n = 1; n <= starts || n <= drops; n++) begin
+      @(negedge clk_dsp);
+      if (n == starts)
+        slot_start = 1'b0;
+      if (n == drops)
+        block_dropped = 1'b0;
+    end
+    model_blocks += starts;
+    model_drops  += drops;
+  endtask
+
   // ====================================================================
   // Random transfers
   // ====================================================================
@@ -583,7 +599,7 @@ module apb_control_tb;
   end
 
   always @(posedge clk_dsp)
-    if (monitor_on && u_regs.state == 3'd1)
+    if (monitor_on && u_regs.state[1])
       reached = 1'b1;
 
   task automatic monitor_start();
@@ -756,6 +772,12 @@ module apb_control_tb;
     freeze_in_effect_lower = 1'b1;
     pulse_slot_starts(5);
     pulse_drops(3);
+    checked_transfer(1'b0, 12'h00C, 32'd0, 4'h0);
+    checked_transfer(1'b0, 12'h010, 32'd0, 4'h0);
+    hold_counter_inputs(250, 65535 - 3);
+    checked_transfer(1'b0, 12'h00C, 32'd0, 4'h0);
+    checked_transfer(1'b0, 12'h010, 32'd0, 4'h0);
+    hold_counter_inputs(6, 265);
     checked_transfer(1'b0, 12'h00C, 32'd0, 4'h0);
     checked_transfer(1'b0, 12'h010, 32'd0, 4'h0);
 
