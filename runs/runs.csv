@@ -1,0 +1,5 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+synth-lanes2,2026-12-22,4b9b952,synthesis,1,,,,,21815.7,126128,estimate of the layout; 27762 flops; SLVT 20.1%
+synth-lanes1,2026-12-22,4b9b952,synthesis,0,,,,,16104.7,83638,estimate of the layout; 23105 flops; SLVT 14.0%; not signed off
+place-1-before-repair,2026-12-22,4b9b952,detailed placement,-27.8,-157.4,,0.0998,,,,ideal clocks; 28 failing endpoints
+place-1,2026-12-22,4b9b952,detailed placement,17.7,0.0,-4.9,0.0998,,24439,130443,ideal clocks; setup repaired by sizing; SLVT 14.5%; floorplan check 10 passed
