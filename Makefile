@@ -71,7 +71,8 @@ SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_SDC) $(TOOL_FILES) \
                 LANES=$(LANES) DONT_USE=$(subst $(space),_,$(DONT_USE_CELLS)) \
                 EFFORT=$(SYNTH_EFFORT) LEAK=$(SYNTH_LEAK_PRICE)
 
-.PHONY: FORCE $(addprefix stage-,$(STAGES)) synth synth-counts floorplan place timing picture check-floorplan clean-flow
+.PHONY: FORCE $(addprefix stage-,$(STAGES)) synth synth-counts floorplan place timing picture \
+        check-floorplan clean-flow early-placed ci-layout ci
 FORCE:
 
 synth: $(NETLIST)
@@ -178,3 +179,16 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 $(addprefix stage-,$(STAGES)): stage-%: $(FLOW_DIR)/%.odb
+
+# ----------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/tssb_slice.toml
+
+early-placed: $(FLOW_DIR)/3_2_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_detail_place.def
+
+ci-layout: timing check-floorplan early-placed
+
+ci: ci-layout
