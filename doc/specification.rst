@@ -37,12 +37,22 @@ function, the arithmetic, the schedule, the clocking and the floorplan.
 =====  ===========================================================  =================
 LANES  Datapath                                                     Block pair slot
 =====  ===========================================================  =================
-2      One lane per sideband (signed-off configuration)             64 cycles
+2      One lane per sideband                                        64 cycles
 1      One lane serves both sidebands in alternate cycles           128 cycles
 =====  ===========================================================  =================
 
 Both values give exactly the same results for the same input blocks and
-register writes. One lane halves the throughput, so it is not signed off.
+register writes. One lane halves the throughput, and the chip then needs
+twice the slices.
+
+The first synthesis of the whole RTL gave 125,736 cells at two lanes and
+84,035 at one (runs table, runs 1 and 2). Two lanes would place about
+140,000 cells, beyond the size at which the sign-off command fits this
+machine (about 110,000 synthesized cells). The block is therefore built and
+signed off at ``LANES = 1``, which is the default of ``tssb_slice``. It
+processes one block pair every 128 cycles, against the 64 cycles of the
+requirements, and that miss stands in the open items. ``LANES = 2`` is
+built and simulated against the same model.
 
 2 Clocks, resets and modes
 ==========================
@@ -364,9 +374,13 @@ The update from block n is written in slot n+7, for every bin, if and only
 if all of these hold:
 
 * block n is valid on both sidebands,
-* the freeze tag of sideband s is clear in slot n+6 and in slot n+7,
+* the freeze tag of sideband s is clear in slots n+5, n+6 and n+7,
 
-and it uses the step exponent sampled at the start of slot n+7.
+and it uses the step exponent sampled at the start of slot n+6. The error
+transform takes the first errors of block n in the last cycle of slot n+5,
+so a freeze in that slot already cuts the block. The update engine takes bin
+0 in slot n+6, before the step of slot n+7 is known, so the step of slot n+6
+applies.
 
 The combiner reads bin k of block n+5 in slot n+7 as well. The update engine
 follows the combiner in the same bin order at a fixed offset of fewer than
@@ -377,8 +391,9 @@ use from block n+6, exactly:
     C_s in use for block j = C_s at the last setting of run
                              + every update written from blocks 0 .. j-6.
 
-At two lanes this loop takes 384 cycles. Pipeline stages added for timing
-come out of the error delay, never out of this bound.
+At two lanes this loop takes 384 cycles, and 768 at one lane. Pipeline
+stages added for timing come out of the error delay, never out of this
+bound.
 
 4.4 Freeze and enable
 ---------------------
@@ -390,12 +405,10 @@ first block whose error transform ran whole, by the rule of section 4.3.
 
 A sideband's freeze is in effect while its freeze bit is set and its update
 engine is idle. The update engine is busy from the start of a slot whose
-freeze tag is clear until the last coefficient write of that slot. Because
-the update engine lags the combiner, the last writes of a slot fall in the
-first cycles of the next slot, and they wait while no slot runs. A freeze
-set while the streams are stopped after an unfrozen slot therefore takes
-effect only once one more slot has started. After reset the update engine
-is idle, so the freeze of reset is in effect at once.
+freeze tag is clear until the last coefficient write of that slot. Every write of
+a slot ends within that slot, so once the slot has ended a freeze set while
+the streams are stopped is in effect. After reset the update engine is idle,
+so the freeze of reset is in effect at once.
 
 An enabled sideband joins at a beat pair in which every enabled sideband
 presents a start flag. A cross term of a block that is not valid on the other
@@ -438,9 +451,10 @@ Coefficients 64x64      2 x                  Copy A read by the combiner, copy
                                              written by it
 ======================  ===================  =================================
 
-Every memory output is registered before any logic. While the datapath holds
-between slots, each memory keeps its address and read enable, so a held read
-returns the same word.
+Every memory output is registered before any logic, so read data arrives two
+cycles after its request. The slot sequencer decides each slot three cycles
+ahead, and every datapath read is issued two cycles before the slot cycle
+that uses it, so no read is left in flight across a gap between slots.
 
 5.2 Word layouts
 ----------------

@@ -337,7 +337,7 @@ class Adaptation(unittest.TestCase):
                 later = model.slots[j + 2].coefficients["upper"]
                 self.assertNotEqual(snapshot, later)
 
-    def test_freeze_needs_two_clear_slots(self):
+    def test_freeze_needs_three_clear_slots(self):
         model, generator = started_slice()
         for n in range(20):
             if n == 10:
@@ -346,7 +346,7 @@ class Adaptation(unittest.TestCase):
                 model.apb_write(tm.CONTROL, BOTH)
             model.push_block(random_block(generator, 60), random_block(generator, 60))
         lower = [r.updated["lower"] for r in model.slots]
-        self.assertEqual(lower[7:], [True] * 3 + [False] * 4 + [True] * 6)
+        self.assertEqual(lower[7:], [True] * 3 + [False] * 5 + [True] * 5)
         self.assertTrue(all(r.updated["upper"] for r in model.slots[7:]))
 
     def test_lanes_do_not_matter(self):

@@ -542,6 +542,7 @@ class Slice:
         self.pipeline = {}
         self.slot_number = 0
         self.slot_freeze = {}
+        self.slot_step = {}
         self.last_freeze = None
 
     def reset_dsp(self):
@@ -685,6 +686,7 @@ class Slice:
             self.pipeline = {}
             self.slot_number = 0
             self.slot_freeze = {}
+            self.slot_step = {}
         self._start_slots()
 
     # ------------------------------------------------------------------
@@ -770,6 +772,7 @@ class Slice:
         step = {s: self.step_exponent(s) for s in SIDEBANDS}
         result = SlotResult(t, self.block_count, freeze, step)
         self.slot_freeze[t] = freeze
+        self.slot_step[t] = step
         self.last_freeze = freeze
         self.slot_number += 1
         self.block_count += 1
@@ -801,12 +804,14 @@ class Slice:
         source = self.pipeline.get(t - 7)
         if source and all(source.valid.values()):
             for s in SIDEBANDS:
-                if not self.slot_freeze[t - 1][s] and not freeze[s]:
-                    self._update(source, s, step[s])
+                clear = all(not self.slot_freeze[t - k][s] for k in (2, 1, 0))
+                if clear:
+                    self._update(source, s, self.slot_step[t - 1][s])
                     result.updated[s] = True
 
         self.pipeline.pop(t - 8, None)
         self.slot_freeze.pop(t - 8, None)
+        self.slot_step.pop(t - 8, None)
         result.coefficients = {s: self.coefficient_words(s) for s in SIDEBANDS}
         self.slots.append(result)
 
