@@ -348,17 +348,22 @@ module control_regs (
     end
   end
 
-  // Answer, loaded in every cycle until acknowledge rises and held while
-  // it is high. Only a table read loads the table word; every other
-  // request loads register_read, which is zero but for a register read.
+  // Answer, loaded only with the edge that raises acknowledge and held
+  // after it, through a reset too. A clk_dsp reset can drop acknowledge
+  // before the APB side has seen it high, and the answer must not change
+  // under that late view. Only a table read loads the table word; every
+  // other request loads register_read, which is zero but for a register read.
   logic [31:0] register_read;
+  logic        response_load;
 
   always_ff @(posedge clk) begin
     register_read <= (register_space && !write) ? register_value : 32'd0;
   end
 
+  assign response_load = !reset && ((state[EXECUTE] && !table_access) || (state[TABLE] && write) || state[READ]);
+
   always_ff @(posedge clk) begin
-    if (!acknowledge) begin
+    if (response_load) begin
       response_error     <= decoded_refused;
       response_read_data <= state[READ] ? table_word : register_read;
     end
