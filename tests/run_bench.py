@@ -39,9 +39,9 @@ def build(design, models, lanes, folder, jobs):
     bench = design["bench"]
     sources = models + design["files"] + bench["files"]
     defines = []
-    if lanes == 1:
-        sources.append("tb/tssb_slice_one_lane.sv")
-        defines.append("-DTSSB_SLICE_MODULE=tssb_slice_one_lane")
+    if lanes == 2:
+        sources.append("tb/tssb_slice_two_lane.sv")
+        defines.append("-DTSSB_SLICE_MODULE=tssb_slice_two_lane")
     command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale") or "1ns/1ps",
                *WARNINGS, "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", bench["top"], "-o", "bench", "--Mdir", os.path.join(folder, "obj"),
@@ -98,7 +98,7 @@ def run(program, words, period, folder, minutes):
 def main():
     parser = argparse.ArgumentParser(description="Build the testbench and run it outside sign-off.")
     parser.add_argument("tests", nargs="*", help="runs to do, by test name (default: every run of design.json)")
-    parser.add_argument("--lanes", type=int, choices=(1, 2), default=2)
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=1)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--minutes", type=float, default=10)
     options = parser.parse_args()
@@ -109,10 +109,7 @@ def main():
     program = build(design, models, options.lanes, folder, options.jobs)
 
     period = design["clocks"][0]["period_ns"]
-    if options.lanes == 1:
-        runs = [["+test=workload", "+case=one_lane"]]
-    else:
-        runs = [shlex.split(entry) for entry in design["bench"]["plusargs"]]
+    runs = [shlex.split(entry) for entry in design["bench"]["plusargs"]]
     if options.tests:
         runs = [words for words in runs if any(f"+test={name}" in words for name in options.tests)]
         if not runs:

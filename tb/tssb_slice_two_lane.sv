@@ -1,10 +1,10 @@
 // ======================================================================
-// tssb_slice_one_lane.sv    Slice at one lane for the testbench
+// tssb_slice_two_lane.sv    Slice at two lanes for the testbench
 // ======================================================================
 
 `timescale 1ns/1ps
 
-module tssb_slice_one_lane (
+module tssb_slice_two_lane (
   input  logic        clk_dsp,
   input  logic        pclk,
   input  logic        dsp_rst_n,
@@ -40,6 +40,6 @@ module tssb_slice_one_lane (
   output logic [7:0]  scan_out
 );
 
-  tssb_slice #(.LANES(1)) u_slice (.*);
+  tssb_slice #(.LANES(2)) u_slice (.*);
 
 endmodule
