@@ -8,7 +8,7 @@ space := $(empty) $(empty)
 
 DESIGN_JSON ?= design.json
 BUILD       ?= build
-LANES       ?= 2
+LANES       ?= 1
 THREADS     ?= 8
 
 export DESIGN_TOP     := $(shell python3 flow/design_info.py $(DESIGN_JSON) top)
@@ -63,7 +63,7 @@ include tools/tools.mk
 # Synthesis
 # ----------------------------------------------------------------------
 
-SYNTH_DIR := $(BUILD)/synth$(if $(filter 2,$(LANES)),,_lanes$(LANES))
+SYNTH_DIR := $(BUILD)/synth$(if $(filter 1,$(LANES)),,_lanes$(LANES))
 NETLIST   := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SYNTH_SDC := $(FLOW_SDC)
 
@@ -92,7 +92,7 @@ $(SYNTH_DIR)/.stamp: FORCE
 synth-counts:
 	$(MAKE) synth LANES=2
 	$(MAKE) synth LANES=1
-	@grep -H . $(BUILD)/synth/vt_mix.txt $(BUILD)/synth_lanes1/vt_mix.txt
+	@grep -H . $(BUILD)/synth/vt_mix.txt $(BUILD)/synth_lanes2/vt_mix.txt
 
 # ----------------------------------------------------------------------
 # Floorplan and placement

@@ -14,15 +14,16 @@ set target_utilization    0.62
 set core_margin           1.08
 set notch_spacing         0.1
 
-# Fixed from the first synthesis of the whole RTL (62% of the L core);
+# Fixed from the first synthesis of the whole RTL at one lane (62% of
+# the L core);
 # empty lists size the outline from the netlist again.
 set die_corners {
-      0.000   0.000    282.420   0.000    282.420  88.290
-    169.452  88.290    169.452 176.580      0.000 176.580
+      0.000   0.000    245.430   0.000    245.430  76.680
+    147.258  76.680    147.258 153.360      0.000 153.360
 }
 set core_corners {
-      1.080   1.080    281.340   1.080    281.340  87.210
-    168.372  87.210    168.372 175.500      1.080 175.500
+      1.080   1.080    244.350   1.080    244.350  75.600
+    146.178  75.600    146.178 152.280      1.080 152.280
 }
 
 set site_name             asap7sc7p5t
