@@ -191,4 +191,7 @@ early-placed: $(FLOW_DIR)/3_2_detail_place.odb
 
 ci-layout: timing check-floorplan early-placed
 
-ci: ci-layout
+# Every CI step runs, and a summary line counts them
+ci:
+	python3 checks/ci_steps.py
+

@@ -45,14 +45,14 @@ Both values give exactly the same results for the same input blocks and
 register writes. One lane halves the throughput, and the chip then needs
 twice the slices.
 
-The first synthesis of the whole RTL gave 125,736 cells at two lanes and
-84,035 at one (runs table, runs 1 and 2). Two lanes would place about
-140,000 cells, beyond the size at which the sign-off command fits this
-machine (about 110,000 synthesized cells). The block is therefore built and
-signed off at ``LANES = 1``, which is the default of ``tssb_slice``. It
-processes one block pair every 128 cycles, against the 64 cycles of the
-requirements, and that miss stands in the open items. ``LANES = 2`` is
-built and simulated against the same model.
+The first synthesis of the whole RTL gave 126,128 cells at two lanes and
+83,638 at one (runs ``synth-lanes2`` and ``synth-lanes1`` of the runs
+table). Two lanes placed 130,443 cells, beyond the size at which the
+sign-off command fits this machine (about 110,000 synthesized cells). The
+block is therefore built and signed off at ``LANES = 1``, which is the
+default of ``tssb_slice``. It processes one block pair every 128 cycles,
+against the 64 cycles of the requirements, and that miss stands in the
+open items. ``LANES = 2`` is built and simulated against the same model.
 
 2 Clocks, resets and modes
 ==========================
