@@ -2,9 +2,9 @@
 .. 2026-12-22-first-placement.rst    Floorplan and placement of the whole RTL
 .. ======================================================================
 
-#######################################
+########################################
 Floorplan and placement of the whole RTL
-#######################################
+########################################
 
 1 Run
 =====

@@ -40,19 +40,19 @@ estimate of 240 by 150 um.
 ``make place timing check-floorplan picture`` at commit b719e1b, 8 threads,
 took 44 s in all. The table below compares the two placements.
 
-=============================  ==============  ==============
-Figure                         place-1         place-2
-=============================  ==============  ==============
-LANES                          2               1
-Die bounding box (um)          282.42 x 176.58 245.43 x 153.36
-Placed cells                   130,443         88,151
-WNS at SS before repair (ps)   -27.8           -53.5
-WNS at SS after repair (ps)    +17.7           +16.4
-TNS (ps)                       0               0
-Worst hold, ideal clocks (ps)  -4.9            -5.5
-SLVT share                     14.5%           11.0%
-Floorplan check                10 passed       10 passed
-=============================  ==============  ==============
+=============================  ================  ================
+Figure                         place-1           place-2
+=============================  ================  ================
+LANES                          2                 1
+Die bounding box (um)          282.42 x 176.58   245.43 x 153.36
+Placed cells                   130,443           88,151
+WNS at SS before repair (ps)   -27.8             -53.5
+WNS at SS after repair (ps)    +17.7             +16.4
+TNS (ps)                       0                 0
+Worst hold, ideal clocks (ps)  -4.9              -5.5
+SLVT share                     14.5%             11.0%
+Floorplan check                10 passed         10 passed
+=============================  ================  ================
 
 Before repair the worst endpoints were in the update engine's beat product
 (-53.5 ps) and the first butterfly of the forward transform (-43.2 ps).
