@@ -36,9 +36,11 @@ R2     Freezing one sideband gated its forward     Serious   Freeze gates only t
 R3     ``dm_*`` carried the decision, so           Serious   ``dm_*`` carries y saturated to 10 bits. The  Bench ``test=workload`` compares every beat
        y = (37, -101) left as (32, -96).                     decision only forms the error                 with the model's y.
                                                              (Specification 3.7).
-R4     One lane gives 128 cycles per block         Serious   LANES = 2 is signed off. LANES = 1 is built   One-lane bench run outside sign-off and the
-       against the locked bound of 64.             (one      and simulated against the model only.         cell counts of the first synthesis at both
-                                                   lane)                                                   values (runs table).
+R4     One lane gives 128 cycles per block         Serious   Planned: LANES = 2 signed off. The first      Bench ``test=workload`` prints 128 cycles a
+       against the bound of 64.                    (one      synthesis gave 126,128 cells at two           block at one lane, an open item in
+                                                   lane)     lanes, beyond what sign-off fits here, so     signoff/pending. Two-lane bench runs outside
+                                                             LANES = 1 is built and the miss is listed     sign-off (64 cycles). Runs ``synth-lanes2``
+                                                             (Specification 1.1).                          and ``synth-lanes1``.
 R5     Word 0 of the dispersion table held D(0)    Minor     The dispersion table takes the mirror         Bench ``test=bins``.
        twice and bin 32 had no entry.                        layout. Word 0 holds bins 0 and 32
                                                              (Specification 5.2).
@@ -60,18 +62,18 @@ R9     A sideband enabled in mid-stream fed        Serious   Enable and freeze a
                                                              starts (Specification 4.4).
 R10    Toggling freeze while streaming reaches     Serious   As R2.                                        Bench ``test=freeze``.
        the fault of R2.
-R11    Seven macros per sideband need 162 um of    Serious   Only the macros that the combiners read       First floorplan, its picture and the
-       row against 144 um of leg.                            every cycle sit where the legs meet. Input    floorplan check in CI (runs table).
+R11    Seven macros per sideband need 162 um of    Serious   Only the macros that the combiners read       Run ``place-2``: layout picture and the
+       row against 144 um of leg.                            every cycle sit where the legs meet. Input    floorplan check in CI, 10 of 10 passed.
                                                              spectra and copy B macros sit with the
                                                              update engines in the southeast
                                                              (Specification 7).
 R12    Static IR drop over 3% with one feed        Serious   Feed along the M9 straps under each bump      ir check of the first full sign-off run
        point a bump.                                         pad. Straps sized from a full-rate power      (planned, first full pass).
                                                              estimate (Specification 7).
-R13    The logic budget per stage was              Serious   Every memory output registered. Three or      Placed timing at SS within 5% of the period
-       overstated (550 ps against 490 ps).                   four stages per complex multiplier            (runs table).
+R13    The logic budget per stage was              Serious   Every memory output registered. Three or      Run ``place-2``: placed WNS at SS +16.4 ps,
+       overstated (550 ps against 490 ps).                   four stages per complex multiplier            TNS 0, ideal clocks.
                                                              (Specification 6).
-R14    Macros turned by 90 degrees miss the M5     Serious   Macros keep R0 or MY.                         Floorplan check in CI; grid and macros checks
+R14    Macros turned by 90 degrees miss the M5     Serious   Macros keep R0 or MY.                         Floorplan check in CI (run ``place-2``); grid and macros checks
        straps.                                                                                             of the first full sign-off run (planned).
 R15    30% RVT cannot be reached from logic        Minor     The recovery also swaps flip-flops with       Vt mix report before and after recovery
        alone.                                                slack (Specification 8).                      (planned, leakage recovery).
