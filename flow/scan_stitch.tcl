@@ -39,6 +39,31 @@ proc port_net {name} {
     return $net
 }
 
+# Synthesis drives a tied-low output through a buffer. The old net
+# keeps the port's name, so the buffer and tie cell are removed with it
+# or a written netlist gives the port a second driver.
+proc remove_tie_off {net} {
+    while {$net ne "NULL" && [$net getITermCount] <= 1 && [llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+            return
+        }
+        set next NULL
+        set input [$inst findITerm A]
+        if {$input ne "NULL"} {
+            set next [$input getNet]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # Clock port behind a clock pin, through clock gates and buffers
 proc clock_root {iterm} {
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -66,21 +91,42 @@ proc clock_root {iterm} {
 }
 
 # A first synchronizer stage reads a register of another clock or an
-# input port directly; no chain may end on one.
+# input port, through buffers and inverters alone; no chain may end on
+# one. The inverter comes from the flops' inverted outputs.
 proc is_first_stage {inst root} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        set clock_pin [$source findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+            return [expr {[clock_root $clock_pin] ne $root}]
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
     }
-    if {[llength [$net getBTerms]] > 0} {
-        return 1
+    return 0
+}
+
+# A chain end also drives a port or a lockup latch, so a first stage
+# is moved one place up until a plain flop ends the group.
+proc safe_end {members root} {
+    set guard 0
+    while {[llength $members] > 1 && [is_first_stage [lindex $members end] $root]} {
+        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+        if {[incr guard] > 64} {
+            break
+        }
     }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-        return 0
-    }
-    set clock_pin [[$driver getInst] findITerm CLK]
-    return [expr {$clock_pin ne "NULL" && [clock_root $clock_pin] ne $root}]
+    return $members
 }
 
 # ----------------------------------------------------------------------
@@ -129,15 +175,7 @@ set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set first [expr {$chain * $total / $scan_chain_count}]
     set last  [expr {($chain + 1) * $total / $scan_chain_count - 1}]
-    set members [lrange $main_flops $first $last]
-    set guard 0
-    while {[llength $members] > 1 && [is_first_stage [lindex $members end] $main_clock]} {
-        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-        if {[incr guard] > 64} {
-            break
-        }
-    }
-    lappend chains $members
+    lappend chains [safe_end [lrange $main_flops $first $last] $main_clock]
 }
 
 # ----------------------------------------------------------------------
@@ -150,7 +188,7 @@ dict for {root insts} $flops_by_clock {
     if {$root eq $main_clock} {
         continue
     }
-    set ordered [location_order $insts]
+    set ordered [safe_end [location_order $insts] $root]
     set head [concat $head $ordered]
     set latch [odb::dbInst_create [block] [$db findMaster DLLx1_ASAP7_75t_R] scan_lockup_$root]
     [$latch findITerm CLK] connect [[[lindex $ordered 0] findITerm CLK] getNet]
@@ -192,16 +230,7 @@ foreach members $chains {
     set old_net [$out_port getNet]
     if {$old_net ne "NULL"} {
         $out_port disconnect
-        set driver [driver_of $old_net]
-        if {[$old_net getITermCount] <= 1 && $driver ne "NULL"} {
-            set tie [$driver getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
-            }
-        }
-        if {[$old_net getITermCount] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+        remove_tie_off $old_net
     }
     $out_port connect $previous
     incr chain
