@@ -60,7 +60,8 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 # Build and reports
 # ----------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Inner stages guide the equivalence proof and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results                > $out_dir/results.txt
 report_cell_usage -flat       > $out_dir/cells.txt
