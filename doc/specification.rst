@@ -506,7 +506,22 @@ of the field reconstruction front end takes the northeast 40% of the width
 and 50% of the height. The core is sized for 62% starting utilization
 (cells, taps and macros over the L-shaped core). Signal routing uses M1 to
 M7, and M8 and M9 carry only power. The die and core corners follow from the
-first synthesis and are fixed at RTL freeze.
+first synthesis at one lane (run ``synth-lanes1-b``) and are fixed at RTL
+freeze. The table below gives the corners in um, counterclockwise from the
+southwest.
+
+=======  ===========================================================
+Outline  Corners
+=======  ===========================================================
+Die      (0, 0) (245.430, 0) (245.430, 76.680) (147.258, 76.680)
+         (147.258, 153.360) (0, 153.360)
+Core     (1.080, 1.080) (244.350, 1.080) (244.350, 75.600)
+         (146.178, 75.600) (146.178, 152.280) (1.080, 152.280)
+=======  ===========================================================
+
+The L-shaped core covers 29,255 um2. The notch is cut from the rows and
+blocked on every layer, 0.1 um off its edges so that the field pins on its
+inner edge stay clear.
 
 The regions follow the data flow. The upper sideband runs westward along the
 north leg and the lower sideband along the south leg. The framers, input
@@ -530,8 +545,8 @@ at most 3% of VDD on each rail. Power figures that rest on the SRAM
 estimates of the requirements (3 mW for each 1R1W macro and 2 mW for each
 single-port macro at full rate) are estimates.
 
-clk_dsp enters at the south edge and reaches about 22,000 flip-flops and the
-14 macros. The macro clock pins hang on the register tree.
+clk_dsp enters at the south edge and reaches 23,017 flip-flops and the 14
+macros, and pclk reaches 140. The macro clock pins hang on the register tree.
 
 8 Vt mix and leakage recovery
 =============================
