@@ -195,3 +195,8 @@ ci-layout: timing check-floorplan early-placed
 ci:
 	python3 checks/ci_steps.py
 
+# ----------------------------------------------------------------------
+# Netlist checks
+# ----------------------------------------------------------------------
+
+include tools/checks.mk
