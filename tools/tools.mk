@@ -12,6 +12,10 @@ export SYNTH_EFFORT SYNTH_LEAK_PRICE
 
 TOOL_FILES := tools/synth.tcl
 
+# Options of the layout tool beyond OpenROAD's, read by the routing stages
+ROUTE_TOOL_FILES := tools/layout_options.tcl
+export FLOW_TOOL_OPTIONS := $(abspath tools/layout_options.tcl)
+
 # run_synth OUT_DIR LANES
 define run_synth
 	SYNTH_OUT_DIR=$(1) DESIGN_LANES=$(2) $(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 \

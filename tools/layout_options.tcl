@@ -1,0 +1,7 @@
+# ======================================================================
+# layout_options.tcl    Layout tool options beyond OpenROAD's
+# ======================================================================
+
+# The tree builder spends skew on data paths unless bounded, which moves
+# the port registers off the mean arrival.
+dict set ::tool_options clock_tree_synthesis [list -max_skew $::clock_skew_limit]
