@@ -140,6 +140,109 @@ floorplan: $(FLOW_DIR)/2_6_pins.odb
 place: $(FLOW_DIR)/3_2_detail_place.odb
 
 # ----------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------
+
+export FAST_LIB_FILES := $(strip $(call lib_set,FF))
+
+SDC_SHIFT ?= constraints/tssb_slice_shift.sdc
+export FLOW_SHIFT_SDC := $(abspath $(SDC_SHIFT))
+
+ROUTE_STAGES := 4_1_cts 4_2_post_cts 4_3_shift_hold 5_1_global_route 5_2_shift_hold \
+                5_3_detail_route 6_final
+
+script_4_1_cts          := flow/cts.tcl
+script_4_2_post_cts     := flow/post_cts.tcl
+script_4_3_shift_hold   := flow/shift_hold.tcl
+script_5_1_global_route := flow/global_route.tcl
+script_5_2_shift_hold   := flow/shift_hold.tcl
+script_5_3_detail_route := flow/detail_route.tcl
+script_6_final          := flow/finish.tcl
+
+ROUTE_COMMON := flow/corners.tcl flow/clock_skew.tcl $(ROUTE_TOOL_FILES)
+
+extra_4_1_cts          := $(ROUTE_COMMON)
+extra_4_2_post_cts     := $(ROUTE_COMMON)
+extra_4_3_shift_hold   := $(ROUTE_COMMON) $(FLOW_SHIFT_SDC)
+extra_5_1_global_route := $(ROUTE_COMMON)
+extra_5_2_shift_hold   := $(ROUTE_COMMON) $(FLOW_SHIFT_SDC)
+extra_5_3_detail_route := $(ROUTE_COMMON)
+extra_6_final          := $(ROUTE_COMMON)
+
+ROUTE_INPUTS := $(patsubst %,$(FLOW_DIR)/%.odb,$(lastword $(STAGES)) \
+                  $(filter-out $(lastword $(ROUTE_STAGES)),$(ROUTE_STAGES)))
+
+$(foreach i,$(shell seq 1 $(words $(ROUTE_STAGES))), \
+  $(eval $(call stage_rules,$(word $(i),$(ROUTE_STAGES)),$(word $(i),$(ROUTE_INPUTS)))))
+
+.PHONY: $(addprefix stage-,$(ROUTE_STAGES)) cts route finish shift-timing clock-skew \
+        signoff-routed ci-route
+
+cts: $(FLOW_DIR)/4_3_shift_hold.odb
+route: $(FLOW_DIR)/5_3_detail_route.odb
+finish: $(FLOW_DIR)/6_final.gds
+
+$(addprefix stage-,$(ROUTE_STAGES)): stage-%: $(FLOW_DIR)/%.odb
+
+# Shift timing of the routed layout, on the route's parasitics
+SHIFT_REPORT := $(FLOW_DIR)/reports/5_4_shift_timing.txt
+
+shift-timing: $(SHIFT_REPORT)
+
+$(SHIFT_REPORT): $(FLOW_DIR)/.stamp/5_4_shift_timing
+	@echo "== routed shift timing"
+	@STAGE=5_4_shift_timing PREVIOUS=$(abspath $(FLOW_DIR)/5_3_detail_route.odb) \
+	  $(call run_pnr,flow/shift_timing.tcl,$(FLOW_DIR)/logs/5_4_shift_timing.log)
+
+$(FLOW_DIR)/.stamp/5_4_shift_timing: $(FLOW_DIR)/5_3_detail_route.odb FORCE
+	@python3 flow/stamp.py $@ $(FLOW_DIR)/5_3_detail_route.odb flow/shift_timing.tcl \
+	  $(ROUTE_COMMON) $(FLOW_SHIFT_SDC) $(COMMON_STAGE_INPUTS)
+
+# Clock skew and insertion delay of any stage from the tree on; an
+# empty CLOCK_SPEF times on placement estimates
+CLOCK_DB   ?= $(FLOW_DIR)/6_final.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/5_3_detail_route.spef
+
+clock-skew: $(CLOCK_DB)
+	@STAGE=clock_skew PREVIOUS=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(abspath $(CLOCK_SPEF)) \
+	  $(call run_pnr,flow/clock_report.tcl,$(FLOW_DIR)/logs/clock_skew.log)
+	@cat $(FLOW_DIR)/reports/clock_skew.txt
+
+# GDS of the final layout; the macros have no drawn layout
+GDS_CELLS       := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	@echo "== gds"
+	@python3 flow/gds.py --def $(FLOW_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
+
+ROUTED_PICTURE := $(FLOW_DIR)/routed.png
+
+doc/images/routed.png: $(ROUTED_PICTURE)
+	mkdir -p doc/images
+	cp $(ROUTED_PICTURE) $@
+
+$(ROUTED_PICTURE): $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_WIDTH=2700 DEF=$(abspath $(FLOW_DIR)/6_final.def) \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+	convert $@ -resize 900x -colors 64 $@
+
+# Timing, routing and clock checks of sign-off on the routed DEF
+signoff-routed: $(FLOW_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,routing,placement -j $(THREADS) \
+	  --out $(FLOW_DIR)/signoff_routed
+
+# The flow through detailed routing; fails on an unrouted net, a router
+# violation or negative slack that signoff/pending does not list
+ci-route: $(FLOW_DIR)/5_3_detail_route.odb $(SHIFT_REPORT)
+	python3 checks/check_route.py --pending signoff/pending \
+	  --func $(FLOW_DIR)/reports/5_3_detail_route.txt --shift $(SHIFT_REPORT) \
+	  --violations $(FLOW_DIR)/reports/5_3_route_drc.rpt
+
+# ----------------------------------------------------------------------
 # Reports, picture and checks
 # ----------------------------------------------------------------------
 

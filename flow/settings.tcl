@@ -121,3 +121,59 @@ set placed_setup_margin   0
 
 # Endpoints nearer than 5% of the period are listed by module
 set watch_slack           33.3
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Clock wires are estimated on M5, which carries them
+set clock_wire_layer      M5
+
+# Trunk, its first buffer this far (um) above the clk_dsp pin
+set trunk_buffer          BUFx16f_ASAP7_75t_L
+set trunk_pin_offset      2.0
+
+# Tree builder, skew in ps
+set clock_root_buffer     BUFx16f_ASAP7_75t_L
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sink_cluster_size     24
+set sink_cluster_diameter 30
+set clock_skew_limit      20
+
+# Macro branches
+set macro_clock_buffer    BUFx12f_ASAP7_75t_L
+
+# pclk delay chain, at most this many buffers, stopped within the
+# tolerance (ps) below the mean clk_dsp arrival
+set pclk_delay_buffer     BUFx2_ASAP7_75t_R
+set pclk_delay_limit      24
+set pclk_delay_tolerance  10
+
+# ----------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------
+
+# Margins in ps. Shift takes a wider hold margin, because it is repaired
+# before the functional repair of the global route moves its paths.
+set post_cts_setup_margin 0
+set post_cts_hold_margin  5
+set shift_hold_margin     10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# M5 keep-out on either side of a macro pin edge (um), margins (ps)
+set macro_pin_keepout     0.07
+set routed_setup_margin   0
+set routed_hold_margin    3
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing
+# to the wires
+set filler_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,235 @@
+# ======================================================================
+# cts.tcl    Clock trunk, clock trees and macro clock pins
+# ======================================================================
+
+source [file dirname [info script]]/corners.tcl
+load_corner_stage $::env(FLOW_SDC) 0
+
+set dsp_port [[block] findBTerm clk_dsp]
+set dsp_net  [$dsp_port getNet]
+
+# ----------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder would give the 24 macro clock pins a tree of their
+# own, clocked well ahead of the registers. They are taken off here and
+# hung on the register tree once it stands.
+set macro_clock_pins {}
+foreach inst [macros] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $dsp_net} {
+            lappend macro_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Trunk from the south pin to the middle of the L
+# ----------------------------------------------------------------------
+
+# Centroid of the L-shaped core
+set area 0.0
+set centroid_x 0.0
+set centroid_y 0.0
+set count [expr {[llength $core_corners] / 2}]
+for {set i 0} {$i < $count} {incr i} {
+    set j [expr {($i + 1) % $count}]
+    lassign [lrange $core_corners [expr {2 * $i}] [expr {2 * $i + 1}]] x0 y0
+    lassign [lrange $core_corners [expr {2 * $j}] [expr {2 * $j + 1}]] x1 y1
+    set cross [expr {$x0 * $y1 - $x1 * $y0}]
+    set area [expr {$area + $cross / 2.0}]
+    set centroid_x [expr {$centroid_x + ($x0 + $x1) * $cross / 6.0}]
+    set centroid_y [expr {$centroid_y + ($y0 + $y1) * $cross / 6.0}]
+}
+set centroid_x [expr {$centroid_x / $area}]
+set centroid_y [expr {$centroid_y / $area}]
+
+set pin_box [$dsp_port getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [microns [$pin_box yMax]]
+
+set db [ord::get_db]
+set trunk_master [$db findMaster $trunk_buffer]
+
+# A buffer at x, y in database units, between its input net and a new
+# clock net
+proc clock_buffer {name master x y input_net} {
+    set inst [odb::dbInst_create [block] $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output_net [odb::dbNet_create [block] ${name}_out]
+    $output_net setSigType CLOCK
+    [$inst findITerm Y] connect $output_net
+    return $output_net
+}
+
+# Every sink moves from the port net to the tap at the centroid. The
+# trunk is dont_touch, so that the tree builder keeps it where it stands
+# and builds below the tap.
+set sinks [$dsp_net getITerms]
+set trunk_net [clock_buffer clk_dsp_trunk_root $trunk_master \
+                   [dbu $pin_x] [dbu [expr {$pin_y + $trunk_pin_offset}]] $dsp_net]
+set tap_net   [clock_buffer clk_dsp_trunk_tap $trunk_master \
+                   [dbu $centroid_x] [dbu $centroid_y] $trunk_net]
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+set_dont_touch [get_cells {clk_dsp_trunk_root clk_dsp_trunk_tap}]
+set_dont_touch [get_nets {clk_dsp clk_dsp_trunk_root_out}]
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+assign_ndr -ndr clock_trunk -net clk_dsp_trunk_root_out
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $sink_cluster_size \
+    -sink_clustering_max_diameter $sink_cluster_diameter \
+    {*}[tool_options clock_tree_synthesis]
+
+# ----------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Leaf buffers of the ungated clk_dsp tree, below the tap and through
+# buffers only
+set leaf_buffers {}
+set pending [list [[block] findNet clk_dsp_trunk_tap_out]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[string match SDFH* $master]} {
+            incr registers
+        }
+    }
+    if {$registers > 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend leaf_buffers [$iterm getInst]
+            }
+        }
+    }
+}
+
+# Each macro gets a branch of two buffers, as deep as a register branch:
+# the first stands beside the parent of the leaf buffer nearest to the
+# macro and is fed from the same net, the second stands at the macro and
+# drives its clock pins (25 fF each). The tree above sees one more input
+# pin, and no wire to the macro.
+set macro_master [$db findMaster $macro_clock_buffer]
+set pins_by_macro {}
+foreach iterm $macro_clock_pins {
+    dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
+}
+
+set hang_report [open $report_dir/4_1_macro_clocks.txt w]
+puts $hang_report [format "%-36s %-40s %9s" macro feed distance_um]
+dict for {name iterms} $pins_by_macro {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set pin_x [expr {$sum_x / [llength $iterms]}]
+    set pin_y [expr {$sum_y / [llength $iterms]}]
+
+    set nearest {}
+    set nearest_distance inf
+    foreach leaf $leaf_buffers {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set parent [[driver_of [[$nearest findITerm A] getNet]] getInst]
+    set feed [[$parent findITerm A] getNet]
+
+    set stem [string map {. _} $name]_clock
+    lassign [$parent getLocation] x y
+    set branch_net [clock_buffer ${stem}_branch $macro_master $x $y $feed]
+    set macro_net  [clock_buffer $stem $macro_master $pin_x $pin_y $branch_net]
+    foreach iterm $iterms {
+        $iterm connect $macro_net
+    }
+    puts $hang_report [format "%-36s %-40s %9.1f" $name [$feed getName] [microns $nearest_distance]]
+}
+close $hang_report
+
+detailed_placement
+
+# ----------------------------------------------------------------------
+# pclk delayed to the clk_dsp insertion delay
+# ----------------------------------------------------------------------
+
+# Scan shift times pclk and clk_dsp together, and the APB fields cross
+# between them on D pins, whose hold checks stay on while scan_en is high.
+# A chain of buffers at the pclk port brings its registers to the mean
+# clk_dsp arrival at SS, so that only OCV is left for hold repair there.
+set ::clock_tree_built 1
+update_parasitics placement
+set dsp_mean [mean_register_arrival clk_dsp ss]
+
+set pclk_port [[block] findBTerm pclk]
+set pclk_box  [$pclk_port getBBox]
+set delay_master [$db findMaster $pclk_delay_buffer]
+set pclk_mean [mean_register_arrival pclk ss]
+set delay_report [open $report_dir/4_1_pclk_delay.txt w]
+puts $delay_report [format "mean clk_dsp arrival at SS %.1f ps" $dsp_mean]
+puts $delay_report [format "%-6s %12s" buffers pclk_mean_ps]
+puts $delay_report [format "%-6d %12.1f" 0 $pclk_mean]
+for {set count 1} {$count <= $pclk_delay_limit && $pclk_mean < $dsp_mean - $pclk_delay_tolerance} {incr count} {
+    set port_net [$pclk_port getNet]
+    set loads [$port_net getITerms]
+    set x [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2}]
+    set y [expr {[$pclk_box yMax] + [dbu [expr {$trunk_pin_offset + $count * $row_height}]]}]
+    set delayed_net [clock_buffer pclk_delay_$count $delay_master $x $y $port_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed_net
+    }
+    estimate_parasitics -placement
+    set pclk_mean [mean_register_arrival pclk ss]
+    puts $delay_report [format "%-6d %12.1f" $count $pclk_mean]
+}
+close $delay_report
+
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+update_parasitics placement
+report_clock_spread clk_dsp $report_dir/4_1_clock_skew.txt
+report_stage_figures $report_dir/4_1_cts.txt
+
+save_stage

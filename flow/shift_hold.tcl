@@ -1,0 +1,32 @@
+# ======================================================================
+# shift_hold.tcl    Hold repair in scan shift
+# ======================================================================
+
+source [file dirname [info script]]/corners.tcl
+load_corner_stage $::env(FLOW_SHIFT_SDC)
+
+# Shift times pclk and clk_dsp together at 5 ns. The chain that starts on
+# the pclk registers crosses into clk_dsp behind its lockup latch, every
+# chain link is a short path from one scan output to the next scan input,
+# and the APB fields cross on D pins, whose hold checks stay on while
+# scan_en is high. This runs once on placement and again on the global
+# routes, after the functional repair there.
+set routed [string match 5_* $stage]
+update_parasitics [expr {$routed ? "global_routing" : "placement"}]
+report_stage_figures $report_dir/${stage}_before_repair.txt
+report_worst_paths $report_dir/${stage}_before_repair
+
+repair_timing -hold -hold_margin $shift_hold_margin
+
+if {$routed} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+} else {
+    detailed_placement
+}
+update_parasitics [expr {$routed ? "global_routing" : "placement"}]
+report_stage_figures $report_dir/$stage.txt
+report_worst_paths $report_dir/$stage
+
+save_stage
