@@ -24,10 +24,11 @@ module apb_master
   // A transfer that takes longer than this many pclk cycles is a hang.
   int timeout_cycles = 100;
 
-  int unsigned transfers = 0;
-  int unsigned hangs     = 0;
-  int unsigned aborts    = 0;
-  bit          busy      = 0;
+  int unsigned transfers   = 0;
+  int unsigned hangs       = 0;
+  int unsigned aborts      = 0;
+  int unsigned early_ready = 0;
+  bit          busy        = 0;
 
   // Setup phase of the transfer in progress, counted in pclk cycles
   int phase_cycle = -1;
@@ -49,7 +50,9 @@ module apb_master
   // Signals are driven and sampled at the falling pclk edge, so that the
   // rising edge always sees stable values, in RTL and zero-delay netlists.
   // With at_once set, the setup phase starts without waiting for an edge
-  // (used for an access in the first cycle after a reset).
+  // (used for an access in the first cycle after a reset). Called again
+  // at once after a transfer returns, it starts the next setup phase in the
+  // cycle after the completed access phase, back to back.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                           input logic [3:0] strobes, input bit at_once,
                           output bit done, output bit error, output logic [31:0] read_data);
@@ -82,6 +85,14 @@ module apb_master
     if (presetn)
       penable = 1'b1;
     cycles = 1;
+
+    // Every access goes to clk_dsp and back, so none can end in its first
+    // access cycle.
+    if (presetn && pready) begin
+      early_ready++;
+      $display("ERROR apb: PREADY high in the first access cycle of the %s of 0x%03x at %0t",
+               choose(write, "write", "read"), address, $time);
+    end
     while (presetn && !pready && cycles < timeout_cycles) begin
       @(negedge pclk);
       cycles++;

@@ -277,12 +277,13 @@ module tssb_slice_tb;
   // ====================================================================
 
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                        input logic [3:0] strobes, output bit error, output logic [31:0] read_data);
+                        input logic [3:0] strobes, output bit error, output logic [31:0] read_data,
+                        input bit at_once = 1'b0);
     bit done;
 
     // CONTROL changes in clk_dsp before the write completes
     control_changing = write && {address[11:2], 2'b00} == CONTROL_ADDRESS;
-    apb.transfer(write, address, data, strobes, 1'b0, done, error, read_data);
+    apb.transfer(write, address, data, strobes, at_once, done, error, read_data);
     control_changing = 1'b0;
     if (!done)
       fail($sformatf("APB %s of 0x%03x did not complete", choose(write, "write", "read"), address));
@@ -291,24 +292,26 @@ module tssb_slice_tb;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data,
-                                input logic [3:0] strobes, input bit expected_error, input string what);
+                                input logic [3:0] strobes, input bit expected_error, input string what,
+                                input bit at_once = 1'b0);
     bit          error;
     logic [31:0] unused;
-    access(1'b1, address, data, strobes, error, unused);
+    access(1'b1, address, data, strobes, error, unused, at_once);
     if (error != expected_error)
       fail($sformatf("%s: write of 0x%08x to 0x%03x with strobes %b ended with PSLVERR %0d, expected %0d",
                      what, data, address, strobes, error, expected_error));
   endtask
 
-  task automatic read_register(input logic [11:0] address, output logic [31:0] data, output bit error);
-    access(1'b0, address, '0, 4'b0000, error, data);
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data, output bit error,
+                               input bit at_once = 1'b0);
+    access(1'b0, address, '0, 4'b0000, error, data, at_once);
   endtask
 
   task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
-                                input bit expected_error, input string what);
+                                input bit expected_error, input string what, input bit at_once = 1'b0);
     bit          error;
     logic [31:0] data;
-    read_register(address, data, error);
+    read_register(address, data, error, at_once);
     if (error != expected_error || data !== expected)
       fail($sformatf("%s: read of 0x%03x gave 0x%08x with PSLVERR %0d, expected 0x%08x with PSLVERR %0d",
                      what, address, data, error, expected, expected_error));
@@ -585,6 +588,57 @@ module tssb_slice_tb;
     end
   endtask
 
+  // Zero samples give zero bins, products and symbols whatever the tables
+  // hold, so these blocks need no vectors.
+  int zero_blocks = 0;
+
+  function automatic void push_zero_blocks(int count);
+    beat_pair_t pair;
+    for (int block = 0; block < count; block++) begin
+      for (int beat = 0; beat < 64; beat++) begin
+        pair       = '0;
+        pair.upper = '{valid: 1'b1, start: beat == 0, i: 8'h00, q: 8'h00};
+        pair.lower = pair.upper;
+        source.push(pair);
+      end
+    end
+  endfunction
+
+  // Both outputs of the next count zero blocks to leave
+  function automatic void expect_zero_symbols(int count);
+    for (int block = 0; block < count; block++) begin
+      for (int beat = 0; beat < 32; beat++) begin
+        upper_monitor.expect_symbol(phase, zero_blocks, beat, 10'h000, 10'h000);
+        lower_monitor.expect_symbol(phase, zero_blocks, beat, 10'h000, 10'h000);
+      end
+      zero_blocks++;
+    end
+  endfunction
+
+  // Beat pairs that all carry both start flags
+  function automatic void push_start_pairs(int count);
+    beat_pair_t pair;
+    for (int index = 0; index < count; index++) begin
+      pair       = '0;
+      pair.upper = '{valid: 1'b1, start: 1'b1, i: 8'(index), q: 8'(index >> 8)};
+      pair.lower = pair.upper;
+      source.push(pair);
+    end
+  endfunction
+
+  // The first output beat of the slot that takes the last block offered
+  task automatic wait_first_output(input string what);
+    int cycles;
+    source.wait_idle();
+    cycles = 0;
+    while (!dm_upper_valid && cycles < 1000) begin
+      @(negedge clk_dsp);
+      cycles++;
+    end
+    if (!dm_upper_valid)
+      fail($sformatf("%s: no output beat within %0d cycles of the last input beat", what, cycles));
+  endtask
+
   // ====================================================================
   // Resets
   // ====================================================================
@@ -606,6 +660,7 @@ module tssb_slice_tb;
 
     // the access must end while the reset is held
     wait_background(2000.0, "clk_dsp reset");
+    refused_in_reset(3, "clk_dsp reset");
     if ($realtime - asserted < length)
       #(length - ($realtime - asserted));
     dsp_rst_n = 1'b1;
@@ -634,6 +689,19 @@ module tssb_slice_tb;
                      background_data, background_error, earlier));
 
     access_after_reset("pclk reset", CONTROL_ADDRESS, earlier);
+  endtask
+
+  // Reads back to back while clk_dsp is held in reset. Each one starts
+  // with the reset already seen, so it ends with PSLVERR without a request.
+  task automatic refused_in_reset(input int count, input string what);
+    bit          error;
+    logic [31:0] data;
+    for (int index = 0; index < count; index++) begin
+      read_register(index % 2 ? STATUS_ADDRESS : CONTROL_ADDRESS, data, error, 1'b1);
+      if (!error || data !== 32'h0)
+        fail($sformatf("%s: read %0d of a burst in the reset gave 0x%08x with PSLVERR %0d",
+                       what, index, data, error));
+    end
   endtask
 
   function automatic void after_dsp_reset();
@@ -911,10 +979,116 @@ module tssb_slice_tb;
     end
   endtask
 
+  // ====================================================================
+  // Counters
+  // ====================================================================
+
+  // Both counters step across their low byte, and DROP_COUNT across its
+  // second byte too. Each start pair after the first drops the block that
+  // the one before it began.
+  task automatic check_counters();
+    logic [31:0] drops;
+    logic [31:0] blocks;
+    bit          error;
+
+    write_register(CONTROL_ADDRESS, CONTROL_RESET | 32'(1 << ENABLE_UPPER_BIT | 1 << ENABLE_LOWER_BIT),
+                   4'b1111, 1'b0, "counters");
+    wait_between_slots();
+    read_register(DROP_COUNT_ADDRESS, drops, error);
+    push_start_pairs(257);
+    source.wait_idle();
+    repeat (8)
+      @(negedge clk_dsp);
+    check_register(DROP_COUNT_ADDRESS, drops + 32'd256, 1'b0, "DROP_COUNT after 256 drops");
+    push_start_pairs(65280);
+    source.wait_idle();
+    repeat (8)
+      @(negedge clk_dsp);
+    check_register(DROP_COUNT_ADDRESS, drops + 32'd65536, 1'b0, "DROP_COUNT after 65536 drops");
+
+    // the block pair that follows drops the open one and runs
+    read_register(BLOCK_COUNT_ADDRESS, blocks, error);
+    write_register(CONTROL_ADDRESS, CONTROL_RESET | 32'(1 << RUN_BIT | 1 << ENABLE_UPPER_BIT | 1 << ENABLE_LOWER_BIT),
+                   4'b1111, 1'b0, "counters");
+    push_zero_blocks(256);
+    expect_zero_symbols(253);
+    wait_between_slots();
+    check_register(BLOCK_COUNT_ADDRESS, blocks + 32'd256, 1'b0, "BLOCK_COUNT after 256 slots");
+    check_register(DROP_COUNT_ADDRESS, drops + 32'd65537, 1'b0, "DROP_COUNT after 256 slots");
+    check_symbols_done("zero blocks");
+  endtask
+
   task automatic run_tables();
     power_up(100.0);
     run_case(case_name);
     check_register_rules();
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Control in mid-slot
+  // ====================================================================
+
+  // A write lands in the slot whose first output beat it follows. A freeze
+  // takes effect at the next slot start, so STATUS shows it in effect only
+  // once the unfrozen slot has ended. Clearing run lets the slot finish.
+  task automatic check_mid_slot_control();
+    logic [31:0] status;
+    logic [31:0] blocks;
+    bit          error;
+    logic [31:0] running_unfrozen;
+    logic [31:0] frozen_upper;
+
+    running_unfrozen = 32'(1 << ENABLE_UPPER_BIT | 1 << ENABLE_LOWER_BIT | 1 << RUN_BIT);
+    frozen_upper     = running_unfrozen | 32'(1 << FREEZE_UPPER_BIT);
+
+    // restart with an empty pipeline and fill it
+    write_register(CONTROL_ADDRESS, running_unfrozen & ~32'(1 << RUN_BIT), 4'b1111, 1'b0, "mid-slot stop");
+    wait_between_slots();
+    write_register(CONTROL_ADDRESS, running_unfrozen, 4'b1111, 1'b0, "mid-slot start");
+    push_zero_blocks(3);
+    wait_between_slots();
+
+    // freeze set in an unfrozen slot, then STATUS at once
+    expect_zero_symbols(1);
+    push_zero_blocks(1);
+    wait_first_output("mid-slot freeze");
+    write_register(CONTROL_ADDRESS, frozen_upper, 4'b1111, 1'b0, "mid-slot freeze", 1'b1);
+    read_register(STATUS_ADDRESS, status, error, 1'b1);
+    if (error || status[RUNNING_BIT] && status[2:1] != 2'b00 || !status[RUNNING_BIT] && status[2:1] != 2'b01)
+      fail($sformatf("STATUS 0x%08x with PSLVERR %0d after a freeze set in an unfrozen slot", status, error));
+    $display("STATUS after a freeze in mid-slot: 0x%08x, %s", status,
+             choose(status[RUNNING_BIT], "read inside the slot", "read after the slot"));
+    wait_between_slots();
+    check_register(STATUS_ADDRESS, 32'h0000_0002, 1'b0, "STATUS once the unfrozen slot has ended");
+
+    // run cleared in a slot: the slot finishes and no other starts
+    write_register(CONTROL_ADDRESS, running_unfrozen, 4'b1111, 1'b0, "mid-slot unfreeze");
+    wait_between_slots();
+    expect_zero_symbols(1);
+    push_zero_blocks(1);
+    wait_first_output("mid-slot stop");
+    write_register(CONTROL_ADDRESS, running_unfrozen & ~32'(1 << RUN_BIT), 4'b1111, 1'b0, "mid-slot stop", 1'b1);
+    wait_between_slots();
+    check_symbols_done("slot that run was cleared in");
+    read_register(BLOCK_COUNT_ADDRESS, blocks, error);
+    push_zero_blocks(1);
+    source.wait_idle();
+    repeat (16)
+      @(negedge clk_dsp);
+    check_register(STATUS_ADDRESS, 32'h0000_0010, 1'b0, "STATUS with a block waiting while stopped");
+    check_register(BLOCK_COUNT_ADDRESS, blocks, 1'b0, "BLOCK_COUNT with a block waiting while stopped");
+
+    // the waiting block runs after the restart, into an empty pipeline
+    write_register(CONTROL_ADDRESS, running_unfrozen, 4'b1111, 1'b0, "mid-slot restart");
+    wait_between_slots();
+    check_register(BLOCK_COUNT_ADDRESS, blocks + 32'd1, 1'b0, "BLOCK_COUNT after the restart");
+  endtask
+
+  task automatic run_freeze();
+    power_up(100.0);
+    run_case(case_name);
+    check_mid_slot_control();
   endtask
 
   // ====================================================================
@@ -1059,7 +1233,7 @@ module tssb_slice_tb;
   task automatic finish_run();
     int monitor_errors;
     monitor_errors = upper_monitor.errors() + lower_monitor.errors();
-    errors += monitor_errors + apb.hangs;
+    errors += monitor_errors + apb.hangs + apb.early_ready;
     $display("upper: %0d symbols matched, %0d wrong, %0d unexpected", upper_monitor.matched,
              upper_monitor.mismatches, upper_monitor.unexpected);
     $display("lower: %0d symbols matched, %0d wrong, %0d unexpected", lower_monitor.matched,
@@ -1093,8 +1267,9 @@ module tssb_slice_tb;
     case (test_name)
       "workload":  run_workload();
       "tables":    run_tables();
+      "freeze":    run_freeze();
       "reset_min": run_reset_min();
-      "freeze", "enable", "framing", "reset_dsp", "reset_apb", "saturation", "bins":
+      "enable", "framing", "reset_dsp", "reset_apb", "saturation", "bins":
         run_vectors();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase

@@ -101,10 +101,12 @@ def main():
     parser.add_argument("--lanes", type=int, choices=(1, 2), default=1)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--minutes", type=float, default=10)
+    parser.add_argument("--folder", default=os.path.join("build", "bench"),
+                        help="build folder, relative to the repository (default: build/bench)")
     options = parser.parse_args()
 
     design, models = read_design()
-    folder = os.path.join(ROOT, "build", "bench", f"lanes{options.lanes}")
+    folder = os.path.join(ROOT, options.folder, f"lanes{options.lanes}")
     os.makedirs(folder, exist_ok=True)
     program = build(design, models, options.lanes, folder, options.jobs)
 
