@@ -112,6 +112,18 @@ names  = ["*lockup*"]
 reason = "lockup latch between the pclk head and the clk_dsp rest of one scan chain"
 
 # ======================================================================
+# Coverage
+# ======================================================================
+
+# At LANES = 1 every mirror half is written before the combiner reads it,
+# so no position of the table has a bypass delay. Two positions have one
+# at LANES = 2.
+[[coverage.exclude]]
+module = "slot_sequencer"
+text   = ["assign bypass_delay_table[p] = (bypass_delay(p) >= 0)"]
+reason = "the arm is fixed by the lane count and never taken at LANES = 1, the configuration that sign-off builds"
+
+# ======================================================================
 # Power
 # ======================================================================
 
