@@ -18,7 +18,7 @@ netlist-checks: equivalence scan-check reset-check
 # ----------------------------------------------------------------------
 
 # Point FINAL_DB at the newest stage, or FINAL_NETLIST at a netlist
-FINAL_DB      ?= $(FLOW_DIR)/3_2_detail_place.odb
+FINAL_DB      ?= $(FLOW_DIR)/6_final.odb
 FINAL_NETLIST ?= $(CHECK_DIR)/netlist/$(notdir $(basename $(FINAL_DB))).v
 
 $(CHECK_DIR)/netlist/%.v: $(FLOW_DIR)/%.odb checks/write_netlist.tcl
