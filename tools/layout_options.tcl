@@ -5,3 +5,7 @@
 # The tree builder spends skew on data paths unless bounded, which moves
 # the port registers off the mean arrival.
 dict set ::tool_options clock_tree_synthesis [list -max_skew $::clock_skew_limit]
+
+# Nets of ports under case analysis (scan_en) are left unbuffered unless
+# asked for, and the clock tree moved the clock gates that scan_en reaches.
+dict set ::tool_options repair_design {-case_ports}
