@@ -240,7 +240,7 @@ signoff-routed: $(FLOW_DIR)/6_final.gds
 ci-route: $(FLOW_DIR)/5_3_detail_route.odb $(SHIFT_REPORT)
 	python3 checks/check_route.py --pending signoff/pending \
 	  --func $(FLOW_DIR)/reports/5_3_detail_route.txt --shift $(SHIFT_REPORT) \
-	  --violations $(FLOW_DIR)/reports/5_3_route_drc.rpt
+	  --violations $(FLOW_DIR)/reports/5_3_route_drc.rpt --def $(FLOW_DIR)/5_3_detail_route.def
 
 # ----------------------------------------------------------------------
 # Reports, picture and checks

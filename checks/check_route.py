@@ -16,7 +16,14 @@ parser.add_argument("--func", required=True, help="stage report of the routed la
 parser.add_argument("--shift", required=True, help="stage report of the routed layout, scan shift")
 parser.add_argument("--violations", required=True, help="router violation report")
 parser.add_argument("--pending", required=True)
+parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for its ports and outline")
 args = parser.parse_args()
+
+# A marker between a port and the die's notch is the router's own: it
+# takes the notch for an obstruction, which the port on the notch's inner
+# edge touches by construction. Sign-off's routing check does not count
+# these, so they are named and not failed.
+NOTCH_TOLERANCE = 0.002
 
 
 def fail_to_read(message):
@@ -53,21 +60,91 @@ def read_pending(path):
     return keys
 
 
-def read_violations(path):
+def read_outline(path):
+    ports = set()
+    polygon = None
+    units = None
+    try:
+        with open(path) as handle:
+            section = None
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "UNITS":
+                    units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                    polygon = [(int(x) / units, int(y) / units) for x, y in points]
+                elif words[0] == "PINS":
+                    section = "PINS"
+                elif words[0] == "END" and words[1:2] == ["PINS"]:
+                    break
+                elif section == "PINS" and words[0] == "-":
+                    ports.add(words[1].replace("\\", ""))
+    except OSError as error:
+        fail_to_read(f"{path}: {error.strerror}")
+    if not polygon or not ports:
+        fail_to_read(f"{path}: no DIEAREA or no PINS")
+    if len(polygon) == 2:
+        (x0, y0), (x1, y1) = polygon
+        polygon = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    return ports, polygon
+
+
+def notch_edges(polygon):
+    xs = [x for x, y in polygon]
+    ys = [y for x, y in polygon]
+    edges = []
+    for (x0, y0), (x1, y1) in zip(polygon, polygon[1:] + polygon[:1]):
+        if x0 == x1 and x0 not in (min(xs), max(xs)):
+            edges.append(("x", x0, min(y0, y1), max(y0, y1)))
+        if y0 == y1 and y0 not in (min(ys), max(ys)):
+            edges.append(("y", y0, min(x0, x1), max(x0, x1)))
+    return edges
+
+
+def at_notch(sources, box, ports, edges):
+    nets = re.findall(r"net:(\S+)", sources)
+    if len(nets) != 1 or nets[0] not in ports or not re.search(r"obstruction:\s*$", sources):
+        return False
+    x0, y0, x1, y1 = box
+    for axis, at, low, high in edges:
+        if axis == "x" and abs(x0 - at) <= NOTCH_TOLERANCE and abs(x1 - at) <= NOTCH_TOLERANCE \
+                and low <= y0 and y1 <= high:
+            return True
+        if axis == "y" and abs(y0 - at) <= NOTCH_TOLERANCE and abs(y1 - at) <= NOTCH_TOLERANCE \
+                and low <= x0 and x1 <= high:
+            return True
+    return False
+
+
+def read_violations(path, ports, edges):
     try:
         text = open(path).read()
     except OSError as error:
         fail_to_read(f"{path}: {error.strerror}")
-    found = re.findall(r"violation type: (.+)\n\s*srcs:.*\n\s*bbox = .* on Layer (\S+)", text)
+    found = re.findall(r"violation type: (.+)\n\s*srcs:(.*)\n\s*bbox = \(([\d.-]+), ([\d.-]+)\) - "
+                       r"\(([\d.-]+), ([\d.-]+)\) on Layer (\S+)", text)
     if len(found) != text.count("violation type:"):
         fail_to_read(f"{path}: {text.count('violation type:')} violations, {len(found)} read")
-    return Counter((kind.replace(" ", ""), layer) for kind, layer in found)
+    counted = Counter()
+    notch = Counter()
+    for kind, sources, x0, y0, x1, y1, layer in found:
+        box = tuple(float(value) for value in (x0, y0, x1, y1))
+        key = (kind.replace(" ", ""), layer)
+        if at_notch(sources, box, ports, edges):
+            notch[key] += 1
+        else:
+            counted[key] += 1
+    return counted, notch
 
 
 pending = read_pending(args.pending)
 func = read_figures(args.func)
 shift = read_figures(args.shift)
-violations = read_violations(args.violations)
+ports, polygon = read_outline(args.def_file)
+violations, notch_markers = read_violations(args.violations, ports, notch_edges(polygon))
 
 
 def listed(item):
@@ -88,12 +165,16 @@ for mode, figures in (("func", func), ("shift", shift)):
 for name in ("router violations", "unrouted nets"):
     if name not in func:
         fail_to_read(f"func report has no line '{name}'")
-if func["router violations"] != sum(violations.values()):
-    fail_to_read(f"report counts {func['router violations']} violations, the file holds {sum(violations.values())}")
+marker_count = sum(violations.values()) + sum(notch_markers.values())
+if func["router violations"] != marker_count:
+    fail_to_read(f"report counts {func['router violations']} violations, the file holds {marker_count}")
 if func["unrouted nets"] > 0:
     misses.append(("routing:opens", f"{func['unrouted nets']} unrouted nets"))
 for (kind, layer), count in sorted(violations.items()):
     misses.append((f"routing:rules/{kind}/{layer}", f"{count} router violations"))
+
+for (kind, layer), count in sorted(notch_markers.items()):
+    print(f"NOTCH    {kind} on {layer}: {count} markers between a port and the notch edge")
 
 failed = 0
 for item, figure in misses:
@@ -104,6 +185,7 @@ for item, figure in misses:
         failed += 1
 print(f"setup {func[('setup', 'ss')]:.1f} ps, hold {func[('hold', 'ss')]:.1f} / {func[('hold', 'ff')]:.1f} ps (SS / FF), "
       f"shift hold {shift[('hold', 'ss')]:.1f} / {shift[('hold', 'ff')]:.1f} ps, "
-      f"{func['router violations']} router violations, {func['unrouted nets']} unrouted nets")
+      f"{sum(violations.values())} router violations and {sum(notch_markers.values())} at the notch, "
+      f"{func['unrouted nets']} unrouted nets")
 print(f"{len(misses) - failed} listed, {failed} not listed")
 sys.exit(1 if failed else 0)

@@ -4,7 +4,8 @@
 
 # Each sink counts with the middle of its early and late rising arrival,
 # so the derates widen no spread. Clock gates are not sinks. The report
-# fails on a sink without an arrival and on a clock that is still ideal.
+# fails on a sink without an arrival, on sinks that the clock port drives
+# with no tree and on a clock that is still ideal.
 
 proc rising_arrival {pin corner clock} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -77,11 +78,24 @@ proc report_clock_spread {clock path} {
         error "clock_skew: no register on $clock"
     }
 
+    # Sinks that the port drives straight, with no tree between
+    set untreed 0
+    set port_net [[[block] findBTerm $clock] getNet]
+    foreach pin [concat $registers $macro_pins] {
+        set iterm [[block] findITerm [get_full_name $pin]]
+        if {[$iterm getNet] eq $port_net} {
+            incr untreed
+        }
+    }
+
     set report [open $path w]
     puts $report "Clock $clock, arrivals of the rising edge in ps"
     puts $report ""
     puts $report [format "%-10s %6s %9s %9s %9s %9s" sinks count first mean last skew]
     set faults {}
+    if {$untreed > 0} {
+        lappend faults "$untreed sinks hang on the $clock port with no tree"
+    }
     set macro_lines {}
     set extreme_lines {}
     foreach corner $::timing_corners {

@@ -9,10 +9,44 @@ update_parasitics placement
 report_stage_figures $report_dir/4_2_before_repair.txt
 
 # ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Sign-off asks every port that switches to meet buffers or inverters
+# alone; a flip-flop's D pin counts as logic there. Inputs that reach
+# anything else get a buffer at their pin.
+set buffered {}
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} {
+            set logic 1
+        }
+    }
+    if {$logic} {
+        # Bus brackets stay out of the new names, which the DEF does not
+        # escape and whose nets the SPEF of sign-off then misses
+        set name [$bterm getName]
+        set stem [string map {[ _ ] {}} $name]
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name ${stem}_port -net_name ${stem}_buffered
+        lappend buffered $name
+    }
+}
+puts "port buffers: $buffered"
+
+# ----------------------------------------------------------------------
 # Limits and setup at SS
 # ----------------------------------------------------------------------
 
-repair_design
+repair_design {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $post_cts_setup_margin
 
 # ----------------------------------------------------------------------

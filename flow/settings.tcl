@@ -153,6 +153,8 @@ set pclk_delay_tolerance  10
 # Repair behind the tree
 # ----------------------------------------------------------------------
 
+set port_buffer           BUFx4_ASAP7_75t_R
+
 # Margins in ps. Shift takes a wider hold margin, because it is repaired
 # before the functional repair of the global route moves its paths.
 set post_cts_setup_margin 0
