@@ -72,7 +72,7 @@ SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_SDC) $(TOOL_FILES) \
                 EFFORT=$(SYNTH_EFFORT) LEAK=$(SYNTH_LEAK_PRICE)
 
 .PHONY: FORCE $(addprefix stage-,$(STAGES)) synth synth-counts floorplan place timing picture \
-        check-floorplan clean-flow early-placed ci-layout ci
+        check-floorplan clean-flow early-placed ci-layout ci signoff
 FORCE:
 
 synth: $(NETLIST)
@@ -293,6 +293,10 @@ early-placed: $(FLOW_DIR)/3_2_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_detail_place.def
 
 ci-layout: timing check-floorplan early-placed
+
+# The whole sign-off: the layout to GDS, the command, and the own checks
+signoff: finish check-floorplan clock-skew netlist-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # Every CI step runs, and a summary line counts them
 ci:
