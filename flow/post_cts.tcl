@@ -46,7 +46,7 @@ puts "port buffers: $buffered"
 # Limits and setup at SS
 # ----------------------------------------------------------------------
 
-repair_design {*}[tool_options repair_design]
+repair_design -slew_margin $repair_slew_margin {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $post_cts_setup_margin
 
 # ----------------------------------------------------------------------

@@ -155,6 +155,11 @@ set pclk_delay_tolerance  10
 
 set port_buffer           BUFx4_ASAP7_75t_R
 
+# Share of each slew limit kept in hand (%). The tree builder moves the
+# clock gates to their registers, away from the scan_en tree, and their
+# SE pins then came within 9 ps of the 320 ps limit.
+set repair_slew_margin    20
+
 # Margins in ps. Shift takes a wider hold margin, because it is repaired
 # before the functional repair of the global route moves its paths.
 set post_cts_setup_margin 0
