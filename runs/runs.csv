@@ -5,3 +5,4 @@ place-1-before-repair,2026-12-22,4b9b952,detailed placement,-27.8,-157.4,,0.0998
 place-1,2026-12-22,4b9b952,detailed placement,17.7,0.0,-4.9,0.0998,,24439,130443,ideal clocks; setup repaired by sizing; SLVT 14.5%; floorplan check 10 passed
 synth-lanes1-b,2026-12-22,b719e1b,synthesis,0,,,,,16140,84768,estimate of the layout; 23157 flops; SLVT 18.4%; signed-off configuration from here on
 place-2,2026-12-22,b719e1b,detailed placement,16.4,0.0,-5.5,,,18382,88151,LANES = 1; L die 245.43 x 153.36 um; ideal clocks; before repair -53.5 ps; SLVT 11.0%; floorplan check 10 passed
+signoff-1,2026-12-22,5d9fe9f,whole sign-off,16.3,0.0,9.6,,0,15541,94243,26 passed; ir 4.37% VDD and 4.25% VSS failed; goals open (128 cycles); power 152.4 mW estimate
