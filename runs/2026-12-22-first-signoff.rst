@@ -72,7 +72,11 @@ size (Specification, section 1.1).
 4 Not checked
 =============
 
-The run judged the layout of commit 5d9fe9f. The next commit (af3ec7e)
-changed the slew margin of design repair, so its layout differs and has
-not had a whole run. No [[fault]] is listed, and no view is compared by
+The run started on the layout of commit 5d9fe9f. A second flow run, for
+commit af3ec7e (a wider slew margin in design repair), rewrote the files in
+build/flow at 22:44, about 21 minutes into this run, while the drc check
+was still running. The input hashes in report.json equal the files left
+after that rewrite, so which of the two layouts each late check read is
+not certain. The next whole run must start with no other flow run beside
+it. No [[fault]] is listed, and no view is compared by
 [[rebuilt]].
