@@ -519,7 +519,8 @@ Core     (1.080, 1.080) (244.350, 1.080) (244.350, 75.600)
          (146.178, 75.600) (146.178, 152.280) (1.080, 152.280)
 =======  ===========================================================
 
-The L-shaped core covers 29,255 um2. The notch is cut from the rows and
+The RTL is frozen with this outline at commit 5d9fe9f. The L-shaped core
+covers 29,255 um2. The notch is cut from the rows and
 blocked on every layer, 0.1 um off its edges so that the field pins on its
 inner edge stay clear.
 

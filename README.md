@@ -10,36 +10,50 @@ symbol. It is hardened flat in ASAP7 for 1.5 GHz at the SS corner, with
 14 SRAM macros, on an L-shaped outline that leaves the northeast corner to
 the field reconstruction front end.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The placed layout of run `place-2` (245.43 x 153.36 um, macros in green,
-notch in the northeast).
+The routed layout (245.43 x 153.36 um, macros in light green, the notch
+of the front end in the northeast).
 
 ## Targets and results
 
 The table below holds each target of the requirements against what was
-measured, with the run and commit that measured it. The design is not
-signed off yet: the routed layout and the whole sign-off run are still to
-come, and the open items stand in `signoff/pending`.
+measured, with the run and commit that measured it. The design is **not
+signed off**: the first whole sign-off run (`signoff-1`, commit 5d9fe9f)
+passed 26 checks, failed the static IR drop and left the throughput goal
+open. Every open item stands in `signoff/pending`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp | 666.7 ps at SS, 5% OCV | placed WNS +16.4 ps, TNS 0 (ideal clocks) | `place-2`, b719e1b |
-| pclk | 10 ns, asynchronous | met at placement, crossings bounded | `place-2`, b719e1b |
-| Throughput | one block pair every 64 cycles | 128 cycles at `LANES = 1` (open) | bench `test=workload` |
-| Size | about 85,000 placed cells | 88,151 placed at `LANES = 1` | `place-2`, b719e1b |
+| clk_dsp | 666.7 ps at SS, 5% OCV | setup slack +16.3 ps at SS | `signoff-1`, 5d9fe9f |
+| Hold | SS and FF, 8 ps uncertainty | +9.6 ps at FF, +25.8 ps at SS | `signoff-1`, 5d9fe9f |
+| Scan shift mode | 200 MHz | setup +598 ps, hold +9.6 ps | `signoff-1`, 5d9fe9f |
+| pclk | 10 ns, asynchronous | met, 117 crossings with listed schemes | `signoff-1`, 5d9fe9f |
+| Throughput | one block pair every 64 cycles | 128 cycles at `LANES = 1` (open) | `signoff-1`, bench `test=workload` |
+| Size | about 85,000 placed cells | 84,768 synthesized, 94,243 placed | `signoff-1`, 5d9fe9f |
 | SLVT share | at most 35% | 11.0% placed | `place-2`, b719e1b |
 | RVT after recovery | at least 30% | not run yet | |
+| Static IR drop | at most 3% per rail | 4.37% VDD, 4.25% VSS (estimate, open) | `signoff-1`, 5d9fe9f |
 | Starting utilization | 62% | 61.7% of the L core | `place-2`, b719e1b |
 | Outline | L, 1.6:1, notch 40% x 50% | 245.43 x 153.36 um, ratio 1.600 | floorplan check |
-| Scan | full scan, eight chains | 8 chains of 2,877 to 3,018 flip-flops | `place-2`, b719e1b |
-| Static IR drop | at most 3% per rail | not run yet | |
-| Hold | 8 ps uncertainty, SS and FF | not run yet (needs the clock tree) | |
+| Scan | full scan, eight chains | 8 chains of 2,877 to 3,017 flip-flops, all shift | `make scan-check` |
+| Power | (estimate) | 152.4 mW, 136.7 mW of it macros | `signoff-1`, 5d9fe9f |
+| DRC, LVS, routing | clean | 0 violations, LVS 7 of 7 | `signoff-1`, 5d9fe9f |
 
 The slice is built at one lane. Two lanes synthesize to 126,128 cells,
 beyond the size that the sign-off command fits on this machine, so the
 throughput target is missed by a factor of two (Specification, section
-1.1). The design is flat, so its own timing is its flat timing.
+1.1). The design is flat, so its own timing is its flat timing. Power and
+IR figures rest on the SRAM estimates of the requirements and on the
+macros' typical-only views, so they are estimates. Note that the sign-off
+limits plan 170,000 cells for the slice, where the requirements name
+about 85,000 placed cells.
+
+The RTL is frozen at commit 5d9fe9f, with the outline of the
+Specification, section 7 (die corners (0, 0), (245.430, 0),
+(245.430, 76.680), (147.258, 76.680), (147.258, 153.360), (0, 153.360)
+in um). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Layout of the repository
 
@@ -70,10 +84,15 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's checks, the vector check, `signoff run --only
-lock,design,bench,goals`, the mutants, the flow through placement with the
-floorplan check and `signoff run --early` on the placed DEF, and the
-equivalence, reset and scan checks, and ends with a line that counts the
-steps passed and failed. Single stages: `make synth`, `make floorplan`,
-`make place`, `make timing`, `make check-floorplan`, `make picture`.
+lock,design,bench,goals,coverage`, the mutants, the flow through placement
+with the floorplan check and `signoff run --early` on the placed DEF, the
+flow through detailed routing with its route check, and the equivalence
+proof, four-state reset and scan shift checks of the routed netlist, and
+ends with a line that counts the steps passed and failed. A clean run took
+about 15 minutes on this machine. `make signoff` rebuilds the layout to
+GDS, runs the own checks and the whole sign-off command (about 25
+minutes). Single stages: `make synth`, `make floorplan`, `make place`,
+`make cts`, `make route`, `make finish`, `make timing`,
+`make check-floorplan`, `make clock-skew`, `make picture`.
 `python3 tests/run_bench.py` runs the testbench outside sign-off (add
 `--lanes 2` for the two-lane slice).
