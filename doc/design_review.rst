@@ -27,7 +27,7 @@ Item   Failing case                                Severity  Fix                
 R1     After reset the combiner reads unwritten    Serious   Valid tag per sideband on every block,        Bench: every run compares each output beat
        mirror halves, symbols of blocks -3 to -1             cleared by reset and by setting run. Output   and the final coefficients with the model.
        leave, and their errors update the                    beats only for valid blocks. Coefficient      Sign-off gatesim from random starts
-       coefficients from power-up contents.                  writes only for blocks valid on both          (planned, first full sign-off run).
+       coefficients from power-up contents.                  writes only for blocks valid on both          (run ``signoff-1``: gatesim 20 of 20 passed).
                                                              sidebands (Specification 4.2, 4.3).
 R2     Freezing one sideband gated its forward     Serious   Freeze gates only the error transform and     Bench ``test=freeze``.
        and inverse transforms, so the other                  update engine. Writes resume with the first
@@ -53,9 +53,9 @@ R7     An APB access that met a clk_dsp reset      Serious   The raw clk_dsp res
        hung or returned wrong data.                          pclk. An access during which it is seen ends  and ``test=reset_min``.
                                                              with PSLVERR. clk_dsp accepts a request only
                                                              after seeing it low (Specification 2.2).
-R8     Registers behind closed clock gates         Serious   Every clock gate is open while its domain's   Four-state reset simulation (planned, first
-       missed the synchronous reset.                         reset is asserted. The minimum reset length   full pass) and sign-off gatesim from random
-                                                             covers the gate (Specification 2.2).          starts (planned, first full sign-off run).
+R8     Registers behind closed clock gates         Serious   Every clock gate is open while its domain's   Four-state reset simulation ``make reset-check``
+       missed the synchronous reset.                         reset is asserted. The minimum reset length   on the RTL and the routed netlist (passes), and
+                                                             covers the gate (Specification 2.2).          gatesim of run ``signoff-1`` (20 of 20 passed).
 R9     A sideband enabled in mid-stream fed        Serious   Enable and freeze are sampled as block tags.  Bench ``test=enable``.
        unwritten spectra to the other.                       A cross term from an invalid block is zero.
                                                              A new sideband joins at a pair with both
@@ -67,14 +67,14 @@ R11    Seven macros per sideband need 162 um of    Serious   Only the macros tha
                                                              spectra and copy B macros sit with the
                                                              update engines in the southeast
                                                              (Specification 7).
-R12    Static IR drop over 3% with one feed        Serious   Feed along the M9 straps under each bump      ir check of the first full sign-off run
-       point a bump.                                         pad. Straps sized from a full-rate power      (planned, first full pass).
-                                                             estimate (Specification 7).
+R12    Static IR drop over 3% with one feed        Serious   Feed along the M9 straps under each bump      ir check of run ``signoff-1``: 4.37% VDD and
+       point a bump.                                         pad. Straps sized from a full-rate power      4.25% VSS fed over every M9 pin (open; the
+                                                             estimate (Specification 7).                   bump feed and strap sizing are not done yet).
 R13    The logic budget per stage was              Serious   Every memory output registered. Three or      Run ``place-2``: placed WNS at SS +16.4 ps,
        overstated (550 ps against 490 ps).                   four stages per complex multiplier            TNS 0, ideal clocks.
                                                              (Specification 6).
 R14    Macros turned by 90 degrees miss the M5     Serious   Macros keep R0 or MY.                         Floorplan check in CI (run ``place-2``); grid and macros checks
-       straps.                                                                                             of the first full sign-off run (planned).
+       straps.                                                                                             of run ``signoff-1`` (7 of 7 and 19 of 19 passed).
 R15    30% RVT cannot be reached from logic        Minor     The recovery also swaps flip-flops with       Vt mix report before and after recovery
        alone.                                                slack (Specification 8).                      (planned, leakage recovery).
 =====  ==========================================  ========  ============================================  ==============================================
