@@ -94,10 +94,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_max_diameter $sink_cluster_diameter \
     {*}[tool_options clock_tree_synthesis]
 
-# ----------------------------------------------------------------------
-# Macro clock pins on the register tree
-# ----------------------------------------------------------------------
-
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -106,6 +102,35 @@ proc driver_of {net} {
     }
     return NULL
 }
+
+# ----------------------------------------------------------------------
+# Scan enables of the clock gates
+# ----------------------------------------------------------------------
+
+# The tree builder moves each clock gate to its registers, away from the
+# scan_en tree that placement built (318 ps of slew at an SE pin against
+# 320). Each gate's SE pin gets a buffer of its own beside the scan_en
+# driver, which then drives the long wire. The net is constant in both
+# modes, so repair would take the buffer out again.
+set gate_buffers {}
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SE]
+    lassign [[[driver_of [$enable getNet]] getInst] getLocation] x y
+    set name [string map {. _} [$inst getName]]_scan_enable
+    insert_buffer -load_pins [list [$inst getName]/SE] -buffer_cell $gate_enable_buffer \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+    lappend gate_buffers [[driver_of [$enable getNet]] getInst]
+}
+foreach buffer $gate_buffers {
+    set_dont_touch [get_cells [$buffer getName]]
+}
+
+# ----------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------
 
 # Leaf buffers of the ungated clk_dsp tree, below the tap and through
 # buffers only

@@ -40,6 +40,13 @@ foreach bterm [[block] getBTerms] {
         lappend buffered $name
     }
 }
+
+# Repair takes out buffers that gain no time, the resets' among them
+foreach name $buffered {
+    foreach iterm [[[[block] findBTerm $name] getNet] getITerms] {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+}
 puts "port buffers: $buffered"
 
 # ----------------------------------------------------------------------

@@ -140,8 +140,9 @@ set sink_cluster_size     24
 set sink_cluster_diameter 30
 set clock_skew_limit      20
 
-# Macro branches
+# Macro branches, scan enable buffers of the clock gates
 set macro_clock_buffer    BUFx12f_ASAP7_75t_L
+set gate_enable_buffer    BUFx4_ASAP7_75t_R
 
 # pclk delay chain, at most this many buffers, stopped within the
 # tolerance (ps) below the mean clk_dsp arrival
@@ -155,9 +156,7 @@ set pclk_delay_tolerance  10
 
 set port_buffer           BUFx4_ASAP7_75t_R
 
-# Share of each slew limit kept in hand (%). The tree builder moves the
-# clock gates to their registers, away from the scan_en tree, and their
-# SE pins then came within 9 ps of the 320 ps limit.
+# Share of each slew limit kept in hand (%)
 set repair_slew_margin    20
 
 # Margins in ps. Shift takes a wider hold margin, because it is repaired
