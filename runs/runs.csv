@@ -6,3 +6,5 @@ place-1,2026-12-22,4b9b952,detailed placement,17.7,0.0,-4.9,0.0998,,24439,130443
 synth-lanes1-b,2026-12-22,b719e1b,synthesis,0,,,,,16140,84768,estimate of the layout; 23157 flops; SLVT 18.4%; signed-off configuration from here on
 place-2,2026-12-22,b719e1b,detailed placement,16.4,0.0,-5.5,,,18382,88151,LANES = 1; L die 245.43 x 153.36 um; ideal clocks; before repair -53.5 ps; SLVT 11.0%; floorplan check 10 passed
 signoff-1,2026-12-22,5d9fe9f,whole sign-off,16.3,0.0,9.6,,0,15541,94243,26 passed; ir 4.37% VDD and 4.25% VSS failed; goals open (128 cycles); power 152.4 mW estimate
+route-1,2026-12-22,f6297b2,detailed route,9.2,0.0,9.7,0,76,19022,93554,76 router markers between field pins and the notch edge (none in sign-off's routing check); sign-off electrical failed port_buffers on 4 ports; sign-off setup +12.7 ps hold +9.0 ps
+route-2,2026-12-22,22cf447,detailed route,10.0,0.0,9.1,0,76,19076,94300,shift hold +24.1/+9.1 ps; clk_dsp skew 30.0 ps SS 19.1 ps FF; sign-off slack electrical clocks routing placement pass (setup +16.0 ps hold +9.1 ps); SLVT 9.5%
