@@ -539,12 +539,45 @@ vertical M5 straps cross its horizontal M4 supply stripes. Macros stand in
 pairs whose pin edges face a shared logic channel, with a halo and room for
 about five hold buffers on every input.
 
-The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps
-that carry the block's supply pins. Each rail is fed along the M9 straps
-under each 16 um bump pad on the chip's 50 um bump pitch. Static IR drop is
-at most 3% of VDD on each rail. Power figures that rest on the SRAM
-estimates of the requirements (3 mW for each 1R1W macro and 2 mW for each
-single-port macro at full rate) are estimates.
+The power grid has M1 and M2 rails under the cell rows, straps on M5 to M9
+over the whole core, and a denser M5 and M6 mesh over each macro, whose M4
+supply stripes run horizontally. M8 and M9 carry the block's supply pins.
+The table below gives each layer's straps as one VDD and VSS pair a pitch
+(um).
+
+==============  ==========  =====  =======  =====
+Layer           Direction   Width  Spacing  Pitch
+==============  ==========  =====  =======  =====
+M5              vertical    0.120  0.072    2.70
+M6              horizontal  0.288  0.096    2.70
+M7              vertical    0.544  0.256    2.70
+M8              horizontal  2.000  1.000    6.00
+M9              vertical    2.000  1.000    6.00
+M5 over macros  vertical    0.120  0.072    0.48
+M6 over macros  horizontal  0.288  0.096    1.35
+==============  ==========  =====  =======  =====
+
+The chip's bumps stand on a 50 um grid for each rail, with the VSS grid
+offset by 25 um in both directions. The slice is placed with its VDD bumps
+at (10 + 50 i, 10 + 50 j) um and its VSS bumps at (35 + 50 i, 35 + 50 j) um
+of its own origin, so 13 VDD and 11 VSS pads of 16 um lie wholly over the L.
+Each rail is fed at three points 6 um apart along every M9 strap under each
+of its pads, and nowhere else.
+
+The grid is sized from the power of the workload run at the typical corner,
+152 mW in the first whole sign-off run (``signoff-1``). Of this, 136.7 mW is
+the 14 macros: their kit views give 1.345 pJ for each edge of each clock
+pin, which is 98.7 mW at 1.5 GHz, and the SRAM estimates of the
+requirements (3 mW for each 1R1W macro and 2 mW for each single-port macro
+at full rate) add 38 mW. At 0.7 V this is about 220 mA a rail over
+0.03 mm2, or 5 W/mm2, three times the density at which a feed under 16 um
+pads read 1.3%. M8 and M9 therefore stand at the deck's widest strap
+(2 um) and its spacing for wide metal (1 um), and M5 to M7 at a 2.7 um
+pitch, which takes under a fifth of those layers' tracks. A register-file
+macro draws about 16 mA a rail, and the mesh over it gives each of its
+M4 stripes a V4 cut every 0.48 um. Static IR drop is at most 3% of VDD on
+each rail. Every power and IR figure rests on the SRAM estimates and on the
+macros' typical-only views, so it is an estimate.
 
 clk_dsp enters at the south edge and reaches 23,017 flip-flops and the 14
 macros, and pclk reaches 140. The macro clock pins hang on the register tree.

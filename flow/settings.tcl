@@ -93,11 +93,16 @@ set tap_distance          25
 # ----------------------------------------------------------------------
 
 set rail_width            0.018
-set m5_strap              {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
-set m6_strap              {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-set m7_strap              {width 0.544 spacing 0.256 pitch 21.6 offset 3.0}
-set m8_strap              {width 1.6   spacing 2.4   pitch 8.0  offset 2.0}
-set m9_strap              {width 1.6   spacing 2.4   pitch 8.0  offset 2.0}
+set m5_strap              {width 0.12  spacing 0.072 pitch 2.7  offset 0.300}
+set m6_strap              {width 0.288 spacing 0.096 pitch 2.7  offset 0.513}
+set m7_strap              {width 0.544 spacing 0.256 pitch 2.7  offset 1.0}
+set m8_strap              {width 2.0   spacing 1.0   pitch 6.0  offset 1.5}
+set m9_strap              {width 2.0   spacing 1.0   pitch 6.0  offset 1.5}
+
+# Denser M5 and M6 over the macros, whose M4 supply stripes take about
+# 16 mA each at the power estimate
+set macro_m5_strap        {width 0.12  spacing 0.072 pitch 0.48 offset 0.300}
+set macro_m6_strap        {width 0.288 spacing 0.096 pitch 1.35 offset 0.513}
 
 # Cut pitches that keep the V6 and V8 arrays legal under the kit's deck
 set cut_pitch_m6_m7       0.078
