@@ -72,7 +72,7 @@ SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_SDC) $(TOOL_FILES) \
                 EFFORT=$(SYNTH_EFFORT) LEAK=$(SYNTH_LEAK_PRICE)
 
 .PHONY: FORCE $(addprefix stage-,$(STAGES)) synth synth-counts floorplan place timing picture \
-        check-floorplan clean-flow early-placed ci-layout ci signoff
+        check-floorplan clean-flow early-placed ci-layout ci signoff vt-mix bump-sources check-sources
 FORCE:
 
 synth: $(NETLIST)
@@ -208,6 +208,17 @@ clock-skew: $(CLOCK_DB)
 	  $(call run_pnr,flow/clock_report.tcl,$(FLOW_DIR)/logs/clock_skew.log)
 	@cat $(FLOW_DIR)/reports/clock_skew.txt
 
+# Vt mix of the routed netlist, fill and tap cells left out
+vt-mix: $(FLOW_DIR)/6_final.odb
+	@python3 flow/vt_mix.py $(FLOW_DIR)/6_final.v | tee $(FLOW_DIR)/reports/vt_mix.txt
+
+# Supply feed points of sign-off against the routed layout's straps
+bump-sources: $(FLOW_DIR)/6_final.odb
+	@python3 flow/bump_sources.py --def $(FLOW_DIR)/6_final.def
+
+check-sources: $(FLOW_DIR)/6_final.odb
+	@python3 flow/bump_sources.py --def $(FLOW_DIR)/6_final.def --check $(SIGNOFF_CONFIG)
+
 # GDS of the final layout; the macros have no drawn layout
 GDS_CELLS       := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
@@ -295,7 +306,7 @@ early-placed: $(FLOW_DIR)/3_2_detail_place.odb
 ci-layout: timing check-floorplan early-placed
 
 # The whole sign-off: the layout to GDS, the command, and the own checks
-signoff: finish check-floorplan clock-skew netlist-checks
+signoff: finish check-floorplan clock-skew vt-mix check-sources netlist-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # Every CI step runs, and a summary line counts them
