@@ -11,13 +11,19 @@ SLVT_LIMIT_PCT = 35.0
 CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL))\s+\S+\s*\(")
 MACRO = re.compile(r"^\s*(fakeram\w+|fakeregfile\w+)\s+\S+\s*\(")
 
+# Fill, tap and decap cells carry no logic and stay out of the shares
+PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
+
 counts = collections.Counter()
 flops = 0
 macros = 0
+physical = 0
 with open(sys.argv[1]) as handle:
     for line in handle:
         match = CELL.match(line)
-        if match:
+        if match and PHYSICAL.match(match.group(1)):
+            physical += 1
+        elif match:
             counts[match.group(2)] += 1
             if re.match(r"(DFF|SDF)", match.group(1)):
                 flops += 1
@@ -27,7 +33,7 @@ with open(sys.argv[1]) as handle:
 total = sum(counts.values())
 if total == 0:
     sys.exit(f"vt_mix.py: no ASAP7 cells in {sys.argv[1]}")
-print(f"cells {total} flops {flops} macros {macros}")
+print(f"cells {total} flops {flops} macros {macros} fill and tap {physical}")
 for tag, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")):
     print(f"{name} {counts[tag]} {100.0 * counts[tag] / total:.1f}%")
 slvt_pct = 100.0 * counts["SL"] / total
