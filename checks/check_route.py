@@ -20,9 +20,11 @@ parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, f
 args = parser.parse_args()
 
 # A marker between a port and the die's notch is the router's own: it
-# takes the notch for an obstruction, which the port on the notch's inner
-# edge touches by construction. Sign-off's routing check does not count
-# these, so they are named and not failed.
+# takes the area outside the L for an obstruction, which a port on the
+# notch's inner edge touches by construction. Sign-off's routing check
+# does not count these. They are counted apart, and fail unless the
+# pending list names them under this check's own key.
+NOTCH_KEY = "router_notch_markers"
 NOTCH_TOLERANCE = 0.002
 
 
@@ -148,7 +150,7 @@ violations, notch_markers = read_violations(args.violations, ports, notch_edges(
 
 
 def listed(item):
-    key = f"{LEVEL}:{item}"
+    key = item if ":" not in item else f"{LEVEL}:{item}"
     return any(fnmatch.fnmatchcase(key, row) for row in pending)
 
 
@@ -175,13 +177,16 @@ for (kind, layer), count in sorted(violations.items()):
 
 for (kind, layer), count in sorted(notch_markers.items()):
     print(f"NOTCH    {kind} on {layer}: {count} markers between a port and the notch edge")
+if notch_markers:
+    misses.append((NOTCH_KEY, f"{sum(notch_markers.values())} router markers at the notch edge"))
 
 failed = 0
 for item, figure in misses:
+    name = item if ":" not in item else f"{LEVEL}:{item}"
     if listed(item):
-        print(f"PENDING  {LEVEL}:{item}  {figure}")
+        print(f"PENDING  {name}  {figure}")
     else:
-        print(f"FAIL     {LEVEL}:{item}  {figure}")
+        print(f"FAIL     {name}  {figure}")
         failed += 1
 print(f"setup {func[('setup', 'ss')]:.1f} ps, hold {func[('hold', 'ss')]:.1f} / {func[('hold', 'ff')]:.1f} ps (SS / FF), "
       f"shift hold {shift[('hold', 'ss')]:.1f} / {shift[('hold', 'ff')]:.1f} ps, "
