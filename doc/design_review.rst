@@ -67,9 +67,10 @@ R11    Seven macros per sideband need 162 um of    Serious   Only the macros tha
                                                              spectra and copy B macros sit with the
                                                              update engines in the southeast
                                                              (Specification 7).
-R12    Static IR drop over 3% with one feed        Serious   Feed along the M9 straps under each bump      ir check of run ``signoff-1``: 4.37% VDD and
-       point a bump.                                         pad. Straps sized from a full-rate power      4.25% VSS fed over every M9 pin (open; the
-                                                             estimate (Specification 7).                   bump feed and strap sizing are not done yet).
+R12    Static IR drop over 3% with one feed        Serious   Feed along the M9 straps under each bump      ir check of run ``route-3`` at the bump pads:
+       point a bump.                                         pad. Straps sized from a full-rate power      1.69% VDD and 1.87% VSS (estimates). Run
+                                                             estimate (Specification 7).                   ``signoff-1`` read 4.37% and 4.25% on the
+                                                                                                           old grid fed over every M9 pin.
 R13    The logic budget per stage was              Serious   Every memory output registered. Three or      Run ``place-2``: placed WNS at SS +16.4 ps,
        overstated (550 ps against 490 ps).                   four stages per complex multiplier            TNS 0, ideal clocks.
                                                              (Specification 6).

@@ -570,10 +570,11 @@ the 14 macros: their kit views give 1.345 pJ for each edge of each clock
 pin, which is 98.7 mW at 1.5 GHz, and the SRAM estimates of the
 requirements (3 mW for each 1R1W macro and 2 mW for each single-port macro
 at full rate) add 38 mW. At 0.7 V this is about 220 mA a rail over
-0.03 mm2, or 5 W/mm2, three times the density at which a feed under 16 um
-pads read 1.3%. M8 and M9 therefore stand at the deck's widest strap
+0.03 mm2, or 5 W/mm2. M8 and M9 therefore stand at the deck's widest strap
 (2 um) and its spacing for wide metal (1 um), and M5 to M7 at a 2.7 um
-pitch, which takes under a fifth of those layers' tracks. A register-file
+pitch, which takes under a fifth of those layers' tracks. With this grid
+the sign-off ir check reads 1.69% on VDD and 1.87% on VSS (run
+``route-3``). A register-file
 macro draws about 16 mA a rail, and the mesh over it gives each of its
 M4 stripes a V4 cut every 0.48 um. Static IR drop is at most 3% of VDD on
 each rail. Every power and IR figure rests on the SRAM estimates and on the
