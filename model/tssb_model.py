@@ -8,6 +8,9 @@ from collections import Counter
 POINTS = 64
 SYMBOLS = 32
 OVERLAP = 16
+
+# Sample of symbol 0 in a block
+SYMBOL_START = 16
 WORDS = 32
 
 # Saturation events by point, for coverage of the saturation vectors
@@ -252,9 +255,9 @@ def output_stage(samples):
     """Symbols y, decisions d and errors e of one natural-order block."""
     symbols = []
     for m in range(SYMBOLS // 2):
-        even = samples[16 + 3 * m]
-        left = samples[17 + 3 * m]
-        right = samples[18 + 3 * m]
+        even = samples[SYMBOL_START + 3 * m]
+        left = samples[SYMBOL_START + 1 + 3 * m]
+        right = samples[SYMBOL_START + 2 + 3 * m]
         symbols.append(even)
         symbols.append((half(left[0] + right[0]), half(left[1] + right[1])))
 

@@ -21,6 +21,8 @@ module symbol_monitor
     int      block;
     int      beat;
     symbol_t symbol;
+    bit      sent_known;
+    symbol_t sent;
   } expected_t;
 
   localparam int REPORTED = 8;
@@ -32,6 +34,7 @@ module symbol_monitor
   int unsigned mismatches = 0;
   int unsigned unexpected = 0;
   int unsigned unknown    = 0;
+  int unsigned wrong_decisions = 0;
 
   // Cycle of the first beat of each received block, for the block spacing
   longint unsigned cycle = 0;
@@ -44,7 +47,24 @@ module symbol_monitor
     entry.block  = block;
     entry.beat   = beat;
     entry.symbol = '{i: value_i, q: value_q};
+    entry.sent_known = 1'b0;
     expected.push_back(entry);
+  endfunction
+
+  // Transmitted symbol of the symbol expected last, checked against the slicer
+  function automatic void expect_decision(logic [9:0] value_i, logic [9:0] value_q);
+    expected[$].sent_known = 1'b1;
+    expected[$].sent = '{i: value_i, q: value_q};
+  endfunction
+
+  function automatic logic [9:0] decide(logic [9:0] value);
+    if ($signed(value) >= 128)
+      return 10'sd192;
+    if ($signed(value) >= 0)
+      return 10'sd64;
+    if ($signed(value) >= -128)
+      return -10'sd64;
+    return -10'sd192;
   endfunction
 
   // Skip the symbols of earlier phases that never appeared, after a clk_dsp reset
@@ -67,7 +87,7 @@ module symbol_monitor
   endfunction
 
   function automatic int errors();
-    return mismatches + unexpected + unknown;
+    return mismatches + unexpected + unknown + wrong_decisions;
   endfunction
 
   // Mean spacing in cycles of the received blocks first to last
@@ -121,6 +141,14 @@ module symbol_monitor
         $display("ERROR dm_%s: phase %0d block %0d beat %0d expected (%0d, %0d) got (%0d, %0d) at %0t",
                  side_name(SIDE), entry.phase, entry.block, entry.beat, $signed(entry.symbol.i),
                  $signed(entry.symbol.q), $signed(i), $signed(q), $time);
+    end
+
+    if (entry.sent_known && {decide(i), decide(q)} !== {entry.sent.i, entry.sent.q}) begin
+      wrong_decisions++;
+      if (wrong_decisions <= REPORTED)
+        $display("ERROR dm_%s: phase %0d block %0d beat %0d (%0d, %0d) decides (%0d, %0d), sent (%0d, %0d) at %0t",
+                 side_name(SIDE), entry.phase, entry.block, entry.beat, $signed(i), $signed(q),
+                 $signed(decide(i)), $signed(decide(q)), $signed(entry.sent.i), $signed(entry.sent.q), $time);
     end
   endfunction
 

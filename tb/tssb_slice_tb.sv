@@ -372,6 +372,8 @@ module tssb_slice_tb;
   logic [79:0] schedule_words      [MAX_EVENTS];
   logic [31:0] expected_upper_words[MAX_SYMBOLS];
   logic [31:0] expected_lower_words[MAX_SYMBOLS];
+  logic [19:0] sent_upper_words    [MAX_SYMBOLS];
+  logic [19:0] sent_lower_words    [MAX_SYMBOLS];
   logic [45:0] dispersion_upper    [32];
   logic [45:0] dispersion_lower    [32];
   logic [63:0] coefficient_upper   [64];
@@ -382,6 +384,7 @@ module tssb_slice_tb;
   int entry_count  = 0;
   int event_count  = 0;
   int symbol_count[2] = '{0, 0};
+  bit sent_known      = 1'b0;
 
   function automatic bit readable(string path);
     int handle;
@@ -437,6 +440,13 @@ module tssb_slice_tb;
     $readmemh({folder, "coefficient_lower.hex"}, coefficient_lower);
     $readmemh({folder, "final_coefficient_upper.hex"}, final_upper);
     $readmemh({folder, "final_coefficient_lower.hex"}, final_lower);
+
+    // Transmitted symbols, only in runs of a clean signal
+    sent_known = readable({folder, "sent_upper.hex"}) && readable({folder, "sent_lower.hex"});
+    if (sent_known && symbol_count[0] > 0)
+      $readmemh({folder, "sent_upper.hex"}, sent_upper_words, 0, symbol_count[0] - 1);
+    if (sent_known && symbol_count[1] > 0)
+      $readmemh({folder, "sent_lower.hex"}, sent_lower_words, 0, symbol_count[1] - 1);
     $display("vectors %s: %0d entries, %0d events, %0d upper and %0d lower symbols", name,
              entry_count, event_count, symbol_count[0], symbol_count[1]);
     return 1'b1;
@@ -502,6 +512,10 @@ module tssb_slice_tb;
           upper_monitor.expect_symbol(last_phase, block, beat, word[9:0], word[19:10]);
         else
           lower_monitor.expect_symbol(last_phase, block, beat, word[9:0], word[19:10]);
+        if (sent_known && side == UPPER)
+          upper_monitor.expect_decision(sent_upper_words[index][9:0], sent_upper_words[index][19:10]);
+        if (sent_known && side == LOWER)
+          lower_monitor.expect_decision(sent_lower_words[index][9:0], sent_lower_words[index][19:10]);
       end
     end
   endfunction
@@ -1238,6 +1252,9 @@ module tssb_slice_tb;
              upper_monitor.mismatches, upper_monitor.unexpected);
     $display("lower: %0d symbols matched, %0d wrong, %0d unexpected", lower_monitor.matched,
              lower_monitor.mismatches, lower_monitor.unexpected);
+    if (sent_known)
+      $display("decisions against the transmitted symbols: %0d upper and %0d lower wrong",
+               upper_monitor.wrong_decisions, lower_monitor.wrong_decisions);
     $display("%0d APB transfers, %0d beats upper, %0d beats lower, %0d errors, ended at %0t",
              apb.transfers, source.beats[UPPER], source.beats[LOWER], errors, $time);
     if (errors == 0)
@@ -1269,7 +1286,7 @@ module tssb_slice_tb;
       "tables":    run_tables();
       "freeze":    run_freeze();
       "reset_min": run_reset_min();
-      "enable", "framing", "reset_dsp", "reset_apb", "saturation", "bins":
+      "enable", "framing", "reset_dsp", "reset_apb", "saturation", "bins", "clean_signal":
         run_vectors();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase

@@ -6,6 +6,7 @@
 import argparse
 import cmath
 import filecmp
+import itertools
 import math
 import os
 import random
@@ -126,6 +127,45 @@ def equalizer_table(gain=0.97, spread=0.0, generator=None):
             for low, high in map(tm.word_bins, range(tm.WORDS))]
 
 
+def nyquist_waveform(generator, symbols):
+    """16QAM with sinc pulses at 1.5 samples a symbol, on the output grid.
+
+    Symbol j lies on sample SYMBOL_START + 1.5 j. The symbol sequence
+    repeats after the given even number of symbols, so the periodic sinc is
+    exact and nothing is truncated.
+    """
+    sent = [complex(generator.choice(LEVELS), generator.choice(LEVELS))
+            for _ in range(symbols)]
+
+    def pulse(u):
+        if u % symbols == 0:
+            return 1.0
+        return math.sin(math.pi * u) / (symbols * math.tan(math.pi * u / symbols))
+
+    phases = [[pulse(d + phase / 3) for d in range(symbols)] for phase in range(3)]
+    values = []
+    for t in range(3 * symbols // 2):
+        whole, phase = divmod(2 * (t - tm.SYMBOL_START), 3)
+        if phase == 0:
+            values.append(sent[whole % symbols])
+            continue
+        table = phases[phase]
+        values.append(sum(symbol * table[(whole - j) % symbols] for j, symbol in enumerate(sent)))
+    return sent, values
+
+
+def nyquist_stream(generator, symbols, amplitude=16.0):
+    """Noise-free 8-bit stream of nyquist_waveform and its symbols."""
+    sent, values = nyquist_waveform(generator, symbols)
+    return sent, [(quantize(amplitude * v.real, 8), quantize(amplitude * v.imag, 8))
+                  for v in values]
+
+
+def identity_table():
+    """Dispersion words of gain 1.0, as 512 with shift 1."""
+    return [tm.pack_dispersion_word((512, 0), (512, 0), 1) for _ in range(tm.WORDS)]
+
+
 # ======================================================================
 # Run builder
 # ======================================================================
@@ -152,6 +192,7 @@ class Run:
         self.events = []
         self.final = None
         self.blocks = 0
+        self.sent = None
 
     # ------------------------------------------------------------------
     # Schedule
@@ -262,6 +303,12 @@ class Run:
                 | tm.to_unsigned(q, 10) << 10 | tm.to_unsigned(i, 10)
                 for phase, number, (i, q) in self.model.outputs[sideband]]
 
+    def decisions(self, sideband):
+        """Transmitted symbol of every expected one, as its decision."""
+        return [self.sent[sideband][32 * number + j]
+                for j, (_, number, _) in zip(itertools.cycle(range(32)),
+                                             self.model.outputs[sideband])]
+
     def write_files(self, folder):
         os.makedirs(folder, exist_ok=True)
         expected = {s: self.expected(s) for s in tm.SIDEBANDS}
@@ -281,6 +328,9 @@ class Run:
             files[f"dispersion_{s}.hex"] = (12, self.dispersion[s])
             files[f"coefficient_{s}.hex"] = (16, self.coefficients[s])
             files[f"final_coefficient_{s}.hex"] = (16, self.final[s])
+            if self.sent:
+                files[f"sent_{s}.hex"] = (5, [tm.to_unsigned(q, 10) << 10 | tm.to_unsigned(i, 10)
+                                              for i, q in self.decisions(s)])
         for name, (digits, items) in files.items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write(HEADER + "\n")
@@ -674,6 +724,27 @@ def run_bins():
     return run
 
 
+def run_clean_signal():
+    generator = random.Random(110)
+    blocks = 27
+    dispersion = {s: identity_table() for s in tm.SIDEBANDS}
+    coefficients = {s: [0] * tm.POINTS for s in tm.SIDEBANDS}
+    run = Run("clean_signal", dispersion, coefficients, seed=10)
+    streams = {}
+    run.sent = {}
+    for s in tm.SIDEBANDS:
+        sent, streams[s] = nyquist_stream(generator, 32 * blocks)
+        run.sent[s] = [(64 * round(v.real), 64 * round(v.imag)) for v in sent]
+    pairs = iter([[streams[s][48 * n + p] for p in range(tm.POINTS)] for s in tm.SIDEBANDS]
+                 for n in range(blocks - 1))
+    run.field = lambda: next(pairs)
+    run.start(steps(15, 15))
+    for _ in range(blocks - 4):
+        run.block(*run.field())
+    run.finish()
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "freeze": run_freeze,
@@ -685,6 +756,7 @@ RUNS = {
     "saturation": run_saturation,
     "bins": run_bins,
     "one_lane": run_one_lane,
+    "clean_signal": run_clean_signal,
 }
 
 
@@ -837,6 +909,13 @@ def generate(names, out):
         if run.saturation:
             problems += [f"saturation point {point} not reached"
                          for point in REACHABLE if not hits.get(point)]
+        if run.sent:
+            wrong = {s: sum(tm.decide(i) != di or tm.decide(q) != dq
+                            for (_, _, (i, q)), (di, dq) in zip(run.model.outputs[s], run.decisions(s)))
+                     for s in tm.SIDEBANDS}
+            if any(wrong.values()):
+                problems.append("decisions differ from the transmitted symbols on "
+                                + " and ".join(f"{count} {s}" for s, count in wrong.items()))
         if name == "bins" and not replay(folder, swap_bins_0_32):
             problems.append("bins 0 and 32 swapped give the same symbols")
         size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
