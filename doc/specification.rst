@@ -202,7 +202,7 @@ implements as written. Here ``mul_minus_j((re, im)) = (im, -re)``, exact in
 
 The transform input from the input buffer is x * 64 for each part of each
 sample x, so the bins equal DFT(x). The error transform input is described
-in section 3.8.
+in section 3.9.
 
 3.5 Inverse transform
 ---------------------
@@ -265,16 +265,17 @@ P2 are zero.
 3.7 Output stage
 ----------------
 
-The inverse transform gives 64 samples v[0] to v[63] of a block. Samples 0
-to 15 are the overlap and are dropped. Symbol j (0 to 31) lies at sample
-16 + 1.5 j:
+The inverse transform gives 64 samples v[0] to v[63] of a block. Symbol j
+(0 to 31) lies at sample 8 + 1.5 j, so the even symbols fall on a sample
+and the odd symbols halfway between two:
 
-* symbol 2m is v[16 + 3m],
-* symbol 2m+1 is half(v[17 + 3m] + v[18 + 3m]),
+* symbol 2m is v[8 + 3m],
+* symbol 2m+1 is rnd(h1 S1 + h2 S2 + h3 S3 + h4 S4, 10), with
+  Si = v[10 + 3m - i] + v[9 + 3m + i],
 
-for m from 0 to 15. Each part is then saturated to 10 bits, and this value y
-is the equalized symbol driven on ``dm_*``. The decision d takes each part
-of y to the nearest 16QAM level:
+for m from 0 to 15. The sum is exact before it is rounded. Each part is
+then saturated to 10 bits, and this value y is the equalized symbol driven
+on ``dm_*``. The decision d takes each part of y to the nearest 16QAM level:
 
 =================  ========
 Part of y          Decision
@@ -288,21 +289,75 @@ below -128         -192
 The error is e = y - d per part. It lies between -320 and 319 and needs no
 saturation.
 
-3.8 Error transform
+3.8 Half-sample interpolator
+----------------------------
+
+The odd symbols are formed by a symmetric interpolator of four tap pairs,
+with the taps below (1024 is 1.0).
+
+=====  =====
+Tap    Value
+=====  =====
+h1     633
+h2     -166
+h3     58
+h4     -16
+=====  =====
+
+A 24 GBd signal at 36 GS/s occupies |f| <= 12 GHz, one third of the sample
+rate. The taps are the least-squares fit of a flat response over that band,
+rounded to 1/1024.
+For a noise-free signal with sinc pulses the table below gives an odd
+symbol's own gain and the sum of the magnitudes of its intersymbol
+interference. The even symbols have none.
+
+========================  ======  =========
+Odd symbol                Gain    ISI sum
+========================  ======  =========
+Mean of two samples       0.827   0.38
+2 tap pairs (618, -128)   0.998   0.14
+3 tap pairs               0.999   0.058
+4 tap pairs               1.000   0.023
+5 tap pairs               1.001   0.009
+========================  ======  =========
+
+A 16QAM decision fails once the interference of the outer level (3 times
+the ISI sum) reaches the half spacing of 1, so the mean of two samples
+slices a +3 between two -3 to +1. Four pairs leave a worst case of 0.07 of
+the half spacing, which the quantization of the 8-bit input and the
+transforms can take, and a fifth pair gains little for one more
+multiplier a part.
+
+The symbol grid starts at sample 8, so that the last odd symbol, whose
+taps reach sample 58, leaves the interpolator within its slot at two lanes
+(section 4.1). The 48 kept samples are 8 to 55, and samples 0 to 7 and 56
+to 63 are discarded. Blocks advance by 48 samples, so symbol 0 of a block
+follows symbol 31 of the block before by 1.5 samples. The interpolator
+reads samples 6 to 58, which leaves samples 0 to 5 and 59 to 63 to the
+dispersion filter. Its response, taken as a circular filter, must
+therefore lie between 5 samples ahead and 6 samples behind, or an
+interpolator input wraps around. Software centres the response there and
+puts any delay that the symbol timing needs into D as a linear phase.
+
+3.9 Error transform
 -------------------
 
-The errors of a block are placed on its sample grid by the transpose of the
-decimator, scaled by 2 so that no rounding is needed:
+The errors of a block are placed on its sample grid by the transpose of
+the decimator, scaled by 2. The transform input G[p] of grid position p,
+for each part, is
 
-* g[p] = 0 for p from 0 to 15,
-* g[16 + 3m] = 2 e[2m],
-* g[17 + 3m] = g[18 + 3m] = e[2m + 1],
+    G[p] = rnd(1024 A[p] + sum of hi e[2m+1] over the taps of the odd
+           symbols that reach p, 5),
 
-for m from 0 to 15. The error transform is the forward transform of section
-3.4 with input g * 16 for each part, so its bins are E = DFT(g) / 4.
+where A[p] = e[2m] at p = 8 + 3m and zero elsewhere, and odd symbol 2m+1
+reaches positions 10 + 3m - i and 9 + 3m + i with tap hi. G is thus 16 g
+rounded, where g = 2e at the even symbols plus 2 hi e added at the eight
+positions of each odd symbol. G is zero outside positions 6 to 58, and
+its magnitude is at most 13,550. The error transform is the forward
+transform of section 3.4 with input G, so its bins are E = DFT(g) / 4.
 
-3.9 Coefficient update
-----------------------
+3.10 Coefficient update
+-----------------------
 
 The update of sideband s from block n, with step exponent m, forms for each
 bin k
@@ -377,7 +432,7 @@ if all of these hold:
 * the freeze tag of sideband s is clear in slots n+5, n+6 and n+7,
 
 and it uses the step exponent sampled at the start of slot n+6. The error
-transform takes the first errors of block n in the last cycle of slot n+5,
+transform takes the first errors of block n (grid position 6) in slot n+5,
 so a freeze in that slot already cuts the block. The update engine takes bin
 0 in slot n+6, before the step of slot n+7 is known, so the step of slot n+6
 applies.
@@ -393,7 +448,14 @@ use from block n+6, exactly:
 
 At two lanes this loop takes 384 cycles, and 768 at one lane. Pipeline
 stages added for timing come out of the error delay, never out of this
-bound.
+bound. The five cycles of the half-sample interpolator and the two of its
+transpose are taken from the error delay in this way.
+
+At two lanes sample 0 of block n reaches the output stage in the first
+cycle of slot n+3, so the last odd symbol, which needs sample 58, leaves the
+interpolator in the last cycle of that slot (58 + 5 = 63). This sets the
+start of the symbol grid (section 3.8). At one lane the combiner starts late
+enough that symbol 0 of the upper sideband does not leave before slot n+3.
 
 4.4 Freeze and enable
 ---------------------

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 import cmath
+import math
 import os
 import random
 import sys
@@ -36,6 +37,10 @@ def random_block(generator, limit=128):
 # ======================================================================
 # Arithmetic
 # ======================================================================
+
+def rnd_ref(value, shift):
+    return math.floor(value / 2 ** shift + 0.5)
+
 
 class Rounding(unittest.TestCase):
 
@@ -197,31 +202,45 @@ class Datapath(unittest.TestCase):
 
     def test_output_stage(self):
         samples = [(0, 0)] * 64
-        samples[16] = (37, -101)
-        samples[17] = (100, 600)
-        samples[18] = (101, 600)
-        samples[19] = (-700, 0)
+        samples[8] = (37, -101)
+        samples[9] = (100, 600)
+        samples[10] = (100, 600)
+        samples[11] = (-700, 0)
         symbols, decisions, errors = tm.output_stage(samples)
-        self.assertEqual(symbols[:3], [(37, -101), (101, 511), (-512, 0)])
-        self.assertEqual(decisions[:3], [(64, -64), (64, 192), (-192, 64)])
-        self.assertEqual(errors[:3], [(-27, -37), (37, 319), (-320, -64)])
+        self.assertEqual(symbols[:3], [(37, -101), (231, 511), (-512, 0)])
+        self.assertEqual(decisions[:3], [(64, -64), (192, 192), (-192, 64)])
+        self.assertEqual(errors[:3], [(-27, -37), (39, 319), (-320, -64)])
+
+    def test_interpolator_gain(self):
+        symbols, _, _ = tm.output_stage([(100, -50)] * 64)
+        self.assertEqual(symbols[:4], [(100, -50), (99, -50)] * 2)
+
+    def test_interpolator_reach(self):
+        reach = sorted({p for m in range(16) for p, _ in tm.odd_taps(m)})
+        self.assertEqual(reach, list(range(6, 59)))
+        samples = [(0, 0)] * 6 + [(400, -400)] * 53 + [(0, 0)] * 5
+        self.assertEqual(tm.output_stage(samples)[0][31], (398, -398))
 
     def test_error_grid(self):
         errors = [(j, -j) for j in range(32)]
         grid = tm.error_grid(errors)
-        self.assertEqual(grid[:16], [(0, 0)] * 16)
-        self.assertEqual(grid[16], (0, 0))
-        self.assertEqual(grid[17], (1, -1))
-        self.assertEqual(grid[18], (1, -1))
-        self.assertEqual(grid[61], (60, -60))
-        self.assertEqual(grid[63], (31, -31))
+        self.assertEqual(grid[:6], [(0, 0)] * 6)
+        self.assertEqual(grid[59:], [(0, 0)] * 5)
+        self.assertEqual(grid[8], (-5, 5))
+        self.assertEqual(grid[9], (18, -18))
+        self.assertEqual(grid[11], (rnd_ref(1024 * 2 - 166 * 4, 5),
+                                    rnd_ref(-1024 * 2 + 166 * 4, 5)))
+
+    def test_error_grid_range(self):
+        grid = tm.error_grid([(-320, 319), (319, -320)] * 16)
+        self.assertEqual(min(re for re, _ in grid), -13550)
+        self.assertEqual(max(im for _, im in grid), 13528)
 
     def test_error_transform_scale(self):
         errors = [(0, 0)] * 32
-        errors[0] = (100, 0)
+        errors[16] = (100, 0)
         bins = tm.to_natural(tm.error_transform(errors))
-        rotation = [(50, 0), (0, -50), (-50, 0), (0, 50)]
-        self.assertEqual(bins, [rotation[k % 4] for k in range(64)])
+        self.assertEqual(bins, [(50 if k % 2 == 0 else -50, 0) for k in range(64)])
 
     def test_update(self):
         c1, c2 = tm.update_bin((0, 0), (0, 0), (256, 0), (16, 0), (16, 0), 0)

@@ -9,8 +9,9 @@ POINTS = 64
 SYMBOLS = 32
 OVERLAP = 16
 
-# Sample of symbol 0 in a block
-SYMBOL_START = 16
+# Sample of symbol 0 in a block, and the half-sample interpolator taps
+SYMBOL_START = 8
+INTERPOLATOR = (633, -166, 58, -16)
 WORDS = 32
 
 # Saturation events by point, for coverage of the saturation vectors
@@ -251,15 +252,25 @@ def decide(value):
     return -192
 
 
+def odd_taps(m):
+    """Sample positions of odd symbol 2m+1 with the tap of each."""
+    centre = SYMBOL_START + 1 + 3 * m
+    taps = []
+    for i, tap in enumerate(INTERPOLATOR, 1):
+        taps += [(centre + 1 - i, tap), (centre + i, tap)]
+    return taps
+
+
 def output_stage(samples):
     """Symbols y, decisions d and errors e of one natural-order block."""
     symbols = []
     for m in range(SYMBOLS // 2):
-        even = samples[SYMBOL_START + 3 * m]
-        left = samples[SYMBOL_START + 1 + 3 * m]
-        right = samples[SYMBOL_START + 2 + 3 * m]
-        symbols.append(even)
-        symbols.append((half(left[0] + right[0]), half(left[1] + right[1])))
+        symbols.append(samples[SYMBOL_START + 3 * m])
+        between = [0, 0]
+        for p, tap in odd_taps(m):
+            between[0] += tap * samples[p][0]
+            between[1] += tap * samples[p][1]
+        symbols.append((rnd(between[0], 10), rnd(between[1], 10)))
 
     symbols = [(sat(re, 10, "output"), sat(im, 10, "output"))
                for re, im in symbols]
@@ -270,20 +281,22 @@ def output_stage(samples):
 
 
 def error_grid(errors):
-    """Errors placed on the 64-sample grid, g = transpose of the decimator."""
-    grid = [(0, 0)] * POINTS
+    """Transform input G = 16 g rounded, g the transposed decimator of 2e."""
+    total = [[0, 0] for _ in range(POINTS)]
     for m in range(SYMBOLS // 2):
         er, ei = errors[2 * m]
-        grid[16 + 3 * m] = (2 * er, 2 * ei)
-        grid[17 + 3 * m] = errors[2 * m + 1]
-        grid[18 + 3 * m] = errors[2 * m + 1]
-    return grid
+        total[SYMBOL_START + 3 * m][0] += 1024 * er
+        total[SYMBOL_START + 3 * m][1] += 1024 * ei
+        er, ei = errors[2 * m + 1]
+        for p, tap in odd_taps(m):
+            total[p][0] += tap * er
+            total[p][1] += tap * ei
+    return [(rnd(re, 5), rnd(im, 5)) for re, im in total]
 
 
 def error_transform(errors):
     """Error bins E = DFT(g) / 4, bit-reversed order."""
-    return fft_forward([(16 * gr, 16 * gi) for gr, gi in error_grid(errors)],
-                       "error")
+    return fft_forward(error_grid(errors), "error")
 
 
 # ======================================================================
