@@ -38,7 +38,6 @@ OP_CHECK = 6
 # ======================================================================
 
 DISPERSION = 0.8
-DELAY = 8
 LEVELS = (-3, -1, 1, 3)
 
 
@@ -63,22 +62,13 @@ def dispersion_response(taps=12, grid=512):
 CHANNEL = dispersion_response()
 
 
-def clean_waveform(generator, amplitude, first=-40, last=104):
-    """16QAM at 1.5 samples a symbol, interpolated as the decimator expects.
-
-    Symbol 2m lies on sample DELAY + 3m and symbol 2m+1 on the two samples
-    after it, so the mean of those two samples recovers it exactly.
-    """
-    wave = {}
-    for group in range((first - DELAY) // 3 - 1, (last - DELAY) // 3 + 1):
-        even = complex(generator.choice(LEVELS), generator.choice(LEVELS))
-        odd = complex(generator.choice(LEVELS), generator.choice(LEVELS))
-        for offset, symbol in ((0, even), (1, odd), (2, odd)):
-            wave[DELAY + 3 * group + offset] = amplitude * symbol
-    return wave
+def clean_waveform(generator, amplitude):
+    """Samples -12 to 75 of a periodic sinc-pulse 16QAM waveform."""
+    _, values = nyquist_waveform(generator, 64)
+    return {p: amplitude * values[p + 12] for p in range(-12, 76)}
 
 
-def dispersed(wave, first=-20, last=84):
+def dispersed(wave, first=0, last=64):
     taps = len(CHANNEL) // 2
     return {p: sum(CHANNEL[n + taps] * wave[p - n]
                    for n in range(-taps, taps + 1))
@@ -113,15 +103,14 @@ def quantize(value, width):
 
 
 def equalizer_table(gain=0.97, spread=0.0, generator=None):
-    """Dispersion words that undo the channel and delay by DELAY samples."""
+    """Dispersion words that undo the channel."""
     coefficients = []
     for k in range(tm.POINTS):
         omega = bin_frequency(k)
         magnitude = gain
         if generator:
             magnitude *= 1 + generator.uniform(-spread, spread)
-        value = cmath.rect(magnitude * 1024,
-                           -DISPERSION * omega * omega - DELAY * omega)
+        value = cmath.rect(magnitude * 1024, -DISPERSION * omega * omega)
         coefficients.append((quantize(value.real, 11), quantize(value.imag, 11)))
     return [tm.pack_dispersion_word(coefficients[low], coefficients[high], 0)
             for low, high in map(tm.word_bins, range(tm.WORDS))]
