@@ -19,6 +19,7 @@
     "rtl/fft64.sv",
     "rtl/spectrum_store.sv",
     "rtl/combiner.sv",
+    "rtl/half_sample_interpolator.sv",
     "rtl/output_stage.sv",
     "rtl/error_delay.sv",
     "rtl/update_engine.sv",

@@ -1,10 +1,12 @@
 // ============================================================================
-// output_stage.sv    Overlap discard, decimation, output port and slicer
+// output_stage.sv    Symbol selection, output port and slicer
 // ============================================================================
 
-module output_stage #(
+module output_stage
+  import tssb_pkg::*;
+#(
   parameter int LANES = 2,
-  parameter int START = 192,    // tick of sample 0 of this sideband's block
+  parameter int START = 197,    // tick of the interpolator output of sample 0
   localparam int TICKS      = 3 - LANES,
   localparam int SLOT       = 64 * TICKS,
   localparam int CYCLE_BITS = $clog2(SLOT)
@@ -15,8 +17,10 @@ module output_stage #(
   input  logic                  tick,
   input  logic [CYCLE_BITS-1:0] slot_cycle,
   input  logic                  block_valid,
-  input  logic signed [15:0]    sample_re,
-  input  logic signed [15:0]    sample_im,
+  input  logic signed [15:0]    centre_re,
+  input  logic signed [15:0]    centre_im,
+  input  logic signed [16:0]    between_re,
+  input  logic signed [16:0]    between_im,
 
   output logic                  dm_valid,
   output logic signed [9:0]     dm_i,
@@ -31,13 +35,19 @@ module output_stage #(
   // Symbol positions
   // ==========================================================================
 
-  // Symbol 2m is sample 16 + 3m, symbol 2m+1 the mean of samples 17 + 3m
-  // and 18 + 3m. The flags are decoded one tick ahead.
+  // At the interpolator output of newest sample n, the centre is sample
+  // n - 3 and the value between lies at n - 3.5. Symbol 2m is thus taken
+  // at n = SYMBOL_START + 3 + 3m, symbol 2m+1 at n = SYMBOL_START + 5 + 3m.
+  // The flags are decoded one tick ahead.
+
+  localparam logic [5:0] FIRST_EVEN = 6'(SYMBOL_START + 3);
+  localparam logic [5:0] LAST_EVEN  = 6'(SYMBOL_START + 48);
+  localparam logic [5:0] FIRST_ODD  = 6'(SYMBOL_START + 5);
+  localparam logic [5:0] LAST_ODD   = 6'(SYMBOL_START + 50);
 
   logic [CYCLE_BITS-1:0] next_relative;
   logic [5:0]            next_position;
   logic                  next_mine;
-  logic                  mine;
   logic                  even_symbol;
   logic                  odd_symbol;
 
@@ -46,24 +56,13 @@ module output_stage #(
   assign next_mine = (TICKS == 1) || !next_relative[0];
 
   always_ff @(posedge clk) begin
-    mine <= next_mine;
-    even_symbol <= next_mine && next_position >= 6'd16 && (next_position - 6'd16) % 6'd3 == 6'd0;
-    odd_symbol <= next_mine && next_position >= 6'd16 && (next_position - 6'd16) % 6'd3 == 6'd2;
+    even_symbol <= next_mine && next_position >= FIRST_EVEN && next_position <= LAST_EVEN && (next_position - FIRST_EVEN) % 6'd3 == 6'd0;
+    odd_symbol <= next_mine && next_position >= FIRST_ODD && next_position <= LAST_ODD && (next_position - FIRST_ODD) % 6'd3 == 6'd0;
   end
 
   // ==========================================================================
   // Symbols
   // ==========================================================================
-
-  logic signed [15:0] previous_re;
-  logic signed [15:0] previous_im;
-
-  always_ff @(posedge clk) begin
-    if (mine) begin
-      previous_re <= sample_re;
-      previous_im <= sample_im;
-    end
-  end
 
   function automatic logic signed [9:0] saturate_symbol(input logic signed [16:0] value);
     if (value > 17'sd511) begin
@@ -75,23 +74,19 @@ module output_stage #(
     end
   endfunction
 
-  logic signed [17:0] pair_re;
-  logic signed [17:0] pair_im;
-  logic signed [9:0]  symbol_re;
-  logic signed [9:0]  symbol_im;
-  logic               symbol;
+  logic signed [9:0] symbol_re;
+  logic signed [9:0] symbol_im;
+  logic              symbol;
 
-  assign pair_re = 18'(previous_re) + 18'(sample_re) + 18'sd1;
-  assign pair_im = 18'(previous_im) + 18'(sample_im) + 18'sd1;
   assign symbol = even_symbol || odd_symbol;
 
   always_comb begin
     if (odd_symbol) begin
-      symbol_re = saturate_symbol(pair_re[17:1]);
-      symbol_im = saturate_symbol(pair_im[17:1]);
+      symbol_re = saturate_symbol(between_re);
+      symbol_im = saturate_symbol(between_im);
     end else begin
-      symbol_re = saturate_symbol(17'(sample_re));
-      symbol_im = saturate_symbol(17'(sample_im));
+      symbol_re = saturate_symbol(17'(centre_re));
+      symbol_im = saturate_symbol(17'(centre_im));
     end
   end
 

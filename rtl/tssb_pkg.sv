@@ -60,6 +60,17 @@ package tssb_pkg;
   endfunction
 
   // ==========================================================================
+  // Symbol grid
+  // ==========================================================================
+
+  // Symbol j of a block lies at sample SYMBOL_START + 1.5 j
+  localparam int SYMBOL_START = 8;
+
+  // Half-sample interpolator, 1024 is 1.0, tap i on the samples i - 1/2 away
+  localparam int INTERPOLATOR_TAPS = 4;
+  localparam int INTERPOLATOR [INTERPOLATOR_TAPS] = '{633, -166, 58, -16};
+
+  // ==========================================================================
   // Saturation
   // ==========================================================================
 
@@ -91,5 +102,8 @@ package tssb_pkg;
 
   // Input register, products, coefficient sum
   localparam int UPDATE_LATENCY = 1 + MULTIPLIER_LATENCY + 1;
+
+  // Sample line, pair sums, products, two sums
+  localparam int INTERPOLATOR_LATENCY = 5;
 
 endpackage

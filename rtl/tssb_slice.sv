@@ -68,13 +68,18 @@ module tssb_slice
   localparam int STORE_START   = FORWARD_START + TRANSFORM;
 
   // Wait for the later half of every mirror word, two of them bypassed at
-  // two lanes. At one lane the wait also keeps the first symbol in slot n+3.
+  // two lanes. At one lane the first symbol must not leave before slot n+3,
+  // which sets a later start.
   localparam int PAIR_WAIT     = (LANES == 2) ? 31 : 66;
-  localparam int EARLIEST_SLOT = 3 * SLOT - 16 * TICKS - COMBINER_LATENCY - TRANSFORM;
+
+  // Ticks from sample 0 at the output stage to symbol 0 at the port
+  localparam int FIRST_SYMBOL  = (SYMBOL_START + 3) * TICKS + INTERPOLATOR_LATENCY;
+  localparam int EARLIEST_SLOT = 3 * SLOT - FIRST_SYMBOL - COMBINER_LATENCY - TRANSFORM;
   localparam int COMBINE_START = (STORE_START + PAIR_WAIT > EARLIEST_SLOT) ? STORE_START + PAIR_WAIT : EARLIEST_SLOT;
   localparam int INVERSE_START = COMBINE_START + COMBINER_LATENCY;
   localparam int OUTPUT_START  = INVERSE_START + TRANSFORM;
-  localparam int STROBE_START  = OUTPUT_START + 16 * TICKS + 2;
+  localparam int SYMBOL_TICK   = OUTPUT_START + INTERPOLATOR_LATENCY;
+  localparam int STROBE_START  = OUTPUT_START + FIRST_SYMBOL + 2;
 
   // Coefficients of block n are written in slot n+7, so the error path
   // is placed backwards from there.
@@ -538,15 +543,53 @@ module tssb_slice
 
   logic signed [15:0] inverse_re [2];
   logic signed [15:0] inverse_im [2];
+  logic signed [15:0] centre_re [2];
+  logic signed [15:0] centre_im [2];
+  logic signed [16:0] between_re [2];
+  logic signed [16:0] between_im [2];
   logic               error_strobe [2];
   logic signed [9:0]  error_re [2];
   logic signed [9:0]  error_im [2];
   logic signed [15:0] grid_re [2];
   logic signed [15:0] grid_im [2];
 
+  // One interpolator serves both sidebands in alternate cycles at one lane
+  if (LANES == 2) begin : g_interpolators
+    for (genvar s = 0; s < 2; s++) begin : g_sideband
+      half_sample_interpolator #(
+        .CHANNELS(1)
+      ) u_interpolator (
+        .clk       (slot_clock[s]),
+        .sample_re (inverse_re[s]),
+        .sample_im (inverse_im[s]),
+        .centre_re (centre_re[s]),
+        .centre_im (centre_im[s]),
+        .between_re(between_re[s]),
+        .between_im(between_im[s])
+      );
+    end
+  end else begin : g_interpolator
+    half_sample_interpolator #(
+      .CHANNELS(2)
+    ) u_interpolator (
+      .clk       (slot_clock[0]),
+      .sample_re (inverse_re[0]),
+      .sample_im (inverse_im[0]),
+      .centre_re (centre_re[0]),
+      .centre_im (centre_im[0]),
+      .between_re(between_re[0]),
+      .between_im(between_im[0])
+    );
+
+    assign centre_re[1] = centre_re[0];
+    assign centre_im[1] = centre_im[0];
+    assign between_re[1] = between_re[0];
+    assign between_im[1] = between_im[0];
+  end
+
   output_stage #(
     .LANES(LANES),
-    .START(OUTPUT_START)
+    .START(SYMBOL_TICK)
   ) u_output_stage_upper (
     .clk         (slot_clock[0]),
     .port_clk    (clk_dsp),
@@ -554,8 +597,10 @@ module tssb_slice
     .tick        (slot_tick),
     .slot_cycle  (slot_cycle),
     .block_valid (output_valid[0]),
-    .sample_re   (inverse_re[0]),
-    .sample_im   (inverse_im[0]),
+    .centre_re   (centre_re[0]),
+    .centre_im   (centre_im[0]),
+    .between_re  (between_re[0]),
+    .between_im  (between_im[0]),
     .dm_valid    (dm_upper_valid),
     .dm_i        (dm_upper_i),
     .dm_q        (dm_upper_q),
@@ -566,7 +611,7 @@ module tssb_slice
 
   output_stage #(
     .LANES(LANES),
-    .START(OUTPUT_START + TICKS - 1)
+    .START(SYMBOL_TICK + TICKS - 1)
   ) u_output_stage_lower (
     .clk         (slot_clock[1]),
     .port_clk    (clk_dsp),
@@ -574,8 +619,10 @@ module tssb_slice
     .tick        (slot_tick),
     .slot_cycle  (slot_cycle),
     .block_valid (output_valid[1]),
-    .sample_re   (inverse_re[1]),
-    .sample_im   (inverse_im[1]),
+    .centre_re   (centre_re[1]),
+    .centre_im   (centre_im[1]),
+    .between_re  (between_re[1]),
+    .between_im  (between_im[1]),
     .dm_valid    (dm_lower_valid),
     .dm_i        (dm_lower_i),
     .dm_q        (dm_lower_q),
