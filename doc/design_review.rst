@@ -77,4 +77,11 @@ R14    Macros turned by 90 degrees miss the M5     Serious   Macros keep R0 or M
        straps.                                                                                             of run ``signoff-1`` (7 of 7 and 19 of 19 passed).
 R15    30% RVT cannot be reached from logic        Minor     The recovery also swaps flip-flops with       Vt mix report before and after recovery
        alone.                                                slack (Specification 8).                      (planned, leakage recovery).
+R16    With odd symbols taken as the mean of two   Serious   A four-pair half-sample interpolator (taps    Bench ``test=clean_signal`` compares every
+       samples, a noise-free sinc-pulse signal               633, -166, 58, -16) forms the odd symbols,    decision with the transmitted symbol at one
+       gives them a gain of 0.827 and an ISI sum             and its transpose feeds the error transform.  and two lanes. Before the fix 28 upper and
+       of 0.38, so a +3 between two -3 slices to             The symbol grid starts at sample 8, so the    32 lower of 736 decisions were wrong, with
+       +1. The model held the same mean, so every            taps stay inside the block and the last       every beat equal to the model.
+       comparison run passed.                                symbol leaves in its slot (Specification
+                                                             3.7 to 3.9).
 =====  ==========================================  ========  ============================================  ==============================================
