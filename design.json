@@ -19,6 +19,7 @@
     "rtl/fft64.sv",
     "rtl/spectrum_store.sv",
     "rtl/combiner.sv",
+    "rtl/half_sample_interpolator.sv",
     "rtl/output_stage.sv",
     "rtl/error_delay.sv",
     "rtl/update_engine.sv",
@@ -55,7 +56,8 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=tables",
       "+test=saturation",
-      "+test=bins"
+      "+test=bins",
+      "+test=clean_signal"
     ]
   },
   "spec": "doc/specification.rst",
