@@ -50,16 +50,18 @@ scan_out        out  8      ..       Scan chain outputs
 
 A beat is transferred on a sideband at a rising clk_dsp edge where its
 ``valid`` and ``ready`` are both high. ``fe_upper_ready`` and
-``fe_lower_ready`` are registered and equal for the enabled sidebands. A
-disabled sideband holds its ``ready`` low and its inputs are ignored. Both
-readies are low while clk_dsp is in reset and while the input buffers have
-no room. ``ready`` can fall with a beat already presented, so a source
-must hold its beat until it is transferred.
+``fe_lower_ready`` are registered. A disabled sideband holds its ``ready``
+low and its inputs are ignored. Both readies are low while clk_dsp is in
+reset and while the input buffers have no room. ``ready`` can fall with a
+beat already presented, so a source must hold its beat until it is
+transferred.
 
-The enabled sidebands are the active set. A beat pair is an edge at which
-every sideband of the active set transfers a beat. An edge at which some but
-not all of them transfer is a framing fault. The distributor is expected to
-drive the valids of both sidebands together.
+The enabled sidebands are the active set. Except during a
+resynchronization (section 2.3), the readies of the active set are equal. A
+beat pair is an edge at which every sideband of the active set transfers a
+beat. An edge at which some but not all of them transfer is a framing
+fault. The distributor is expected to drive the valids of both sidebands
+together.
 
 2.2 Blocks
 ----------
@@ -70,7 +72,7 @@ set. Each completed block pair is written to the input buffers and tagged
 with the active set.
 
 The framer drops the partial block pair, counts it once in DROP_COUNT and
-waits, on any of these faults:
+resynchronizes on any of these faults:
 
 * a beat pair inside a block with ``start`` set on any active sideband,
 * a beat pair that should begin a block (directly after a completed block)
@@ -79,11 +81,48 @@ waits, on any of these faults:
   where a block should begin,
 * a change of the enable bits inside a block.
 
-While waiting, the framer discards beat pairs until one has ``start`` on
-every active sideband, which begins a block. A beat pair with ``start`` on
-every active sideband that is itself a fault (an early start) begins the
-next block. After reset the framer waits, and nothing is counted until the
-first block has begun.
+A beat pair with ``start`` on every active sideband that is itself a fault
+(an early start) begins the next block at once. After reset the framer
+resynchronizes, and nothing is counted until the first block has begun.
+
+2.3 Resynchronization
+---------------------
+
+While the framer resynchronizes, a beat pair with ``start`` on every active
+sideband begins a block, unless a sideband holds or skips as described
+below. Otherwise every active sideband follows its own beats:
+
+* A sideband without a start discards its beats until one has ``start``.
+* A sideband whose beat has ``start`` takes that beat and the next one as
+  the first two of its block, and then holds its ``ready`` low. A further
+  start in the second beat replaces the first.
+* Once every active sideband holds its first two beats, the block pair
+  goes on in beat pairs from its third beat.
+
+A sideband holds its start while the other sideband discards at most 31
+beats, counted from the edge of the start. At the 32nd discard the held
+beats are dropped and the holding sideband skips beats, whatever their
+``start``, until it has taken 32 beats since its start, while the other
+sideband takes none. Both then discard in pairs again, as they were paired
+before the fault.
+
+Starts that come within 31 beats of each other are therefore paired, and a
+sideband that lost or gained up to 31 beats upstream loses only the block in
+which that happened. A false or missing start flag, whose nearest start on
+the other sideband is further away, leaves the pairing as it was. A slip of
+more than 32 beats is paired with the nearer start of the next block, and
+a slip of exactly 32 beats is not recovered until the source realigns.
+
+While a sideband holds or skips, every ready of the active set is high in
+at most every second cycle, so that the framer counts beats exactly. The
+outcome then depends only on the order of the beats on each sideband, as
+long as the discarding sidebands present a beat in every cycle their
+``ready`` is high. Resynchronization counts nothing in DROP_COUNT.
+
+An enable change during a resynchronization drops the held beats of a
+sideband that leaves the active set. A sideband that joins resynchronizes
+like the others, so it joins at the first start that pairs with a start of
+every other active sideband.
 
 3 Output stream
 ===============

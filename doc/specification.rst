@@ -367,6 +367,13 @@ Reset and every setting of ``run`` clear the valid tags of every block
 inside the pipeline, so the pipeline starts empty. Output beats are driven
 only for valid blocks.
 
+Both input buffers write and read one block pair at a time, their block
+pointers moved by the same commit and the same slot, and the valid tags of
+each buffered block pair are recorded when it is framed. A slot takes the oldest buffered block pair with those tags,
+whatever the enables are at the slot start, so every slot reads the same
+block of both sidebands. An enable change only affects the tags of block
+pairs framed after it.
+
 4.3 Adaptation latency
 ----------------------
 
@@ -410,11 +417,11 @@ a slot ends within that slot, so once the slot has ended a freeze set while
 the streams are stopped is in effect. After reset the update engine is idle,
 so the freeze of reset is in effect at once.
 
-An enabled sideband joins at a beat pair in which every enabled sideband
-presents a start flag. A cross term of a block that is not valid on the other
-sideband is zero, and no coefficient is written from such a block, so
-neither start-up contents nor a newly enabled sideband can reach the
-coefficients.
+An enabled sideband joins at the first start that pairs with a start of
+every other active sideband (Interface, section 2.3). A cross term of a
+block that is not valid on the other sideband is zero, and no coefficient
+is written from such a block, so neither start-up contents nor a newly
+enabled sideband can reach the coefficients.
 
 4.5 Clock gating
 ----------------
