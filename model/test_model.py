@@ -403,39 +403,104 @@ class Tags(unittest.TestCase):
                          (words[3] >> 32, False))
 
 
+def block_stream(blocks, first=0, starts=None, skip=()):
+    """Beats of whole blocks, each (start, block number, position)."""
+    starts = starts or {}
+    beats = []
+    for block in range(first, first + blocks):
+        for n in range(tm.POINTS):
+            position = (block - first) * tm.POINTS + n
+            if position not in skip:
+                beats.append((starts.get(position, int(n == 0)), block, n))
+    return beats
+
+
+def committed_pairs(test, model):
+    """Block numbers of each buffered block pair, None for an absent sideband."""
+    pairs = []
+    for samples, valid in model.buffer:
+        numbers = []
+        for s in tm.SIDEBANDS:
+            if not valid[s]:
+                numbers.append(None)
+                continue
+            first = {i for i, _ in samples[s]}
+            test.assertEqual(len(first), 1, "block framed across two blocks")
+            test.assertEqual([q for _, q in samples[s]], list(range(tm.POINTS)))
+            numbers.append(first.pop())
+        pairs.append(tuple(numbers))
+    return pairs
+
+
 class Framing(unittest.TestCase):
 
-    def feed(self, model, starts=None, skip=None, count=64):
-        starts = starts or {}
-        for n in range(count):
-            flags = starts.get(n, (int(n == 0), int(n == 0)))
-            upper = (0, 0, 0, 0) if skip == n else (1, flags[0], n, 1)
-            model.beat(upper, (1, flags[1], n, 2))
+    def stream(self, blocks, first=0, starts=None, skip=()):
+        return block_stream(blocks, first, starts, skip)
 
-    def test_faults(self):
-        model, _ = started_slice()
-        self.feed(model, starts={0: (0, 0)})
-        self.assertEqual(model.drop_count, 0)
-        cases = [({30: (1, 0)}, None), ({40: (1, 1)}, None), ({0: (0, 0)}, None),
-                 ({0: (1, 0)}, None), ({}, 20)]
-        for starts, skip in cases:
-            self.feed(model)
-            before = model.drop_count
-            self.feed(model, starts=starts, skip=skip)
-            self.assertEqual(model.drop_count - before, 1, starts)
+    def committed(self, model):
+        return committed_pairs(self, model)
 
-        # the block begun by the early start is cut by the next start
-        self.feed(model)
-        self.assertEqual(model.drop_count, 6)
-        self.assertEqual(model.block_count, 6)
+    def stopped_slice(self, control=tm.ENABLE["upper"] | tm.ENABLE["lower"]):
+        model = tm.Slice()
+        model.apb_write(tm.CONTROL, control)
+        return model
+
+    def test_aligned_faults(self):
+        # the block begun by an early start on both is cut by the next start
+        cases = [({64 + 30: 1}, {}, None, 1), ({}, {}, 64, 1), ({64: 0}, {64: 0}, None, 1),
+                 ({}, {64: 0}, None, 1), ({64 + 40: 1}, {64 + 40: 1}, None, 2)]
+        for upper_starts, lower_starts, skip, drops in cases:
+            model = self.stopped_slice()
+            skipped = () if skip is None else (skip + 20,)
+            model.feed(self.stream(6, starts=upper_starts, skip=skipped),
+                       self.stream(6, starts=lower_starts))
+            self.assertEqual(model.drop_count, drops, (upper_starts, lower_starts, skip))
+            pairs = self.committed(model)
+            self.assertIn((0, 0), pairs)
+            self.assertTrue(all(u == l for u, l in pairs), pairs)
+            self.assertGreaterEqual(len(pairs), 4, pairs)
+
+    def test_spurious_start_never_mispairs(self):
+        for position in range(1, tm.POINTS):
+            model = self.stopped_slice()
+            model.feed(self.stream(6, starts={64 + position: 1}), self.stream(6))
+            pairs = self.committed(model)
+            self.assertTrue(all(u == l for u, l in pairs), (position, pairs))
+            self.assertEqual(pairs[-3:], [(3, 3), (4, 4), (5, 5)])
+
+    def test_slip_resumes_within_one_block(self):
+        for lost in range(1, tm.HOLD_LIMIT + 1):
+            for upper_loses in (False, True):
+                model = self.stopped_slice()
+                skip = tuple(range(64 + 10, 64 + 10 + lost))
+                upper = self.stream(6, skip=skip if upper_loses else ())
+                lower = self.stream(6, skip=() if upper_loses else skip)
+                model.feed(upper, lower)
+                self.assertEqual(model.drop_count, 1)
+                self.assertEqual(self.committed(model), [(n, n) for n in (0, 2, 3, 4, 5)])
+
+    def test_disable_in_mid_block_and_enable_later(self):
+        model = self.stopped_slice()
+        upper = self.stream(10)
+        lower = self.stream(10)
+        model.feed(upper[:64 + 30], lower[:64 + 30])
+        model.apb_write(tm.CONTROL, tm.ENABLE["upper"])
+        self.assertEqual(model.drop_count, 1)
+        model.feed(upper[64 + 30:5 * 64 + 40], [])
+        model.apb_write(tm.CONTROL, tm.ENABLE["upper"] | tm.ENABLE["lower"])
+        self.assertEqual(model.drop_count, 2)
+        model.feed(upper[5 * 64 + 40:], lower[64 + 30:6 * 64])
+        pairs = self.committed(model)
+        self.assertEqual(pairs[:4], [(0, 0), (2, None), (3, None), (4, None)])
+        self.assertEqual(pairs[4:], [(6, 2), (7, 3), (8, 4), (9, 5)])
 
     def test_enable_change_inside_block(self):
         model, _ = started_slice()
-        self.feed(model, count=10)
+        beats = self.stream(2)
+        model.feed(beats[:10], beats[:10])
         model.apb_write(tm.CONTROL, tm.RUN | tm.ENABLE["upper"])
-        self.feed(model, count=54)
+        model.feed(beats[10:], [])
         self.assertEqual(model.drop_count, 1)
-        self.feed(model)
         self.assertEqual(model.buffer, [])
         self.assertEqual(model.pipeline[0].valid, {"upper": True, "lower": False})
 
@@ -443,6 +508,30 @@ class Framing(unittest.TestCase):
         model, _ = started_slice(control=tm.RUN | tm.ENABLE["upper"])
         with self.assertRaises(tm.StreamStall):
             model.beat((0, 0, 0, 0), (1, 1, 0, 0))
+        with self.assertRaises(tm.StreamStall):
+            model.feed([], self.stream(1))
+
+
+class BlockPairing(unittest.TestCase):
+
+    def test_blocks_keep_the_sidebands_they_were_framed_with(self):
+        # Lower joins in mid-block of the upper stream and leaves with blocks
+        # still buffered; every slot takes one framed block of both.
+        model = tm.Slice()
+        model.apb_write(tm.CONTROL, tm.ENABLE["upper"])
+        upper = block_stream(8)
+        lower = block_stream(8)
+        model.feed(upper[:3 * 64 + 32], [])
+        model.apb_write(tm.CONTROL, tm.ENABLE["upper"] | tm.ENABLE["lower"])
+        model.feed(upper[3 * 64 + 32:7 * 64], lower[3 * 64 + 32:7 * 64])
+        model.apb_write(tm.CONTROL, tm.ENABLE["upper"])
+        model.feed(upper[7 * 64:], [])
+        pairs = committed_pairs(self, model)
+        self.assertEqual(pairs, [(0, None), (1, None), (2, None), (4, 4), (5, 5), (6, 6),
+                                 (7, None)])
+        model.apb_write(tm.CONTROL, tm.RUN | tm.ENABLE["upper"])
+        self.assertEqual([model.pipeline[t].valid["lower"] for t in range(7)],
+                         [False, False, False, True, True, True, False])
 
 
 class Registers(unittest.TestCase):

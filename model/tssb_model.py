@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 import math
-from collections import Counter
+from collections import Counter, deque
 
 POINTS = 64
 SYMBOLS = 32
@@ -444,6 +444,9 @@ DISPERSION_BASE = {"upper": 0x800, "lower": 0x900}
 
 BUFFER_BLOCKS = 8
 
+# Beats that the other sideband may discard while one holds a start
+HOLD_LIMIT = 31
+
 
 def coefficient_address(sideband, k, word):
     return COEFFICIENT_BASE[sideband] + 8 * k + 4 * word
@@ -539,6 +542,11 @@ class Slice:
         self.buffer = []
         self.framer_state = "wait"
         self.framer_beats = {sideband: [] for sideband in SIDEBANDS}
+        self.held = {}
+        self.age = {}
+        self.skip = {}
+        self.queues = {sideband: deque() for sideband in SIDEBANDS}
+        self.committed = 0
         self.pipeline = {}
         self.slot_number = 0
         self.slot_freeze = {}
@@ -680,6 +688,11 @@ class Slice:
         enables = sum(ENABLE.values())
         if (old ^ value) & enables and self.framer_state == "block":
             self._drop()
+        if self.framer_state == "wait":
+            for sideband in SIDEBANDS:
+                if not self.enabled(sideband):
+                    self._release_state(sideband)
+            self._resume()
         # Blocks waiting in the input buffers keep their tags, because they
         # have not entered the pipeline yet.
         if value & RUN and not old & RUN:
@@ -710,12 +723,90 @@ class Slice:
             samples = {s: self.framer_beats[s] for s in beats}
             valid = {s: s in beats for s in SIDEBANDS}
             self.buffer.append((samples, valid))
+            self.committed += 1
             self.framer_state = "next"
             self.framer_beats = {sideband: [] for sideband in SIDEBANDS}
             self._start_slots()
 
+    # Resynchronization: a sideband whose start comes alone holds it and
+    # its next beat until every active sideband holds a start, discards
+    # them if the other discards more than HOLD_LIMIT beats meanwhile, and
+    # then skips as many beats as it fell behind to restore the pairing.
+
+    def _release_state(self, sideband):
+        self.held.pop(sideband, None)
+        self.age.pop(sideband, None)
+        self.skip.pop(sideband, None)
+
+    def resynchronizing(self):
+        return self.framer_state == "wait" and any(
+            self.held.get(s) or self.skip.get(s) for s in self.active_set())
+
+    def _resync(self, beats):
+        """Beats of one edge in the wait state, or at the edge of a fault."""
+        discards = []
+        for sideband, beat in beats.items():
+            if self.skip.get(sideband):
+                self.skip[sideband] -= 1
+                if not self.skip[sideband]:
+                    del self.skip[sideband]
+            elif beat[0]:
+                self.held[sideband] = [beat]
+                self.age[sideband] = 0
+            elif self.held.get(sideband):
+                self.held[sideband].append(beat)
+            else:
+                discards.append(sideband)
+        for sideband in discards:
+            for other in SIDEBANDS:
+                if other != sideband and self.held.get(other):
+                    self.age[other] += 1
+                    if self.age[other] > HOLD_LIMIT:
+                        self.skip[other] = self.age[other] - len(self.held[other])
+                        del self.held[other]
+                        del self.age[other]
+        self._resume()
+
+    def _resume(self):
+        active = self.active_set()
+        if active and all(len(self.held.get(s, ())) == 2 for s in active):
+            held = {s: self.held[s] for s in active}
+            for sideband in SIDEBANDS:
+                self._release_state(sideband)
+            self.framer_state = "block"
+            self.framer_beats = {sideband: [] for sideband in SIDEBANDS}
+            for n in range(2):
+                self._take({s: held[s][n] for s in active})
+
+    def _edge(self, transferred):
+        """Beats transferred at one edge, by sideband, each (start, i, q)."""
+        active = self.active_set()
+        pair = len(transferred) == len(active)
+        all_start = pair and all(start for start, _, _ in transferred.values())
+        any_start = any(start for start, _, _ in transferred.values())
+
+        if self.framer_state == "wait":
+            if all_start and not self.resynchronizing():
+                self._begin(transferred)
+            else:
+                self._resync(transferred)
+        elif self.framer_state == "next":
+            if all_start:
+                self._begin(transferred)
+            else:
+                self._drop()
+                self._resync(transferred)
+        elif not pair or any_start:
+            self._drop()
+            if all_start:
+                self._begin(transferred)
+            else:
+                self._resync(transferred)
+        else:
+            self._take(transferred)
+
     def beat(self, upper, lower):
-        """One stream entry per sideband, each (valid, start, i, q)."""
+        """One stream entry of both sidebands, each (valid, start, i, q)."""
         entries = {"upper": upper, "lower": lower}
         if not any(entry[0] for entry in entries.values()):
             return
@@ -725,25 +816,57 @@ class Slice:
             raise StreamStall("beat offered on disabled sidebands only")
         if len(self.buffer) >= BUFFER_BLOCKS:
             raise StreamStall("input buffers full")
+        self._edge(transferred)
+        if self.resynchronizing():
+            raise OrderFree("a lone start needs streams offered independently")
 
-        pair = len(transferred) == len(active)
-        all_start = pair and all(start for start, _, _ in transferred.values())
-        any_start = any(start for start, _, _ in transferred.values())
+    def offer(self, upper, lower):
+        """Beats offered independently on each sideband, each (start, i, q).
 
-        if self.framer_state == "wait":
-            if all_start:
-                self._begin(transferred)
-        elif self.framer_state == "next":
-            if all_start:
-                self._begin(transferred)
+        Beats are taken as far as the framing allows. A beat pair waits for
+        both beats, because the streams may go on in a later offer.
+        """
+        self.queues["upper"].extend(upper)
+        self.queues["lower"].extend(lower)
+        self._take_offered(final=False)
+
+    def settle(self):
+        """Ends an offer where a testbench waits until every beat is taken."""
+        self._take_offered(final=True)
+        left = {s: len(q) for s, q in self.queues.items() if q}
+        if left:
+            raise StreamStall(f"beats never taken: {left}")
+
+    def feed(self, upper, lower):
+        self.offer(upper, lower)
+        self.settle()
+
+    def _take_offered(self, final):
+        queues = self.queues
+        while True:
+            active = self.active_set()
+            if self.resynchronizing():
+                skipping = [s for s in active if self.skip.get(s)]
+                if skipping:
+                    movers = skipping
+                else:
+                    movers = [s for s in active if len(self.held.get(s, ())) == 1]
+                    movers += [s for s in active if s not in self.held]
+                movers = [s for s in movers if queues[s]]
+                if not movers:
+                    return
+                if len(self.buffer) >= BUFFER_BLOCKS:
+                    raise StreamStall("input buffers full")
+                self._resync({movers[0]: queues[movers[0]].popleft()})
             else:
-                self._drop()
-        elif not pair or any_start:
-            self._drop()
-            if all_start:
-                self._begin(transferred)
-        else:
-            self._take(transferred)
+                if not final and not all(queues[s] for s in active):
+                    return
+                transferred = {s: queues[s].popleft() for s in active if queues[s]}
+                if not transferred:
+                    return
+                if len(self.buffer) >= BUFFER_BLOCKS:
+                    raise StreamStall("input buffers full")
+                self._edge(transferred)
 
     def push_block(self, upper=None, lower=None):
         """Offers a whole block pair, 64 (i, q) per sideband or None."""
