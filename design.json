@@ -50,6 +50,8 @@
       "+test=freeze",
       "+test=enable",
       "+test=framing",
+      "+test=slip",
+      "+test=join",
       "+test=reset_dsp",
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2",

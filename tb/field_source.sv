@@ -26,6 +26,11 @@ module field_source
   bit [1:0]   taken    = 2'b00;
   bit [1:0]   accepted = 2'b00;
 
+  // Each sideband offers its own beats in order when independent is set
+  bit         independent = 1'b0;
+  beat_t      side_waiting[2][$];
+  bit [1:0]   side_loaded = 2'b00;
+
   // Beats taken, per sideband
   int unsigned beats[2] = '{0, 0};
 
@@ -35,12 +40,22 @@ module field_source
   end
 
   function automatic void push(beat_pair_t pair);
-    waiting.push_back(pair);
+    if (!independent) begin
+      waiting.push_back(pair);
+    end else begin
+      if (pair.upper.valid)
+        side_waiting[UPPER].push_back(pair.upper);
+      if (pair.lower.valid)
+        side_waiting[LOWER].push_back(pair.lower);
+    end
   endfunction
 
   // Drop everything not yet transferred
   function automatic void flush();
     waiting.delete();
+    side_waiting[UPPER].delete();
+    side_waiting[LOWER].delete();
+    side_loaded = 2'b00;
     loaded   = 1'b0;
     taken    = 2'b00;
     accepted = 2'b00;
@@ -49,7 +64,8 @@ module field_source
   endfunction
 
   function automatic bit idle();
-    return !loaded && waiting.size() == 0;
+    return !loaded && waiting.size() == 0 && side_loaded == 2'b00
+           && side_waiting[UPPER].size() == 0 && side_waiting[LOWER].size() == 0;
   endfunction
 
   task automatic wait_idle();
@@ -58,6 +74,10 @@ module field_source
   endtask
 
   function automatic void drive();
+    if (independent) begin
+      current.upper.valid = side_loaded[UPPER];
+      current.lower.valid = side_loaded[LOWER];
+    end
     upper_valid = current.upper.valid && !taken[UPPER];
     upper_start = current.upper.start;
     upper_i     = current.upper.i;
@@ -75,7 +95,8 @@ module field_source
   // Inputs change at the falling edge only. A beat whose valid and ready
   // were both high at the falling edge is taken at the next rising edge.
   // An entry is done once either side has been taken, because the slice
-  // ignores the inputs of a disabled sideband.
+  // ignores the inputs of a disabled sideband. Independent sidebands hold
+  // each beat until it is taken.
   always @(negedge clk) begin
     for (int side = 0; side < 2; side++) begin
       if (accepted[side]) begin
@@ -84,15 +105,30 @@ module field_source
       end
     end
 
-    if (loaded && (taken != 2'b00 || !current.upper.valid && !current.lower.valid))
-      loaded = 1'b0;
-    if (!loaded && waiting.size() > 0) begin
-      current = waiting.pop_front();
-      loaded  = 1'b1;
-      taken   = 2'b00;
-    end else if (!loaded) begin
-      current = '0;
-      taken   = 2'b00;
+    if (independent) begin
+      taken = 2'b00;
+      for (int side = 0; side < 2; side++) begin
+        if (accepted[side])
+          side_loaded[side] = 1'b0;
+        if (!side_loaded[side] && side_waiting[side].size() > 0) begin
+          if (side == UPPER)
+            current.upper = side_waiting[side].pop_front();
+          else
+            current.lower = side_waiting[side].pop_front();
+          side_loaded[side] = 1'b1;
+        end
+      end
+    end else begin
+      if (loaded && (taken != 2'b00 || !current.upper.valid && !current.lower.valid))
+        loaded = 1'b0;
+      if (!loaded && waiting.size() > 0) begin
+        current = waiting.pop_front();
+        loaded  = 1'b1;
+        taken   = 2'b00;
+      end else if (!loaded) begin
+        current = '0;
+        taken   = 2'b00;
+      end
     end
 
     drive();

@@ -240,6 +240,13 @@ module tssb_slice_tb;
       check_ports();
   end
 
+  // A resynchronization holds one ready low for up to 32 beats of the
+  // other and then lets it skip up to 31 beats alone, so the readies
+  // differ in at most 63 cycles, and a few more at the hold itself, before
+  // both are high again.
+  int max_ready_split = 80;
+  int ready_split     = 0;
+
   // The reset reaches the port registers through a two-flop synchronizer,
   // so the rules on reset apply from the fifth cycle on.
   function automatic void check_ports();
@@ -258,8 +265,16 @@ module tssb_slice_tb;
       else fail("fe_upper_ready high while the upper sideband is disabled");
       assert (control_shadow[ENABLE_LOWER_BIT] || !fe_lower_ready)
       else fail("fe_lower_ready high while the lower sideband is disabled");
-      assert (!control_shadow[ENABLE_UPPER_BIT] || !control_shadow[ENABLE_LOWER_BIT] || fe_upper_ready == fe_lower_ready)
-      else fail("fe_upper_ready and fe_lower_ready differ with both sidebands enabled");
+      if (!source.independent) begin
+        assert (!control_shadow[ENABLE_UPPER_BIT] || !control_shadow[ENABLE_LOWER_BIT] || fe_upper_ready == fe_lower_ready)
+        else fail("fe_upper_ready and fe_lower_ready differ with both sidebands enabled");
+      end
+      if (fe_upper_ready && fe_lower_ready)
+        ready_split = 0;
+      else if (control_shadow[ENABLE_UPPER_BIT] && control_shadow[ENABLE_LOWER_BIT] && fe_upper_ready != fe_lower_ready)
+        ready_split++;
+      assert (ready_split <= max_ready_split)
+      else fail($sformatf("fe readies differ in more than %0d cycles without a beat pair", max_ready_split));
     end
   endfunction
 
@@ -366,7 +381,7 @@ module tssb_slice_tb;
   // Vectors
   // ====================================================================
 
-  logic [31:0] counts              [4];
+  logic [31:0] counts              [5];
   logic [19:0] stream_upper_words  [MAX_ENTRIES];
   logic [19:0] stream_lower_words  [MAX_ENTRIES];
   logic [79:0] schedule_words      [MAX_EVENTS];
@@ -417,6 +432,7 @@ module tssb_slice_tb;
     event_count     = counts[1];
     symbol_count[0] = counts[2];
     symbol_count[1] = counts[3];
+    source.independent = counts[4][0];
     if (entry_count > MAX_ENTRIES || event_count > MAX_EVENTS || symbol_count[0] > MAX_SYMBOLS
         || symbol_count[1] > MAX_SYMBOLS || entry_count == 0 || event_count == 0) begin
       fail($sformatf("vector counts of %s out of range: %0d entries, %0d events, %0d and %0d symbols",
@@ -798,7 +814,13 @@ module tssb_slice_tb;
         next_event++;
       end
       if (entry < stop_entry && queued <= entry) begin
-        source.push(stream_entry(entry));
+        if (source.independent && stream_upper_words[entry][17] == 1'b0
+            && stream_lower_words[entry][17] == 1'b0) begin
+          source.wait_idle();
+          @(negedge clk_dsp);
+        end else begin
+          source.push(stream_entry(entry));
+        end
         queued = entry + 1;
       end
     end
@@ -1255,6 +1277,7 @@ module tssb_slice_tb;
     void'($value$plusargs("period_ns=%f", dsp_period_ns));
     void'($value$plusargs("pclk_ns=%f", apb_period_ns));
     void'($value$plusargs("limit_us=%f", limit_us));
+    void'($value$plusargs("ready_split=%d", max_ready_split));
     $display("test %s on vectors %s, clk_dsp %0.4f ns, pclk %0.2f ns", test_name, case_name,
              dsp_period_ns, apb_period_ns);
 
@@ -1269,7 +1292,7 @@ module tssb_slice_tb;
       "tables":    run_tables();
       "freeze":    run_freeze();
       "reset_min": run_reset_min();
-      "enable", "framing", "reset_dsp", "reset_apb", "saturation", "bins":
+      "enable", "framing", "slip", "join", "reset_dsp", "reset_apb", "saturation", "bins":
         run_vectors();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase

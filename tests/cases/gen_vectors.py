@@ -130,38 +130,58 @@ def equalizer_table(gain=0.97, spread=0.0, generator=None):
 # Run builder
 # ======================================================================
 
+class RecordingSlice(tm.Slice):
+    """Keeps the samples of every block pair that a slot takes."""
+
+    def __init__(self, *arguments, **options):
+        self.taken = []
+        super().__init__(*arguments, **options)
+
+    def _slot(self):
+        self.taken.append(self.buffer[0])
+        super()._slot()
+
+
 def stream_item(valid, start, i, q):
     return valid << 17 | start << 16 | tm.to_unsigned(q, 8) << 8 | tm.to_unsigned(i, 8)
 
 
 class Run:
 
-    def __init__(self, name, dispersion, coefficients, seed, saturation=False):
+    def __init__(self, name, dispersion, coefficients, seed, saturation=False,
+                 independent=False):
         self.name = name
         self.saturation = saturation
+        self.independent = independent
         self.dispersion = dispersion
         self.coefficients = coefficients
         self.generator = random.Random(seed)
 
         # power-up contents differ from the tables that get loaded
         junk = random.Random(seed + 1)
-        self.model = tm.Slice(
+        self.model = RecordingSlice(
             {s: [junk.getrandbits(46) for _ in range(tm.WORDS)] for s in tm.SIDEBANDS},
             {s: [junk.getrandbits(64) for _ in range(tm.POINTS)] for s in tm.SIDEBANDS})
         self.entries = []
         self.events = []
         self.final = None
         self.blocks = 0
+        self.fields = []
 
     # ------------------------------------------------------------------
     # Schedule
     # ------------------------------------------------------------------
+
+    def settle(self):
+        if self.independent:
+            self.model.settle()
 
     def _event(self, operation, address=0, strobes=0, data=0, error=False):
         self.events.append((len(self.entries), operation, address, strobes,
                             data, int(error)))
 
     def write(self, address, data, strobes=0xF, error=None):
+        self.settle()
         refused = self.model.apb_write(address, data, strobes)
         if error is not None:
             assert refused == error, (self.name, hex(address), refused)
@@ -169,6 +189,7 @@ class Run:
         return refused
 
     def read(self, address, error=None):
+        self.settle()
         data, refused = self.model.apb_read(address)
         if error is not None:
             assert refused == error, (self.name, hex(address), refused)
@@ -176,6 +197,7 @@ class Run:
         return data
 
     def load_tables(self):
+        self.settle()
         for s in tm.SIDEBANDS:
             for w, word in enumerate(self.dispersion[s]):
                 assert not self.model.apb_write(tm.dispersion_address(s, w, 0),
@@ -191,6 +213,7 @@ class Run:
         self._event(OP_LOAD)
 
     def check_tables(self):
+        self.settle()
         assert self.final is None
         self.final = {}
         for s in tm.SIDEBANDS:
@@ -204,10 +227,12 @@ class Run:
         self._event(OP_CHECK)
 
     def reset_dsp(self):
+        self.settle()
         self.model.reset_dsp()
         self._event(OP_RESET_DSP)
 
     def reset_apb(self):
+        self.settle()
         self.model.reset_apb()
         self._event(OP_RESET_APB)
 
@@ -233,25 +258,39 @@ class Run:
     # ------------------------------------------------------------------
 
     def entry(self, upper, lower):
-        self.model.beat(upper, lower)
+        if not self.independent:
+            self.model.beat(upper, lower)
+        elif upper[0] or lower[0]:
+            self.model.offer([upper[1:]] if upper[0] else [], [lower[1:]] if lower[0] else [])
+        else:
+            self.model.settle()
         self.entries.append((stream_item(*upper), stream_item(*lower)))
 
     def idle(self, cycles=1):
         for _ in range(cycles):
             self.entry((0, 0, 0, 0), (0, 0, 0, 0))
 
+    def gap(self):
+        """An idle cycle, where independent streams can stop without a hang."""
+        if not self.independent or not any(self.model.queues.values()):
+            self.idle()
+
     def block(self, upper, lower, starts=None, gaps=0.0):
         """A block pair at full rate, or with idle cycles at rate gaps."""
         starts = starts or {}
+        offered = [not self.independent or self.model.enabled(s) for s in tm.SIDEBANDS]
         for n in range(tm.POINTS):
             while gaps and self.generator.random() < gaps:
-                self.idle()
+                self.gap()
             flags = starts.get(n, (int(n == 0), int(n == 0)))
-            self.entry((1, flags[0], *upper[n]), (1, flags[1], *lower[n]))
+            self.entry((int(offered[0]), flags[0], *upper[n]),
+                       (int(offered[1]), flags[1], *lower[n]))
         self.blocks += 1
 
     def field(self, **options):
-        return field_block_pair(self.generator, **options)
+        pair = field_block_pair(self.generator, **options)
+        self.fields.append(pair)
+        return pair
 
     # ------------------------------------------------------------------
     # Files
@@ -267,7 +306,8 @@ class Run:
         expected = {s: self.expected(s) for s in tm.SIDEBANDS}
         files = {
             "run.hex": (8, [len(self.entries), len(self.events),
-                            len(expected[UPPER]), len(expected[LOWER])]),
+                            len(expected[UPPER]), len(expected[LOWER]),
+                            int(self.independent)]),
             "stream_upper.hex": (5, [upper for upper, _ in self.entries]),
             "stream_lower.hex": (5, [lower for _, lower in self.entries]),
             "schedule.hex": (20, [index << 56 | operation << 52 | error << 48
@@ -369,7 +409,7 @@ def run_enable():
 
 def run_framing():
     generator = random.Random(104)
-    run = Run("framing", *standard_tables(generator, 300), seed=4)
+    run = Run("framing", *standard_tables(generator, 300), seed=4, independent=True)
     run.start(steps(2, 2))
 
     def normal(count=1):
@@ -408,6 +448,7 @@ def run_framing():
 
     # lone beat where a block begins
     run.entry((0, 0, 0, 0), (1, 0, 5, -5))
+    run.idle()
     normal(2)
 
     # enable change inside a block, then the upper sideband alone
@@ -416,13 +457,121 @@ def run_framing():
         run.entry((1, int(n == 0), *upper[n]), (1, int(n == 0), *lower[n]))
     run.write(tm.CONTROL, tm.RUN | tm.ENABLE[UPPER])
     for n in range(25, tm.POINTS):
-        run.entry((1, 0, *upper[n]), (1, 0, *lower[n]))
+        run.entry((1, 0, *upper[n]), (0, 0, 0, 0))
     normal(2)
     run.write(tm.CONTROL, BOTH)
     normal(4)
     run.read(tm.DROP_COUNT)
     run.finish()
     return run
+
+
+def offer_streams(run, upper, lower):
+    """Beats of each sideband in order, each (start, i, q), side by side."""
+    for n in range(max(len(upper), len(lower))):
+        run.entry((1, *upper[n]) if n < len(upper) else (0, 0, 0, 0),
+                  (1, *lower[n]) if n < len(lower) else (0, 0, 0, 0))
+
+
+def block_beats(samples, first=0, last=tm.POINTS, lost=()):
+    return [(int(n == 0), *samples[n]) for n in range(first, last) if n not in lost]
+
+
+def run_slip():
+    generator = random.Random(111)
+    run = Run("slip", *standard_tables(generator, 300), seed=11, independent=True)
+    run.start(steps(2, 2))
+    for _ in range(4):
+        run.block(*run.field())
+
+    # lower stream loses one beat, its start comes a beat early
+    upper, lower = run.field()
+    offer_streams(run, block_beats(upper), block_beats(lower, lost=(20,)))
+    run.blocks += 1
+    for _ in range(3):
+        run.block(*run.field())
+
+    # upper stream loses three beats
+    upper, lower = run.field()
+    offer_streams(run, block_beats(upper, lost=(50, 51, 52)), block_beats(lower))
+    run.blocks += 1
+    for _ in range(3):
+        run.block(*run.field())
+
+    # lower disabled in mid-block, its source holding the rest of the block
+    upper, lower = run.field()
+    offer_streams(run, block_beats(upper, last=30), block_beats(lower, last=30))
+    run.write(tm.CONTROL, tm.RUN | tm.ENABLE[UPPER])
+    offer_streams(run, block_beats(upper, first=30), [])
+    held = block_beats(lower, first=30)
+    run.blocks += 1
+    for _ in range(3):
+        run.block(*run.field())
+
+    # lower enabled again in mid-block of the upper stream
+    upper, lower = run.field()
+    offer_streams(run, block_beats(upper, last=40), [])
+    run.write(tm.CONTROL, BOTH)
+    offer_streams(run, block_beats(upper, first=40), held)
+    run.blocks += 1
+    for _ in range(3):
+        run.block(*run.field())
+    run.finish()
+
+    both = [(n, n) for n in (0, 1, 2, 3, 5, 6, 7, 9, 10, 11)]
+    alone = [(n, None) for n in (13, 14, 15)]
+    check_pairing(run, both + alone + [(n, n) for n in range(17, 23)])
+    return run
+
+
+def run_join():
+    generator = random.Random(112)
+    run = Run("join", *standard_tables(generator, 300), seed=12, independent=True)
+    run.start(steps(2, 1), control=tm.RUN | tm.ENABLE[UPPER])
+    for _ in range(5):
+        run.block(*run.field())
+
+    # lower enabled while an upper block is half received
+    upper, lower = run.field()
+    offer_streams(run, block_beats(upper, last=32), [])
+    run.write(tm.CONTROL, BOTH)
+    offer_streams(run, block_beats(upper, first=32), block_beats(lower, first=32))
+    run.blocks += 1
+    for _ in range(4):
+        run.block(*run.field())
+
+    # lower disabled with its blocks still buffered
+    run.write(tm.CONTROL, BOTH & ~tm.RUN)
+    for _ in range(3):
+        run.block(*run.field())
+    run.write(tm.CONTROL, tm.ENABLE[UPPER])
+    for _ in range(2):
+        run.block(*run.field())
+    run.read(tm.STATUS)
+    run.write(tm.CONTROL, tm.RUN | tm.ENABLE[UPPER])
+    for _ in range(2):
+        run.block(*run.field())
+    run.write(tm.CONTROL, BOTH)
+    for _ in range(3):
+        run.block(*run.field())
+    run.finish()
+
+    alone = [(n, None) for n in range(5)] + [(n, None) for n in range(13, 17)]
+    check_pairing(run, alone[:5] + [(n, n) for n in range(6, 13)] + alone[5:]
+                  + [(n, n) for n in range(17, 23)])
+    return run
+
+
+def check_pairing(run, expected):
+    """Block pair numbers of every slot, None for an absent sideband."""
+    numbers = {}
+    for number, (upper, lower) in enumerate(run.fields):
+        numbers[UPPER, tuple(upper)] = number
+        numbers[LOWER, tuple(lower)] = number
+    taken = [tuple(numbers[s, tuple(samples[s])] if valid[s] else None
+                   for s in tm.SIDEBANDS)
+             for samples, valid in run.model.taken]
+    assert taken == expected, (run.name, taken)
 
 
 def run_reset_dsp():
@@ -679,6 +828,8 @@ RUNS = {
     "freeze": run_freeze,
     "enable": run_enable,
     "framing": run_framing,
+    "slip": run_slip,
+    "join": run_join,
     "reset_dsp": run_reset_dsp,
     "reset_apb": run_reset_apb,
     "tables": run_tables,
@@ -715,10 +866,13 @@ def replay(folder, dispersion_change=None):
     faults = []
     position = 0
     entries = list(zip(items["stream_upper"], items["stream_lower"]))
+    independent = items["run"][4]
     assert items["run"] == [len(entries), len(schedule), len(items["expected_upper"]),
-                            len(items["expected_lower"])]
+                            len(items["expected_lower"]), independent]
 
     for index in range(len(entries) + 1):
+        if independent and position < len(schedule) and schedule[position] >> 56 == index:
+            model.settle()
         while position < len(schedule) and schedule[position] >> 56 == index:
             event = schedule[position]
             position += 1
@@ -753,7 +907,13 @@ def replay(folder, dispersion_change=None):
             else:
                 faults.append(f"operation {operation}")
         if index < len(entries):
-            model.beat(*map(stream_entry, entries[index]))
+            upper, lower = map(stream_entry, entries[index])
+            if not independent:
+                model.beat(upper, lower)
+            elif upper[0] or lower[0]:
+                model.offer([upper[1:]] if upper[0] else [], [lower[1:]] if lower[0] else [])
+            else:
+                model.settle()
 
     for s in tm.SIDEBANDS:
         got = [phase << 28 | (number & 0xFF) << 20 | tm.to_unsigned(q, 10) << 10
