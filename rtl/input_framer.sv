@@ -24,7 +24,8 @@ module input_framer (
   // Samples of the block being framed, to both input buffers
   output logic       write_upper,
   output logic       write_lower,
-  output logic [5:0] write_index,
+  output logic [5:0] write_index_upper,
+  output logic [5:0] write_index_lower,
   output logic [7:0] upper_i,
   output logic [7:0] upper_q,
   output logic [7:0] lower_i,
@@ -101,11 +102,15 @@ module input_framer (
   logic       block_active_upper;
   logic       block_active_lower;
   logic       active_changed;
+  logic       resynchronizing;
+  logic       follow;
   logic       begin_block;
+  logic       resume;
   logic       take_beat;
   logic       drop;
   logic       last_beat;
   logic       in_block_next;
+  logic       expect_start_next;
   logic       block_done_next;
   logic [5:0] index_next;
 
@@ -113,7 +118,8 @@ module input_framer (
   assign last_beat      = beat_index == 6'd63;
 
   // A pair with start on every active sideband always begins a block,
-  // also where it ends the previous one as a fault.
+  // also where it ends the previous one as a fault, unless a sideband
+  // still holds or skips from an earlier fault.
   always_comb begin
     begin_block = 1'b0;
     take_beat   = 1'b0;
@@ -129,16 +135,20 @@ module input_framer (
       begin_block = all_start;
       drop        = any_beat && !all_start;
     end else begin
-      begin_block = all_start;
+      begin_block = all_start && !resynchronizing;
     end
   end
 
-  assign block_done_next = take_beat && last_beat;
-  assign in_block_next   = begin_block || (in_block && !drop && !block_done_next);
+  assign follow            = (!in_block && !expect_start || drop) && !begin_block;
+  assign block_done_next   = take_beat && last_beat;
+  assign in_block_next     = begin_block || resume || (in_block && !drop && !block_done_next);
+  assign expect_start_next = !begin_block && !drop && (expect_start || block_done_next);
 
   always_comb begin
     if (begin_block)
       index_next = 6'd1;
+    else if (resume)
+      index_next = 6'd2;
     else if (take_beat)
       index_next = beat_index + 6'd1;
     else
@@ -151,19 +161,99 @@ module input_framer (
       expect_start <= 1'b0;
       beat_index   <= 6'd0;
     end else begin
-      in_block <= in_block_next;
-      if (begin_block || drop)
-        expect_start <= 1'b0;
-      else if (block_done_next)
-        expect_start <= 1'b1;
-      beat_index <= index_next;
+      in_block     <= in_block_next;
+      expect_start <= expect_start_next;
+      beat_index   <= index_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (begin_block) begin
+    if (begin_block || resume) begin
       block_active_upper <= beat_active_upper;
       block_active_lower <= beat_active_lower;
+    end
+  end
+
+  // ====================================================================
+  // Resynchronization
+  // ====================================================================
+
+  // After a fault, a sideband whose start comes alone takes that beat and
+  // the next, then holds its ready low until every active sideband holds
+  // a start. Should the other sideband discard more than HOLD_LIMIT beats
+  // meanwhile, the start was false. It is dropped, and the sideband skips
+  // the beats it fell behind by, so that both streams are paired as they
+  // were before the fault. Every ready runs at half rate while a sideband
+  // holds or skips, which keeps these counts exact.
+  localparam logic [5:0] HOLD_LIMIT = 6'd31;
+
+  logic [1:0] active;
+  logic [1:0] transfer;
+  logic [1:0] start;
+  logic [1:0] ready;
+  logic [1:0] hold;
+  logic [1:0] second;
+  logic [1:0] skipping;
+  logic [5:0] count [2];
+
+  logic [1:0] skip_beat;
+  logic [1:0] take_start;
+  logic [1:0] take_second;
+  logic [1:0] discard;
+  logic [1:0] release_hold;
+  logic [1:0] hold_kept;
+  logic [1:0] second_kept;
+  logic [1:0] skipping_next;
+  logic [5:0] count_next [2];
+
+  assign active          = {beat_active_lower, beat_active_upper};
+  assign transfer        = {transfer_lower, transfer_upper};
+  assign start           = {start_lower, start_upper};
+  assign ready           = {fe_lower_ready, fe_upper_ready};
+  assign resynchronizing = |((hold | skipping) & active);
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      skip_beat[s]   = follow && transfer[s] && skipping[s];
+      take_start[s]  = follow && start[s] && !skipping[s];
+      take_second[s] = follow && transfer[s] && !start[s] && !skipping[s] && hold[s];
+      discard[s]     = follow && transfer[s] && !start[s] && !skipping[s] && !hold[s];
+    end
+
+    for (int s = 0; s < 2; s++) begin
+      release_hold[s]  = hold[s] && !take_start[s] && discard[1-s] && count[s] == HOLD_LIMIT;
+      hold_kept[s]     = active[s] && (take_start[s] || (hold[s] && !release_hold[s]));
+      second_kept[s]   = hold_kept[s] && !take_start[s] && (second[s] || take_second[s]);
+      skipping_next[s] = active[s] && (release_hold[s] || (skipping[s] && !(skip_beat[s] && count[s] == 6'd1)));
+
+      if (take_start[s])
+        count_next[s] = {5'd0, discard[1-s]};
+      else if (release_hold[s])
+        count_next[s] = (second[s] || take_second[s]) ? 6'd30 : 6'd31;
+      else if (skip_beat[s])
+        count_next[s] = count[s] - 6'd1;
+      else if (hold[s])
+        count_next[s] = count[s] + {5'd0, discard[1-s]};
+      else
+        count_next[s] = count[s];
+    end
+  end
+
+  assign resume = follow && (|active) && (&(second_kept | ~active));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold     <= 2'b00;
+      second   <= 2'b00;
+      skipping <= 2'b00;
+      count[0] <= 6'd0;
+      count[1] <= 6'd0;
+    end else begin
+      hold     <= resume ? 2'b00 : hold_kept;
+      second   <= resume ? 2'b00 : second_kept;
+      skipping <= skipping_next;
+      count[0] <= count_next[0];
+      count[1] <= count_next[1];
     end
   end
 
@@ -181,6 +271,9 @@ module input_framer (
   logic [4:0] held;
   logic       in_flight;
   logic       room;
+  logic       paired_next;
+  logic [1:0] hold_next;
+  logic [1:0] side_ready;
 
   assign held      = {1'b0, buffer_level} + {4'd0, commit};
   assign in_flight = offered_upper | offered_lower | fe_upper_ready | fe_lower_ready;
@@ -189,7 +282,28 @@ module input_framer (
     if (!in_block)
       room = held < 5'd8;
     else
-      room = beat_index < 6'd62 || held < 5'd7 || !in_flight;
+      room = beat_index < 6'd62 || held < 7 || !in_flight;
+  end
+
+  assign paired_next = in_block_next || expect_start_next;
+  assign hold_next   = resume ? 2'b00 : hold_kept;
+
+  // Beats at half rate take the cycle after a possible beat in flight
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (paired_next)
+        side_ready[s] = 1'b1;
+      else if (skipping_next[s])
+        side_ready[s] = !ready[s];
+      else if (|skipping_next)
+        side_ready[s] = 1'b0;
+      else if (hold_next[s] && second_kept[s])
+        side_ready[s] = 1'b0;
+      else if (|hold_next)
+        side_ready[s] = !ready[s];
+      else
+        side_ready[s] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -203,8 +317,8 @@ module input_framer (
       beat_active_upper <= 1'b0;
       beat_active_lower <= 1'b0;
     end else begin
-      fe_upper_ready    <= room & enable_upper;
-      fe_lower_ready    <= room & enable_lower;
+      fe_upper_ready    <= room & enable_upper & side_ready[0];
+      fe_lower_ready    <= room & enable_lower & side_ready[1];
       active_upper      <= enable_upper;
       active_lower      <= enable_lower;
       offered_upper     <= fe_upper_ready;
@@ -225,8 +339,8 @@ module input_framer (
       commit        <= 1'b0;
       block_dropped <= 1'b0;
     end else begin
-      write_upper   <= (begin_block || take_beat) && beat_active_upper;
-      write_lower   <= (begin_block || take_beat) && beat_active_lower;
+      write_upper   <= ((begin_block || take_beat) && beat_active_upper) || take_start[0] || take_second[0];
+      write_lower   <= ((begin_block || take_beat) && beat_active_lower) || take_start[1] || take_second[1];
       commit        <= block_done_next;
       block_dropped <= drop;
     end
@@ -235,7 +349,8 @@ module input_framer (
   // Index and samples load in every cycle and count only with a write
   // strobe. A taken beat has no start flag and a first beat has one.
   always_ff @(posedge clk) begin
-    write_index <= (in_block && !any_start) ? beat_index : 6'd0;
+    write_index_upper <= (in_block && !any_start) ? beat_index : {5'd0, take_second[0]};
+    write_index_lower <= (in_block && !any_start) ? beat_index : {5'd0, take_second[1]};
     upper_i     <= upper_i_pin;
     upper_q     <= upper_q_pin;
     lower_i     <= lower_i_pin;

@@ -337,7 +337,8 @@ module tssb_slice
 
   logic       write_upper;
   logic       write_lower;
-  logic [5:0] write_index;
+  logic [5:0] write_index_upper;
+  logic [5:0] write_index_lower;
   logic [7:0] upper_i;
   logic [7:0] upper_q;
   logic [7:0] lower_i;
@@ -361,7 +362,8 @@ module tssb_slice
     .fe_lower_ready    (fe_lower_ready),
     .write_upper       (write_upper),
     .write_lower       (write_lower),
-    .write_index       (write_index),
+    .write_index_upper (write_index_upper),
+    .write_index_lower (write_index_lower),
     .upper_i           (upper_i),
     .upper_q           (upper_q),
     .lower_i           (lower_i),
@@ -393,7 +395,7 @@ module tssb_slice
     .clk                (clk_dsp),
     .reset              (dsp_reset),
     .write_sample       (write_upper),
-    .write_index        (write_index),
+    .write_index        (write_index_upper),
     .write_i            (upper_i),
     .write_q            (upper_q),
     .commit             (block_commit),
@@ -417,7 +419,7 @@ module tssb_slice
     .clk                (clk_dsp),
     .reset              (dsp_reset),
     .write_sample       (write_lower),
-    .write_index        (write_index),
+    .write_index        (write_index_lower),
     .write_i            (lower_i),
     .write_q            (lower_q),
     .commit             (block_commit),

@@ -53,7 +53,8 @@ module framer_buffer_tb #(
 
   logic        write_upper;
   logic        write_lower;
-  logic [5:0]  write_index;
+  logic [5:0]  write_index_upper;
+  logic [5:0]  write_index_lower;
   logic [7:0]  upper_i;
   logic [7:0]  upper_q;
   logic [7:0]  lower_i;
@@ -104,7 +105,8 @@ module framer_buffer_tb #(
     .fe_lower_ready     (fe_lower_ready),
     .write_upper        (write_upper),
     .write_lower        (write_lower),
-    .write_index        (write_index),
+    .write_index_upper  (write_index_upper),
+    .write_index_lower  (write_index_lower),
     .upper_i            (upper_i),
     .upper_q            (upper_q),
     .lower_i            (lower_i),
@@ -119,7 +121,7 @@ module framer_buffer_tb #(
     .clk                 (clk),
     .reset               (reset),
     .write_sample        (write_upper),
-    .write_index         (write_index),
+    .write_index         (write_index_upper),
     .write_i             (upper_i),
     .write_q             (upper_q),
     .commit              (commit),
@@ -141,7 +143,7 @@ module framer_buffer_tb #(
     .clk                 (clk),
     .reset               (reset),
     .write_sample        (write_lower),
-    .write_index         (write_index),
+    .write_index         (write_index_lower),
     .write_i             (lower_i),
     .write_q             (lower_q),
     .commit              (commit),
@@ -231,6 +233,83 @@ module framer_buffer_tb #(
     model_take(active, upper, lower);
   endfunction
 
+  // Resynchronization: a lone start is held with the beat after it until
+  // every active sideband holds one, or dropped after HOLD_LIMIT discards
+  // of the other sideband, which then waits while this one skips back.
+  localparam int HOLD_LIMIT = 31;
+
+  bit          hold [2] = '{0, 0};
+  int          held [2] = '{0, 0};
+  int          age  [2] = '{0, 0};
+  int          skip [2] = '{0, 0};
+  logic [15:0] kept [2][2];
+  int          calm     = 0;
+
+  function automatic bit resynchronizing(input logic [1:0] active);
+    for (int s = 0; s < 2; s++)
+      if (active[s] && (hold[s] || skip[s] != 0))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void model_resume(input logic [1:0] active);
+    if (active == 2'b00)
+      return;
+    for (int s = 0; s < 2; s++)
+      if (active[s] && !(hold[s] && held[s] == 2))
+        return;
+    hold = '{0, 0};
+    model_state = STATE_BLOCK;
+    model_count = 0;
+    model_take(active, kept[0][0], kept[1][0]);
+    model_take(active, kept[0][1], kept[1][1]);
+  endfunction
+
+  function automatic void model_clear_inactive(input logic [1:0] active);
+    for (int s = 0; s < 2; s++) begin
+      if (!active[s]) begin
+        hold[s] = 1'b0;
+        skip[s] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void model_resync(input logic [1:0] active, input logic [1:0] transfer,
+                                       input logic [1:0] starts, input logic [15:0] beat [2]);
+    logic [1:0] discard;
+    discard = 2'b00;
+    for (int s = 0; s < 2; s++) begin
+      if (!transfer[s]) begin
+      end else if (skip[s] != 0) begin
+        skip[s]--;
+      end else if (starts[s]) begin
+        hold[s]    = 1'b1;
+        held[s]    = 1;
+        age[s]     = 0;
+        kept[s][0] = beat[s];
+      end else if (hold[s]) begin
+        if (held[s] != 1) begin
+          errors++;
+          $error("beat taken on a sideband that holds two");
+        end
+        kept[s][1] = beat[s];
+        held[s]    = 2;
+      end else begin
+        discard[s] = 1'b1;
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (discard[1-s] && hold[s]) begin
+        age[s]++;
+        if (age[s] > HOLD_LIMIT) begin
+          skip[s] = age[s] - held[s];
+          hold[s] = 1'b0;
+        end
+      end
+    end
+    model_resume(active);
+  endfunction
+
   always @(posedge clk) begin
     logic [1:0] active;
     logic [1:0] transfer;
@@ -238,9 +317,12 @@ module framer_buffer_tb #(
     bit         pair;
     bit         all_start;
     bit         any_start;
+    logic [15:0] beat [2];
 
     if (reset) begin
       model_state = STATE_WAIT;
+      hold        = '{0, 0};
+      skip        = '{0, 0};
       enable_seen = 2'b00;
       active_last = 2'b00;
       queue.delete();
@@ -255,28 +337,41 @@ module framer_buffer_tb #(
 
       if (active != active_last && model_state == STATE_BLOCK)
         model_drop();
+      if (active != active_last && model_state == STATE_WAIT) begin
+        model_clear_inactive(active);
+        model_resume(active);
+      end
       active_last = active;
 
+      beat[0] = {fe_upper_q, fe_upper_i};
+      beat[1] = {fe_lower_q, fe_lower_i};
       if (transfer != 2'b00) begin
         pair      = transfer == active;
         all_start = pair && starts == active;
         any_start = starts != 2'b00;
         if (model_state == STATE_WAIT) begin
-          if (all_start)
-            model_begin(active, {fe_upper_q, fe_upper_i}, {fe_lower_q, fe_lower_i});
-        end else if (model_state == STATE_NEXT) begin
-          if (all_start)
-            model_begin(active, {fe_upper_q, fe_upper_i}, {fe_lower_q, fe_lower_i});
+          if (all_start && !resynchronizing(active))
+            model_begin(active, beat[0], beat[1]);
           else
+            model_resync(active, transfer, starts, beat);
+        end else if (model_state == STATE_NEXT) begin
+          if (all_start) begin
+            model_begin(active, beat[0], beat[1]);
+          end else begin
             model_drop();
+            model_resync(active, transfer, starts, beat);
+          end
         end else if (!pair || any_start) begin
           model_drop();
           if (all_start)
-            model_begin(active, {fe_upper_q, fe_upper_i}, {fe_lower_q, fe_lower_i});
+            model_begin(active, beat[0], beat[1]);
+          else
+            model_resync(active, transfer, starts, beat);
         end else begin
-          model_take(active, {fe_upper_q, fe_upper_i}, {fe_lower_q, fe_lower_i});
+          model_take(active, beat[0], beat[1]);
         end
       end
+      calm = (model_state == STATE_WAIT && resynchronizing(active)) ? 0 : calm + 1;
     end
   end
 
@@ -288,7 +383,7 @@ module framer_buffer_tb #(
     cycle++;
 
   // Readies: low after a reset edge, low on a disabled sideband, equal
-  // otherwise
+  // otherwise, unless the reference framer has resynchronized lately
   logic [1:0] enable_last = 2'b00;
   bit         reset_last  = 1'b0;
   bit         armed       = 1'b0;
@@ -304,7 +399,7 @@ module framer_buffer_tb #(
         check(!fe_upper_ready, "ready high on the disabled upper sideband");
       if (!enable_last[1])
         check(!fe_lower_ready, "ready high on the disabled lower sideband");
-      if (enable_last == 2'b11)
+      if (enable_last == 2'b11 && calm > 4)
         check(fe_upper_ready == fe_lower_ready, "readies of the enabled sidebands differ");
     end
     enable_last = {enable_lower, enable_upper};
@@ -444,6 +539,12 @@ module framer_buffer_tb #(
         upper_done = 1'b1;
       if (fe_lower_valid && fe_lower_ready)
         lower_done = 1'b1;
+      // A beat held back by a resynchronization is dropped, because the
+      // entry would wait for it while the other sideband has to go on.
+      if (fe_lower_valid && !fe_lower_ready && fe_upper_ready)
+        lower_done = 1'b1;
+      if (fe_upper_valid && !fe_upper_ready && fe_lower_ready)
+        upper_done = 1'b1;
       if ((upper_done || !source[0].valid_upper) && (lower_done || !source[0].valid_lower)) begin
         void'(source.pop_front());
         upper_done = 1'b0;
