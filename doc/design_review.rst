@@ -77,4 +77,15 @@ R14    Macros turned by 90 degrees miss the M5     Serious   Macros keep R0 or M
        straps.                                                                                             of run ``signoff-1`` (7 of 7 and 19 of 19 passed).
 R15    30% RVT cannot be reached from logic        Minor     The recovery also swaps flip-flops with       Vt mix report before and after recovery
        alone.                                                slack (Specification 8).                      (planned, leakage recovery).
+R17    One beat lost upstream on the lower stream  Serious   After a fault a lone start and the beat       Bench ``test=slip`` and ``test=framing``, and
+       put its start a pair ahead of the upper               after it are held, ready low, until the       the unit bench of the framer and input
+       one for good, and every later block was               other sideband has a start. A start not       buffers.
+       dropped. A sideband disabled in mid-block             matched within 31 discards of the other
+       rejoined with the same fault.                         sideband is dropped and the old pairing
+                                                             restored (Interface 2.3).
+R18    Lower enabled with an upper block half      Serious   None needed. One commit writes both buffers,  Bench ``test=join``, which passed on the
+       received. A model pairing two queues in               their pointers move together, and the         design as it was.
+       order would pair U5 with L6 from then on,             sequencer keeps the tags of each block pair
+       and again after a disable left lower                  from framing, so a slot never pairs two
+       blocks buffered.                                      blocks (Specification 4.2).
 =====  ==========================================  ========  ============================================  ==============================================
