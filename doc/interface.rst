@@ -109,9 +109,11 @@ before the fault.
 Starts that come within 31 beats of each other are therefore paired, and a
 sideband that lost or gained up to 31 beats upstream loses only the block in
 which that happened. A false or missing start flag, whose nearest start on
-the other sideband is further away, leaves the pairing as it was. A slip of
-more than 32 beats is paired with the nearer start of the next block, and
-a slip of exactly 32 beats is not recovered until the source realigns.
+the other sideband is further away, leaves the pairing as it was. A false
+start closer to the next true start frames a block pair that the true start
+cuts short, which restores the pairing as well. A slip of more than 32
+beats is paired with the nearer start of the next block, and a slip of
+exactly 32 beats is not recovered until the source realigns.
 
 While a sideband holds or skips, every ready of the active set is high in
 at most every second cycle, so that the framer counts beats exactly. The
