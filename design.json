@@ -51,6 +51,8 @@
       "+test=freeze",
       "+test=enable",
       "+test=framing",
+      "+test=slip",
+      "+test=join",
       "+test=reset_dsp",
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2",
