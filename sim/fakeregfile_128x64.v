@@ -16,13 +16,18 @@ module fakeregfile_128x64 (
 
   reg [63:0] memory [0:127];
 
-  // Read port. A read of the address written at the same edge returns
-  // the old word.
+  // Read port. On a read of the word written at the same edge, the bits
+  // under the write mask are unknown, because the read port sees those
+  // cells change. Bits outside the mask keep their value. Both ports run
+  // on one clock in this design.
   always @(posedge rclk) begin
-    if (ren_in)
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
+      rdata_out <= (memory[raddr_in] & ~wmask_in) | ({64{1'bx}} & wmask_in);
+    end else if (ren_in) begin
       rdata_out <= memory[raddr_in];
-    else
+    end else begin
       rdata_out <= {64{1'bx}};
+    end
   end
 
   // Write port, masked per bit

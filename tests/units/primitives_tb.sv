@@ -166,7 +166,7 @@ module primitives_tb;
     sp_cycle(1'b0, 1'b0, 8'd0, 32'h0);
     check(sp_read_data == 32'h5555_AAAA, "single port write with both enables");
 
-    // two-port: masked halves, old word on a read of the written address
+    // two-port: masked halves, unknown written half on a read of the written address
     rf_write         = 1'b1;
     rf_write_address = 6'd5;
     rf_write_data    = 64'h1111_2222_3333_4444;
@@ -180,9 +180,11 @@ module primitives_tb;
     rf_write         = 1'b0;
     rf_read          = 1'b0;
     @(negedge clk);
-    check(rf_read_data == 64'h1111_2222_3333_4444, "two-port read at a write of the same address gives the old word");
+    check(rf_read_data[31:0] == 32'h3333_4444, "two-port read at a write keeps the half outside the mask");
+    check($isunknown(rf_read_data[63:32]) || rf_read_data[63:32] != 32'h1111_2222 && rf_read_data[63:32] != 32'hAAAA_BBBB,
+          "two-port read at a write gives neither the old nor the new written half");
     @(negedge clk);
-    check(rf_read_data == 64'h1111_2222_3333_4444, "two-port output held without a read");
+    check(rf_read_data[31:0] == 32'h3333_4444, "two-port output held without a read");
     rf_read = 1'b1;
     @(negedge clk);
     rf_read = 1'b0;
