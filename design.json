@@ -55,7 +55,8 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=tables",
       "+test=saturation",
-      "+test=bins"
+      "+test=bins",
+      "+test=coefficient_load"
     ]
   },
   "spec": "doc/specification.rst",

@@ -177,12 +177,18 @@ APB coefficient access while     Allowed only while the freeze of that sideband
 the update engine runs           is in effect (STATUS), else PSLVERR. While it is
                                  in effect the update engine writes nothing, so
                                  the two never meet.
-APB coefficient write while the  Allowed. Copy A takes the write between two
-combiner reads copy A            combiner reads, and which block first uses the
-                                 new value is free.
+APB coefficient write while the  Allowed. Copy A takes the write in a cycle
+combiner reads copy A            in which the combiner does not read that entry.
+                                 A block whose bins are being combined uses the
+                                 new half if it reads the entry after the write
+                                 and the old half if before. Every later block
+                                 uses the new half.
 APB dispersion access while the  Allowed only while ``run`` is clear and no slot
 combiner reads the table         runs, else PSLVERR. The two never meet.
 Freeze changed in mid-slot       Takes effect at the next slot start.
+Freeze set while no slot runs    Takes effect at once, and also counts for the
+                                 last slot that ran (Specification, section
+                                 4.4).
 Enable changed in mid-slot       Takes effect in the framer at once (a change
                                  inside a block drops it) and in the tags of
                                  the next block pair framed.
@@ -190,7 +196,10 @@ Step changed in mid-slot         Takes effect at the next slot start.
 ``run`` set in mid-slot          The running slot finishes. Its blocks and every
                                  block inside the pipeline become invalid.
 clk_dsp reset during an APB      The access ends with PSLVERR. A write may have
-access                           landed before the reset.
+access                           landed before the reset. A read whose
+                                 acknowledge was raised before the reset ends
+                                 either with its data and PSLVERR low or with
+                                 PSLVERR.
 pclk reset during an APB access  The access is lost on the APB side. A write that
                                  reached clk_dsp lands.
 Access in the first pclk cycle   Waits until the slave leaves reset and the

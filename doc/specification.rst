@@ -72,9 +72,11 @@ pclk       10 ns       5 ns        APB slave only
 Each APB access is passed to clk_dsp by a four-phase request and
 acknowledge handshake with a two-flop synchronizer in each direction. The
 address, write data, write flag and strobes are held in pclk registers while
-the request is up, and the read data and error flag are held in clk_dsp
-registers while the acknowledge is up. The only other crossing is the raw
-``dsp_rst_n``, which enters pclk through its own synchronizer.
+the request is up. The read data and error flag are held in clk_dsp
+registers that load only with the edge that raises the acknowledge and have
+no reset, so they stay steady until the next request is served. The only
+other crossing is the raw ``dsp_rst_n``, which enters pclk through its own
+synchronizer.
 
 2.2 Resets
 ----------
@@ -95,8 +97,11 @@ A reset of one domain alone leaves the other domain working:
 
 * ``dsp_rst_n`` alone clears the datapath, the framers, the slot state, the
   counters and the control registers. Any APB access during which the APB
-  side sees the clk_dsp reset ends with PSLVERR. After the reset the clk_dsp
-  side accepts a request only once it has seen the request low.
+  side sees the clk_dsp reset before the acknowledge ends with PSLVERR. A
+  reset that asserts while the acknowledge is on its way to pclk leaves the
+  held answer as it was, so the access then ends either with that answer or
+  with PSLVERR. After the reset the clk_dsp side accepts a request only once
+  it has seen the request low.
 * ``presetn`` alone clears the APB slave. An access that had already reached
   clk_dsp completes there, so a write may land. After the reset the APB side
   issues no request until it sees the acknowledge low.
@@ -358,7 +363,9 @@ Tag             Meaning
 valid_upper     The upper sideband was enabled when the block pair was framed
 valid_lower     The lower sideband was enabled when the block pair was framed
 freeze_upper    Freeze bit of the upper sideband, sampled at the slot start
-freeze_lower    Freeze bit of the lower sideband, sampled at the slot start
+                and set later if the bit is set while no slot runs
+                (section 4.4)
+freeze_lower    As freeze_upper for the lower sideband
 step_upper      Step exponent of the upper sideband, sampled at the slot start
 step_lower      Step exponent of the lower sideband, sampled at the slot start
 ==============  ===========================================================
@@ -410,6 +417,20 @@ a slot ends within that slot, so once the slot has ended a freeze set while
 the streams are stopped is in effect. After reset the update engine is idle,
 so the freeze of reset is in effect at once.
 
+The update engine reads the first bins of block n in the last cycles of
+slot n+6 and writes them in slot n+7. A coefficient written over APB between
+those two slots would therefore be overwritten with a sum formed from its
+old value. To avoid this, a freeze bit that is set while no slot runs also
+sets the freeze tag of the last slot that ran, as if the bit had been set at
+that slot's start. If slot L was the last, the updates from blocks L-6 and
+L-5 are not written. The updates from blocks L-4 to L are written when the
+stream resumes if their own freeze tags in slots n+5 to n+7 are clear, and
+they add to the coefficients that were in the tables then, including any
+written over APB while the freeze was in effect. The combining of the last
+block pair is also left part done at a stop, so it uses a coefficient
+written while the stream is stopped for the bins that it reads after the
+stream resumes (Interface, section 5).
+
 An enabled sideband joins at a beat pair in which every enabled sideband
 presents a start flag. A cross term of a block that is not valid on the other
 sideband is zero, and no coefficient is written from such a block, so
@@ -455,6 +476,17 @@ Every memory output is registered before any logic, so read data arrives two
 cycles after its request. The slot sequencer decides each slot three cycles
 ahead, and every datapath read is issued two cycles before the slot cycle
 that uses it, so no read is left in flight across a gap between slots.
+
+A 1R1W macro gives unknown data in the written bits when one word is read
+and written at the same edge. Copy A of the coefficients is read by the
+combiner in every cycle of a slot at two lanes and in every other cycle at
+one lane, so an APB write to it is held for one cycle when the combiner
+reads the same entry at that edge. The combiner reads another entry, or
+none, at the next edge. The update engine writes each bin at a fixed offset
+from the combiner's read of it, never at the same edge. At two lanes the
+mirror memory is written and read at the same edge for two words of a
+block, and the combiner takes the written half of those from the transform
+output.
 
 5.2 Word layouts
 ----------------

@@ -349,6 +349,19 @@ class Adaptation(unittest.TestCase):
         self.assertEqual(lower[7:], [True] * 3 + [False] * 5 + [True] * 5)
         self.assertTrue(all(r.updated["upper"] for r in model.slots[7:]))
 
+    def test_freeze_between_slots_marks_last_slot(self):
+        model, generator = started_slice()
+        for n in range(20):
+            if n == 12:
+                model.apb_write(tm.CONTROL, BOTH | tm.FREEZE["upper"])
+                self.assertEqual(model.status(), 0x2)
+                model.apb_write(tm.CONTROL, BOTH)
+            model.push_block(random_block(generator, 60), random_block(generator, 60))
+        upper = [r.updated["upper"] for r in model.slots]
+        self.assertEqual(upper[7:], [True] * 5 + [False] * 2 + [True] * 6)
+        self.assertTrue(all(r.updated["lower"] for r in model.slots[7:]))
+        self.assertFalse(model.slots[11].freeze["upper"])
+
     def test_lanes_do_not_matter(self):
         results = []
         for lanes in (1, 2):
@@ -453,9 +466,7 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.apb_read(address), (0, True))
         model.push_block(random_block(generator), random_block(generator))
         model.apb_write(tm.CONTROL, BOTH | tm.FREEZE["upper"])
-        with self.assertRaises(tm.OrderFree):
-            model.apb_read(address)
-        model.push_block(random_block(generator), random_block(generator))
+        self.assertEqual(model.status() & 0x6, 0x2)
         self.assertFalse(model.apb_write(address, 0x8001FFFF))
         self.assertEqual(model.apb_read(address), (0x8001FFFF, False))
         self.assertTrue(model.apb_write(address, 0, strobes=0x7))

@@ -461,10 +461,6 @@ def merge_strobes(old, new, strobes):
     return (old & ~mask) | (new & mask)
 
 
-class OrderFree(Exception):
-    """The specification leaves the outcome of this request free."""
-
-
 class StreamStall(Exception):
     """The stream cannot go on, so a testbench would hang here."""
 
@@ -543,7 +539,6 @@ class Slice:
         self.slot_number = 0
         self.slot_freeze = {}
         self.slot_step = {}
-        self.last_freeze = None
 
     def reset_dsp(self):
         self.phase += 1
@@ -569,22 +564,13 @@ class Slice:
         return (self.step >> STEP_SHIFT[sideband]) & 0xF
 
     def freeze_in_effect(self, sideband):
-        """True, False, or None where the outcome depends on timing."""
-        if not self.control & FREEZE[sideband]:
-            return False
-        if self.last_freeze is None or self.last_freeze[sideband]:
-            return True
-
-        # After a slot with the tag clear the engine may still be writing
-        return None
+        # Requests are taken between slots, where the update engine is idle
+        return bool(self.control & FREEZE[sideband])
 
     def status(self):
         value = len(self.buffer) << 4
         for bit, sideband in ((1, "upper"), (2, "lower")):
-            in_effect = self.freeze_in_effect(sideband)
-            if in_effect is None:
-                raise OrderFree(f"freeze in effect of {sideband} is free")
-            if in_effect:
+            if self.freeze_in_effect(sideband):
                 value |= 1 << bit
         return value
 
@@ -597,10 +583,7 @@ class Slice:
     # ------------------------------------------------------------------
 
     def _coefficient_allowed(self, sideband):
-        in_effect = self.freeze_in_effect(sideband)
-        if in_effect is None:
-            raise OrderFree(f"coefficient access of {sideband} is free")
-        return in_effect
+        return self.freeze_in_effect(sideband)
 
     def apb_write(self, address, data, strobes=0xF):
         """Returns the PSLVERR of a write."""
@@ -687,6 +670,13 @@ class Slice:
             self.slot_number = 0
             self.slot_freeze = {}
             self.slot_step = {}
+
+        # A freeze set between slots also marks the last slot, which cuts
+        # the update whose first bins were read in it
+        last = self.slot_number - 1
+        if last in self.slot_freeze:
+            self.slot_freeze[last] = {s: self.slot_freeze[last][s] or bool(value & FREEZE[s])
+                                      for s in SIDEBANDS}
         self._start_slots()
 
     # ------------------------------------------------------------------
@@ -773,7 +763,6 @@ class Slice:
         result = SlotResult(t, self.block_count, freeze, step)
         self.slot_freeze[t] = freeze
         self.slot_step[t] = step
-        self.last_freeze = freeze
         self.slot_number += 1
         self.block_count += 1
 

@@ -128,6 +128,12 @@ module apb_slave (
     end
   end
 
+  // Answer steady from the acknowledge to the edge that takes it
+  always @(posedge clk) begin
+    if (request && acknowledge_sync && !dsp_in_reset)
+      answer_held: assert (response_read_data == $past(response_read_data) && response_error == $past(response_error));
+  end
+
   // Request fields, loaded as the request rises
   always_ff @(posedge clk) begin
     if (issue) begin

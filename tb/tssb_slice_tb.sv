@@ -171,9 +171,12 @@ module tssb_slice_tb;
     .lower_start (fe_lower_start)
   );
 
+  // The upper outputs of a load window are checked apart
+  bit upper_window = 1'b0;
+
   symbol_monitor #(.SIDE(UPPER)) upper_monitor (
     .clk   (clk_dsp),
-    .armed (armed),
+    .armed (armed && !upper_window),
     .valid (dm_upper_valid),
     .i     (dm_upper_i),
     .q     (dm_upper_q)
@@ -315,6 +318,19 @@ module tssb_slice_tb;
     if (error != expected_error || data !== expected)
       fail($sformatf("%s: read of 0x%03x gave 0x%08x with PSLVERR %0d, expected 0x%08x with PSLVERR %0d",
                      what, address, data, error, expected, expected_error));
+  endtask
+
+  // Reads a register until it shows the value, for a bounded number of reads
+  task automatic poll_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bit          error;
+    for (int polls = 1; polls <= 64; polls++) begin
+      read_register(address, data, error);
+      if (!error && data === expected)
+        return;
+    end
+    fail($sformatf("%s: 0x%03x still read 0x%08x with PSLVERR %0d after 64 reads, expected 0x%08x",
+                   what, address, data, error, expected));
   endtask
 
   task automatic check_reset_values(input string what);
@@ -770,6 +786,15 @@ module tssb_slice_tb;
         wait_between_slots();
         check_tables();
       end
+      7: poll_register(address, data, $sformatf("event %0d", number));
+      8: begin
+        wait_between_slots();
+        load_done = 1'b0;
+        fork
+          stream_load();
+        join_none
+      end
+      9: wait (load_done);
       default: fail($sformatf("event %0d has the unknown operation %0d", number, operation));
     endcase
   endtask
@@ -1159,6 +1184,57 @@ module tssb_slice_tb;
     check_register(BLOCK_COUNT_ADDRESS, 32'h0, 1'b0, {what, ", BLOCK_COUNT"});
   endtask
 
+  // A read whose acknowledge is on its way to pclk, with the clk_dsp reset
+  // falling in each clk_dsp cycle from before the acknowledge to the pclk
+  // edge that takes the answer. The read must return its data or PSLVERR.
+  realtime ready_time = 0;
+
+  always @(posedge apb_pready)
+    ready_time = $realtime;
+
+  task automatic sweep_answer_reset();
+    logic [31:0] value;
+    realtime     capture;
+    realtime     offset;
+    int          points;
+    int          correct;
+    int          refused;
+    string       what;
+
+    value = 32'h0000_0A05;
+    write_register(STEP_ADDRESS, value, 4'b1111, 1'b0, "answer sweep");
+    start_background(1'b0, STEP_ADDRESS, '0);
+    wait_background(1000.0, "answer sweep");
+    capture = ready_time - background_start;
+
+    points  = $rtoi(45.0 / dsp_period_ns);
+    correct = 0;
+    refused = 0;
+    for (int point = 0; point < points; point++) begin
+      offset = capture - 42.0 + point * dsp_period_ns;
+      what   = $sformatf("clk_dsp reset %0.2f ns after the setup phase of a read answered at %0.2f ns",
+                         offset, capture);
+      write_register(STEP_ADDRESS, value, 4'b1111, 1'b0, what);
+      start_background(1'b0, STEP_ADDRESS, '0);
+      #(offset);
+      dsp_rst_n = 1'b0;
+      #(MIN_RESET_NS);
+      dsp_rst_n = 1'b1;
+      after_dsp_reset();
+      wait_background(1000.0, what);
+
+      if (background_ended && !background_error && background_data === value)
+        correct++;
+      else if (background_ended && background_error && background_data === 32'h0)
+        refused++;
+      else
+        fail($sformatf("%s: ended %0d with PSLVERR %0d and data 0x%08x, expected 0x%08x or PSLVERR",
+                       what, background_ended, background_error, background_data, value));
+    end
+    $display("answer sweep: %0d clk_dsp cycles, %0d reads correct, %0d refused", points, correct, refused);
+    check_reset_values("after the answer sweep");
+  endtask
+
   task automatic run_reset_min();
     int          stop;
     int          length;
@@ -1185,6 +1261,7 @@ module tssb_slice_tb;
       for (int cycle = 0; cycle < length + 6; cycle++)
         sweep_point(kind, cycle, 0.5 + 1.3 * ((cycle + 3 * kind) % 7), (cycle + kind) % 2 == 0);
     end
+    sweep_answer_reset();
 
     // a clk_dsp reset alone in mid-block, with the streams still offered
     upper_monitor.clear();
@@ -1218,6 +1295,99 @@ module tssb_slice_tb;
     play(stop, 1'b1);
     drain();
     check_symbols_done("first blocks after the clk_dsp reset");
+  endtask
+
+  // ====================================================================
+  // Coefficient load in mid-stream
+  // ====================================================================
+
+  // The window repeats one block pair, so each upper output block of the
+  // window must equal the outputs of the table after some number of the
+  // load's writes, and never fewer than the block before it. Each write
+  // waits a one-lane slot after the last, so at most one lands while a
+  // block is combined.
+  localparam int LOAD_WRITES = 128;
+  localparam int LOAD_GAP    = 130;
+
+  logic [43:0] load_words   [LOAD_WRITES];
+  logic [31:0] window_words [2 + (LOAD_WRITES + 1) * 32];
+  symbol_t     window_beats [32];
+  int          window_first   = -1;
+  int          window_blocks  = 0;
+  int          window_state   = 0;
+  int          window_checked = 0;
+  int          upper_beats    = 0;
+  bit          load_done      = 1'b1;
+
+  function automatic bit load_window(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    if (!readable({folder, "load_upper.hex"}) || !readable({folder, "window_upper.hex"})) begin
+      fail($sformatf("load vectors of %s are missing", name));
+      return 1'b0;
+    end
+    $readmemh({folder, "load_upper.hex"}, load_words);
+    $readmemh({folder, "window_upper.hex"}, window_words);
+    window_first  = int'(window_words[0]);
+    window_blocks = int'(window_words[1]);
+    return 1'b1;
+  endfunction
+
+  task automatic stream_load();
+    for (int index = 0; index < LOAD_WRITES; index++) begin
+      write_register(load_words[index][43:32], load_words[index][31:0], 4'b1111, 1'b0, "load in mid-stream");
+      repeat (LOAD_GAP)
+        @(negedge clk_dsp);
+    end
+    load_done = 1'b1;
+  endtask
+
+  // The flag changes between beats, so the monitor and this check agree
+  always @(posedge clk_dsp)
+    upper_window <= window_first >= 0 && upper_beats >= 32 * window_first
+                    && upper_beats < 32 * (window_first + window_blocks);
+
+  always @(negedge clk_dsp) begin
+    if (armed && dm_upper_valid) begin
+      if (upper_window)
+        take_window_beat();
+      upper_beats++;
+    end
+  end
+
+  function automatic bit window_match(int state);
+    for (int beat = 0; beat < 32; beat++) begin
+      if ({window_beats[beat].q, window_beats[beat].i} !== window_words[2 + 32 * state + beat][19:0])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void take_window_beat();
+    int state;
+    window_beats[upper_beats % 32] = '{i: dm_upper_i, q: dm_upper_q};
+    if (upper_beats % 32 != 31)
+      return;
+    state = window_state;
+    while (state <= LOAD_WRITES && !window_match(state))
+      state++;
+    if (state > LOAD_WRITES)
+      fail($sformatf("upper block %0d of the load window matches no table from %0d writes on",
+                     upper_beats / 32, window_state));
+    else
+      window_state = state;
+    window_checked++;
+  endfunction
+
+  task automatic run_coefficient_load();
+    power_up(100.0);
+    if (!load_window(case_name))
+      return;
+    run_case(case_name);
+    if (window_checked != window_blocks)
+      fail($sformatf("%0d of %0d upper blocks of the load window were seen", window_checked, window_blocks));
+    $display("load window: %0d upper blocks checked, the last with the table after %0d of %0d writes",
+             window_checked, window_state, LOAD_WRITES);
   endtask
 
   // ====================================================================
@@ -1269,6 +1439,7 @@ module tssb_slice_tb;
       "tables":    run_tables();
       "freeze":    run_freeze();
       "reset_min": run_reset_min();
+      "coefficient_load": run_coefficient_load();
       "enable", "framing", "reset_dsp", "reset_apb", "saturation", "bins":
         run_vectors();
       default:     fail($sformatf("unknown test %s", test_name));

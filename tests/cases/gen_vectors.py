@@ -30,6 +30,9 @@ OP_RESET_DSP = 3
 OP_RESET_APB = 4
 OP_LOAD = 5
 OP_CHECK = 6
+OP_POLL = 7
+OP_LOAD_START = 8
+OP_LOAD_WAIT = 9
 
 
 # ======================================================================
@@ -130,6 +133,13 @@ def equalizer_table(gain=0.97, spread=0.0, generator=None):
 # Run builder
 # ======================================================================
 
+def expected_words(outputs, window=None):
+    """Symbol words in order, without the blocks of a load window."""
+    first, count = window or (0, 0)
+    return [phase << 28 | (number & 0xFF) << 20 | tm.to_unsigned(q, 10) << 10 | tm.to_unsigned(i, 10)
+            for phase, number, (i, q) in outputs if not first <= number < first + count]
+
+
 def stream_item(valid, start, i, q):
     return valid << 17 | start << 16 | tm.to_unsigned(q, 8) << 8 | tm.to_unsigned(i, 8)
 
@@ -152,6 +162,8 @@ class Run:
         self.events = []
         self.final = None
         self.blocks = 0
+        self.extra_files = {}
+        self.window = None
 
     # ------------------------------------------------------------------
     # Schedule
@@ -173,6 +185,13 @@ class Run:
         if error is not None:
             assert refused == error, (self.name, hex(address), refused)
         self._event(OP_READ, address, 0, data, refused)
+        return data
+
+    def poll(self, address):
+        """Reads until the register shows the model's value."""
+        data, refused = self.model.apb_read(address)
+        assert not refused
+        self._event(OP_POLL, address, 0, data)
         return data
 
     def load_tables(self):
@@ -258,9 +277,7 @@ class Run:
     # ------------------------------------------------------------------
 
     def expected(self, sideband):
-        return [phase << 28 | (number & 0xFF) << 20
-                | tm.to_unsigned(q, 10) << 10 | tm.to_unsigned(i, 10)
-                for phase, number, (i, q) in self.model.outputs[sideband]]
+        return expected_words(self.model.outputs[sideband], self.window if sideband == UPPER else None)
 
     def write_files(self, folder):
         os.makedirs(folder, exist_ok=True)
@@ -277,6 +294,7 @@ class Run:
             "expected_upper.hex": (8, expected[UPPER]),
             "expected_lower.hex": (8, expected[LOWER]),
         }
+        files.update(self.extra_files)
         for s in tm.SIDEBANDS:
             files[f"dispersion_{s}.hex"] = (12, self.dispersion[s])
             files[f"coefficient_{s}.hex"] = (16, self.coefficients[s])
@@ -349,6 +367,94 @@ def run_freeze():
             run.write(tm.CONTROL, BOTH | tm.FREEZE[LOWER])
         if n == 27:
             run.write(tm.CONTROL, BOTH)
+        run.block(*run.field())
+
+    # The last block pair but one is still being combined when the stream
+    # stops, and it reads the rewritten bins before the stop at either lane
+    # count. It is zero, so its symbols are zero whatever the tables hold.
+    run.block([(0, 0)] * tm.POINTS, [(0, 0)] * tm.POINTS)
+    run.block(*run.field())
+
+    # Both sidebands adapting when the stream stops. The freeze must take
+    # effect at once. The bins rewritten before the stream resumes are the
+    # first of the update order, which an update read before the stop.
+    run.write(tm.CONTROL, BOTH | FROZEN)
+    run.poll(tm.STATUS)
+    for s in tm.SIDEBANDS:
+        for k in (0, 32, 16, 48, 8):
+            for word in (0, 1):
+                run.read(tm.coefficient_address(s, k, word), error=False)
+                value = tm.pack_bin((generator.randint(-3000, 3000), generator.randint(-3000, 3000)))
+                run.write(tm.coefficient_address(s, k, word), value, error=False)
+    run.write(tm.CONTROL, BOTH)
+    for _ in range(10):
+        run.block(*run.field())
+    run.finish()
+    return run
+
+
+def block_symbols(model, pair, sideband, coefficients):
+    """Symbols of one block pair for a sideband with the given table."""
+    other = tm.OTHER[sideband]
+    spectra = dict(zip(tm.SIDEBANDS, (tm.to_natural(tm.input_transform(samples))
+                                      for samples in pair)))
+    dispersion, shifts = tm.dispersion_by_bin(model.dispersion[sideband])
+    c1 = [entry[0] for entry in coefficients]
+    c2 = [entry[1] for entry in coefficients]
+    bins = tm.combine_block(spectra[sideband], spectra[other], dispersion, shifts, c1, c2)
+    return tm.output_stage(tm.fft_inverse(tm.to_bit_reversed(bins)))[0]
+
+
+def run_coefficient_load(window=480):
+    """Upper table loaded while both streams run, the upper one frozen.
+
+    Every block of the window is the same pair, so each upper output block
+    of the window must match the table after some number of the writes,
+    never fewer than the block before it.
+    """
+    generator = random.Random(110)
+    dispersion, coefficients = standard_tables(generator, 400)
+    run = Run("coefficient_load", dispersion, coefficients, seed=10)
+    run.start(steps(2, 2), control=BOTH | tm.FREEZE[UPPER])
+    for _ in range(8):
+        run.block(*run.field())
+
+    table = list(run.model.coefficients[UPPER])
+    loads = []
+    for k, word in enumerate(random_coefficients(generator, 400)):
+        for half in (0, 1):
+            loads.append((tm.coefficient_address(UPPER, k, half), word >> 32 * half & 0xFFFFFFFF))
+    states = [list(table)]
+    for address, data in loads:
+        k, half = (address - tm.COEFFICIENT_BASE[UPPER]) >> 3, address >> 2 & 1
+        entry = list(table[k])
+        entry[half] = tm.unpack_bin(data)
+        table[k] = tuple(entry)
+        states.append(list(table))
+
+    # The load starts once the last other block has been combined, which is
+    # two slots after its own
+    pair = run.field()
+    first = run.blocks
+    for index in range(window):
+        if index == 2:
+            run._event(OP_LOAD_START)
+        run.block(*pair)
+    run._event(OP_LOAD_WAIT)
+    for address, data in loads:
+        assert not run.model.apb_write(address, data)
+
+    alternatives = [block_symbols(run.model, pair, UPPER, state) for state in states]
+    window_outputs = [symbol for _, number, symbol in run.model.outputs[UPPER]
+                      if first <= number < first + window]
+    assert window_outputs[:tm.SYMBOLS] == alternatives[0]
+    run.window = (first, window)
+    run.extra_files["load_upper.hex"] = (11, [address << 32 | data for address, data in loads])
+    run.extra_files["window_upper.hex"] = (8, [first, window] + [
+        tm.to_unsigned(q, 10) << 10 | tm.to_unsigned(i, 10)
+        for symbols in alternatives for i, q in symbols])
+
+    for _ in range(6):
         run.block(*run.field())
     run.finish()
     return run
@@ -685,6 +791,7 @@ RUNS = {
     "saturation": run_saturation,
     "bins": run_bins,
     "one_lane": run_one_lane,
+    "coefficient_load": run_coefficient_load,
 }
 
 
@@ -730,9 +837,14 @@ def replay(folder, dispersion_change=None):
             if operation == OP_WRITE:
                 if model.apb_write(address, data, strobes) != error:
                     faults.append(f"write {address:03X} at entry {index}")
-            elif operation == OP_READ:
+            elif operation in (OP_READ, OP_POLL):
                 if model.apb_read(address) != (data, error):
                     faults.append(f"read {address:03X} at entry {index}")
+            elif operation == OP_LOAD_START:
+                pass
+            elif operation == OP_LOAD_WAIT:
+                for item in items["load_upper"]:
+                    model.apb_write(item >> 32, item & 0xFFFFFFFF)
             elif operation == OP_RESET_DSP:
                 model.reset_dsp()
             elif operation == OP_RESET_APB:
@@ -755,9 +867,9 @@ def replay(folder, dispersion_change=None):
         if index < len(entries):
             model.beat(*map(stream_entry, entries[index]))
 
+    window = tuple(items["window_upper"][:2]) if "window_upper" in items else None
     for s in tm.SIDEBANDS:
-        got = [phase << 28 | (number & 0xFF) << 20 | tm.to_unsigned(q, 10) << 10
-               | tm.to_unsigned(i, 10) for phase, number, (i, q) in model.outputs[s]]
+        got = expected_words(model.outputs[s], window if s == UPPER else None)
         if got != items[f"expected_{s}"]:
             faults.append(f"symbols of {s}")
     return faults
