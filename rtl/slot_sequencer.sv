@@ -253,13 +253,21 @@ module slot_sequencer #(
   assign new_freeze = {freeze_lower, freeze_upper};
   assign new_step = {step_lower, step_upper};
 
+  // A freeze set while no slot runs also marks the last slot. The update
+  // whose first bins were read in that slot is then not written over a
+  // coefficient that APB changed before the next one.
+  logic [1:0] last_freeze;
+
+  assign last_freeze = freeze_history[0] | (new_freeze & {2{!slot_running}});
+
   always_comb begin
     valid_age[0] = new_valid;
     for (int a = 1; a < HISTORY; a++) begin
       valid_age[a] = clear ? 2'b00 : valid_history[a-1];
     end
     freeze_age[0] = new_freeze;
-    for (int a = 1; a < FREEZES; a++) begin
+    freeze_age[1] = last_freeze;
+    for (int a = 2; a < FREEZES; a++) begin
       freeze_age[a] = freeze_history[a-1];
     end
     step_age[0] = new_step;
@@ -399,6 +407,8 @@ module slot_sequencer #(
       end
       step_history[0] <= step_age[0];
       step_history[1] <= step_age[1];
+    end else begin
+      freeze_history[0] <= last_freeze;
     end
   end
 
