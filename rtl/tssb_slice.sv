@@ -1102,12 +1102,28 @@ module tssb_slice
 
   for (genvar s = 0; s < 2; s++) begin : g_table_port
     logic table_access;
+    logic table_write;
+    logic table_write_clash;
+    logic table_write_held;
 
     assign table_access = dispersion_table_read[s] || dispersion_table_write[s];
     assign dispersion_read[s] = dispersion_read_enable[s] || dispersion_table_read[s];
     assign dispersion_address[s] = table_access ? table_entry[4:0] : dispersion_read_address;
 
-    assign coefficient_write[s] = update_write_enable[s] || coefficient_table_write[s];
+    // An APB write waits a cycle when the combiner reads its entry of copy
+    // A at the same edge, because the macro then returns unknown bits. The
+    // combiner reads another entry, or none at one lane, in the next cycle.
+    assign table_write_clash = coefficient_table_write[s] && combine_read_enable[s] && combine_read_address == table_entry;
+    assign table_write = (coefficient_table_write[s] && !table_write_clash) || table_write_held;
+
+    always_ff @(posedge clk_dsp) begin
+      if (dsp_reset)
+        table_write_held <= 1'b0;
+      else
+        table_write_held <= table_write_clash;
+    end
+
+    assign coefficient_write[s] = update_write_enable[s] || table_write;
     assign coefficient_write_address[s] = update_write_enable[s] ? update_write_address : table_entry;
     assign coefficient_write_data[s] = update_write_enable[s] ? new_coefficients[s] : table_write_data;
     assign coefficient_write_mask[s] = update_write_enable[s] ? {64{1'b1}} : table_write_mask;
