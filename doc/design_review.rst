@@ -77,4 +77,18 @@ R14    Macros turned by 90 degrees miss the M5     Serious   Macros keep R0 or M
        straps.                                                                                             of run ``signoff-1`` (7 of 7 and 19 of 19 passed).
 R15    30% RVT cannot be reached from logic        Minor     The recovery also swaps flip-flops with       Vt mix report before and after recovery
        alone.                                                slack (Specification 8).                      (planned, leakage recovery).
+R19    A clk_dsp reset falling while the           Serious   Already met. The answer registers load only   Bench ``test=reset_min`` (answer sweep over 67
+       acknowledge of a read crosses to pclk                 with the edge that raises the acknowledge     clk_dsp cycles) and the ``answer_held``
+       would clear a reset read result, so the               and have no reset, so they hold until the     assertion of the APB slave.
+       master would take zeros without PSLVERR.              next request (Specification 2.1, 2.2).
+R20    Freeze set after the stream stops. The      Serious   In effect at once, as the update engine is    Bench ``test=freeze`` (stop, freeze, poll,
+       first bins of one update were read before             idle between slots. A freeze set while no     table access and resume).
+       the stop, so an APB write to them was                 slot runs also sets the last slot's tag, so
+       overwritten when the stream resumed.                  the two updates that include it are not
+                                                             written (Specification 4.4).
+R21    An APB write to copy A in the cycle in      Serious   The write waits one cycle when the combiner   Bench ``test=coefficient_load``, on the 1R1W
+       which the combiner reads the same entry               reads its entry. A block being combined       macro model that gives unknown bits on a
+       gives unknown coefficient bits.                       takes the old or the new half by the order    read and write of one word.
+                                                             of its read (Interface 5, Specification
+                                                             5.1).
 =====  ==========================================  ========  ============================================  ==============================================
