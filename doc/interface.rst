@@ -110,7 +110,8 @@ access ends with ``apb_pslverr`` high and changes nothing in these cases:
 * a write to a read-only register,
 * a table write with ``apb_pstrb`` other than 4'b1111,
 * a table access refused by the rules of section 5,
-* the APB side sees the clk_dsp reset during the access.
+* the APB side sees the clk_dsp reset during the access, before the
+  answer arrives.
 
 Register writes honour ``apb_pstrb`` per byte. Read data of an access that
 ends with PSLVERR is zero. ``apb_pprot`` is ignored.
