@@ -51,15 +51,14 @@
       "+test=freeze",
       "+test=enable",
       "+test=framing",
-      "+test=slip",
-      "+test=join",
       "+test=reset_dsp",
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=tables",
       "+test=saturation",
       "+test=bins",
-      "+test=clean_signal"
+      "+test=clean_signal",
+      "+test=coefficient_load"
     ]
   },
   "spec": "doc/specification.rst",

@@ -85,15 +85,29 @@ R16    With odd symbols taken as the mean of two   Serious   A four-pair half-sa
        +1. The model held the same mean, so every            taps stay inside the block and the last       every beat equal to the model.
        comparison run passed.                                symbol leaves in its slot (Specification
                                                              3.7 to 3.9).
-R17    One beat lost upstream on the lower stream  Serious   After a fault a lone start and the beat       Bench ``test=slip`` and ``test=framing``, and
-       put its start a pair ahead of the upper               after it are held, ready low, until the       the unit bench of the framer and input
-       one for good, and every later block was               other sideband has a start. A start not       buffers.
+R17    One beat lost upstream on the lower stream  Serious   After a fault a lone start and the beat       Bench ``test=framing`` (its own vectors,
+       put its start a pair ahead of the upper               after it are held, ready low, until the       then the ``slip`` vectors), and the unit
+       one for good, and every later block was               other sideband has a start. A start not       bench of the framer and input buffers.
        dropped. A sideband disabled in mid-block             matched within 31 discards of the other
        rejoined with the same fault.                         sideband is dropped and the old pairing
                                                              restored (Interface 2.3).
-R18    Lower enabled with an upper block half      Serious   None needed. One commit writes both buffers,  Bench ``test=join``, which passed on the
-       received. A model pairing two queues in               their pointers move together, and the         design as it was.
-       order would pair U5 with L6 from then on,             sequencer keeps the tags of each block pair
+R18    Lower enabled with an upper block half      Serious   None needed. One commit writes both buffers,  Bench ``test=enable`` (its own vectors,
+       received. A model pairing two queues in               their pointers move together, and the         then the ``join`` vectors), which passed on
+       order would pair U5 with L6 from then on,             sequencer keeps the tags of each block pair   the design as it was.
        and again after a disable left lower                  from framing, so a slot never pairs two
        blocks buffered.                                      blocks (Specification 4.2).
+R19    A clk_dsp reset falling while the           Serious   Already met. The answer registers load only   Bench ``test=reset_min`` (answer sweep over 67
+       acknowledge of a read crosses to pclk                 with the edge that raises the acknowledge     clk_dsp cycles) and the ``answer_held``
+       would clear a reset read result, so the               and have no reset, so they hold until the     assertion of the APB slave.
+       master would take zeros without PSLVERR.              next request (Specification 2.1, 2.2).
+R20    Freeze set after the stream stops. The      Serious   In effect at once, as the update engine is    Bench ``test=freeze`` (stop, freeze, poll,
+       first bins of one update were read before             idle between slots. A freeze set while no     table access and resume).
+       the stop, so an APB write to them was                 slot runs also sets the last slot's tag, so
+       overwritten when the stream resumed.                  the two updates that include it are not
+                                                             written (Specification 4.4).
+R21    An APB write to copy A in the cycle in      Serious   The write waits one cycle when the combiner   Bench ``test=coefficient_load``, on the 1R1W
+       which the combiner reads the same entry               reads its entry. A block being combined       macro model that gives unknown bits on a
+       gives unknown coefficient bits.                       takes the old or the new half by the order    read and write of one word.
+                                                             of its read (Interface 5, Specification
+                                                             5.1).
 =====  ==========================================  ========  ============================================  ==============================================
