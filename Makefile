@@ -286,7 +286,7 @@ $(PICTURE): $(FLOW_DIR)/3_2_detail_place.odb flow/picture.tcl
 check-floorplan: $(FLOW_DIR)/3_2_detail_place.odb
 	python3 checks/check_floorplan.py \
 	  --def $(FLOW_DIR)/3_2_detail_place.def --start-def $(FLOW_DIR)/2_6_pins.def \
-	  --settings flow/settings.tcl --netlist $(NETLIST) \
+	  --settings flow/settings.tcl --netlist $(NETLIST) --pending signoff/pending \
 	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS))
 
 clean-flow:

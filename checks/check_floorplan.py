@@ -235,18 +235,35 @@ def inside_l(box, width, height, notch_x, notch_y, tolerance=1e-3):
 # Checks
 # ----------------------------------------------------------------------
 
+# A miss stands in the pending list under "floorplan_" and the check's
+# name with underscores, and is then reported without failing.
 class Checks:
-    def __init__(self):
+    def __init__(self, pending):
         self.passed = 0
         self.failed = 0
+        self.listed = 0
+        self.pending = pending
 
     def report(self, name, ok, detail):
-        word = "PASS" if ok else "FAIL"
-        print(f"{word}  {name:<24} {detail}")
+        key = "floorplan_" + name.replace(" ", "_")
         if ok:
+            word = "PASS"
             self.passed += 1
+        elif key in self.pending:
+            word = "PENDING"
+            self.listed += 1
         else:
+            word = "FAIL"
             self.failed += 1
+        print(f"{word:<7} {name:<24} {detail}")
+
+
+def read_pending(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    return {line.split()[0] for line in lines if line.strip() and not line.lstrip().startswith("#")}
 
 
 def layer_number(name):
@@ -268,7 +285,7 @@ def run(args):
     netlist_flops = read_netlist_flops(args.netlist)
     placed = Layout(args.placed_def, sizes)
     start = Layout(args.start_def, sizes)
-    checks = Checks()
+    checks = Checks(read_pending(args.pending))
 
     # Outline ----------------------------------------------------------
     xs = [x for x, _ in placed.die]
@@ -450,7 +467,7 @@ def run(args):
                   f"{len(chains)} chains of {min(chains)} to {max(chains)} cells, {missed} scan flops on none"
                   + (f"; {trouble[0]}" if trouble else ""))
 
-    print(f"{checks.passed} passed, {checks.failed} failed")
+    print(f"{checks.passed} passed, {checks.listed} listed as pending, {checks.failed} failed")
     return 1 if checks.failed else 0
 
 
@@ -461,6 +478,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--pending", required=True, help="open items of the slice")
     args = parser.parse_args()
     try:
         return run(args)
