@@ -59,30 +59,44 @@ module error_delay
     return ERROR_START + TICKS * (3 * (symbol / 2) + 2 * (symbol % 2));
   endfunction
 
-  // Place of an error in the line at the tick that selects it
+  function automatic int ceiling_division(input int numerator, input int divisor);
+    if (numerator >= 0) begin
+      return (numerator + divisor - 1) / divisor;
+    end
+    return -((-numerator) / divisor);
+  endfunction
+
+  // Place of an error in the line at the tick that selects it: the number
+  // of strobes of blocks 0 to 15 from its own up to that tick, less one.
+  // The strobes are counted a symbol at a time over the blocks, since
+  // elaboration limits the steps of a constant function.
   function automatic int tap_depth(input int symbol, input int position);
     int first;
     int last;
     int count;
+    int low;
+    int high;
     first = strobe_tick(symbol);
     last = GRID_START + TICKS * position - (AHEAD - 1);
     count = 0;
-    for (int block = 0; block < 16; block++) begin
-      for (int other = 0; other < 32; other++) begin
-        if (block * SLOT + strobe_tick(other) >= first && block * SLOT + strobe_tick(other) < last) begin
-          count++;
-        end
-      end
+    for (int other = 0; other < 32; other++) begin
+      low = ceiling_division(first - strobe_tick(other), SLOT);
+      high = ceiling_division(last - strobe_tick(other), SLOT) - 1;
+      low = (low < 0) ? 0 : low;
+      high = (high > 15) ? 15 : high;
+      count += (high >= low) ? high - low + 1 : 0;
     end
     return count - 1;
   endfunction
 
   function automatic int lowest_depth(input int select);
     int depth;
+    int here;
     depth = 1 << 30;
     for (int p = 0; p < 64; p++) begin
-      if (grid_symbol(p, select) >= 0 && tap_depth(grid_symbol(p, select), p) < depth) begin
-        depth = tap_depth(grid_symbol(p, select), p);
+      if (grid_symbol(p, select) >= 0) begin
+        here = tap_depth(grid_symbol(p, select), p);
+        depth = (here < depth) ? here : depth;
       end
     end
     return depth;
@@ -90,22 +104,25 @@ module error_delay
 
   function automatic int highest_depth(input int select);
     int depth;
+    int here;
     depth = 0;
     for (int p = 0; p < 64; p++) begin
-      if (grid_symbol(p, select) >= 0 && tap_depth(grid_symbol(p, select), p) > depth) begin
-        depth = tap_depth(grid_symbol(p, select), p);
+      if (grid_symbol(p, select) >= 0) begin
+        here = tap_depth(grid_symbol(p, select), p);
+        depth = (here > depth) ? here : depth;
       end
     end
     return depth;
   endfunction
 
+  localparam int LOW_DEPTH [SELECTS]  = '{lowest_depth(0), lowest_depth(1), lowest_depth(2)};
+  localparam int HIGH_DEPTH [SELECTS] = '{highest_depth(0), highest_depth(1), highest_depth(2)};
+
   function automatic int deepest();
     int depth;
     depth = 0;
     for (int select = 0; select < SELECTS; select++) begin
-      if (highest_depth(select) > depth) begin
-        depth = highest_depth(select);
-      end
+      depth = (HIGH_DEPTH[select] > depth) ? HIGH_DEPTH[select] : depth;
     end
     return depth;
   endfunction
@@ -114,15 +131,13 @@ module error_delay
     int taps;
     taps = 2;
     for (int select = 0; select < SELECTS; select++) begin
-      if (highest_depth(select) - lowest_depth(select) + 1 > taps) begin
-        taps = highest_depth(select) - lowest_depth(select) + 1;
+      if (HIGH_DEPTH[select] - LOW_DEPTH[select] + 1 > taps) begin
+        taps = HIGH_DEPTH[select] - LOW_DEPTH[select] + 1;
       end
     end
     return taps;
   endfunction
 
-  localparam int LOW_DEPTH [SELECTS]  = '{lowest_depth(0), lowest_depth(1), lowest_depth(2)};
-  localparam int HIGH_DEPTH [SELECTS] = '{highest_depth(0), highest_depth(1), highest_depth(2)};
   localparam int LINE_DEPTH           = deepest();
   localparam int SELECT_BITS          = $clog2(widest());
 
