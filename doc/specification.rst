@@ -625,6 +625,15 @@ covers 29,255 um2. The notch is cut from the rows and
 blocked on every layer, 0.1 um off its edges so that the field pins on its
 inner edge stay clear.
 
+The RTL changed after the freeze only for the review items R16 to R21
+(Design review, section 2), which added the half-sample interpolator, the
+framing recovery, the freeze of a stopped stream and the held APB write, and
+for the elaboration of the error delay's tap tables. These changes took the
+synthesized netlist from 84,768 to 89,483 cells. The outline stays as
+frozen, so placement starts at 64.8% of the L core instead of 62%, which
+stands in the open items. The layout still routes without overflow and
+meets setup and hold (run ``route-4``).
+
 The regions follow the data flow. The upper sideband runs westward along the
 north leg and the lower sideband along the south leg. The framers, input
 buffers and forward transforms sit by the notch's inner vertical edge, where
