@@ -47,6 +47,15 @@ proc update_parasitics {source} {
 
 # Options that the layout tool has beyond OpenROAD's, which the tool
 # layer names by command
+# The functional SDC holds scan_en low, so timing sees no slew on its
+# tree and repair passes it by, while sign-off checks those slews in both
+# modes. The case is lifted while the limits are repaired.
+proc repair_limits {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+    repair_design -slew_margin $::repair_slew_margin {*}[tool_options repair_design]
+    set_case_analysis 0 [get_ports $::scan_enable_port]
+}
+
 proc tool_options {command} {
     if {![info exists ::tool_options]} {
         set ::tool_options {}

@@ -55,7 +55,7 @@ report_worst_paths $report_dir/5_1_before_repair
 # Repair on routed estimates
 # ----------------------------------------------------------------------
 
-repair_design -slew_margin $repair_slew_margin {*}[tool_options repair_design]
+repair_limits
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 

@@ -53,7 +53,7 @@ puts "port buffers: $buffered"
 # Limits and setup at SS
 # ----------------------------------------------------------------------
 
-repair_design -slew_margin $repair_slew_margin {*}[tool_options repair_design]
+repair_limits
 repair_timing -setup -setup_margin $post_cts_setup_margin
 
 # ----------------------------------------------------------------------

@@ -161,9 +161,8 @@ set pclk_delay_tolerance  10
 
 set port_buffer           BUFx4_ASAP7_75t_R
 
-# Share of each slew limit kept in hand (%). At 20% an inverter tree
-# built by setup repair read 353 ps at sign-off against the 320 ps limit.
-set repair_slew_margin    30
+# Share of each slew limit kept in hand (%)
+set repair_slew_margin    20
 
 # Margins in ps. Shift takes a wider hold margin, because it is repaired
 # before the functional repair of the global route moves its paths.
