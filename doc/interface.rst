@@ -154,8 +154,13 @@ access ends with ``apb_pslverr`` high and changes nothing in these cases:
 * the APB side sees the clk_dsp reset during the access, before the
   answer arrives.
 
-Register writes honour ``apb_pstrb`` per byte. Read data of an access that
-ends with PSLVERR is zero. ``apb_pprot`` is ignored.
+Register writes honour ``apb_pstrb`` per byte. ``apb_pprot`` is ignored.
+
+``apb_prdata`` changes only with the pclk edge that raises ``apb_pready``
+and then holds until the next transfer ends. In the completing cycle it
+carries the read data of a read that ends with PSLVERR low, and zero for a
+write or for any access that ends with PSLVERR. A pclk reset sets it to
+zero.
 
 4.2 Registers
 -------------

@@ -281,12 +281,29 @@ module tssb_slice_tb;
     end
   endfunction
 
+  // PRDATA holds the value of the last completing cycle, zero from a pclk
+  // reset on. The slave sees presetn through a synchronizer, so the value
+  // is only taken as zero once presetn has been low.
+  logic [31:0] prdata_held = 32'h0;
+
   always @(negedge pclk) begin
+    if (!presetn) begin
+      prdata_held = 32'h0;
+    end else if (armed && apb_pready) begin
+      prdata_held = apb_prdata;
+    end else if (armed) begin
+      assert (apb_prdata === prdata_held)
+      else fail($sformatf("PRDATA 0x%08x outside a completing cycle, expected 0x%08x held", apb_prdata,
+                          prdata_held));
+    end
+
     if (armed && presetn && apb_psel && apb_penable && apb_pready) begin
       assert (!$isunknown({apb_pslverr, apb_prdata}))
       else fail("unknown PSLVERR or PRDATA at the end of a transfer");
       assert (!apb_pslverr || apb_pwrite || apb_prdata == 32'h0)
       else fail($sformatf("read of 0x%03x ends with PSLVERR and PRDATA 0x%08x", apb_paddr, apb_prdata));
+      assert (!apb_pwrite || apb_prdata == 32'h0)
+      else fail($sformatf("write of 0x%03x ends with PRDATA 0x%08x", apb_paddr, apb_prdata));
     end
   end
 
