@@ -1451,6 +1451,80 @@ module tssb_slice_tb;
       fail($sformatf("%0d of %0d upper blocks of the load window were seen", window_checked, window_blocks));
     $display("load window: %0d upper blocks checked, the last with the table after %0d of %0d writes",
              window_checked, window_state, LOAD_WRITES);
+    check_write_clash();
+  endtask
+
+  // ====================================================================
+  // Coefficient writes against the combiner
+  // ====================================================================
+
+  // A lower coefficient word is written and read back while zero blocks
+  // stream with both sidebands frozen. The writes start an odd number of
+  // pclk cycles apart, and a pclk cycle is about 15 clk_dsp cycles, so they
+  // fall on every cycle of a slot, the one in which the combiner reads the
+  // same entry of copy A included.
+  localparam int CLASH_WRITES = 144;
+  localparam int CLASH_BIN    = 21;
+
+  int pclk_cycles   = 0;
+  bit clash_feeding = 1'b0;
+
+  always @(negedge pclk)
+    pclk_cycles++;
+
+  // Keeps two zero blocks queued. The last three stay inside the slice.
+  task automatic feed_zero_blocks();
+    int pushed;
+    int taken;
+    pushed = 0;
+    taken  = source.beats[UPPER];
+    while (clash_feeding) begin
+      if (64 * pushed - int'(source.beats[UPPER] - taken) < 128) begin
+        if (pushed >= 3)
+          expect_zero_symbols(1);
+        push_zero_blocks(1);
+        pushed++;
+      end
+      @(negedge clk_dsp);
+    end
+  endtask
+
+  task automatic check_write_clash();
+    logic [31:0] frozen;
+    logic [31:0] value;
+    logic [11:0] address;
+    int          spacing;
+    int          first;
+
+    frozen = CONTROL_RESET | 32'(1 << ENABLE_UPPER_BIT | 1 << ENABLE_LOWER_BIT);
+
+    // restart with an empty pipeline
+    write_register(CONTROL_ADDRESS, frozen, 4'b1111, 1'b0, "write clash");
+    wait_between_slots();
+    write_register(CONTROL_ADDRESS, frozen | 32'(1 << RUN_BIT), 4'b1111, 1'b0, "write clash");
+    clash_feeding = 1'b1;
+    fork
+      feed_zero_blocks();
+    join_none
+
+    spacing = 0;
+    first   = pclk_cycles;
+    for (int index = 0; index < CLASH_WRITES; index++) begin
+      while (pclk_cycles < first + spacing * index)
+        @(negedge pclk);
+      value   = {~16'(index), 16'(index)};
+      address = coefficient_address(LOWER, CLASH_BIN, index % 2);
+      write_register(address, value, 4'b1111, 1'b0, "write clash");
+      check_register(address, value, 1'b0, $sformatf("write clash %0d", index));
+      if (index == 0)
+        spacing = (pclk_cycles - first + 1) | 1;
+    end
+    $display("write clash: %0d writes of lower bin %0d, %0d pclk cycles apart", CLASH_WRITES, CLASH_BIN,
+             spacing);
+
+    clash_feeding = 1'b0;
+    wait_between_slots();
+    check_symbols_done("zero blocks of the write clash");
   endtask
 
   // ====================================================================
