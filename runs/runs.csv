@@ -10,3 +10,4 @@ route-1,2026-12-22,f6297b2,detailed route,9.2,0.0,9.7,0,76,19022,93554,76 router
 route-2,2026-12-22,22cf447,detailed route,10.0,0.0,9.1,0,76,19076,94300,shift hold +24.1/+9.1 ps; clk_dsp skew 30.0 ps SS 19.1 ps FF; sign-off slack electrical clocks routing placement pass (setup +16.0 ps hold +9.1 ps); SLVT 9.5%
 route-3,2026-12-23,d10582c,detailed route,9.2,0.0,9.0,0,76,19063,94692,power grid for the bump feed; sign-off ir at the 16 um bump pads 1.69% VDD (11.9 mV) and 1.87% VSS (13.1 mV); power 152.2 mW estimate (98.7 mW macro clock pins and 38 mW SRAM estimates); SLVT 9.5% RVT 68.9% without fill and tap
 route-4,2026-12-23,401567f,detailed route,9.6,0.0,9.4,0,76,20050,100381,RTL with review fixes R16 to R21: 89483 synthesized cells (SLVT 13.9%); start utilization 64.8% of the frozen L core (pending); 76 router markers at the notch pins (pending)
+signoff-4,2026-12-23,e38ca2b,whole sign-off,14.7,0.0,8.6,0,0,16458,99309,SIGNOFF OPEN: 27 passed, goals open (128 cycles); ir 1.70% VDD 2.03% VSS at the bump pads; power 153.1 mW estimate; coverage 99.4/98.0; mutants 29/30 and 16/20; skew 34.4 ps SS 25.5 ps FF (own report); SLVT 13.0% RVT 66.1%
