@@ -76,8 +76,10 @@ R13    The logic budget per stage was              Serious   Every memory output
                                                              (Specification 6).
 R14    Macros turned by 90 degrees miss the M5     Serious   Macros keep R0 or MY.                         Floorplan check in CI (run ``place-2``); grid and macros checks
        straps.                                                                                             of run ``signoff-1`` (7 of 7 and 19 of 19 passed).
-R15    30% RVT cannot be reached from logic        Minor     The recovery also swaps flip-flops with       Vt mix report before and after recovery
-       alone.                                                slack (Specification 8).                      (planned, leakage recovery).
+R15    30% RVT cannot be reached from logic        Minor     The recovery also swaps flip-flops with       ``make vt-mix`` on the layout of run
+       alone.                                                slack (Specification 8).                      ``signoff-4``: 66.1% RVT before any recovery,
+                                                                                                           since the scan flip-flops map to RVT. The
+                                                                                                           report after recovery is planned.
 R16    With odd symbols taken as the mean of two   Serious   A four-pair half-sample interpolator (taps    Bench ``test=clean_signal`` compares every
        samples, a noise-free sinc-pulse signal               633, -166, 58, -16) forms the odd symbols,    decision with the transmitted symbol at one
        gives them a gain of 0.827 and an ISI sum             and its transpose feeds the error transform.  and two lanes. Before the fix 28 upper and
