@@ -72,7 +72,7 @@ SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_SDC) $(TOOL_FILES) \
                 EFFORT=$(SYNTH_EFFORT) LEAK=$(SYNTH_LEAK_PRICE)
 
 .PHONY: FORCE $(addprefix stage-,$(STAGES)) synth synth-counts floorplan place timing picture \
-        check-floorplan clean-flow early-placed ci-layout ci signoff vt-mix bump-sources check-sources
+        check-floorplan clean-flow early-placed ci-layout ci signoff vt-mix bump-sources check-sources handoff
 FORCE:
 
 synth: $(NETLIST)
@@ -240,6 +240,26 @@ $(ROUTED_PICTURE): $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_WIDTH=2700 DEF=$(abspath $(FLOW_DIR)/6_final.def) \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
 	convert $@ -resize 900x -colors 64 $@
+
+# Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the
+# Vt mix. The Liberty models come from an SDC without set_driving_cell.
+VIEW_DIR := $(BUILD)/views
+
+handoff: $(FLOW_DIR)/6_final.gds vt-mix
+	@mkdir -p $(VIEW_DIR)
+	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_DIR)/tssb_slice_views.sdc
+	@VIEW=abstract VIEW_DIR=$(abspath $(VIEW_DIR)) STAGE=views \
+	  $(call run_pnr,flow/views.tcl,$(VIEW_DIR)/abstract.log)
+	@for corner in ss ff; do \
+	  VIEW=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_DIR))/tssb_slice_views.sdc \
+	    STAGE=views $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	@cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/tssb_slice.gds
+	@cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/tssb_slice.v
+	@cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
+	@cp $(FLOW_DIR)/reports/vt_mix.txt $(VIEW_DIR)/tssb_slice_vt_mix.txt
+	@ls -l $(VIEW_DIR)
 
 # Timing, routing and clock checks of sign-off on the routed DEF
 signoff-routed: $(FLOW_DIR)/6_final.gds

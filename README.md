@@ -80,7 +80,7 @@ Specification, section 7, and raised the start utilization to 64.8%.
 | `tools/` | Make include, synthesis script and notes on the tools ([tools/README.rst](tools/README.rst)) |
 | `checks/` | Own checks: floorplan targets, CI steps |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Runs table (`runs.csv`) and a record of each run that decided something |
 
 ## Building and testing
@@ -110,6 +110,8 @@ shift, four-state reset and equivalence checks of the routed netlist
 (`make netlist-checks`). A miss of an own check stands in the pending list
 under a key without a colon. Single stages: `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make finish`, `make timing`,
-`make picture`.
+`make picture`. `make handoff` writes the views for chip integration (GDS,
+LEF, SS and FF Liberty, netlist, SPEF, SDC and the Vt mix) into
+`build/views`, as the integration notes describe.
 `python3 tests/run_bench.py` runs the testbench outside sign-off (add
 `--lanes 2` for the two-lane slice).
