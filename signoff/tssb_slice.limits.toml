@@ -100,3 +100,9 @@ load_ff    = 2.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max    = 64
+
+# Outline frozen with the RTL, sized for 62% of its L core: bounding box
+# 245.430 x 153.360 um
+[[goal]]
+figure = "die_area_um2"
+max    = 37640
