@@ -72,7 +72,8 @@ SYNTH_INPUTS := $(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_SDC) $(TOOL_FILES) \
                 EFFORT=$(SYNTH_EFFORT) LEAK=$(SYNTH_LEAK_PRICE)
 
 .PHONY: FORCE $(addprefix stage-,$(STAGES)) synth synth-counts floorplan place timing picture \
-        check-floorplan clean-flow early-placed ci-layout ci signoff vt-mix bump-sources check-sources handoff
+        check-floorplan clean-flow early-placed ci-layout ci signoff vt-mix bump-sources check-sources handoff \
+        lane-design
 FORCE:
 
 synth: $(NETLIST)
@@ -98,7 +99,8 @@ synth-counts:
 # Floorplan and placement
 # ----------------------------------------------------------------------
 
-FLOW_DIR := $(BUILD)/flow
+FLOW_DIR := $(BUILD)/flow$(if $(filter 1,$(LANES)),,_lanes$(LANES))
+export FLOW_LANES := $(LANES)
 export FLOW_BUILD := $(abspath $(FLOW_DIR))
 export FLOW_NETLIST := $(abspath $(NETLIST))
 
@@ -117,7 +119,7 @@ script_3_2_detail_place := flow/detail_place.tcl
 extra_3_1_global_place  := flow/scan_stitch.tcl
 
 COMMON_STAGE_INPUTS := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(TOOL_FILES) \
-                       THREADS=$(THREADS)
+                       THREADS=$(THREADS) LANES=$(LANES)
 
 STAGE_INPUTS := $(NETLIST) $(patsubst %,$(FLOW_DIR)/%.odb,$(filter-out $(lastword $(STAGES)),$(STAGES)))
 
@@ -217,7 +219,7 @@ bump-sources: $(FLOW_DIR)/6_final.odb
 	@python3 flow/bump_sources.py --def $(FLOW_DIR)/6_final.def
 
 check-sources: $(FLOW_DIR)/6_final.odb
-	@python3 flow/bump_sources.py --def $(FLOW_DIR)/6_final.def --check $(SIGNOFF_CONFIG)
+	@python3 flow/bump_sources.py --def $(FLOW_DIR)/6_final.def --check $(SIGNOFF_LAYOUT)
 
 # GDS of the final layout; the macros have no drawn layout
 GDS_CELLS       := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -262,8 +264,8 @@ handoff: $(FLOW_DIR)/6_final.gds vt-mix
 	@ls -l $(VIEW_DIR)
 
 # Timing, routing and clock checks of sign-off on the routed DEF
-signoff-routed: $(FLOW_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks,routing,placement -j $(THREADS) \
+signoff-routed: $(FLOW_DIR)/6_final.gds lane-design
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --only slack,electrical,clocks,routing,placement -j $(THREADS) \
 	  --out $(FLOW_DIR)/signoff_routed
 
 # The flow through detailed routing; fails on an unrouted net, a router
@@ -318,16 +320,29 @@ $(addprefix stage-,$(STAGES)): stage-%: $(FLOW_DIR)/%.odb
 # CI
 # ----------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/tssb_slice.toml
+# The two-lane slice is a variant of the same configuration, with a
+# design description that sets its lane count
+SIGNOFF_CONFIG  := signoff/tssb_slice.toml
+SIGNOFF_VARIANT := $(if $(filter 1,$(LANES)),,-lanes$(LANES))
+SIGNOFF_LAYOUT  := signoff/tssb_slice$(SIGNOFF_VARIANT).layout.toml
+LANE_DESIGN     := $(BUILD)/design$(SIGNOFF_VARIANT).json
+SIGNOFF_ARGS    := $(if $(SIGNOFF_VARIANT),-D variant=$(SIGNOFF_VARIANT) -D design=$(LANE_DESIGN))
+SIGNOFF_JOBS    ?= $(THREADS)
 
-early-placed: $(FLOW_DIR)/3_2_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_detail_place.def
+$(BUILD)/design-lanes%.json: $(DESIGN_JSON) flow/lane_design.py
+	@mkdir -p $(BUILD)
+	python3 flow/lane_design.py --design $(DESIGN_JSON) --lanes $* --out $@
+
+lane-design: $(if $(SIGNOFF_VARIANT),$(LANE_DESIGN))
+
+early-placed: $(FLOW_DIR)/3_2_detail_place.odb lane-design
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $(FLOW_DIR)/3_2_detail_place.def
 
 ci-layout: timing check-floorplan early-placed
 
 # The whole sign-off: the layout to GDS, the command, and the own checks
-signoff: finish check-floorplan clock-skew vt-mix check-sources netlist-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+signoff: finish check-floorplan clock-skew vt-mix check-sources netlist-checks lane-design
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS)
 
 # Every CI step runs, and a summary line counts them
 ci:

@@ -14,9 +14,14 @@ set target_utilization    0.62
 set core_margin           1.08
 set notch_spacing         0.1
 
-# Fixed from the first synthesis of the whole RTL at one lane (62% of
-# the L core);
-# empty lists size the outline from the netlist again.
+# The one-lane outline was fixed from the first synthesis of the whole
+# RTL (62% of the L core). The two-lane outline is not frozen: it was
+# sized the same way from the two-lane netlist (run lanes2-route-1).
+# Empty lists size an outline from the netlist again.
+set lanes 1
+if {[info exists ::env(FLOW_LANES)]} {
+    set lanes $::env(FLOW_LANES)
+}
 set die_corners {
       0.000   0.000    245.430   0.000    245.430  76.680
     147.258  76.680    147.258 153.360      0.000 153.360
@@ -24,6 +29,16 @@ set die_corners {
 set core_corners {
       1.080   1.080    244.350   1.080    244.350  75.600
     146.178  75.600    146.178 152.280      1.080 152.280
+}
+if {$lanes == 2} {
+    set die_corners {
+          0.000   0.000    291.060   0.000    291.060  90.990
+        174.636  90.990    174.636 181.980      0.000 181.980
+    }
+    set core_corners {
+          1.080   1.080    289.980   1.080    289.980  89.910
+        173.556  89.910    173.556 180.900      1.080 180.900
+    }
 }
 
 set site_name             asap7sc7p5t

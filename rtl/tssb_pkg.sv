@@ -5,6 +5,17 @@
 package tssb_pkg;
 
   // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  // The lane count of a build that sets no parameter, such as sign-off's
+`ifdef TSSB_LANES
+  localparam int SLICE_LANES = `TSSB_LANES;
+`else
+  localparam int SLICE_LANES = 1;
+`endif
+
+  // ==========================================================================
   // Widths
   // ==========================================================================
 

@@ -5,7 +5,7 @@
 module tssb_slice
   import tssb_pkg::*;
 #(
-  parameter int LANES = 1
+  parameter int LANES = SLICE_LANES
 ) (
   input  logic        clk_dsp,
   input  logic        pclk,
