@@ -323,17 +323,17 @@ $(addprefix stage-,$(STAGES)): stage-%: $(FLOW_DIR)/%.odb
 # The two-lane slice is a variant of the same configuration, with a
 # design description that sets its lane count
 SIGNOFF_CONFIG  := signoff/tssb_slice.toml
-SIGNOFF_VARIANT := $(if $(filter 1,$(LANES)),,-lanes$(LANES))
+SIGNOFF_VARIANT := -lanes$(LANES)
 SIGNOFF_LAYOUT  := signoff/tssb_slice$(SIGNOFF_VARIANT).layout.toml
 LANE_DESIGN     := $(BUILD)/design$(SIGNOFF_VARIANT).json
-SIGNOFF_ARGS    := $(if $(SIGNOFF_VARIANT),-D variant=$(SIGNOFF_VARIANT) -D design=$(LANE_DESIGN))
+SIGNOFF_ARGS    := $(if $(filter 1,$(LANES)),,-D variant=$(SIGNOFF_VARIANT) -D design=$(LANE_DESIGN))
 SIGNOFF_JOBS    ?= $(THREADS)
 
 $(BUILD)/design-lanes%.json: $(DESIGN_JSON) flow/lane_design.py
 	@mkdir -p $(BUILD)
 	python3 flow/lane_design.py --design $(DESIGN_JSON) --lanes $* --out $@
 
-lane-design: $(if $(SIGNOFF_VARIANT),$(LANE_DESIGN))
+lane-design: $(if $(filter 1,$(LANES)),,$(LANE_DESIGN))
 
 early-placed: $(FLOW_DIR)/3_2_detail_place.odb lane-design
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $(FLOW_DIR)/3_2_detail_place.def

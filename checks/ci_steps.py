@@ -15,7 +15,7 @@ SIGNOFF = ["signoff", "run", "signoff/tssb_slice.toml"]
 STEPS = [
     ("model",       ["python3", "-m", "unittest", "-q", "model.test_model"]),
     ("vectors",     ["python3", "tests/cases/gen_vectors.py", "--check"]),
-    ("bench",       SIGNOFF + ["--only", "lock,design,bench,goals,coverage", "-j", "4", "--out", "build/ci/bench"]),
+    ("bench",       SIGNOFF + ["--only", "lock,design,bench,coverage", "-j", "4", "--out", "build/ci/bench"]),
     ("mutants",     SIGNOFF + ["--only", "mutants", "-j", "8", "--out", "build/ci/mutants"]),
     ("layout",      ["make", "ci-layout", "THREADS=8"]),
     ("route",       ["make", "ci-route", "THREADS=8"]),

@@ -2,14 +2,15 @@
 # tssb_slice.toml    Sign-off configuration of the receiver slice
 # ----------------------------------------------------------------------
 
-# The one-lane slice is the default. The two-lane slice is its variant
-# (-D variant=-lanes2), with its own layout files and bump feed.
+# The one-lane slice is the default variant. The two-lane slice is built
+# with -D variant=-lanes2 and its own design description, layout files
+# and bump feed.
 name    = "tssb_slice$variant"
 include = ["signoff/tssb_slice.limits.toml", "signoff/tssb_slice$variant.layout.toml"]
 design  = "$design"
 
 [vars]
-variant = ""
+variant = "-lanes1"
 design  = "design.json"
 
 # ======================================================================

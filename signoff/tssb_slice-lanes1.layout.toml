@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# tssb_slice.layout.toml    Layout files of the one-lane slice
+# tssb_slice-lanes1.layout.toml    Layout files of the one-lane slice
 # ----------------------------------------------------------------------
 
 [files]
