@@ -4,8 +4,8 @@
 
 [files]
 synth = "build/synth/tssb_slice.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+def   = "build/flow/$final.def"
+gds   = "build/flow/$final.gds"
 
 # ======================================================================
 # Coverage

@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/synth_lanes2/tssb_slice.v"
-def   = "build/flow_lanes2/6_final.def"
-gds   = "build/flow_lanes2/6_final.gds"
+def   = "build/flow_lanes2/$final.def"
+gds   = "build/flow_lanes2/$final.gds"
 
 # ======================================================================
 # Power

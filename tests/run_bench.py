@@ -29,7 +29,7 @@ WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MOD
 def read_design():
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
-    with open(os.path.join(ROOT, "signoff", "tssb_slice.toml"), "rb") as handle:
+    with open(os.path.join(ROOT, "signoff", "tssb_slice.common.toml"), "rb") as handle:
         config = tomllib.load(handle)
     models = [path for macro in config.get("macro", []) for path in macro.get("model", [])]
     return design, models
