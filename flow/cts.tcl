@@ -111,7 +111,10 @@ proc driver_of {net} {
 # scan_en tree that placement built (318 ps of slew at an SE pin against
 # 320). Each gate's SE pin gets a buffer of its own beside the scan_en
 # driver, which then drives the long wire. The net is constant in both
-# modes, so repair would take the buffer out again.
+# modes, so repair would take the buffer out again. New names keep to
+# letters, digits and underscores: a bracket of a generate index came
+# out of the database as an escaped underscore, which a SPEF reader
+# refuses.
 set gate_buffers {}
 foreach inst [[block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -119,7 +122,7 @@ foreach inst [[block] getInsts] {
     }
     set enable [$inst findITerm SE]
     lassign [[[driver_of [$enable getNet]] getInst] getLocation] x y
-    set name [string map {. _} [$inst getName]]_scan_enable
+    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_scan_enable
     insert_buffer -load_pins [list [$inst getName]/SE] -buffer_cell $gate_enable_buffer \
         -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
     lappend gate_buffers [[driver_of [$enable getNet]] getInst]
@@ -198,7 +201,7 @@ dict for {name iterms} $pins_by_macro {
     set parent [[driver_of [[$nearest findITerm A] getNet]] getInst]
     set feed [[$parent findITerm A] getNet]
 
-    set stem [string map {. _} $name]_clock
+    set stem [regsub -all {[^A-Za-z0-9_]} $name _]_clock
     lassign [$parent getLocation] x y
     set branch_net [clock_buffer ${stem}_branch $macro_master $x $y $feed]
     set macro_net  [clock_buffer $stem $macro_master $pin_x $pin_y $branch_net]
