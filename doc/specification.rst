@@ -621,9 +621,10 @@ Core     (1.080, 1.080) (244.350, 1.080) (244.350, 75.600)
 =======  ===========================================================
 
 The RTL is frozen with this outline at commit 5d9fe9f. The L-shaped core
-covers 29,255 um2. The notch is cut from the rows and
-blocked on every layer, 0.1 um off its edges so that the field pins on its
-inner edge stay clear.
+covers 29,255 um2. The notch is cut from the rows and blocked on every
+layer, flush with its edges. On M4, the layer of the field pins, the
+blockage stands 0.1 um off the inner vertical edge, so that the end of
+each pin on that edge keeps its end-of-line spacing.
 
 The RTL changed after the freeze only for the review items R16 to R21
 (Design review, section 2), which added the half-sample interpolator, the

@@ -94,15 +94,29 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Notch
 # ----------------------------------------------------------------------
 
-# The rows stop at the core polygon. Every layer is blocked over the
-# notch as well, so that no router or grid step uses the bounding box.
-# The blockage stands off the notch's edges by one spacing, to keep
-# the field pins on the inner edge clear of it.
+# The rows stop at the core polygon. The polygon die blocks the notch on
+# every layer, flush with its edges, with reserved obstructions that the
+# DEF leaves out. On the pin layer that block touches the end of every
+# field pin, and the router marks a short and an end-of-line spacing at
+# each, so it is removed there. The notch's own blockage on that layer
+# stands off the inner edge by one spacing and stays flush with the lower
+# edge, which has no pins, to keep wires inside the die. On the other
+# layers it repeats the reserved block, so that the DEF shows it.
+foreach obstruction [[block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$obstruction isSystemReserved] && [[$box getTechLayer] getName] eq $pin_layer_horizontal} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 set notch_box [list $notch_x $notch_y $die_width $die_height]
-set keep_out_box [list [expr {$notch_x + $notch_spacing}] [expr {$notch_y + $notch_spacing}] \
-                       $die_width $die_height]
+set pin_keep_out_box [list [expr {$notch_x + $notch_spacing}] $notch_y $die_width $die_height]
 foreach layer $all_layers {
-    create_obstruction -region $keep_out_box -layer $layer
+    if {$layer eq $pin_layer_horizontal} {
+        create_obstruction -region $pin_keep_out_box -layer $layer
+    } else {
+        create_obstruction -region $notch_box -layer $layer
+    }
 }
 create_blockage -region $notch_box
 
