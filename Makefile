@@ -267,7 +267,8 @@ signoff-routed: $(FLOW_DIR)/6_final.gds
 	  --out $(FLOW_DIR)/signoff_routed
 
 # The flow through detailed routing; fails on an unrouted net, a router
-# violation or negative slack that signoff/pending does not list
+# violation, a wire outside the die or negative slack that signoff/pending
+# does not list
 ci-route: $(FLOW_DIR)/5_3_detail_route.odb $(SHIFT_REPORT)
 	python3 checks/check_route.py --pending signoff/pending \
 	  --func $(FLOW_DIR)/reports/5_3_detail_route.txt --shift $(SHIFT_REPORT) \

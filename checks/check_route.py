@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ======================================================================
-# check_route.py    Routed slack, violations and opens against pending
+# check_route.py    Routed slack, violations, opens and outline against pending
 # ======================================================================
 
 import argparse
@@ -16,17 +16,8 @@ parser.add_argument("--func", required=True, help="stage report of the routed la
 parser.add_argument("--shift", required=True, help="stage report of the routed layout, scan shift")
 parser.add_argument("--violations", required=True, help="router violation report")
 parser.add_argument("--pending", required=True)
-parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for its ports and outline")
+parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for its outline and wires")
 args = parser.parse_args()
-
-# A marker between a port and the die's notch is the router's own: it
-# takes the area outside the L for an obstruction, which a port on the
-# notch's inner edge touches by construction. Sign-off's routing check
-# does not count these. They are counted apart, and fail unless the
-# pending list names them under this check's own key.
-NOTCH_KEY = "router_notch_markers"
-NOTCH_TOLERANCE = 0.002
-
 
 def fail_to_read(message):
     print(f"ERROR  {message}")
@@ -62,66 +53,75 @@ def read_pending(path):
     return keys
 
 
-def read_outline(path):
-    ports = set()
+def read_die_and_wires(path):
+    """Die polygon and every routed point of the DEF's nets, in DEF units."""
     polygon = None
-    units = None
+    points = []
     try:
-        with open(path) as handle:
-            section = None
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "UNITS":
-                    units = float(words[3])
-                elif words[0] == "DIEAREA":
-                    points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-                    polygon = [(int(x) / units, int(y) / units) for x, y in points]
-                elif words[0] == "PINS":
-                    section = "PINS"
-                elif words[0] == "END" and words[1:2] == ["PINS"]:
-                    break
-                elif section == "PINS" and words[0] == "-":
-                    ports.add(words[1].replace("\\", ""))
+        text = open(path).read()
     except OSError as error:
         fail_to_read(f"{path}: {error.strerror}")
-    if not polygon or not ports:
-        fail_to_read(f"{path}: no DIEAREA or no PINS")
-    if len(polygon) == 2:
+    area = re.search(r"^DIEAREA(.*?);", text, re.M)
+    if area:
+        polygon = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area.group(1))]
+    if polygon and len(polygon) == 2:
         (x0, y0), (x1, y1) = polygon
         polygon = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
-    return ports, polygon
+    sections = re.findall(r"^(?:SPECIAL)?NETS\s+\d+\s*;(.*?)^END (?:SPECIAL)?NETS", text, re.S | re.M)
+    if not polygon or len(sections) != 2:
+        fail_to_read(f"{path}: no DIEAREA, or not both NETS and SPECIALNETS")
+
+    # Wiring of each net statement "- NAME ... ;" from its first shape on.
+    # A patch (RECT with four numbers) is relative to the point before
+    # it, and * repeats a coordinate of that point.
+    shape_start = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|RECT|POLYGON|VIA)\b")
+    shape_part = re.compile(r"\b(?:ROUTED|NEW|FIXED|COVER|RECT|POLYGON)\s+([A-Za-z]\w*)"
+                            r"|\bRECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)"
+                            r"|\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    for section in sections:
+        for statement in section.split(";"):
+            name = re.match(r"\s*-\s+(\S+)", statement)
+            start = shape_start.search(statement)
+            if not name or not start:
+                continue
+            last = None
+            layer = None
+            for match in shape_part.finditer(statement, start.start()):
+                if match[1]:
+                    layer = match[1]
+                elif match[2]:
+                    if last is None:
+                        fail_to_read(f"{path}: net {name[1]} has a patch before any point")
+                    x0, y0, x1, y1 = (int(value) for value in match.group(2, 3, 4, 5))
+                    for dx, dy in ((x0, y0), (x0, y1), (x1, y0), (x1, y1)):
+                        points.append((name[1], layer, last[0] + dx, last[1] + dy))
+                else:
+                    if last is None and "*" in match.group(6, 7):
+                        fail_to_read(f"{path}: net {name[1]} starts with a repeated coordinate")
+                    x = last[0] if match[6] == "*" else int(match[6])
+                    y = last[1] if match[7] == "*" else int(match[7])
+                    last = (x, y)
+                    points.append((name[1], layer, x, y))
+    if not points:
+        fail_to_read(f"{path}: no routed wires")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        fail_to_read(f"{path}: no UNITS")
+    return polygon, points, float(units[1])
 
 
-def notch_edges(polygon):
-    xs = [x for x, y in polygon]
-    ys = [y for x, y in polygon]
-    edges = []
+def inside(polygon, x, y):
+    """Point in a rectilinear polygon, its boundary counted inside."""
+    crossings = 0
     for (x0, y0), (x1, y1) in zip(polygon, polygon[1:] + polygon[:1]):
-        if x0 == x1 and x0 not in (min(xs), max(xs)):
-            edges.append(("x", x0, min(y0, y1), max(y0, y1)))
-        if y0 == y1 and y0 not in (min(ys), max(ys)):
-            edges.append(("y", y0, min(x0, x1), max(x0, x1)))
-    return edges
-
-
-def at_notch(sources, box, ports, edges):
-    nets = re.findall(r"net:(\S+)", sources)
-    if len(nets) != 1 or nets[0] not in ports or not re.search(r"obstruction:\s*$", sources):
-        return False
-    x0, y0, x1, y1 = box
-    for axis, at, low, high in edges:
-        if axis == "x" and abs(x0 - at) <= NOTCH_TOLERANCE and abs(x1 - at) <= NOTCH_TOLERANCE \
-                and low <= y0 and y1 <= high:
+        if min(x0, x1) <= x <= max(x0, x1) and min(y0, y1) <= y <= max(y0, y1):
             return True
-        if axis == "y" and abs(y0 - at) <= NOTCH_TOLERANCE and abs(y1 - at) <= NOTCH_TOLERANCE \
-                and low <= x0 and x1 <= high:
-            return True
-    return False
+        if x0 == x1 and x < x0 and min(y0, y1) <= y < max(y0, y1):
+            crossings += 1
+    return crossings % 2 == 1
 
 
-def read_violations(path, ports, edges):
+def read_violations(path):
     try:
         text = open(path).read()
     except OSError as error:
@@ -131,22 +131,16 @@ def read_violations(path, ports, edges):
     if len(found) != text.count("violation type:"):
         fail_to_read(f"{path}: {text.count('violation type:')} violations, {len(found)} read")
     counted = Counter()
-    notch = Counter()
     for kind, sources, x0, y0, x1, y1, layer in found:
-        box = tuple(float(value) for value in (x0, y0, x1, y1))
-        key = (kind.replace(" ", ""), layer)
-        if at_notch(sources, box, ports, edges):
-            notch[key] += 1
-        else:
-            counted[key] += 1
-    return counted, notch
+        counted[(kind.replace(" ", ""), layer)] += 1
+    return counted
 
 
 pending = read_pending(args.pending)
 func = read_figures(args.func)
 shift = read_figures(args.shift)
-ports, polygon = read_outline(args.def_file)
-violations, notch_markers = read_violations(args.violations, ports, notch_edges(polygon))
+polygon, wire_points, units = read_die_and_wires(args.def_file)
+violations = read_violations(args.violations)
 
 
 def listed(item):
@@ -167,7 +161,7 @@ for mode, figures in (("func", func), ("shift", shift)):
 for name in ("router violations", "unrouted nets"):
     if name not in func:
         fail_to_read(f"func report has no line '{name}'")
-marker_count = sum(violations.values()) + sum(notch_markers.values())
+marker_count = sum(violations.values())
 if func["router violations"] != marker_count:
     fail_to_read(f"report counts {func['router violations']} violations, the file holds {marker_count}")
 if func["unrouted nets"] > 0:
@@ -175,10 +169,13 @@ if func["unrouted nets"] > 0:
 for (kind, layer), count in sorted(violations.items()):
     misses.append((f"routing:rules/{kind}/{layer}", f"{count} router violations"))
 
-for (kind, layer), count in sorted(notch_markers.items()):
-    print(f"NOTCH    {kind} on {layer}: {count} markers between a port and the notch edge")
-if notch_markers:
-    misses.append((NOTCH_KEY, f"{sum(notch_markers.values())} router markers at the notch edge"))
+# Wire outside the L, such as in the notch's pin-layer strip
+outside = [point for point in wire_points if not inside(polygon, point[2], point[3])]
+for net, layer, x, y in outside[:5]:
+    print(f"OUTSIDE  {net} on {layer} at ({x / units:.3f}, {y / units:.3f})")
+if outside:
+    nets = len({point[0] for point in outside})
+    misses.append(("routing:outside_die", f"{len(outside)} wire points of {nets} nets outside the die"))
 
 failed = 0
 for item, figure in misses:
@@ -190,7 +187,7 @@ for item, figure in misses:
         failed += 1
 print(f"setup {func[('setup', 'ss')]:.1f} ps, hold {func[('hold', 'ss')]:.1f} / {func[('hold', 'ff')]:.1f} ps (SS / FF), "
       f"shift hold {shift[('hold', 'ss')]:.1f} / {shift[('hold', 'ff')]:.1f} ps, "
-      f"{sum(violations.values())} router violations and {sum(notch_markers.values())} at the notch, "
+      f"{sum(violations.values())} router violations, {len(outside)} wire points outside the die, "
       f"{func['unrouted nets']} unrouted nets")
 print(f"{len(misses) - failed} listed, {failed} not listed")
 sys.exit(1 if failed else 0)
