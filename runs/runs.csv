@@ -11,3 +11,5 @@ route-2,2026-12-22,22cf447,detailed route,10.0,0.0,9.1,0,76,19076,94300,shift ho
 route-3,2026-12-23,d10582c,detailed route,9.2,0.0,9.0,0,76,19063,94692,power grid for the bump feed; sign-off ir at the 16 um bump pads 1.69% VDD (11.9 mV) and 1.87% VSS (13.1 mV); power 152.2 mW estimate (98.7 mW macro clock pins and 38 mW SRAM estimates); SLVT 9.5% RVT 68.9% without fill and tap
 route-4,2026-12-23,401567f,detailed route,9.6,0.0,9.4,0,76,20050,100381,RTL with review fixes R16 to R21: 89483 synthesized cells (SLVT 13.9%); start utilization 64.8% of the frozen L core (pending); 76 router markers at the notch pins (pending)
 signoff-4,2026-12-23,e38ca2b,whole sign-off,14.7,0.0,8.6,0,0,16458,99309,SIGNOFF OPEN: 27 passed, goals open (128 cycles); ir 1.70% VDD 2.03% VSS at the bump pads; power 153.1 mW estimate; coverage 99.4/98.0; mutants 29/30 and 16/20; skew 34.4 ps SS 25.5 ps FF (own report); SLVT 13.0% RVT 66.1%
+lanes2-route-1,2026-12-23,7cd008b,detailed route,7.9,0.0,7.8,0,76,27034,150928,LANES = 2 on its own L outline 291.06 x 181.98 um sized for 62% of its core (start 62.1%); 137285 synthesized cells (29726 flops); flow setup +7.9 ps SS and hold +7.8 ps FF; 76 router markers at the notch pins as at one lane; 4.6 minutes from netlist to GDS at 8 threads
+lanes2-route-2,2026-12-23,23bd215,detailed route,9.3,0.0,9.1,0,0,26923,150349,LANES = 2 as lanes2-route-1 with the notch fix and clean net names: 0 router markers; flow setup +9.3 ps SS and hold +9.1 ps FF; the layout of the two-lane sign-off attempt
