@@ -634,6 +634,26 @@ frozen, so placement starts at 64.8% of the L core instead of 62%, which
 stands in the open items. The layout still routes without overflow and
 meets setup and hold (run ``route-4``).
 
+Only the two-lane slice meets the throughput of one block pair every 64
+cycles, and at 137,285 synthesized cells it was more than one sign-off run
+of the two-lane slice can take on the project's machine (about 110,000
+cells, from the capacity record of the two-lane sign-off attempt). The RTL
+therefore changed again after the freeze, to store the same function in
+fewer cells. No change alters a port of the slice, the function of a unit,
+a schedule, a memory or the bit-exact model. The table below lists the
+changes in order, with the cells of ``make synth`` at two lanes and at one
+lane once each is in.
+
+====  ===========================================================  =========  ========
+Step  Change                                                       Two lanes  One lane
+====  ===========================================================  =========  ========
+0     Before the changes                                           137,285    89,483
+1     Alternate places of each butterfly's feedback delay hold     124,570    77,756
+      the complement, so each place loads from the inverted
+      output of the place before, the only output of the
+      kit's flip-flops
+====  ===========================================================  =========  ========
+
 The regions follow the data flow. The upper sideband runs westward along the
 north leg and the lower sideband along the south leg. The framers, input
 buffers and forward transforms sit by the notch's inner vertical edge, where

@@ -25,13 +25,19 @@ module fft_butterfly
   // The first value of a pair waits here for the second. The difference of
   // the pair then waits here while the next first values arrive.
 
+  // Alternate places hold the complement, the last place always one of them.
+  // Each place then loads straight from the inverted output of the place
+  // before, the only output of the kit's flip-flops.
+
+  localparam logic [15:0] FIRST_COMPLEMENT = {16{DELAY % 2 == 1}};
+
   logic signed [15:0] delay_re [DELAY];
   logic signed [15:0] delay_im [DELAY];
   logic signed [15:0] early_re;
   logic signed [15:0] early_im;
 
-  assign early_re = delay_re[DELAY-1];
-  assign early_im = delay_im[DELAY-1];
+  assign early_re = ~delay_re[DELAY-1];
+  assign early_im = ~delay_im[DELAY-1];
 
   // ==========================================================================
   // Sum and difference
@@ -104,16 +110,16 @@ module fft_butterfly
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    delay_re[0] <= second ? scaled_difference_re : in_re;
-    delay_im[0] <= second ? scaled_difference_im : in_im;
+    delay_re[0] <= FIRST_COMPLEMENT ^ (second ? scaled_difference_re : in_re);
+    delay_im[0] <= FIRST_COMPLEMENT ^ (second ? scaled_difference_im : in_im);
     out_re <= second ? scaled_sum_re : leaving_re;
     out_im <= second ? scaled_sum_im : leaving_im;
   end
 
   for (genvar i = 1; i < DELAY; i++) begin : g_delay
     always_ff @(posedge clk) begin
-      delay_re[i] <= delay_re[i-1];
-      delay_im[i] <= delay_im[i-1];
+      delay_re[i] <= ~delay_re[i-1];
+      delay_im[i] <= ~delay_im[i-1];
     end
   end
 
