@@ -513,8 +513,10 @@ Clock gates are placed on the forward, inverse and error transforms and on
 the update engine of each lane. While no slot runs every one of them is
 closed. In a slot, a transform or update engine is gated when no valid block
 of its sideband is inside it, and the error transform and update engine of a
-sideband are gated in a slot whose freeze tag of that sideband is set. Every
-gate is open during reset and in scan shift.
+sideband are gated in a slot whose freeze tag of that sideband is set. The
+error line of each sideband's error delay has a gate of its own, which
+passes a clock edge of a running slot only while that sideband's error
+strobe is asserted. Every gate is open during reset and in scan shift.
 
 5 Memories
 ==========
@@ -652,6 +654,9 @@ Step  Change                                                       Two lanes  On
       the complement, so each place loads from the inverted
       output of the place before, the only output of the
       kit's flip-flops
+2     The error line of each error delay shifts on a clock gate    120,380    74,519
+      that opens only at its strobes, in place of an enable on
+      every place, and alternate places hold the complement
 ====  ===========================================================  =========  ========
 
 The regions follow the data flow. The upper sideband runs westward along the

@@ -13,6 +13,7 @@ module error_delay
   localparam int CYCLE_BITS = $clog2(SLOT)
 ) (
   input  logic                  clk,
+  input  logic                  line_clk,   // clk gated to the error strobes
   input  logic [CYCLE_BITS-1:0] slot_cycle,
   input  logic                  error_strobe,
   input  logic signed [9:0]     error_re,
@@ -162,15 +163,22 @@ module error_delay
   // Error line
   // ==========================================================================
 
-  logic signed [19:0] line [LINE_DEPTH+1];
+  // The line shifts on a clock that runs only at the error strobes. Even
+  // places hold the complement, so each place loads from the inverted output
+  // of the place before, the only output of the kit's flip-flops.
 
-  always_ff @(posedge clk) begin
-    if (error_strobe) begin
-      line[0] <= {error_im, error_re};
-      for (int i = 1; i <= LINE_DEPTH; i++) begin
-        line[i] <= line[i-1];
-      end
+  logic signed [19:0] line [LINE_DEPTH+1];
+  logic signed [19:0] line_value [LINE_DEPTH+1];
+
+  always_ff @(posedge line_clk) begin
+    line[0] <= ~{error_im, error_re};
+    for (int i = 1; i <= LINE_DEPTH; i++) begin
+      line[i] <= ~line[i-1];
     end
+  end
+
+  for (genvar i = 0; i <= LINE_DEPTH; i++) begin : g_line_value
+    assign line_value[i] = (i % 2 == 0) ? ~line[i] : line[i];
   end
 
   // ==========================================================================
@@ -205,7 +213,7 @@ module error_delay
   always_ff @(posedge clk) begin
     for (int select = 0; select < SELECTS; select++) begin
       if (used[select]) begin
-        chosen[select] <= line[LOW_DEPTH[select] + ((int'(tap[select]) <= HIGH_DEPTH[select] - LOW_DEPTH[select]) ? int'(tap[select]) : HIGH_DEPTH[select] - LOW_DEPTH[select])];
+        chosen[select] <= line_value[LOW_DEPTH[select] + ((int'(tap[select]) <= HIGH_DEPTH[select] - LOW_DEPTH[select]) ? int'(tap[select]) : HIGH_DEPTH[select] - LOW_DEPTH[select])];
       end else begin
         chosen[select] <= '0;
       end

@@ -633,12 +633,32 @@ module tssb_slice
     .error_im    (error_im[1])
   );
 
+  // Each error line shifts only at its sideband's error strobes. The gate
+  // passes a clk_dsp edge where the slot clock has one and the strobe is up.
+
+  logic line_clock [2];
+
+  clock_gate u_clock_gate_line_upper (
+    .clk        (clk_dsp),
+    .enable     (dsp_reset || (slot_enable && error_strobe[0])),
+    .test_enable(scan_en),
+    .gated_clk  (line_clock[0])
+  );
+
+  clock_gate u_clock_gate_line_lower (
+    .clk        (clk_dsp),
+    .enable     (dsp_reset || (slot_enable && error_strobe[1])),
+    .test_enable(scan_en),
+    .gated_clk  (line_clock[1])
+  );
+
   error_delay #(
     .LANES      (LANES),
     .ERROR_START(STROBE_START),
     .GRID_START (ERROR_START)
   ) u_error_delay_upper (
     .clk         (slot_clock[0]),
+    .line_clk    (line_clock[0]),
     .slot_cycle  (slot_cycle),
     .error_strobe(error_strobe[0]),
     .error_re    (error_re[0]),
@@ -653,6 +673,7 @@ module tssb_slice
     .GRID_START (ERROR_START + TICKS - 1)
   ) u_error_delay_lower (
     .clk         (slot_clock[1]),
+    .line_clk    (line_clock[1]),
     .slot_cycle  (slot_cycle),
     .error_strobe(error_strobe[1]),
     .error_re    (error_re[1]),
