@@ -657,6 +657,8 @@ Step  Change                                                       Two lanes  On
 2     The error line of each error delay shifts on a clock gate    120,380    74,519
       that opens only at its strobes, in place of an enable on
       every place, and alternate places hold the complement
+3     Alternate places of the interpolator's sample line and of    120,075    73,332
+      its centre registers hold the complement
 ====  ===========================================================  =========  ========
 
 The regions follow the data flow. The upper sideband runs westward along the

@@ -27,16 +27,29 @@ module half_sample_interpolator
   // Sample line
   // ==========================================================================
 
-  logic signed [15:0] line_re [WINDOW * CHANNELS];
-  logic signed [15:0] line_im [WINDOW * CHANNELS];
+  // Even places hold the complement, so each place loads straight from the
+  // inverted output of the place before, the only output of the kit's
+  // flip-flops. The centre registers below alternate in the same way.
+
+  localparam int PLACES = WINDOW * CHANNELS;
+
+  logic signed [15:0] line_re [PLACES];
+  logic signed [15:0] line_im [PLACES];
+  logic signed [15:0] tap_re [PLACES];
+  logic signed [15:0] tap_im [PLACES];
 
   always_ff @(posedge clk) begin
-    line_re[0] <= sample_re;
-    line_im[0] <= sample_im;
-    for (int i = 1; i < WINDOW * CHANNELS; i++) begin
-      line_re[i] <= line_re[i-1];
-      line_im[i] <= line_im[i-1];
+    line_re[0] <= ~sample_re;
+    line_im[0] <= ~sample_im;
+    for (int i = 1; i < PLACES; i++) begin
+      line_re[i] <= ~line_re[i-1];
+      line_im[i] <= ~line_im[i-1];
     end
+  end
+
+  for (genvar i = 0; i < PLACES; i++) begin : g_tap
+    assign tap_re[i] = (i % 2 == 0) ? ~line_re[i] : line_re[i];
+    assign tap_im[i] = (i % 2 == 0) ? ~line_im[i] : line_im[i];
   end
 
   // ==========================================================================
@@ -50,11 +63,11 @@ module half_sample_interpolator
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < INTERPOLATOR_TAPS; i++) begin
-      pair_re[i] <= 17'(line_re[(INTERPOLATOR_TAPS - 1 - i) * CHANNELS]) + 17'(line_re[(INTERPOLATOR_TAPS + i) * CHANNELS]);
-      pair_im[i] <= 17'(line_im[(INTERPOLATOR_TAPS - 1 - i) * CHANNELS]) + 17'(line_im[(INTERPOLATOR_TAPS + i) * CHANNELS]);
+      pair_re[i] <= 17'(tap_re[(INTERPOLATOR_TAPS - 1 - i) * CHANNELS]) + 17'(tap_re[(INTERPOLATOR_TAPS + i) * CHANNELS]);
+      pair_im[i] <= 17'(tap_im[(INTERPOLATOR_TAPS - 1 - i) * CHANNELS]) + 17'(tap_im[(INTERPOLATOR_TAPS + i) * CHANNELS]);
     end
-    centre_re_1 <= line_re[(INTERPOLATOR_TAPS - 1) * CHANNELS];
-    centre_im_1 <= line_im[(INTERPOLATOR_TAPS - 1) * CHANNELS];
+    centre_re_1 <= ~line_re[(INTERPOLATOR_TAPS - 1) * CHANNELS];
+    centre_im_1 <= ~line_im[(INTERPOLATOR_TAPS - 1) * CHANNELS];
   end
 
   // ==========================================================================
@@ -71,8 +84,8 @@ module half_sample_interpolator
       product_re[i] <= 27'(pair_re[i]) * 27'(INTERPOLATOR[i]);
       product_im[i] <= 27'(pair_im[i]) * 27'(INTERPOLATOR[i]);
     end
-    centre_re_2 <= centre_re_1;
-    centre_im_2 <= centre_im_1;
+    centre_re_2 <= ~centre_re_1;
+    centre_im_2 <= ~centre_im_1;
   end
 
   // ==========================================================================
@@ -94,18 +107,27 @@ module half_sample_interpolator
     inner_im <= product_im[0] + product_im[1] + 27'sd512;
     outer_re <= product_re[2] + product_re[3];
     outer_im <= product_im[2] + product_im[3];
-    centre_re_3 <= centre_re_2;
-    centre_im_3 <= centre_im_2;
+    centre_re_3 <= ~centre_re_2;
+    centre_im_3 <= ~centre_im_2;
   end
 
   assign total_re = inner_re + outer_re;
   assign total_im = inner_im + outer_im;
 
+  // The last centre register holds what the centre's line place holds
+  localparam logic [15:0] CENTRE_COMPLEMENT = {16{(INTERPOLATOR_TAPS - 1) * CHANNELS % 2 == 0}};
+
+  logic signed [15:0] centre_re_4;
+  logic signed [15:0] centre_im_4;
+
+  assign centre_re = centre_re_4 ^ CENTRE_COMPLEMENT;
+  assign centre_im = centre_im_4 ^ CENTRE_COMPLEMENT;
+
   always_ff @(posedge clk) begin
     between_re <= total_re[26:10];
     between_im <= total_im[26:10];
-    centre_re <= centre_re_3;
-    centre_im <= centre_im_3;
+    centre_re_4 <= ~centre_re_3;
+    centre_im_4 <= ~centre_im_3;
   end
 
 endmodule
