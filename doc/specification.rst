@@ -659,6 +659,8 @@ Step  Change                                                       Two lanes  On
       every place, and alternate places hold the complement
 3     Alternate places of the interpolator's sample line and of    120,075    73,332
       its centre registers hold the complement
+4     Alternate places of the combiner feed's held mirror values   120,024    73,332
+      hold the complement (two lanes only)
 ====  ===========================================================  =========  ========
 
 The regions follow the data flow. The upper sideband runs westward along the

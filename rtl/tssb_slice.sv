@@ -747,16 +747,18 @@ module tssb_slice
       logic [31:0] held [3];
       logic [31:0] bypass [4];
 
+      // held[0] and held[2] hold the complement, so each place loads
+      // straight from the inverted output of the place before
       always_ff @(posedge slot_clock[s]) begin
-        held[0] <= {forward_im[1-s], forward_re[1-s]};
-        held[1] <= held[0];
-        held[2] <= held[1];
+        held[0] <= ~{forward_im[1-s], forward_re[1-s]};
+        held[1] <= ~held[0];
+        held[2] <= ~held[1];
       end
 
       assign bypass[0] = {forward_im[1-s], forward_re[1-s]};
-      assign bypass[1] = held[0];
+      assign bypass[1] = ~held[0];
       assign bypass[2] = held[1];
-      assign bypass[3] = held[2];
+      assign bypass[3] = ~held[2];
 
       assign combine_own[s] = word_half(mirror_read_data[s], combine_own_high);
       assign combine_other[s] = word_half(mirror_read_data[1-s], combine_own_high);
