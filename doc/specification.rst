@@ -661,7 +661,18 @@ Step  Change                                                       Two lanes  On
       its centre registers hold the complement
 4     Alternate places of the combiner feed's held mirror values   120,024    73,332
       hold the complement (two lanes only)
+5     Each rotating butterfly of a forward transform chooses the   118,126    74,418
+      operand and its sign ahead of one adder for each sum and
+      difference, in place of an adder for each case
 ====  ===========================================================  =========  ========
+
+Synthesis draws its cells anew with any change of the text, by about 2%
+either way, and steps 3 to 5 each save less than that. Step 5 was therefore
+judged over five seeds of synthesis, where it saves 1,747 cells at two lanes
+and 732 at one lane on average. Steps 3 and 4 were judged by their own
+units in a synthesis that keeps the hierarchy, where the two interpolators
+fall from 6,114 to 5,692 cells at two lanes, and by the 64 inverters that
+the held mirror values no longer need.
 
 The regions follow the data flow. The upper sideband runs westward along the
 north leg and the lower sideband along the south leg. The framers, input

@@ -51,19 +51,20 @@ module fft_butterfly
 
   assign rotate_input = !INVERSE && rotate;
 
-  // -j (re, im) is (im, -re), folded into the adders
+  // -j (re, im) is (im, -re), folded into the adders. One adder serves
+  // each sum or difference, with the operands swapped and the sign of the
+  // imaginary one chosen ahead of it.
+  logic signed [17:0] across_re;
+  logic signed [17:0] across_im;
+
+  assign across_re = 18'(rotate_input ? in_im : in_re);
+  assign across_im = 18'(rotate_input ? in_re : in_im);
+
   always_comb begin
-    if (rotate_input) begin
-      sum_re = 18'(early_re) + 18'(in_im);
-      sum_im = 18'(early_im) - 18'(in_re);
-      difference_re = 18'(early_re) - 18'(in_im);
-      difference_im = 18'(early_im) + 18'(in_re);
-    end else begin
-      sum_re = 18'(early_re) + 18'(in_re);
-      sum_im = 18'(early_im) + 18'(in_im);
-      difference_re = 18'(early_re) - 18'(in_re);
-      difference_im = 18'(early_im) - 18'(in_im);
-    end
+    sum_re = 18'(early_re) + across_re;
+    sum_im = 18'(early_im) + (across_im ^ {18{rotate_input}}) + 18'(rotate_input);
+    difference_re = 18'(early_re) - across_re;
+    difference_im = 18'(early_im) + (across_im ^ {18{!rotate_input}}) + 18'(!rotate_input);
   end
 
   // ==========================================================================
