@@ -513,8 +513,10 @@ Clock gates are placed on the forward, inverse and error transforms and on
 the update engine of each lane. While no slot runs every one of them is
 closed. In a slot, a transform or update engine is gated when no valid block
 of its sideband is inside it, and the error transform and update engine of a
-sideband are gated in a slot whose freeze tag of that sideband is set. Every
-gate is open during reset and in scan shift.
+sideband are gated in a slot whose freeze tag of that sideband is set. The
+error line of each sideband's error delay has a gate of its own, which
+passes a clock edge of a running slot only while that sideband's error
+strobe is asserted. Every gate is open during reset and in scan shift.
 
 5 Memories
 ==========
@@ -634,6 +636,44 @@ synthesized netlist from 84,768 to 89,483 cells. The outline stays as
 frozen, so placement starts at 64.8% of the L core instead of 62%, which
 stands in the open items. The layout still routes without overflow and
 meets setup and hold (run ``route-4``).
+
+Only the two-lane slice meets the throughput of one block pair every 64
+cycles, and at 137,285 synthesized cells it was more than one sign-off run
+of the two-lane slice can take on the project's machine (about 110,000
+cells, from the capacity record of the two-lane sign-off attempt). The RTL
+therefore changed again after the freeze, to store the same function in
+fewer cells. No change alters a port of the slice, the function of a unit,
+a schedule, a memory or the bit-exact model. The table below lists the
+changes in order, with the cells of ``make synth`` at two lanes and at one
+lane once each is in.
+
+====  ===========================================================  =========  ========
+Step  Change                                                       Two lanes  One lane
+====  ===========================================================  =========  ========
+0     Before the changes                                           137,285    89,483
+1     Alternate places of each butterfly's feedback delay hold     124,570    77,756
+      the complement, so each place loads from the inverted
+      output of the place before, the only output of the
+      kit's flip-flops
+2     The error line of each error delay shifts on a clock gate    120,380    74,519
+      that opens only at its strobes, in place of an enable on
+      every place, and alternate places hold the complement
+3     Alternate places of the interpolator's sample line and of    120,075    73,332
+      its centre registers hold the complement
+4     Alternate places of the combiner feed's held mirror values   120,024    73,332
+      hold the complement (two lanes only)
+5     Each rotating butterfly of a forward transform chooses the   118,126    74,418
+      operand and its sign ahead of one adder for each sum and
+      difference, in place of an adder for each case
+====  ===========================================================  =========  ========
+
+Synthesis draws its cells anew with any change of the text, by about 2%
+either way, and steps 3 to 5 each save less than that. Step 5 was therefore
+judged over five seeds of synthesis, where it saves 1,747 cells at two lanes
+and 732 at one lane on average. Steps 3 and 4 were judged by their own
+units in a synthesis that keeps the hierarchy, where the two interpolators
+fall from 6,114 to 5,692 cells at two lanes, and by the 64 inverters that
+the held mirror values no longer need.
 
 The regions follow the data flow. The upper sideband runs westward along the
 north leg and the lower sideband along the south leg. The framers, input

@@ -633,12 +633,32 @@ module tssb_slice
     .error_im    (error_im[1])
   );
 
+  // Each error line shifts only at its sideband's error strobes. The gate
+  // passes a clk_dsp edge where the slot clock has one and the strobe is up.
+
+  logic line_clock [2];
+
+  clock_gate u_clock_gate_line_upper (
+    .clk        (clk_dsp),
+    .enable     (dsp_reset || (slot_enable && error_strobe[0])),
+    .test_enable(scan_en),
+    .gated_clk  (line_clock[0])
+  );
+
+  clock_gate u_clock_gate_line_lower (
+    .clk        (clk_dsp),
+    .enable     (dsp_reset || (slot_enable && error_strobe[1])),
+    .test_enable(scan_en),
+    .gated_clk  (line_clock[1])
+  );
+
   error_delay #(
     .LANES      (LANES),
     .ERROR_START(STROBE_START),
     .GRID_START (ERROR_START)
   ) u_error_delay_upper (
     .clk         (slot_clock[0]),
+    .line_clk    (line_clock[0]),
     .slot_cycle  (slot_cycle),
     .error_strobe(error_strobe[0]),
     .error_re    (error_re[0]),
@@ -653,6 +673,7 @@ module tssb_slice
     .GRID_START (ERROR_START + TICKS - 1)
   ) u_error_delay_lower (
     .clk         (slot_clock[1]),
+    .line_clk    (line_clock[1]),
     .slot_cycle  (slot_cycle),
     .error_strobe(error_strobe[1]),
     .error_re    (error_re[1]),
@@ -726,16 +747,18 @@ module tssb_slice
       logic [31:0] held [3];
       logic [31:0] bypass [4];
 
+      // held[0] and held[2] hold the complement, so each place loads
+      // straight from the inverted output of the place before
       always_ff @(posedge slot_clock[s]) begin
-        held[0] <= {forward_im[1-s], forward_re[1-s]};
-        held[1] <= held[0];
-        held[2] <= held[1];
+        held[0] <= ~{forward_im[1-s], forward_re[1-s]};
+        held[1] <= ~held[0];
+        held[2] <= ~held[1];
       end
 
       assign bypass[0] = {forward_im[1-s], forward_re[1-s]};
-      assign bypass[1] = held[0];
+      assign bypass[1] = ~held[0];
       assign bypass[2] = held[1];
-      assign bypass[3] = held[2];
+      assign bypass[3] = ~held[2];
 
       assign combine_own[s] = word_half(mirror_read_data[s], combine_own_high);
       assign combine_other[s] = word_half(mirror_read_data[1-s], combine_own_high);
