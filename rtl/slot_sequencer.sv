@@ -453,6 +453,45 @@ module slot_sequencer #(
   assign error_enable = {2{reset}} | error_open;
   assign update_enable = {2{reset}} | update_open;
 
+  // Gating rules, checked against the tags that each slot was decided with
+  function automatic logic block_inside(input int first, input int last, input int sideband);
+    block_inside = 1'b0;
+    for (int a = first; a <= last; a++) begin
+      block_inside |= valid_age[a][sideband];
+    end
+  endfunction
+
+  // The state before the first reset is unknown, so the rules start there
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_gate_rules
+    closed_without_slot: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+      !slot_running |-> !forward_enable[s] && !inverse_enable[s] && !error_enable[s] && !update_enable[s]);
+
+    closed_when_frozen: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+      stage[0].active && !stage[0].flags.tag_clear[s] |-> !error_enable[s] && !update_enable[s]);
+
+    fixed_in_slot: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+      stage[0].active && stage[0].cycle != '0 |-> $stable(forward_enable[s]) && $stable(inverse_enable[s]) && $stable(error_enable[s]) && $stable(update_enable[s]));
+
+    forward_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+      stage[0].active && stage[0].cycle == '0 && forward_enable[s] |-> $past(block_inside(FORWARD_FIRST_AGE, FORWARD_LAST_AGE, s), LEAD + 1));
+
+    inverse_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+      stage[0].active && stage[0].cycle == '0 && inverse_enable[s] |-> $past(block_inside(INVERSE_FIRST_AGE, INVERSE_LAST_AGE, s), LEAD + 1));
+
+    error_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+      stage[0].active && stage[0].cycle == '0 && error_enable[s] |-> $past(block_inside(ERROR_FIRST_AGE, ERROR_LAST_AGE, s), LEAD + 1));
+
+    update_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+      stage[0].active && stage[0].cycle == '0 && update_enable[s] |-> $past(block_inside(UPDATE_FIRST_AGE, UPDATE_LAST_AGE, s), LEAD + 1));
+  end
+
   always_ff @(posedge clk) begin
     forward_first <= stage[1].cycle == CYCLE_BITS'(FORWARD_START % SLOT);
     inverse_first <= stage[1].cycle == CYCLE_BITS'(INVERSE_START % SLOT);
