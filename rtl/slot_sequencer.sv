@@ -453,7 +453,10 @@ module slot_sequencer #(
   assign error_enable = {2{reset}} | error_open;
   assign update_enable = {2{reset}} | update_open;
 
-  // Gating rules, checked against the tags that each slot was decided with
+  // Gating rules outside reset, checked against the tags that each slot was
+  // decided with. They read the registers behind the enables, because
+  // disable iff sees reset after the edge that ends it, while the enables
+  // sampled before that edge still hold it.
   function automatic logic block_inside(input int first, input int last, input int sideband);
     block_inside = 1'b0;
     for (int a = first; a <= last; a++) begin
@@ -471,25 +474,25 @@ module slot_sequencer #(
 
   for (genvar s = 0; s < 2; s++) begin : g_gate_rules
     closed_without_slot: assert property (@(posedge clk) disable iff (reset || !reset_seen)
-      !slot_running |-> !forward_enable[s] && !inverse_enable[s] && !error_enable[s] && !update_enable[s]);
+      !slot_running |-> !forward_open[s] && !inverse_open[s] && !error_open[s] && !update_open[s]);
 
     closed_when_frozen: assert property (@(posedge clk) disable iff (reset || !reset_seen)
-      stage[0].active && !stage[0].flags.tag_clear[s] |-> !error_enable[s] && !update_enable[s]);
+      stage[0].active && !stage[0].flags.tag_clear[s] |-> !error_open[s] && !update_open[s]);
 
     fixed_in_slot: assert property (@(posedge clk) disable iff (reset || !reset_seen)
-      stage[0].active && stage[0].cycle != '0 |-> $stable(forward_enable[s]) && $stable(inverse_enable[s]) && $stable(error_enable[s]) && $stable(update_enable[s]));
+      stage[0].active && stage[0].cycle != '0 |-> $stable(forward_open[s]) && $stable(inverse_open[s]) && $stable(error_open[s]) && $stable(update_open[s]));
 
     forward_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
-      stage[0].active && stage[0].cycle == '0 && forward_enable[s] |-> $past(block_inside(FORWARD_FIRST_AGE, FORWARD_LAST_AGE, s), LEAD + 1));
+      stage[0].active && stage[0].cycle == '0 && forward_open[s] |-> $past(block_inside(FORWARD_FIRST_AGE, FORWARD_LAST_AGE, s), LEAD + 1));
 
     inverse_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
-      stage[0].active && stage[0].cycle == '0 && inverse_enable[s] |-> $past(block_inside(INVERSE_FIRST_AGE, INVERSE_LAST_AGE, s), LEAD + 1));
+      stage[0].active && stage[0].cycle == '0 && inverse_open[s] |-> $past(block_inside(INVERSE_FIRST_AGE, INVERSE_LAST_AGE, s), LEAD + 1));
 
     error_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
-      stage[0].active && stage[0].cycle == '0 && error_enable[s] |-> $past(block_inside(ERROR_FIRST_AGE, ERROR_LAST_AGE, s), LEAD + 1));
+      stage[0].active && stage[0].cycle == '0 && error_open[s] |-> $past(block_inside(ERROR_FIRST_AGE, ERROR_LAST_AGE, s), LEAD + 1));
 
     update_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
-      stage[0].active && stage[0].cycle == '0 && update_enable[s] |-> $past(block_inside(UPDATE_FIRST_AGE, UPDATE_LAST_AGE, s), LEAD + 1));
+      stage[0].active && stage[0].cycle == '0 && update_open[s] |-> $past(block_inside(UPDATE_FIRST_AGE, UPDATE_LAST_AGE, s), LEAD + 1));
   end
 
   always_ff @(posedge clk) begin
