@@ -49,6 +49,11 @@ scratch copy's)::
 
     [27766.000 ns] %Error: slot_sequencer.sv:504: Assertion failed in tssb_slice_tb.dut.u_sequencer.g_gate_rules[1].update_with_block: 'assert' failed.
 
+The four-state simulator of the project's own checks, run on the same
+scratch copy, failed ``update_with_block`` at the same time in
+``test=bins``, and passed ``test=bins`` and ``test=freeze`` without the
+mutant.
+
 Each other rule was also seen to fail once, in the same scratch build, with
 a fault that breaks only that rule. The table below gives the fault and the
 runs that failed. On the design every run passes with the assertions, from
