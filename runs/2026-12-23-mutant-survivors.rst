@@ -180,9 +180,10 @@ The lock check failed in this run, because the locked limits now hold the
 die area goal of the frozen outline, which the project's copy does not
 have yet. Nothing else of the run depends on it.
 
-The rtl and equivalence checks, which compare netlists with the RTL, were
-not run on the new RTL, and neither was a layout. The four-state reset check
-of the RTL passed with the assertions in place. Synthesis warns that the
+The equivalence proof (``make equivalence`` with ``FINAL_NETLIST`` set to
+the synthesized netlist) found that netlist equal to the new RTL. The
+sign-off rtl check and the layout were not run on the new RTL. The
+four-state reset check of the RTL passed with the assertions in place. Synthesis warns that the
 flag which arms the assertions has a start value, and drops it.
 
 From an all-ones start the assertion ``answer_held`` of the APB slave fails
