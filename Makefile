@@ -176,7 +176,7 @@ $(foreach i,$(shell seq 1 $(words $(ROUTE_STAGES))), \
   $(eval $(call stage_rules,$(word $(i),$(ROUTE_STAGES)),$(word $(i),$(ROUTE_INPUTS)))))
 
 .PHONY: $(addprefix stage-,$(ROUTE_STAGES)) cts route finish shift-timing clock-skew \
-        signoff-routed ci-route
+        signoff-routed ci-route hold-buffers
 
 cts: $(FLOW_DIR)/4_3_shift_hold.odb
 route: $(FLOW_DIR)/5_3_detail_route.odb
@@ -211,6 +211,11 @@ clock-skew: $(CLOCK_DB)
 # Vt mix of the routed netlist, fill and tap cells left out
 vt-mix: $(FLOW_DIR)/6_final.odb
 	@python3 flow/vt_mix.py $(FLOW_DIR)/6_final.v | tee $(FLOW_DIR)/reports/vt_mix.txt
+
+# Hold buffers of the routed layout and the macro inputs behind them
+hold-buffers: $(FLOW_DIR)/6_final.odb
+	@set -o pipefail; python3 flow/hold_buffers.py --def $(FLOW_DIR)/6_final.def \
+	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) | tee $(FLOW_DIR)/reports/hold_buffers.txt
 
 # Supply feed points of sign-off against the routed layout's straps
 bump-sources: $(FLOW_DIR)/6_final.odb
