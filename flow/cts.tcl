@@ -165,8 +165,12 @@ while {[llength $pending] > 0} {
 # the first stands beside the parent of the leaf buffer nearest to the
 # macro and is fed from the same net, the second stands at the macro and
 # drives its clock pins (25 fF each). The tree above sees one more input
-# pin, and no wire to the macro.
-set macro_master [$db findMaster $macro_clock_buffer]
+# pin, and no wire to the macro. The first has a small input (a BUFx8
+# takes 0.8 fF, a BUFx12f 2.3 fF), because the lead below hangs it on
+# the upper nets of the tree, where a BUFx12f at each of several macros
+# made the registers below them up to 18 ps late.
+set branch_master [$db findMaster $macro_branch_buffer]
+set macro_master  [$db findMaster $macro_clock_buffer]
 set pins_by_macro {}
 foreach iterm $macro_clock_pins {
     dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
@@ -200,7 +204,7 @@ dict for {name iterms} $pins_by_macro {
 
     set stem [string map {. _} $name]_clock
     lassign [$parent getLocation] x y
-    set branch_net [clock_buffer ${stem}_branch $macro_master $x $y $feed]
+    set branch_net [clock_buffer ${stem}_branch $branch_master $x $y $feed]
     set macro_net  [clock_buffer $stem $macro_master $pin_x $pin_y $branch_net]
     foreach iterm $iterms {
         $iterm connect $macro_net
@@ -246,6 +250,248 @@ for {set count 1} {$count <= $pclk_delay_limit && $pclk_mean < $dsp_mean - $pclk
     puts $delay_report [format "%-6d %12.1f" $count $pclk_mean]
 }
 close $delay_report
+
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------
+
+# Placement stitched the chains by location before the tree stood, so
+# most links join flops on different leaf nets, whose clocks differ by
+# up to 35 ps of skew and derate at FF against a link of one clock to
+# output. Within each chain, the flops between the first and the last
+# clk_dsp flop are taken leaf net by leaf net, in the order in which the
+# chain first meets each net, nearest first within a net. Only the links
+# between leaf nets are then left for hold repair. Buffers and inverters
+# that repair had put on a link, and that drive nothing afterwards, go.
+
+# Next chain member behind a net, through buffers and inverters
+proc next_scan_member {net link_cells} {
+    upvar $link_cells cells
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                return $inst
+            }
+            if {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend cells $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+proc scan_output_net {inst} {
+    foreach pin {QN Q} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "cts: $inst has no scan output"
+}
+
+proc scan_input_pin {inst} {
+    set iterm [$inst findITerm SI]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm D]
+    }
+    return $iterm
+}
+
+proc leaf_net {inst} {
+    return [[[$inst findITerm CLK] getNet] getName]
+}
+
+set link_cells {}
+set order_report [open $report_dir/4_1_scan_order.txt w]
+puts $order_report [format "%-6s %8s %14s %14s" chain flops leaf_links_was leaf_links_now]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set members {}
+    set net [[[block] findBTerm "${scan_in_port}\[$chain\]"] getNet]
+    while {[set member [next_scan_member $net link_cells]] ne "NULL"} {
+        lappend members $member
+        set net [scan_output_net $member]
+    }
+
+    # Head and tail stay: the pclk flops and the lockup latch of chain
+    # 0, the first clk_dsp flop, and the last flop, which the stitch
+    # picked to end the chain
+    set first 0
+    for {set i 0} {$i < [llength $members]} {incr i} {
+        if {[string match scan_lockup_* [[lindex $members $i] getName]]} {
+            set first [expr {$i + 1}]
+        }
+    }
+    set head [lrange $members 0 $first]
+    set middle [lrange $members [expr {$first + 1}] end-1]
+    set tail [lindex $members end]
+
+    set groups {}
+    foreach inst $middle {
+        dict lappend groups [leaf_net $inst] $inst
+    }
+    set ordered {}
+    lassign [[lindex $head end] getLocation] last_x last_y
+    dict for {leaf insts} $groups {
+        while {[llength $insts] > 0} {
+            set best 0
+            set best_distance inf
+            for {set i 0} {$i < [llength $insts]} {incr i} {
+                lassign [[lindex $insts $i] getLocation] x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$distance < $best_distance} {
+                    set best $i
+                    set best_distance $distance
+                }
+            }
+            set inst [lindex $insts $best]
+            set insts [lreplace $insts $best $best]
+            lappend ordered $inst
+            lassign [$inst getLocation] last_x last_y
+        }
+    }
+    set new_members [concat $head $ordered [list $tail]]
+    if {[llength $new_members] != [llength $members]} {
+        error "cts: chain $chain has [llength $members] members, reordered [llength $new_members]"
+    }
+
+    set links_before 0
+    set links_after 0
+    for {set i [expr {$first + 1}]} {$i < [llength $members]} {incr i} {
+        set previous [lindex $members [expr {$i - 1}]]
+        if {[$previous findITerm CLK] ne "NULL"
+            && [leaf_net $previous] ne [leaf_net [lindex $members $i]]} {
+            incr links_before
+        }
+        set previous [lindex $new_members [expr {$i - 1}]]
+        if {[$previous findITerm CLK] ne "NULL"
+            && [leaf_net $previous] ne [leaf_net [lindex $new_members $i]]} {
+            incr links_after
+        }
+    }
+    puts $order_report [format "%-6d %8d %14d %14d" $chain [llength $members] $links_before $links_after]
+
+    for {set i [expr {$first + 1}]} {$i < [llength $new_members]} {incr i} {
+        set input [scan_input_pin [lindex $new_members $i]]
+        $input disconnect
+        $input connect [scan_output_net [lindex $new_members [expr {$i - 1}]]]
+    }
+}
+
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    set kept {}
+    foreach inst $link_cells {
+        if {[lsearch -exact $kept $inst] >= 0} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {[$output getITermCount] == 1 && [llength [$output getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set changed 1
+        } else {
+            lappend kept $inst
+        }
+    }
+    set link_cells $kept
+}
+puts $order_report "link buffers and inverters removed: $removed"
+close $order_report
+
+# ----------------------------------------------------------------------
+# Macro clock lead
+# ----------------------------------------------------------------------
+
+# The memories hold their inputs for 55 ps after the clock at every
+# corner (50 ps in their one view, with the derate of the constraints),
+# against a few ps at a flip-flop, so at FF hold repair buffered about
+# one macro input in eight. Each macro branch is fed from one level higher
+# in the tree at a time, until its clock leads by what its worst input
+# at FF lacks of the hold target. Where that lead takes more than the
+# setup slack of the inputs at SS allows, less the reserve, delay buffers
+# at the macro give the excess back. The read data then leave earlier.
+proc worst_path_slack {paths} {
+    set worst inf
+    foreach path $paths {
+        set worst [expr {min($worst, [$path slack] * 1e12)}]
+    }
+    return $worst
+}
+
+update_parasitics placement
+set lead_report [open $report_dir/4_1_macro_lead.txt w]
+puts $lead_report [format "%-36s %8s %8s %8s %8s %6s %6s %8s %8s" \
+    macro hold_ff setup_ss wanted allowed levels delays lead_ff lead_ss]
+dict for {name iterms} $pins_by_macro {
+    set inputs {}
+    foreach iterm [[[block] findInst $name] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch -exact $iterms $iterm] < 0} {
+            lappend inputs [get_pins $name/[[$iterm getMTerm] getName]]
+        }
+    }
+    set hold_ff  [worst_path_slack [find_timing_paths -path_delay min -corner ff -to $inputs]]
+    set setup_ss [worst_path_slack [find_timing_paths -path_delay max -corner ss -to $inputs]]
+    set clock_pin $name/[[[lindex $iterms 0] getMTerm] getName]
+    set arrival_ff [rising_arrival $clock_pin ff clk_dsp]
+    set arrival_ss [rising_arrival $clock_pin ss clk_dsp]
+
+    # A lead at FF grows by the ratio of the insertion delays at SS
+    set wanted  [expr {$macro_hold_target - $hold_ff}]
+    set allowed [expr {($setup_ss - $macro_setup_reserve) * $arrival_ff / $arrival_ss}]
+
+    set stem [string map {. _} $name]_clock
+    set branch [[block] findInst ${stem}_branch]
+    set branch_input [$branch findITerm A]
+    set levels 0
+    set lead 0.0
+    while {$lead < min($wanted, $allowed)} {
+        set driver [[driver_of [$branch_input getNet]] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]] || [$driver getName] eq "clk_dsp_trunk_tap"} {
+            break
+        }
+        set feed [[$driver findITerm A] getNet]
+        $branch_input disconnect
+        $branch_input connect $feed
+        $branch setLocation {*}[$driver getLocation]
+        estimate_parasitics -placement
+        set lead [expr {$arrival_ff - [rising_arrival $clock_pin ff clk_dsp]}]
+        incr levels
+    }
+
+    set delays 0
+    lassign [[[block] findInst $stem] getLocation] x y
+    while {$lead > $allowed && $delays < $macro_delay_limit} {
+        incr delays
+        insert_buffer -load_pins [list $stem/A] -buffer_cell $macro_delay_buffer \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name ${stem}_delay_$delays -net_name ${stem}_delay_$delays
+        estimate_parasitics -placement
+        set lead [expr {$arrival_ff - [rising_arrival $clock_pin ff clk_dsp]}]
+    }
+    set lead_ss [expr {$arrival_ss - [rising_arrival $clock_pin ss clk_dsp]}]
+    puts $lead_report [format "%-36s %8.1f %8.1f %8.1f %8.1f %6d %6d %8.1f %8.1f" \
+        $name $hold_ff $setup_ss $wanted $allowed $levels $delays $lead $lead_ss]
+}
+close $lead_report
 
 detailed_placement
 

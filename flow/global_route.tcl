@@ -57,7 +57,7 @@ report_worst_paths $report_dir/5_1_before_repair
 
 repair_limits
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin {*}[tool_options "repair_timing -hold"]
 
 # New and resized cells are legalized and their nets routed again
 global_route -start_incremental

@@ -60,7 +60,7 @@ repair_timing -setup -setup_margin $post_cts_setup_margin
 # Hold at SS and FF
 # ----------------------------------------------------------------------
 
-repair_timing -hold -hold_margin $post_cts_hold_margin
+repair_timing -hold -hold_margin $post_cts_hold_margin {*}[tool_options "repair_timing -hold"]
 
 detailed_placement
 update_parasitics placement

@@ -146,8 +146,18 @@ set sink_cluster_diameter 30
 set clock_skew_limit      20
 
 # Macro branches, scan enable buffers of the clock gates
+set macro_branch_buffer   BUFx8_ASAP7_75t_L
 set macro_clock_buffer    BUFx12f_ASAP7_75t_L
 set gate_enable_buffer    BUFx4_ASAP7_75t_R
+
+# Macro clock lead: worst input hold at FF that it aims for (ps), well
+# above the routed hold margin, because the global route moves hold by
+# several ps; setup slack at SS that it leaves at the inputs (ps); delay
+# buffers that give back a lead beyond that
+set macro_hold_target     20
+set macro_setup_reserve   30
+set macro_delay_buffer    BUFx4_ASAP7_75t_L
+set macro_delay_limit     4
 
 # pclk delay chain, at most this many buffers, stopped within the
 # tolerance (ps) below the mean clk_dsp arrival
@@ -174,10 +184,13 @@ set shift_hold_margin     10
 # Routing
 # ----------------------------------------------------------------------
 
-# M5 keep-out on either side of a macro pin edge (um), margins (ps)
+# M5 keep-out on either side of a macro pin edge (um), margins (ps).
+# Hold repair pads no end that meets its margin, so the routed hold
+# margin is about the hold that the layout keeps. Sign-off read hold
+# 4.5 ps under the flow's figure on extracted wires when it was 8.
 set macro_pin_keepout     0.07
 set routed_setup_margin   0
-set routed_hold_margin    3
+set routed_hold_margin    12
 
 # ----------------------------------------------------------------------
 # Finishing

@@ -16,7 +16,7 @@ update_parasitics [expr {$routed ? "global_routing" : "placement"}]
 report_stage_figures $report_dir/${stage}_before_repair.txt
 report_worst_paths $report_dir/${stage}_before_repair
 
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin {*}[tool_options "repair_timing -hold"]
 
 if {$routed} {
     global_route -start_incremental
