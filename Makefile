@@ -22,6 +22,7 @@ export FLOW_THREADS   := $(THREADS)
 # ----------------------------------------------------------------------
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PDK_DIR      ?= /opt/pdk/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 
@@ -176,7 +177,7 @@ $(foreach i,$(shell seq 1 $(words $(ROUTE_STAGES))), \
   $(eval $(call stage_rules,$(word $(i),$(ROUTE_STAGES)),$(word $(i),$(ROUTE_INPUTS)))))
 
 .PHONY: $(addprefix stage-,$(ROUTE_STAGES)) cts route finish shift-timing clock-skew \
-        signoff-routed ci-route hold-buffers
+        signoff-routed ci-route hold-buffers decap-capacitance
 
 cts: $(FLOW_DIR)/4_3_shift_hold.odb
 route: $(FLOW_DIR)/5_3_detail_route.odb
@@ -216,6 +217,13 @@ vt-mix: $(FLOW_DIR)/6_final.odb
 hold-buffers: $(FLOW_DIR)/6_final.odb
 	@set -o pipefail; python3 flow/hold_buffers.py --def $(FLOW_DIR)/6_final.def \
 	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) | tee $(FLOW_DIR)/reports/hold_buffers.txt
+
+# Capacitance of the kit's decap cells, of those in the routed layout and
+# of its nets, with the typical views
+decap-capacitance: $(FLOW_DIR)/6_final.odb
+	@set -o pipefail; python3 flow/decap_capacitance.py --pdk $(PDK_DIR) --work $(BUILD)/decap \
+	  --def $(FLOW_DIR)/6_final.def --spef $(FLOW_DIR)/5_3_detail_route.spef \
+	  $(addprefix --liberty ,$(call lib_set,TT)) | tee $(FLOW_DIR)/reports/decap_capacitance.txt
 
 # Supply feed points of sign-off against the routed layout's straps
 bump-sources: $(FLOW_DIR)/6_final.odb

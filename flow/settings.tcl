@@ -192,12 +192,17 @@ set macro_pin_keepout     0.07
 set routed_setup_margin   0
 set routed_hold_margin    12
 
+# Decap cells take the free sites before the detailed route, widest
+# first, with the fillers below in the gaps that no decap cell fits
+set decap_cells           {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+                           DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------
 
-# Plain fillers only: decap cells placed after routing can break spacing
-# to the wires
+# Fillers, placed with the decap cells; the finishing stage fills any
+# gap left after them
 set filler_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                            FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
