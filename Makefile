@@ -209,7 +209,7 @@ clock-skew: $(CLOCK_DB)
 	  $(call run_pnr,flow/clock_report.tcl,$(FLOW_DIR)/logs/clock_skew.log)
 	@cat $(FLOW_DIR)/reports/clock_skew.txt
 
-# Vt mix of the routed netlist, fill and tap cells left out
+# Vt mix of the routed netlist, fill, tap and decap cells left out
 vt-mix: $(FLOW_DIR)/6_final.odb
 	@python3 flow/vt_mix.py $(FLOW_DIR)/6_final.v | tee $(FLOW_DIR)/reports/vt_mix.txt
 
