@@ -18,13 +18,13 @@ File                    Content
 tssb_slice.gds          Layout, with the 14 memory macros as their kit abstracts
 tssb_slice.lef          Abstract, pins on M4 and supply pins on M9, every used layer
                         blocked over the die
-tssb_slice.v            Routed netlist with scan chains, fill and tap cells
+tssb_slice.v            Routed netlist with scan chains, fill, tap and decap cells
 tssb_slice.spef         Parasitics of the routed signal nets
 tssb_slice_ss.lib       Timing model at SS (0.63 V, 100 C)
 tssb_slice_ff.lib       Timing model at FF
 tssb_slice_func.sdc     Constraints of the functional mode
 tssb_slice_shift.sdc    Constraints of the scan shift mode
-tssb_slice_vt_mix.txt   Cell count and Vt mix, fill and tap cells left out
+tssb_slice_vt_mix.txt   Cell count and Vt mix, fill, tap and decap cells left out
 ======================  ===============================================================
 
 Each timing model is written in a session that holds only its own corner,
@@ -58,16 +58,26 @@ drop is 1.70% of VDD on VDD and 2.03% on VSS (run ``signoff-4``), an
 estimate that rests on the SRAM power estimates of the requirements. The
 drop of the package and bumps adds to it within the 3% of each rail.
 
+Decap cells fill every free site of the slice, 33,766 cells with 80.3 pF
+(run ``hold-5``). With the logic's own capacitance they hold under half of
+what the logic needs for a droop of 5% within a cycle, if the slice alone
+carries the charge of a cycle, and none of the memories' 130 pC a cycle by
+the SRAM estimates (Specification, section 7.1). The chip's grid and
+decoupling must supply the rest, and the memories that replace the kit's
+views must bring their own decoupling.
+
 4 Clocks and timing
 ===================
 
 clk_dsp enters on the south edge and reaches its registers and macros
 after 291 ps at SS and 172 ps at FF, with 34.4 ps and 25.5 ps of skew
 (``make clock-skew`` on the layout of run ``signoff-4``). The chip's tree
-for clk_dsp must allow for this insertion delay. pclk is asynchronous to
-clk_dsp, and the only crossings are the APB handshake and the reset
-synchronizers (Interface, section 4). Both clocks take 5 ns in scan shift,
-with ``scan_en`` high.
+for clk_dsp must allow for this insertion delay. The memory macros are
+clocked ahead of the registers on purpose, by up to 107 ps at SS (run
+``hold-5``), so that their inputs meet the memories' hold time
+(Specification, section 7). pclk is asynchronous to clk_dsp, and the only
+crossings are the APB handshake and the reset synchronizers (Interface,
+section 4). Both clocks take 5 ns in scan shift, with ``scan_en`` high.
 
 5 Open items
 ============

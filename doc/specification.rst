@@ -691,7 +691,76 @@ each rail. Every power and IR figure rests on the SRAM estimates and on the
 macros' typical-only views, so it is an estimate.
 
 clk_dsp enters at the south edge and reaches 23,017 flip-flops and the 14
-macros, and pclk reaches 140. The macro clock pins hang on the register tree.
+macros, and pclk reaches 140. The macro clock pins hang on the register
+tree, each macro on a branch of its own. The memories hold their inputs for
+50 ps after the clock at every corner (55 ps with the derate of their
+typical-only view), where a flip-flop needs a few ps. Each branch is
+therefore fed from as high in the tree as the hold of the macro's inputs at
+FF needs, as far as the setup slack of those inputs at SS allows with 30 ps
+left, so the macros are clocked up to 60 ps (FF) and 107 ps (SS) ahead of
+the registers' mean arrival (run ``hold-5``). The read data gain the same
+time. Behind the tree the scan chains are reordered leaf net by leaf net,
+so that only about one link in 18 joins two leaf nets and meets their skew.
+
+7.1 Decoupling
+--------------
+
+The slice draws the charge of each cycle in a burst after the clock edge,
+which the bumps cannot deliver through the package within the cycle. The
+capacitance between VDD and VSS on the die carries it, and its droop comes
+out of the 10% between the nominal 0.7 V and the 0.63 V of the SS corner.
+The static drop takes 3% of that (section 7) and the supply's own
+tolerance is taken as 2%, which leaves 5% (35 mV) for the droop within a
+cycle. The table below derives the capacitance that this needs from the
+workload power at the typical corner in run ``signoff-4`` (153.1 mW, an
+estimate that rests on the SRAM estimates), on the assumption that the die
+carries the whole charge of a cycle.
+
+=================================  =========  ============  =========
+Item                               Macros     Logic and     Slice
+                                              clock tree
+=================================  =========  ============  =========
+Power at 0.7 V and 1.5 GHz         136.7 mW   16.4 mW       153.1 mW
+Charge a cycle, P / (V f)          130 pC     15.6 pC       146 pC
+Capacitance for 35 mV, Q / dV      3.7 nF     446 pF        4.2 nF
+=================================  =========  ============  =========
+
+The logic decouples itself in part. A net that does not switch in a cycle
+holds its capacitance between the rails through its driver. The routed
+layout of run ``hold-5`` has 77.6 pF of wire capacitance from its
+extraction and 205.5 pF of input pin capacitance from the typical Liberty
+views, 283 pF in all, of which the workload switches 22 pF a cycle (15.6 pC
+at 0.7 V). Half of the rest, 130 pF, is counted, because much of it
+couples to other signals or lies in series with a gate that switches. The
+kit's transistor models have no well junction, so the wells are given no
+capacitance.
+
+The kit's decap cells have a LEF view and no Liberty view. Their
+capacitance comes from the kit's extracted cell netlists with the typical
+BSIM-CMG model, in an AC analysis at 1 GHz and 0.7 V (``make
+decap-capacitance``). The table below gives the RVT cells, which leak
+least, at the row height of 0.27 um.
+
+===========  =========  ===============  ==========
+Cell         Width, um  Capacitance, fF  fF per um2
+===========  =========  ===============  ==========
+DECAPx1      0.216      0.56             9.6
+DECAPx2      0.324      1.13             13.0
+DECAPx4      0.540      2.19             15.0
+DECAPx6      0.756      3.25             15.9
+DECAPx10     1.188      5.36             16.7
+===========  =========  ===============  ==========
+
+Decap cells fill the free sites before the detailed route, widest first,
+and plain fillers take the gaps that no decap cell fits. Run ``hold-5``
+places 33,766 of them with 80.3 pF. With the logic's own 130 pF the slice
+holds about 210 pF, under half of the 446 pF that the logic alone needs, so
+the logic's droop within a cycle can reach about 74 mV (11% of VDD) where
+the chip's grid brings none of the charge from beyond the outline. The
+memories' 130 pC a cycle is far beyond what the slice can hold, since its
+whole free area at 16.7 fF/um2 gives about 160 pF. The memories that
+replace the kit's views must bring their own decoupling, and the chip the
+rest (Integration notes, section 3).
 
 8 Vt mix and leakage recovery
 =============================
