@@ -22,6 +22,7 @@ export FLOW_THREADS   := $(THREADS)
 # ----------------------------------------------------------------------
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PDK_DIR      ?= /opt/pdk/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 
@@ -178,7 +179,7 @@ $(foreach i,$(shell seq 1 $(words $(ROUTE_STAGES))), \
   $(eval $(call stage_rules,$(word $(i),$(ROUTE_STAGES)),$(word $(i),$(ROUTE_INPUTS)))))
 
 .PHONY: $(addprefix stage-,$(ROUTE_STAGES)) cts route finish shift-timing clock-skew \
-        signoff-routed ci-route
+        signoff-routed ci-route hold-buffers decap-capacitance
 
 cts: $(FLOW_DIR)/4_3_shift_hold.odb
 route: $(FLOW_DIR)/5_3_detail_route.odb
@@ -210,9 +211,21 @@ clock-skew: $(CLOCK_DB)
 	  $(call run_pnr,flow/clock_report.tcl,$(FLOW_DIR)/logs/clock_skew.log)
 	@cat $(FLOW_DIR)/reports/clock_skew.txt
 
-# Vt mix of the routed netlist, fill and tap cells left out
+# Vt mix of the routed netlist, fill, tap and decap cells left out
 vt-mix: $(FLOW_DIR)/6_final.odb
 	@python3 flow/vt_mix.py $(FLOW_DIR)/6_final.v | tee $(FLOW_DIR)/reports/vt_mix.txt
+
+# Hold buffers of the routed layout and the macro inputs behind them
+hold-buffers: $(FLOW_DIR)/6_final.odb
+	@set -o pipefail; python3 flow/hold_buffers.py --def $(FLOW_DIR)/6_final.def \
+	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS)) | tee $(FLOW_DIR)/reports/hold_buffers.txt
+
+# Capacitance of the kit's decap cells, of those in the routed layout and
+# of its nets, with the typical views
+decap-capacitance: $(FLOW_DIR)/6_final.odb
+	@set -o pipefail; python3 flow/decap_capacitance.py --pdk $(PDK_DIR) --work $(BUILD)/decap \
+	  --def $(FLOW_DIR)/6_final.def --spef $(FLOW_DIR)/5_3_detail_route.spef \
+	  $(addprefix --liberty ,$(call lib_set,TT)) | tee $(FLOW_DIR)/reports/decap_capacitance.txt
 
 # Supply feed points of sign-off against the routed layout's straps
 bump-sources: $(FLOW_DIR)/6_final.odb
