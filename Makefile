@@ -225,12 +225,49 @@ check-sources: $(FLOW_DIR)/6_final.odb
 GDS_CELLS       := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
-	@echo "== gds"
-	@python3 flow/gds.py --def $(FLOW_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(FLOW_DIR)/6_final.gds $(FLOW_DIR)/7_1_leakage.gds: $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds.py
+	@echo "== gds $*"
+	@python3 flow/gds.py --def $(FLOW_DIR)/$*.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) \
-	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
-	  || { tail -5 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_DIR)/logs/$*_gds.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/logs/$*_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------
+
+# LVT and SLVT cells with slack are swapped to their RVT twins in place on
+# the routed layout, so its wires and parasitics stand. Scan shift is
+# timed again afterwards, and the Vt mix and TT leakage are compared
+# with the routed netlist.
+script_7_1_leakage := flow/leakage_eco.tcl
+extra_7_1_leakage  := $(ROUTE_COMMON)
+
+$(eval $(call stage_rules,7_1_leakage,$(FLOW_DIR)/6_final.odb))
+
+TT_LIB_FILES   := $(strip $(call lib_set,TT))
+LEAKAGE_SHIFT  := $(FLOW_DIR)/reports/7_2_leakage_shift.txt
+LEAKAGE_REPORT := $(FLOW_DIR)/reports/7_1_leakage_vt.txt
+
+.PHONY: leakage-eco leakage
+
+leakage-eco: $(FLOW_DIR)/7_1_leakage.gds
+
+$(LEAKAGE_SHIFT): $(FLOW_DIR)/7_1_leakage.odb flow/leakage_shift.tcl
+	@echo "== shift timing after leakage recovery"
+	@STAGE=7_2_leakage_shift PREVIOUS=$(abspath $<) \
+	  $(call run_pnr,flow/leakage_shift.tcl,$(FLOW_DIR)/logs/7_2_leakage_shift.log)
+
+$(LEAKAGE_REPORT): $(FLOW_DIR)/7_1_leakage.odb flow/leakage_report.py
+	@python3 flow/leakage_report.py --before $(FLOW_DIR)/6_final.v --after $(FLOW_DIR)/7_1_leakage.v \
+	  $(addprefix --lib ,$(TT_LIB_FILES)) --out $@ > /dev/null || { cat $@; rm -f $@; exit 1; }
+
+leakage: $(FLOW_DIR)/7_1_leakage.gds $(LEAKAGE_SHIFT) $(LEAKAGE_REPORT)
+	@cat $(LEAKAGE_REPORT)
+	@echo
+	@grep -E "^(setup|hold|cells|from|taken)" $(FLOW_DIR)/reports/7_1_leakage.txt
+	@echo "scan shift:"
+	@grep -E "^(setup|hold) wns" $(LEAKAGE_SHIFT)
 
 ROUTED_PICTURE := $(FLOW_DIR)/routed.png
 

@@ -1,0 +1,386 @@
+# ======================================================================
+# leakage_eco.tcl    Vt swaps to RVT on the routed layout
+# ======================================================================
+
+source [file dirname [info script]]/corners.tcl
+load_corner_stage $::env(FLOW_SDC)
+update_parasitics $build_dir/5_3_detail_route.spef
+
+# ----------------------------------------------------------------------
+# Twins
+# ----------------------------------------------------------------------
+
+proc rvt_twin_name {master_name} {
+    if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $master_name -> stem]} {
+        return ${stem}R
+    }
+    return {}
+}
+
+# The Vt implant layers differ between twins by design, so their
+# shapes count by layer type and place.
+proc box_text {box} {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} {
+        set name via:[[$box getTechVia] getName]
+    } elseif {[$layer getType] in {ROUTING CUT}} {
+        set name [$layer getName]
+    } else {
+        set name [$layer getType]
+    }
+    return [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Size, site, pins with their shapes and obstructions, in a fixed order
+proc footprint {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [box_text $box]
+            }
+        }
+        lappend pins [list [$mterm getName] [$mterm getSigType] [$mterm getIoType] [lsort $shapes]]
+    }
+    set obstructions {}
+    foreach box [$master getObstructions] {
+        lappend obstructions [box_text $box]
+    }
+    return [list [$master getWidth] [$master getHeight] [[$master getSite] getName] \
+                [lsort -index 0 $pins] [lsort $obstructions]]
+}
+
+# ----------------------------------------------------------------------
+# Candidates
+# ----------------------------------------------------------------------
+
+# Logic cells only: fill, taps, ties and macros have other LEF classes.
+# Cells that drive a clock net belong to the tree and stay as built.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+        if {[sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set db [ord::get_db]
+set candidates {}
+set checked_masters {}
+set clock_cells 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+        continue
+    }
+    set twin_name [rvt_twin_name [$master getName]]
+    if {$twin_name eq ""} {
+        continue
+    }
+    if {[$inst isDoNotTouch] || [drives_clock $inst]} {
+        incr clock_cells
+        continue
+    }
+    if {![dict exists $checked_masters [$master getName]]} {
+        set twin [$db findMaster $twin_name]
+        if {$twin eq "NULL" || [llength [get_lib_cells */$twin_name]] == 0} {
+            utl::error FLW 701 "[$master getName] has no RVT twin $twin_name"
+        }
+        if {[footprint $master] ne [footprint $twin]} {
+            utl::error FLW 702 "[$master getName] and $twin_name differ in size or pin shapes"
+        }
+        dict set checked_masters [$master getName] $twin_name
+    }
+    lappend candidates [$inst getName]
+}
+puts "leakage: [llength $candidates] LVT and SLVT logic cells, [dict size $checked_masters] masters\
+      with equal RVT twins, $clock_cells clock tree cells left alone"
+
+# ----------------------------------------------------------------------
+# Starting point
+# ----------------------------------------------------------------------
+
+# Swaps may spend slack down to these floors (ps): setup at SS, hold at
+# SS and FF. The floors sit under the routed slack of the flow, which
+# reads about 8 ps below sign-off's on setup, so the last margin stays.
+# An endpoint that starts below a floor may not get worse than it starts.
+set setup_floor           10.0
+set hold_floor            5.0
+
+proc endpoint_slacks {delay floor} {
+    set slacks {}
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $floor] {
+        dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return $slacks
+}
+
+set start_setup [endpoint_slacks max $setup_floor]
+set start_hold  [endpoint_slacks min $hold_floor]
+
+proc limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                  + [sta::max_fanout_violation_count]}]
+}
+set start_limit_violations [limit_violations]
+
+# Places and orientations, compared after the swaps
+set start_places {}
+foreach inst [[block] getInsts] {
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+report_stage_figures $report_dir/7_1_leakage_before.txt
+
+# ----------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------
+
+proc instance_slack {name} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [sta::find_instance $name]] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc swap {name master_name} {
+    replace_cell [sta::find_instance $name] $master_name
+}
+
+proc pin_instance {pin} {
+    return [get_full_name [get_property $pin instance]]
+}
+
+# Endpoints that broke a floor, with the instances on their paths
+proc broken_paths {} {
+    set broken {}
+    foreach {delay floor start} [list max $::setup_floor $::start_setup min $::hold_floor $::start_hold] {
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $floor] {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {[dict exists $start $endpoint] && $slack >= [dict get $start $endpoint] - 0.01} {
+                continue
+            }
+            set names {}
+            foreach point [get_property $path points] {
+                lappend names [pin_instance [get_property $point pin]]
+            }
+            lappend broken $names
+        }
+    }
+    return $broken
+}
+
+# Instances of the pins over their slew, capacitance or fanout limit,
+# with the drivers of their nets
+proc limit_instances {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set names {}
+    foreach line [split $text \n] {
+        if {[llength $line] < 2 || [lindex $line end] ne "(VIOLATED)"} {
+            continue
+        }
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        lappend names [pin_instance $pin]
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend names [pin_instance $driver]
+        }
+    }
+    return $names
+}
+
+# Batch swaps on a broken path; failing that, batch swaps that load
+# its nets, whose input capacitance slowed it
+proc path_culprits {names batch} {
+    set culprits {}
+    foreach name $names {
+        if {[dict exists $batch $name]} {
+            lappend culprits $name
+        }
+    }
+    if {[llength $culprits] > 0} {
+        return $culprits
+    }
+    foreach name [lsort -unique $names] {
+        foreach iterm [[[block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set load_name [[$load getInst] getName]
+                if {[dict exists $batch $load_name]} {
+                    lappend culprits $load_name
+                }
+            }
+        }
+    }
+    return $culprits
+}
+
+# Swaps of the batch are taken back where a path through them broke a
+# floor or a limit grew, for a few rounds; then the whole batch.
+proc settle_batch {batch_name} {
+    upvar $batch_name batch
+    set taken_back 0
+    for {set round 0} {$round < $::leakage_settle_rounds} {incr round} {
+        set broken [broken_paths]
+        set limits_grew [expr {[limit_violations] > $::start_limit_violations}]
+        if {[llength $broken] == 0 && !$limits_grew} {
+            return $taken_back
+        }
+        set culprits {}
+        foreach names $broken {
+            foreach name [path_culprits $names $batch] {
+                dict set culprits $name 1
+            }
+        }
+        if {$limits_grew} {
+            foreach name [limit_instances] {
+                if {[dict exists $batch $name]} {
+                    dict set culprits $name 1
+                }
+            }
+        }
+        if {[dict size $culprits] == 0} {
+            break
+        }
+        foreach name [dict keys $culprits] {
+            swap $name [dict get $batch $name]
+            dict unset batch $name
+            incr taken_back
+        }
+    }
+    if {[llength [broken_paths]] == 0 && [limit_violations] <= $::start_limit_violations} {
+        return $taken_back
+    }
+    dict for {name master_name} $batch {
+        swap $name $master_name
+        incr taken_back
+    }
+    set batch {}
+    return $taken_back
+}
+
+# An SLVT cell leaks about eight times what an LVT cell does at TT, so
+# the SLVT cells take the slack first and the LVT cells what is left.
+# Cells nearer the floor than the guard (ps) are not tried. Cells on one
+# path share its slack, so a batch takes one cell of each slack value and
+# a path gives up its slack a cell at a time.
+set leakage_slack_guard   3.0
+set leakage_batch         3000
+set leakage_settle_rounds 4
+
+set swapped {}
+set taken_back 0
+set batch_count 0
+foreach flavor {SL L} {
+    set remaining {}
+    foreach name $candidates {
+        if {[string match *_$flavor [[[[block] findInst $name] getMaster] getName]]} {
+            lappend remaining $name
+        }
+    }
+    while {[llength $remaining] > 0} {
+        set ranked {}
+        foreach name $remaining {
+            set slack [instance_slack $name]
+            if {$slack >= $setup_floor + $leakage_slack_guard} {
+                lappend ranked [list $name $slack]
+            }
+        }
+        if {[llength $ranked] == 0} {
+            break
+        }
+        set ranked [lsort -real -decreasing -index 1 $ranked]
+
+        set chosen {}
+        set remaining {}
+        set slack_values {}
+        foreach row $ranked {
+            set slack_value [format %.1f [lindex $row 1]]
+            if {[llength $chosen] >= $leakage_batch || [dict exists $slack_values $slack_value]} {
+                lappend remaining [lindex $row 0]
+                continue
+            }
+            dict set slack_values $slack_value 1
+            lappend chosen $row
+        }
+
+        set batch {}
+        foreach row $chosen {
+            set name [lindex $row 0]
+            set master_name [[[[block] findInst $name] getMaster] getName]
+            dict set batch $name $master_name
+            swap $name [dict get $checked_masters $master_name]
+        }
+        set back [settle_batch batch]
+        incr taken_back $back
+        incr batch_count
+        set swapped [dict merge $swapped $batch]
+        puts [format "leakage: batch %d (%sVT), %d cells down to slack %.1f ps, %d kept, %d taken back, setup %.1f ps, hold %.1f ps" \
+                  $batch_count $flavor [llength $chosen] [lindex $chosen end 1] [dict size $batch] $back \
+                  [worst_slack -max -corner ss] [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+set moved 0
+foreach inst [[block] getInsts] {
+    set place [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    if {![dict exists $start_places [$inst getName]] || [dict get $start_places [$inst getName]] ne $place} {
+        incr moved
+    }
+}
+if {$moved > 0 || [dict size $start_places] != [llength [[block] getInsts]]} {
+    utl::error FLW 703 "$moved instances moved or the instance count changed"
+}
+if {[llength [broken_paths]] > 0 || [limit_violations] > $start_limit_violations} {
+    utl::error FLW 704 "the swaps left a path under its floor or a limit violated"
+}
+
+# Wires are untouched, so the route's parasitics still hold
+save_stage
+write_verilog $build_dir/$stage.v
+
+set by_vt [dict create L 0 SL 0]
+dict for {name master_name} $swapped {
+    regexp {_(L|SL)$} $master_name -> tag
+    dict incr by_vt $tag
+}
+report_stage_figures $report_dir/$stage.txt [list \
+    "cells swapped" [dict size $swapped] \
+    "from lvt" [dict get $by_vt L] \
+    "from slvt" [dict get $by_vt SL] \
+    "taken back" $taken_back \
+    "batches" $batch_count \
+    "candidates" [llength $candidates] \
+    "cells moved" $moved \
+    "unrouted nets" [count_unrouted_nets]]
+report_worst_paths $report_dir/$stage
+
+set listing [open $report_dir/${stage}_swaps.txt w]
+dict for {name master_name} [lsort -stride 2 -index 0 $swapped] {
+    puts $listing "$name $master_name [dict get $checked_masters $master_name]"
+}
+close $listing

@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+# ======================================================================
+# leakage_report.py    Vt mix and TT leakage before and after recovery
+# ======================================================================
+
+import argparse
+import collections
+import gzip
+import re
+import sys
+
+SLVT_LIMIT_PCT = 35.0
+RVT_FLOOR_PCT = 30.0
+
+CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL))\s+(\S+)\s*\(")
+PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
+VT_NAMES = (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT"))
+UNITS = {"1pW": 1e-12, "10pW": 1e-11, "100pW": 1e-10, "1nW": 1e-9, "1uW": 1e-6, "1mW": 1e-3}
+
+
+def fail(message):
+    sys.exit(f"leakage_report.py: {message}")
+
+
+def open_text(path):
+    return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+
+
+# Leakage of each cell in watts: the sum over its supply pins of the
+# state-free leakage_power groups, or of the mean over states where a
+# pin has none
+def read_leakage(paths):
+    leakage = {}
+    for path in paths:
+        unit = None
+        cell = None
+        depth = 0
+        cell_depth = 0
+        group = None
+        by_pin = {}
+        with open_text(path) as handle:
+            for line in handle:
+                text = line.strip()
+                match = re.match(r'leakage_power_unit\s*:\s*"?([0-9a-zA-Z]+)"?', text)
+                if match:
+                    if match.group(1) not in UNITS:
+                        fail(f"{path}: unknown leakage unit {match.group(1)}")
+                    unit = UNITS[match.group(1)]
+                match = re.match(r"cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", text)
+                if match and cell is None:
+                    cell = match.group(1)
+                    cell_depth = depth
+                    by_pin = {}
+                if cell is not None and re.match(r"leakage_power\s*\(", text):
+                    group = {"value": None, "when": False, "pin": ""}
+                    group_depth = depth
+                if group is not None:
+                    match = re.match(r"value\s*:\s*\"?([-0-9.eE+]+)", text)
+                    if match:
+                        group["value"] = float(match.group(1))
+                    if text.startswith("when"):
+                        group["when"] = True
+                    match = re.match(r"related_pg_pin\s*:\s*\"?(\w+)", text)
+                    if match:
+                        group["pin"] = match.group(1)
+                depth += text.count("{") - text.count("}")
+                if group is not None and depth <= group_depth:
+                    if group["value"] is None:
+                        fail(f"{path}: leakage group of {cell} without a value")
+                    states, free = by_pin.setdefault(group["pin"], ([], []))
+                    (states if group["when"] else free).append(group["value"])
+                    group = None
+                if cell is not None and depth <= cell_depth:
+                    if unit is None:
+                        fail(f"{path}: no leakage_power_unit before cell {cell}")
+                    total = 0.0
+                    for states, free in by_pin.values():
+                        if free:
+                            total += sum(free)
+                        elif states:
+                            total += sum(states) / len(states)
+                    if by_pin:
+                        leakage[cell] = total * unit
+                    cell = None
+        if unit is None:
+            fail(f"{path}: no leakage_power_unit")
+    return leakage
+
+
+def read_netlist(path):
+    cells = {}
+    with open(path) as handle:
+        for line in handle:
+            match = CELL.match(line)
+            if match and not PHYSICAL.match(match.group(1)):
+                cells[match.group(3)] = match.group(1)
+    if not cells:
+        fail(f"no ASAP7 logic cells in {path}")
+    return cells
+
+
+def figures(cells, leakage):
+    counts = collections.Counter()
+    leak = collections.Counter()
+    for name in cells.values():
+        tag = CELL.match(f"{name} x (").group(2)
+        if name not in leakage:
+            fail(f"{name} has no TT leakage in the Liberty files given")
+        counts[tag] += 1
+        leak[tag] += leakage[name]
+    return counts, leak
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--before", required=True, help="netlist of the routed layout")
+parser.add_argument("--after", required=True, help="netlist after recovery")
+parser.add_argument("--lib", action="append", required=True, help="TT Liberty file of the cells")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+leakage = read_leakage(args.lib)
+before = read_netlist(args.before)
+after = read_netlist(args.after)
+
+# Both netlists must hold the same instances, and a cell may change only
+# its Vt
+if set(before) != set(after):
+    fail(f"{len(set(before) ^ set(after))} instances differ between the netlists")
+swaps = collections.Counter()
+for instance, cell in before.items():
+    if after[instance] == cell:
+        continue
+    old = CELL.match(f"{cell} x (")
+    new = CELL.match(f"{after[instance]} x (")
+    if old.group(1)[: -len(old.group(2))] != new.group(1)[: -len(new.group(2))]:
+        fail(f"{instance} changed from {cell} to {after[instance]}, not a Vt twin")
+    swaps[(old.group(2), new.group(2))] += 1
+
+counts_before, leak_before = figures(before, leakage)
+counts_after, leak_after = figures(after, leakage)
+total = len(before)
+
+lines = [
+    f"Vt mix and TT leakage of {total} logic cells (fill, tap and decap cells left out)",
+    f"TT leakage: sum of each cell's state-free leakage_power in {len(args.lib)} Liberty files",
+    "",
+    f"{'vt':<6} {'cells before':>12} {'share':>7} {'cells after':>12} {'share':>7} "
+    f"{'leakage before uW':>18} {'leakage after uW':>17}",
+]
+for tag, name in VT_NAMES:
+    lines.append(
+        f"{name:<6} {counts_before[tag]:>12} {100.0 * counts_before[tag] / total:>6.1f}% "
+        f"{counts_after[tag]:>12} {100.0 * counts_after[tag] / total:>6.1f}% "
+        f"{leak_before[tag] * 1e6:>18.2f} {leak_after[tag] * 1e6:>17.2f}"
+    )
+sum_before = sum(leak_before.values())
+sum_after = sum(leak_after.values())
+lines.append(
+    f"{'total':<6} {total:>12} {100.0:>6.1f}% {total:>12} {100.0:>6.1f}% "
+    f"{sum_before * 1e6:>18.2f} {sum_after * 1e6:>17.2f}"
+)
+lines.append("")
+for (old, new), count in sorted(swaps.items()):
+    lines.append(f"swapped {dict(VT_NAMES)[old]} to {dict(VT_NAMES)[new]}: {count}")
+lines.append(f"cells swapped: {sum(swaps.values())}")
+lines.append(f"TT leakage saved: {(sum_before - sum_after) * 1e6:.2f} uW "
+             f"({100.0 * (sum_before - sum_after) / sum_before:.1f}%)")
+
+rvt_pct = 100.0 * counts_after["R"] / total
+slvt_pct = 100.0 * counts_after["SL"] / total
+verdict = []
+if rvt_pct < RVT_FLOOR_PCT:
+    verdict.append(f"RVT is {rvt_pct:.1f}% of cells after recovery, under {RVT_FLOOR_PCT}%")
+if slvt_pct > SLVT_LIMIT_PCT:
+    verdict.append(f"SLVT is {slvt_pct:.1f}% of cells after recovery, over {SLVT_LIMIT_PCT}%")
+if sum_after > sum_before:
+    verdict.append("TT leakage rose")
+if any(new != "R" for _, new in swaps):
+    verdict.append("a swap went to another Vt than RVT")
+lines.append("")
+lines.extend(f"FAIL {text}" for text in verdict)
+lines.append("leakage recovery: " + ("FAIL" if verdict else "PASS"))
+
+with open(args.out, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print("\n".join(lines))
+sys.exit(1 if verdict else 0)
