@@ -102,16 +102,16 @@ foreach inst [[block] getInsts] {
     lappend candidates [$inst getName]
 }
 puts "leakage: [llength $candidates] LVT and SLVT logic cells, [dict size $checked_masters] masters\
-      with equal RVT twins, $clock_cells clock tree cells left alone"
+      with equal RVT twins, $clock_cells clock tree or dont_touch cells left alone"
 
 # ----------------------------------------------------------------------
 # Starting point
 # ----------------------------------------------------------------------
 
 # Swaps may spend slack down to these floors (ps): setup at SS, hold at
-# SS and FF. The floors sit under the routed slack of the flow, which
-# reads about 8 ps below sign-off's on setup, so the last margin stays.
-# An endpoint that starts below a floor may not get worse than it starts.
+# SS and FF. This session reads setup 6 to 8 ps under sign-off (6.4
+# against 14.7 ps on the routed layout), so the floors keep a margin
+# there too. An endpoint that starts below a floor may not get worse.
 set setup_floor           10.0
 set hold_floor            5.0
 
@@ -280,10 +280,15 @@ proc settle_batch {batch_name} {
 }
 
 # An SLVT cell leaks about eight times what an LVT cell does at TT, so
-# the SLVT cells take the slack first and the LVT cells what is left.
-# Cells nearer the floor than the guard (ps) are not tried. Cells on one
-# path share its slack, so a batch takes one cell of each slack value and
-# a path gives up its slack a cell at a time.
+# the SLVT cells take the slack first, then once more where swaps were
+# taken back, and the LVT cells take what is left. Cells nearer the floor
+# than the guard (ps) are not tried. Cells on one path share its slack,
+# so a batch takes one cell of each slack value and a path gives up its
+# slack a cell at a time.
+#
+# Cells that the functional mode does not time stay as built: scan_en is
+# held there, so the slews of its tree and the scan chains' paths are not
+# seen in this session.
 set leakage_slack_guard   3.0
 set leakage_batch         3000
 set leakage_settle_rounds 4
@@ -291,7 +296,8 @@ set leakage_settle_rounds 4
 set swapped {}
 set taken_back 0
 set batch_count 0
-foreach flavor {SL L} {
+set untimed {}
+foreach flavor {SL SL L} {
     set remaining {}
     foreach name $candidates {
         if {[string match *_$flavor [[[[block] findInst $name] getMaster] getName]]} {
@@ -302,7 +308,9 @@ foreach flavor {SL L} {
         set ranked {}
         foreach name $remaining {
             set slack [instance_slack $name]
-            if {$slack >= $setup_floor + $leakage_slack_guard} {
+            if {$slack > 1e20} {
+                dict set untimed $name 1
+            } elseif {$slack >= $setup_floor + $leakage_slack_guard} {
                 lappend ranked [list $name $slack]
             }
         }
@@ -375,6 +383,7 @@ report_stage_figures $report_dir/$stage.txt [list \
     "taken back" $taken_back \
     "batches" $batch_count \
     "candidates" [llength $candidates] \
+    "untimed left" [dict size $untimed] \
     "cells moved" $moved \
     "unrouted nets" [count_unrouted_nets]]
 report_worst_paths $report_dir/$stage
