@@ -127,6 +127,11 @@ proc endpoint_slacks {delay floor} {
 set start_setup [endpoint_slacks max $setup_floor]
 set start_hold  [endpoint_slacks min $hold_floor]
 
+# Slews are held to the kit's 320 ps limit less the flow's repair margin,
+# since an RVT driver's slower edge spends the margin that the repair
+# left. A pin that starts over it may not be joined by another.
+set_max_transition [expr {320.0 * (1.0 - $repair_slew_margin / 100.0)}] [current_design]
+
 proc limit_violations {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                   + [sta::max_fanout_violation_count]}]
@@ -366,6 +371,10 @@ if {$moved > 0 || [dict size $start_places] != [llength [[block] getInsts]]} {
 if {[llength [broken_paths]] > 0 || [limit_violations] > $start_limit_violations} {
     utl::error FLW 704 "the swaps left a path under its floor or a limit violated"
 }
+
+# The reports take Liberty's slew limits again, which are the tighter
+# wherever Liberty sets one
+set_max_transition 1e6 [current_design]
 
 # Wires are untouched, so the route's parasitics still hold
 save_stage
