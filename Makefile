@@ -377,9 +377,18 @@ early-placed: $(FLOW_DIR)/3_2_detail_place.odb lane-design
 
 ci-layout: timing check-floorplan early-placed
 
-# The whole sign-off: the layout to GDS, the command, and the own checks
+# The whole sign-off: the layout to GDS, the command, and the own checks;
+# at one lane also the leakage recovery ECO, under its own configuration
+LEAKAGE_CONFIG := signoff/tssb_slice_leakage.toml
+
 signoff: finish check-floorplan clock-skew vt-mix check-sources netlist-checks lane-design
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS)
+	$(if $(filter 1,$(LANES)),$(MAKE) signoff-leakage)
+
+.PHONY: signoff-leakage
+
+signoff-leakage: leakage
+	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Every CI step runs, and a summary line counts them
 ci:
