@@ -144,7 +144,7 @@ foreach inst [[block] getInsts] {
     dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-report_stage_figures $report_dir/7_1_leakage_before.txt
+report_stage_figures $report_dir/${stage}_before.txt
 
 # ----------------------------------------------------------------------
 # Swaps
@@ -284,7 +284,7 @@ proc settle_batch {batch_name} {
     return $taken_back
 }
 
-# An SLVT cell leaks about eight times what an LVT cell does at TT, so
+# An SLVT cell leaks about seven times what an LVT cell does at TT, so
 # the SLVT cells take the slack first, then once more where swaps were
 # taken back, and the LVT cells take what is left. Cells nearer the floor
 # than the guard (ps) are not tried. Cells on one path share its slack,
