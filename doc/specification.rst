@@ -702,3 +702,47 @@ with slack to RVT on the same routed database, without moving a cell, until
 at least 30% of cells are RVT with setup, hold and TNS still free of
 violations. The Vt mix and the TT leakage are reported before and after from
 that one database.
+
+The ECO is the layout stage ``7_1_leakage`` on the routed database
+``6_final`` (``make leakage``). Each LVT and SLVT cell has an RVT twin of
+the same LEF size and pin shapes, so a swap moves no cell and changes no
+wire, and the route's parasitics still hold. The clock tree, the fill, tap
+and tie cells, and the cells that the functional mode does not time (the
+scan enable tree) stay as built. At TT an SLVT cell leaks 13.3 nW on
+average, an LVT cell 1.8 nW and an RVT cell 0.17 nW, so the SLVT cells are
+swapped first and the LVT cells take the slack that is left.
+
+Cells are swapped in batches, from the largest setup slack at SS down, with
+one cell of each slack value in a batch, because the cells of one path
+share its slack. After each batch the layout is timed at SS and FF. A swap
+is taken back where a path through it, or through a net that it loads,
+falls under 10 ps of setup slack at SS or 5 ps of hold slack at SS or FF.
+It is also taken back where a capacitance or fanout violation appears, or
+where one more pin's slew passes 256 ps, which is the kit's 320 ps less the
+20% margin of the flow's repair. An endpoint that starts under a floor may
+not get worse. Scan shift is timed again after the swaps. The ECO has its
+own sign-off configuration, which freezes the logic, placement, clock tree,
+pins, outline and every routing layer against the routed DEF.
+
+The table below gives the Vt mix of the 99,351 placed logic cells (fill,
+tap and decap cells left out) and their TT leakage before and after the ECO
+(run ``leakage-1``). The leakage is the sum of each cell's state-free
+leakage in the kit's TT Liberty files. The sign-off power check, which
+weighs each state by the workload, reads 175.1 uW before and 126.0 uW after
+for the same cells, and 1.805 mW for the macros in both.
+
+=================  ======================  =========================
+Figure             Before (``6_final``)    After (``7_1_leakage``)
+=================  ======================  =========================
+RVT                66.1%                   79.7%
+LVT                20.9%                   12.4%
+SLVT               13.0%                   8.0%
+TT leakage         221.1 uW                158.8 uW
+Setup slack, SS    +14.7 ps                +13.2 ps
+Hold slack, FF     +8.6 ps                 +8.6 ps
+=================  ======================  =========================
+
+The slack figures are the sign-off command's, at the worst corner of each
+check in both modes. The ECO swapped 13,513 cells (4,994 SLVT and 8,519
+LVT). The 7,916 SLVT cells left have too little slack for a swap at these
+floors.
