@@ -665,6 +665,10 @@ Step  Change                                                       Two lanes  On
 5     Each rotating butterfly of a forward transform chooses the   118,126    74,418
       operand and its sign ahead of one adder for each sum and
       difference, in place of an adder for each case
+6     Each complex multiplier forms its product from three real    109,341    70,655
+      products in place of four, on exact operand sums that the
+      twiddle table, the combiner and the update engine hold in
+      registers beside the operands
 ====  ===========================================================  =========  ========
 
 Synthesis draws its cells anew with any change of the text, by about 2%
@@ -674,6 +678,13 @@ and 732 at one lane on average. Steps 3 and 4 were judged by their own
 units in a synthesis that keeps the hierarchy, where the two interpolators
 fall from 6,114 to 5,692 cells at two lanes, and by the 64 inverters that
 the held mirror values no longer need.
+
+Step 6 keeps every sum of products exact, so rounding and saturation see the
+same values, and every multiplier keeps its three stages. Only the twiddle
+product adds the two parts of its data in its first stage. In a synthesis
+that keeps the hierarchy at two lanes, the 22 multipliers with their
+transform twiddles, combiners and update engines fall from 68,858 to 60,572
+cells.
 
 The regions follow the data flow. The upper sideband runs westward along the
 north leg and the lower sideband along the south leg. The framers, input

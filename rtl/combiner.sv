@@ -30,33 +30,47 @@ module combiner
 
   logic signed [15:0] own_re_q;
   logic signed [15:0] own_im_q;
+  logic signed [16:0] own_sum_q;
   logic signed [15:0] mirror_re_q;
-  logic signed [15:0] mirror_im_q;
+  logic signed [16:0] mirror_plus_q;
+  logic signed [16:0] mirror_minus_q;
   logic signed [15:0] other_re_q;
-  logic signed [15:0] other_im_q;
+  logic signed [16:0] other_plus_q;
+  logic signed [16:0] other_minus_q;
   logic signed [10:0] dispersion_re_q;
-  logic signed [10:0] dispersion_im_q;
+  logic signed [11:0] dispersion_plus_q;
+  logic signed [11:0] dispersion_minus_q;
   logic [1:0]         dispersion_shift_q;
   logic signed [15:0] c1_re_q;
   logic signed [15:0] c1_im_q;
+  logic signed [16:0] c1_sum_q;
   logic signed [15:0] c2_re_q;
   logic signed [15:0] c2_im_q;
+  logic signed [16:0] c2_sum_q;
   logic               other_valid_q;
 
+  // The operand sums of the three products are formed here, ahead of the
+  // multipliers, whose first stage has no time for them.
   always_ff @(posedge clk) begin
     own_re_q <= own_re;
     own_im_q <= own_im;
+    own_sum_q <= 17'(own_re) + 17'(own_im);
     mirror_re_q <= mirror_re;
-    mirror_im_q <= mirror_im;
+    mirror_plus_q <= 17'(mirror_re) + 17'(mirror_im);
+    mirror_minus_q <= 17'(mirror_re) - 17'(mirror_im);
     other_re_q <= other_re;
-    other_im_q <= other_im;
+    other_plus_q <= 17'(other_re) + 17'(other_im);
+    other_minus_q <= 17'(other_re) - 17'(other_im);
     dispersion_re_q <= dispersion_re;
-    dispersion_im_q <= dispersion_im;
+    dispersion_plus_q <= 12'(dispersion_re) + 12'(dispersion_im);
+    dispersion_minus_q <= 12'(dispersion_re) - 12'(dispersion_im);
     dispersion_shift_q <= dispersion_shift;
     c1_re_q <= c1_re;
     c1_im_q <= c1_im;
+    c1_sum_q <= 17'(c1_re) + 17'(c1_im);
     c2_re_q <= c2_re;
     c2_im_q <= c2_im;
+    c2_sum_q <= 17'(c2_re) + 17'(c2_im);
     other_valid_q <= other_valid;
   end
 
@@ -79,14 +93,16 @@ module combiner
     .SHIFT_MIN (7),
     .SHIFT_BITS(SHIFT_WIDTH)
   ) u_dispersion (
-    .clk  (clk),
-    .a_re (own_re_q),
-    .a_im (own_im_q),
-    .b_re (dispersion_re_q),
-    .b_im (dispersion_im_q),
-    .shift(~dispersion_shift_q),
-    .p_re (dispersion_product_re),
-    .p_im (dispersion_product_im)
+    .clk    (clk),
+    .a_re   (own_re_q),
+    .a_im   (own_im_q),
+    .a_sum  (own_sum_q),
+    .b_re   (dispersion_re_q),
+    .b_plus (dispersion_plus_q),
+    .b_minus(dispersion_minus_q),
+    .shift  (~dispersion_shift_q),
+    .p_re   (dispersion_product_re),
+    .p_im   (dispersion_product_im)
   );
 
   // C1 conj(X_o(mk))
@@ -97,14 +113,16 @@ module combiner
     .SHIFT_MIN (15),
     .SHIFT_BITS(0)
   ) u_image (
-    .clk  (clk),
-    .a_re (c1_re_q),
-    .a_im (c1_im_q),
-    .b_re (mirror_re_q),
-    .b_im (mirror_im_q),
-    .shift(1'b0),
-    .p_re (image_product_re),
-    .p_im (image_product_im)
+    .clk    (clk),
+    .a_re   (c1_re_q),
+    .a_im   (c1_im_q),
+    .a_sum  (c1_sum_q),
+    .b_re   (mirror_re_q),
+    .b_plus (mirror_plus_q),
+    .b_minus(mirror_minus_q),
+    .shift  (1'b0),
+    .p_re   (image_product_re),
+    .p_im   (image_product_im)
   );
 
   // C2 X_o(k)
@@ -115,14 +133,16 @@ module combiner
     .SHIFT_MIN (15),
     .SHIFT_BITS(0)
   ) u_beat (
-    .clk  (clk),
-    .a_re (c2_re_q),
-    .a_im (c2_im_q),
-    .b_re (other_re_q),
-    .b_im (other_im_q),
-    .shift(1'b0),
-    .p_re (beat_product_re),
-    .p_im (beat_product_im)
+    .clk    (clk),
+    .a_re   (c2_re_q),
+    .a_im   (c2_im_q),
+    .a_sum  (c2_sum_q),
+    .b_re   (other_re_q),
+    .b_plus (other_plus_q),
+    .b_minus(other_minus_q),
+    .shift  (1'b0),
+    .p_re   (beat_product_re),
+    .p_im   (beat_product_im)
   );
 
   // ==========================================================================

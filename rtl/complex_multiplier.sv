@@ -5,57 +5,102 @@
 module complex_multiplier
   import tssb_pkg::*;
 #(
-  parameter int A_WIDTH    = 16,
-  parameter int B_WIDTH    = 16,
-  parameter bit CONJUGATE  = 0,    // a conj(b) in place of a b
-  parameter int SHIFT_MIN  = 15,   // rounding shift with shift at zero
-  parameter int SHIFT_BITS = 0     // zero for a fixed shift
+  parameter int A_WIDTH     = 16,
+  parameter int B_WIDTH     = 16,
+  parameter int B_SUM_WIDTH = B_WIDTH + 1,
+  parameter bit CONJUGATE   = 0,    // a conj(b) in place of a b
+  parameter int SHIFT_MIN   = 15,   // rounding shift with shift at zero
+  parameter int SHIFT_BITS  = 0     // zero for a fixed shift
 ) (
   input  logic                                      clk,
   input  logic signed [A_WIDTH-1:0]                 a_re,
   input  logic signed [A_WIDTH-1:0]                 a_im,
+  input  logic signed [A_WIDTH:0]                   a_sum,     // a_re + a_im
   input  logic signed [B_WIDTH-1:0]                 b_re,
-  input  logic signed [B_WIDTH-1:0]                 b_im,
+  input  logic signed [B_SUM_WIDTH-1:0]             b_plus,    // b_re + b_im
+  input  logic signed [B_SUM_WIDTH-1:0]             b_minus,   // b_re - b_im
   input  logic [(SHIFT_BITS > 0 ? SHIFT_BITS : 1)-1:0] shift,
   output logic signed [15:0]                        p_re,
   output logic signed [15:0]                        p_im
 );
 
-  // b is cut into pieces of at most 6 bits, so that a stage holds a multiplier
-  // of 16 by 6 bits and no long carry chain. The top piece carries the sign.
+  // Three real products in place of four, with the same exact sums:
+  //   k0 = b_re a_sum,  k1 = a_re b_minus,  k2 = a_im b_plus
+  //   re = k0 - k2,  im = k0 - k1
+  // For a conj(b), b_plus and b_minus trade places.
 
-  localparam int PIECES        = (B_WIDTH + 5) / 6;
-  localparam int PIECE_WIDTH   = B_WIDTH / PIECES;
-  localparam int TOP_WIDTH     = B_WIDTH - (PIECES - 1) * PIECE_WIDTH;
-  localparam int PIECE_BITS    = TOP_WIDTH > PIECE_WIDTH ? TOP_WIDTH : PIECE_WIDTH + 1;
-  localparam int PRODUCT_WIDTH = A_WIDTH + PIECE_BITS;
-  localparam int SUM_WIDTH     = A_WIDTH + B_WIDTH + 1;
+  localparam int SUM_WIDTH   = A_WIDTH + B_WIDTH + 1;
+  localparam int PIECE_LIMIT = 6;
 
   // ==========================================================================
   // Partial products
   // ==========================================================================
 
-  logic signed [PIECE_BITS-1:0]    b_re_piece [PIECES];
-  logic signed [PIECE_BITS-1:0]    b_im_piece [PIECES];
-  logic signed [PRODUCT_WIDTH-1:0] re_re [PIECES];
-  logic signed [PRODUCT_WIDTH-1:0] im_im [PIECES];
-  logic signed [PRODUCT_WIDTH-1:0] re_im [PIECES];
-  logic signed [PRODUCT_WIDTH-1:0] im_re [PIECES];
+  // The narrower factor of each product is cut into pieces of at most 6 bits,
+  // so that a stage holds a multiplier of 17 by 7 bits at most and no long
+  // carry chain. The top piece carries the sign.
 
-  for (genvar k = 0; k < PIECES; k++) begin : g_piece
-    if (k == PIECES - 1) begin : g_top
-      assign b_re_piece[k] = $signed(b_re[B_WIDTH-1 -: TOP_WIDTH]);
-      assign b_im_piece[k] = $signed(b_im[B_WIDTH-1 -: TOP_WIDTH]);
-    end else begin : g_low
-      assign b_re_piece[k] = $signed({1'b0, b_re[k*PIECE_WIDTH +: PIECE_WIDTH]});
-      assign b_im_piece[k] = $signed({1'b0, b_im[k*PIECE_WIDTH +: PIECE_WIDTH]});
+  localparam bit CUT_A       = B_SUM_WIDTH > A_WIDTH;
+  localparam int OPERAND_MAX = A_WIDTH + 1 > B_SUM_WIDTH ? A_WIDTH + 1 : B_SUM_WIDTH;
+
+  logic signed [B_SUM_WIDTH-1:0] b_first;
+  logic signed [B_SUM_WIDTH-1:0] b_second;
+  logic signed [OPERAND_MAX-1:0] full_operand [3];
+  logic signed [OPERAND_MAX-1:0] cut_operand  [3];
+  logic signed [SUM_WIDTH-1:0]   product      [3];
+
+  assign b_first  = CONJUGATE ? b_plus : b_minus;
+  assign b_second = CONJUGATE ? b_minus : b_plus;
+
+  assign full_operand[0] = OPERAND_MAX'(a_sum);
+  assign cut_operand[0]  = OPERAND_MAX'(b_re);
+
+  if (CUT_A) begin : g_cut_a
+    assign full_operand[1] = OPERAND_MAX'(b_first);
+    assign full_operand[2] = OPERAND_MAX'(b_second);
+    assign cut_operand[1]  = OPERAND_MAX'(a_re);
+    assign cut_operand[2]  = OPERAND_MAX'(a_im);
+  end else begin : g_cut_b
+    assign full_operand[1] = OPERAND_MAX'(a_re);
+    assign full_operand[2] = OPERAND_MAX'(a_im);
+    assign cut_operand[1]  = OPERAND_MAX'(b_first);
+    assign cut_operand[2]  = OPERAND_MAX'(b_second);
+  end
+
+  for (genvar n = 0; n < 3; n++) begin : g_product
+    localparam int FULL_WIDTH    = n == 0 ? A_WIDTH + 1 : CUT_A ? B_SUM_WIDTH : A_WIDTH;
+    localparam int CUT_WIDTH     = n == 0 ? B_WIDTH : CUT_A ? A_WIDTH : B_SUM_WIDTH;
+    localparam int PIECES        = (CUT_WIDTH + PIECE_LIMIT - 1) / PIECE_LIMIT;
+    localparam int PIECE_WIDTH   = CUT_WIDTH / PIECES;
+    localparam int TOP_WIDTH     = CUT_WIDTH - (PIECES - 1) * PIECE_WIDTH;
+    localparam int PIECE_BITS    = TOP_WIDTH > PIECE_WIDTH ? TOP_WIDTH : PIECE_WIDTH + 1;
+
+    // The product of an unsigned low piece needs no extra sign bit
+    localparam int PRODUCT_WIDTH = FULL_WIDTH + (TOP_WIDTH > PIECE_WIDTH ? TOP_WIDTH : PIECE_WIDTH);
+
+    logic signed [FULL_WIDTH-1:0]    full;
+    logic signed [PIECE_BITS-1:0]    piece         [PIECES];
+    logic signed [PRODUCT_WIDTH-1:0] piece_product [PIECES];
+
+    assign full = full_operand[n][FULL_WIDTH-1:0];
+
+    for (genvar k = 0; k < PIECES; k++) begin : g_piece
+      if (k == PIECES - 1) begin : g_top
+        assign piece[k] = $signed(cut_operand[n][CUT_WIDTH-1 -: TOP_WIDTH]);
+      end else begin : g_low
+        assign piece[k] = $signed({1'b0, cut_operand[n][k*PIECE_WIDTH +: PIECE_WIDTH]});
+      end
+
+      always_ff @(posedge clk) begin
+        piece_product[k] <= full * piece[k];
+      end
     end
 
-    always_ff @(posedge clk) begin
-      re_re[k] <= a_re * b_re_piece[k];
-      im_im[k] <= a_im * b_im_piece[k];
-      re_im[k] <= a_re * b_im_piece[k];
-      im_re[k] <= a_im * b_re_piece[k];
+    always_comb begin
+      product[n] = '0;
+      for (int k = 0; k < PIECES; k++) begin
+        product[n] += SUM_WIDTH'(piece_product[k]) <<< (k * PIECE_WIDTH);
+      end
     end
   end
 
@@ -80,40 +125,15 @@ module complex_multiplier
   // Sums
   // ==========================================================================
 
-  logic signed [SUM_WIDTH-1:0] re_re_sum;
-  logic signed [SUM_WIDTH-1:0] im_im_sum;
-  logic signed [SUM_WIDTH-1:0] re_im_sum;
-  logic signed [SUM_WIDTH-1:0] im_re_sum;
   logic signed [SUM_WIDTH-1:0] round_constant;
-
-  always_comb begin
-    re_re_sum = '0;
-    im_im_sum = '0;
-    re_im_sum = '0;
-    im_re_sum = '0;
-    for (int k = 0; k < PIECES; k++) begin
-      re_re_sum += SUM_WIDTH'(re_re[k]) <<< (k * PIECE_WIDTH);
-      im_im_sum += SUM_WIDTH'(im_im[k]) <<< (k * PIECE_WIDTH);
-      re_im_sum += SUM_WIDTH'(re_im[k]) <<< (k * PIECE_WIDTH);
-      im_re_sum += SUM_WIDTH'(im_re[k]) <<< (k * PIECE_WIDTH);
-    end
-  end
-
-  assign round_constant = SUM_WIDTH'(1) <<< (SHIFT_MIN - 1 + int'(shift_products));
-
   logic signed [SUM_WIDTH-1:0] sum_re;
   logic signed [SUM_WIDTH-1:0] sum_im;
 
-  if (CONJUGATE) begin : g_conjugate
-    always_ff @(posedge clk) begin
-      sum_re <= re_re_sum + im_im_sum + round_constant;
-      sum_im <= im_re_sum - re_im_sum + round_constant;
-    end
-  end else begin : g_plain
-    always_ff @(posedge clk) begin
-      sum_re <= re_re_sum - im_im_sum + round_constant;
-      sum_im <= re_im_sum + im_re_sum + round_constant;
-    end
+  assign round_constant = SUM_WIDTH'(1) <<< (SHIFT_MIN - 1 + int'(shift_products));
+
+  always_ff @(posedge clk) begin
+    sum_re <= product[0] - product[2] + round_constant;
+    sum_im <= product[0] - product[1] + round_constant;
   end
 
   // ==========================================================================

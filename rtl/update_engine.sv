@@ -29,19 +29,27 @@ module update_engine
 
   logic signed [15:0] error_re_q;
   logic signed [15:0] error_im_q;
+  logic signed [16:0] error_sum_q;
   logic signed [15:0] mirror_re_q;
-  logic signed [15:0] mirror_im_q;
+  logic signed [16:0] mirror_plus_q;
+  logic signed [16:0] mirror_minus_q;
   logic signed [15:0] other_re_q;
-  logic signed [15:0] other_im_q;
+  logic signed [16:0] other_plus_q;
+  logic signed [16:0] other_minus_q;
   logic [3:0]         step_q;
 
+  // The operand sums are formed here, ahead of the multipliers, whose first
+  // stage has no time for them. Both products share the sum of the error.
   always_ff @(posedge clk) begin
     error_re_q <= error_re;
     error_im_q <= error_im;
+    error_sum_q <= 17'(error_re) + 17'(error_im);
     mirror_re_q <= mirror_re;
-    mirror_im_q <= mirror_im;
+    mirror_plus_q <= 17'(mirror_re) + 17'(mirror_im);
+    mirror_minus_q <= 17'(mirror_re) - 17'(mirror_im);
     other_re_q <= other_re;
-    other_im_q <= other_im;
+    other_plus_q <= 17'(other_re) + 17'(other_im);
+    other_minus_q <= 17'(other_re) - 17'(other_im);
     step_q <= step;
   end
 
@@ -90,14 +98,16 @@ module update_engine
     .SHIFT_MIN (8),
     .SHIFT_BITS(STEP_WIDTH)
   ) u_image (
-    .clk  (clk),
-    .a_re (error_re_q),
-    .a_im (error_im_q),
-    .b_re (mirror_re_q),
-    .b_im (mirror_im_q),
-    .shift(step_q),
-    .p_re (image_step_re),
-    .p_im (image_step_im)
+    .clk    (clk),
+    .a_re   (error_re_q),
+    .a_im   (error_im_q),
+    .a_sum  (error_sum_q),
+    .b_re   (mirror_re_q),
+    .b_plus (mirror_plus_q),
+    .b_minus(mirror_minus_q),
+    .shift  (step_q),
+    .p_re   (image_step_re),
+    .p_im   (image_step_im)
   );
 
   // E conj(X_o(k)) rounded by 8 + m
@@ -108,14 +118,16 @@ module update_engine
     .SHIFT_MIN (8),
     .SHIFT_BITS(STEP_WIDTH)
   ) u_beat (
-    .clk  (clk),
-    .a_re (error_re_q),
-    .a_im (error_im_q),
-    .b_re (other_re_q),
-    .b_im (other_im_q),
-    .shift(step_q),
-    .p_re (beat_step_re),
-    .p_im (beat_step_im)
+    .clk    (clk),
+    .a_re   (error_re_q),
+    .a_im   (error_im_q),
+    .a_sum  (error_sum_q),
+    .b_re   (other_re_q),
+    .b_plus (other_plus_q),
+    .b_minus(other_minus_q),
+    .shift  (step_q),
+    .p_re   (beat_step_re),
+    .p_im   (beat_step_im)
   );
 
   // ==========================================================================
