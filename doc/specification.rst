@@ -669,6 +669,8 @@ Step  Change                                                       Two lanes  On
       products in place of four, on exact operand sums that the
       twiddle table, the combiner and the update engine hold in
       registers beside the operands
+7     Alternate places of the update engine's coefficient delay    108,843    70,434
+      hold the complement
 ====  ===========================================================  =========  ========
 
 Synthesis draws its cells anew with any change of the text, by about 2%
@@ -684,7 +686,9 @@ same values, and every multiplier keeps its three stages. Only the twiddle
 product adds the two parts of its data in its first stage. In a synthesis
 that keeps the hierarchy at two lanes, the 22 multipliers with their
 transform twiddles, combiners and update engines fall from 68,858 to 60,572
-cells.
+cells. Step 7 saves less than the spread of synthesis and was judged by its
+own unit in the same synthesis, where each update engine falls by about 145
+cells, most of them inverters behind the coefficient delay.
 
 The regions follow the data flow. The upper sideband runs westward along the
 north leg and the lower sideband along the south leg. The framers, input

@@ -60,26 +60,41 @@ module update_engine
   // The old coefficients wait for the increments, input register included
   localparam int COEFFICIENT_DELAY = MULTIPLIER_LATENCY + 1;
 
+  // Alternate places hold the complement, the last place always one of them.
+  // Each place then loads straight from the inverted output of the place
+  // before, the only output of the kit's flip-flops.
+
+  localparam logic [15:0] FIRST_COMPLEMENT = {16{COEFFICIENT_DELAY % 2 == 1}};
+
   logic signed [15:0] c1_re_delay [COEFFICIENT_DELAY];
   logic signed [15:0] c1_im_delay [COEFFICIENT_DELAY];
   logic signed [15:0] c2_re_delay [COEFFICIENT_DELAY];
   logic signed [15:0] c2_im_delay [COEFFICIENT_DELAY];
+  logic signed [15:0] c1_re_old;
+  logic signed [15:0] c1_im_old;
+  logic signed [15:0] c2_re_old;
+  logic signed [15:0] c2_im_old;
 
   always_ff @(posedge clk) begin
-    c1_re_delay[0] <= c1_re;
-    c1_im_delay[0] <= c1_im;
-    c2_re_delay[0] <= c2_re;
-    c2_im_delay[0] <= c2_im;
+    c1_re_delay[0] <= FIRST_COMPLEMENT ^ c1_re;
+    c1_im_delay[0] <= FIRST_COMPLEMENT ^ c1_im;
+    c2_re_delay[0] <= FIRST_COMPLEMENT ^ c2_re;
+    c2_im_delay[0] <= FIRST_COMPLEMENT ^ c2_im;
   end
 
   for (genvar i = 1; i < COEFFICIENT_DELAY; i++) begin : g_delay
     always_ff @(posedge clk) begin
-      c1_re_delay[i] <= c1_re_delay[i-1];
-      c1_im_delay[i] <= c1_im_delay[i-1];
-      c2_re_delay[i] <= c2_re_delay[i-1];
-      c2_im_delay[i] <= c2_im_delay[i-1];
+      c1_re_delay[i] <= ~c1_re_delay[i-1];
+      c1_im_delay[i] <= ~c1_im_delay[i-1];
+      c2_re_delay[i] <= ~c2_re_delay[i-1];
+      c2_im_delay[i] <= ~c2_im_delay[i-1];
     end
   end
+
+  assign c1_re_old = ~c1_re_delay[COEFFICIENT_DELAY-1];
+  assign c1_im_old = ~c1_im_delay[COEFFICIENT_DELAY-1];
+  assign c2_re_old = ~c2_re_delay[COEFFICIENT_DELAY-1];
+  assign c2_im_old = ~c2_im_delay[COEFFICIENT_DELAY-1];
 
   // ==========================================================================
   // Increments
@@ -135,10 +150,10 @@ module update_engine
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    new_c1_re <= saturate_bin(48'(c1_re_delay[COEFFICIENT_DELAY-1]) + 48'(image_step_re));
-    new_c1_im <= saturate_bin(48'(c1_im_delay[COEFFICIENT_DELAY-1]) + 48'(image_step_im));
-    new_c2_re <= saturate_bin(48'(c2_re_delay[COEFFICIENT_DELAY-1]) + 48'(beat_step_re));
-    new_c2_im <= saturate_bin(48'(c2_im_delay[COEFFICIENT_DELAY-1]) + 48'(beat_step_im));
+    new_c1_re <= saturate_bin(48'(c1_re_old) + 48'(image_step_re));
+    new_c1_im <= saturate_bin(48'(c1_im_old) + 48'(image_step_im));
+    new_c2_re <= saturate_bin(48'(c2_re_old) + 48'(beat_step_re));
+    new_c2_im <= saturate_bin(48'(c2_im_old) + 48'(beat_step_im));
   end
 
 endmodule
