@@ -15,9 +15,9 @@ set core_margin           1.08
 set notch_spacing         0.1
 
 # The one-lane outline was fixed from the first synthesis of the whole
-# RTL (62% of the L core). The two-lane outline is not frozen: it was
-# sized the same way from the two-lane netlist (run lanes2-route-1).
-# Empty lists size an outline from the netlist again.
+# RTL (62% of the L core). The two-lane outline is sized the same way
+# from the two-lane netlist of 108,843 cells (run lanes2-synth-3) and is
+# not frozen. Empty lists size an outline from the netlist again.
 set lanes 1
 if {[info exists ::env(FLOW_LANES)]} {
     set lanes $::env(FLOW_LANES)
@@ -32,12 +32,12 @@ set core_corners {
 }
 if {$lanes == 2} {
     set die_corners {
-          0.000   0.000    291.060   0.000    291.060  90.990
-        174.636  90.990    174.636 181.980      0.000 181.980
+          0.000   0.000    276.480   0.000    276.480  86.400
+        165.888  86.400    165.888 172.800      0.000 172.800
     }
     set core_corners {
-          1.080   1.080    289.980   1.080    289.980  89.910
-        173.556  89.910    173.556 180.900      1.080 180.900
+          1.080   1.080    275.400   1.080    275.400  85.320
+        164.808  85.320    164.808 171.720      1.080 171.720
     }
 }
 

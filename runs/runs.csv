@@ -13,3 +13,6 @@ route-4,2026-12-23,401567f,detailed route,9.6,0.0,9.4,0,76,20050,100381,RTL with
 signoff-4,2026-12-23,e38ca2b,whole sign-off,14.7,0.0,8.6,0,0,16458,99309,SIGNOFF OPEN: 27 passed, goals open (128 cycles); ir 1.70% VDD 2.03% VSS at the bump pads; power 153.1 mW estimate; coverage 99.4/98.0; mutants 29/30 and 16/20; skew 34.4 ps SS 25.5 ps FF (own report); SLVT 13.0% RVT 66.1%
 lanes2-route-1,2026-12-23,7cd008b,detailed route,7.9,0.0,7.8,0,76,27034,150928,LANES = 2 on its own L outline 291.06 x 181.98 um sized for 62% of its core (start 62.1%); 137285 synthesized cells (29726 flops); flow setup +7.9 ps SS and hold +7.8 ps FF; 76 router markers at the notch pins as at one lane; 4.6 minutes from netlist to GDS at 8 threads
 lanes2-route-2,2026-12-23,23bd215,detailed route,9.3,0.0,9.1,0,0,26923,150349,LANES = 2 as lanes2-route-1 with the notch fix and clean net names: 0 router markers; flow setup +9.3 ps SS and hold +9.1 ps FF; the layout of the two-lane sign-off attempt
+lanes2-synth-1,2026-12-23,23bd215,synthesis,,,,,,23249.8,137285,LANES = 2 before the cell work: 29726 flops and 32413 INVx1; complex multipliers 47.6% of the cells (hierarchical count in the capacity record)
+lanes2-synth-2,2026-12-23,a2cdf39,synthesis,,,,,,,118126,LANES = 2 with alternate delay places held in complement and the error line on its own clock gate; 29726 flops and 19870 INVx1; one lane 74418
+lanes2-synth-3,2026-12-23,17e7023,synthesis,,,,,,20658.8,108843,LANES = 2 with complex products from three real products as well; 29036 flops; one lane 70434 cells and 24146 flops

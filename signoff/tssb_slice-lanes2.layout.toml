@@ -16,10 +16,10 @@ gds   = "build/flow_lanes2/$final.gds"
 
 # Each rail is fed at three points along every M9 strap under each of its
 # 16 um bump pads, as in the one-lane slice; written by flow/bump_sources.py
-# from the routed DEF of run lanes2-route-1.
+# from the routed DEF of run lanes2-route-3.
 [power]
 workload = "test=workload"
-# VDD: 20 bumps, 138 points
+# VDD: 18 bumps, 126 points
 sources.VDD = [
     ["M9", 11.580, 4.000],
     ["M9", 11.580, 10.000],
@@ -117,18 +117,6 @@ sources.VDD = [
     ["M9", 155.580, 54.000],
     ["M9", 155.580, 60.000],
     ["M9", 155.580, 66.000],
-    ["M9", 161.580, 104.000],
-    ["M9", 161.580, 110.000],
-    ["M9", 161.580, 116.000],
-    ["M9", 155.580, 104.000],
-    ["M9", 155.580, 110.000],
-    ["M9", 155.580, 116.000],
-    ["M9", 161.580, 154.000],
-    ["M9", 161.580, 160.000],
-    ["M9", 161.580, 166.000],
-    ["M9", 155.580, 154.000],
-    ["M9", 155.580, 160.000],
-    ["M9", 155.580, 166.000],
     ["M9", 215.580, 4.000],
     ["M9", 215.580, 10.000],
     ["M9", 215.580, 16.000],
