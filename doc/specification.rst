@@ -516,7 +516,10 @@ of its sideband is inside it, and the error transform and update engine of a
 sideband are gated in a slot whose freeze tag of that sideband is set. The
 error line of each sideband's error delay has a gate of its own, which
 passes a clock edge of a running slot only while that sideband's error
-strobe is asserted. Every gate is open during reset and in scan shift.
+strobe is asserted. A slot gate for each sideband, open while a slot
+runs, clocks that sideband's spectral store, combiner, interpolator, output
+stage and the tap and grid registers of its error delay. Every gate is open
+during reset and in scan shift.
 
 5 Memories
 ==========
