@@ -395,14 +395,17 @@ ci-layout: timing check-floorplan early-placed
 # at one lane also the leakage recovery ECO, under its own configuration
 LEAKAGE_CONFIG := signoff/tssb_slice_leakage.toml
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run
+SIGNOFF_RECORD ?=
+
 signoff: finish check-floorplan clock-skew vt-mix check-sources netlist-checks lane-design
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(if $(filter 1,$(LANES)),$(MAKE) signoff-leakage)
 
 .PHONY: signoff-leakage
 
 signoff-leakage: leakage
-	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Every CI step runs, and a summary line counts them
 ci:
