@@ -464,34 +464,41 @@ module slot_sequencer #(
     end
   endfunction
 
-  // The state before the first reset is unknown, so the rules start there
-  logic reset_seen = 1'b0;
+  // The rules start after a reset of eight clocks or more. A register's
+  // first value is unknown, and a random start can show the synchronized
+  // reset for a clock or two, so the start is marked by a pattern, which a
+  // random first value matches once in 65,536 starts.
+  localparam logic [15:0] RULES_ARMED = 16'hA5C3;
+
+  logic [7:0]  reset_history;
+  logic [15:0] rules_armed = '0;
 
   always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], reset};
     if (reset)
-      reset_seen <= 1'b1;
+      rules_armed <= (&reset_history) ? RULES_ARMED : '0;
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_gate_rules
-    closed_without_slot: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    closed_without_slot: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
       !slot_running |-> !forward_open[s] && !inverse_open[s] && !error_open[s] && !update_open[s]);
 
-    closed_when_frozen: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    closed_when_frozen: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
       stage[0].active && !stage[0].flags.tag_clear[s] |-> !error_open[s] && !update_open[s]);
 
-    fixed_in_slot: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    fixed_in_slot: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
       stage[0].active && stage[0].cycle != '0 |-> $stable(forward_open[s]) && $stable(inverse_open[s]) && $stable(error_open[s]) && $stable(update_open[s]));
 
-    forward_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    forward_with_block: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
       stage[0].active && stage[0].cycle == '0 && forward_open[s] |-> $past(block_inside(FORWARD_FIRST_AGE, FORWARD_LAST_AGE, s), LEAD + 1));
 
-    inverse_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    inverse_with_block: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
       stage[0].active && stage[0].cycle == '0 && inverse_open[s] |-> $past(block_inside(INVERSE_FIRST_AGE, INVERSE_LAST_AGE, s), LEAD + 1));
 
-    error_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    error_with_block: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
       stage[0].active && stage[0].cycle == '0 && error_open[s] |-> $past(block_inside(ERROR_FIRST_AGE, ERROR_LAST_AGE, s), LEAD + 1));
 
-    update_with_block: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    update_with_block: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
       stage[0].active && stage[0].cycle == '0 && update_open[s] |-> $past(block_inside(UPDATE_FIRST_AGE, UPDATE_LAST_AGE, s), LEAD + 1));
   end
 
