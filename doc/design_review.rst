@@ -112,4 +112,32 @@ R21    An APB write to copy A in the cycle in      Serious   The write waits one
        gives unknown coefficient bits.                       takes the old or the new half by the order    read and write of one word.
                                                              of its read (Interface 5, Specification
                                                              5.1).
+R22    The two-lane slice synthesized to 137,285   Serious   Alternate places of every delay line hold     Runs lanes2-synth-1 and lanes2-synth-3, the
+       cells, against the about 110,000 that                 the complement, so each loads from the QN     two-lane sign-off runs signoff-lanes2-a and
+       sign-off fits on this machine. Its whole              pin of the one before. The error line shifts  signoff-lanes2-c (two-lane capacity record),
+       sign-off was ended by the kernel's                    on a clock gate of its own. Complex products  and every bench run at one and two lanes.
+       out-of-memory killer twice while other                take three real products. 108,843 cells at
+       jobs ran, with the command's own process              two lanes, with ports, schedule, latency and
+       at 14.7 GB ten minutes in.                            model unchanged (Specification 7). Reviewed
+                                                             after the change against the requirements
+                                                             and the plan: no fault, and one minor gap in
+                                                             Specification 4.5 (the slot gates), fixed.
+R23    The router's own report held 76 markers, a  Minor     The floorplan removes the reserved M4         Run record of the notch pins and make ci-route
+       short and an end-of-line spacing on M4 at             obstruction. The notch's own M4 blockage      in CI (0 markers), routing check of the whole
+       each field pin. The polygon die's reserved            stands 0.1 um off the inner edge. The route   runs.
+       M4 obstruction over the notch touched the             check counts every marker and fails on a
+       end of every pin, and the DEF leaves it               wire outside the die.
+       out, so sign-off passed.
+R24    The routed slice held 5,027 hold buffers,   Minor     Scan chains are reordered by leaf net after   make hold-buffers: 538 buffers and 1 macro
+       and 209 macro inputs were driven by one:              the tree. Each macro branch is fed higher in  input on the layout of run signoff-5 (837 and
+       scan links between leaf nets (3,553                   the tree for up to 20 ps of lead at FF,       62 on run hold-5), and the slack checks of the
+       buffers), the memories' 50 ps hold time               capped by its setup slack. Hold repair pads   whole runs.
+       against macros clocked with the registers,            no end that meets its margin. 837 buffers,
+       and hold repair that padded ends which                62 macro inputs (Specification 7).
+       met.
+R25    At about 5 W/mm2 (estimate) a cycle draws   Minor     Decap cells fill the free sites before        Run hold-5 (80.3 pF of decap), and the drc,
+       146 pC, and the die placed no decap. The              detailed routing. The memories' share (3.7    lvs and routing checks of the whole runs.
+       logic alone needs 446 pF for a droop of 35            nF) cannot fit on the slice and must come
+       mV, and its quiet nets give about 130 pF.             from the chip (Specification 7.1,
+                                                             integration notes).
 =====  ==========================================  ========  ============================================  ==============================================

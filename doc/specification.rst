@@ -47,12 +47,23 @@ twice the slices.
 
 The first synthesis of the whole RTL gave 126,128 cells at two lanes and
 83,638 at one (runs ``synth-lanes2`` and ``synth-lanes1`` of the runs
-table). Two lanes placed 130,443 cells, beyond the size at which the
-sign-off command fits this machine (about 110,000 synthesized cells). The
-block is therefore built and signed off at ``LANES = 1``, which is the
-default of ``tssb_slice``. It processes one block pair every 128 cycles,
-against the 64 cycles of the requirements, and that miss stands in the
-open items. ``LANES = 2`` is built and simulated against the same model.
+table), and the sign-off command fits about 110,000 synthesized cells on the
+project's machine. The block is therefore built and signed off at
+``LANES = 1``, which is the default of ``tssb_slice``. It processes one
+block pair every 128 cycles, against the 64 cycles of the requirements, and
+that miss stands in the open items.
+
+``LANES = 2`` is built by the same scripts (``make ... LANES=2``) on an
+outline of its own and signed off as the variant ``tssb_slice-lanes2``.
+The cell work of section 7 took it from 137,285 to 108,843 synthesized
+cells. Its whole sign-off (run ``signoff-lanes2-c``) passed every check
+that it reached but two: static IR drop on VSS, 3.42% against 3% at the
+southeast input spectra macro, which stands 28 um east of the nearest VSS
+bump pad, and one bench run, in which a clock gating assertion armed on a
+random start. The assertion now arms only after a reset of eight clocks,
+and every bench run passes in the bench runner at both lane counts, but the
+two-lane sign-off has not been run again. The two-lane capacity record
+gives the attempts.
 
 2 Clocks, resets and modes
 ==========================
@@ -631,14 +642,24 @@ layer, flush with its edges. On M4, the layer of the field pins, the
 blockage stands 0.1 um off the inner vertical edge, so that the end of
 each pin on that edge keeps its end-of-line spacing.
 
-The RTL changed after the freeze only for the review items R16 to R21
-(Design review, section 2), which added the half-sample interpolator, the
-framing recovery, the freeze of a stopped stream and the held APB write, and
-for the elaboration of the error delay's tap tables. These changes took the
-synthesized netlist from 84,768 to 89,483 cells. The outline stays as
-frozen, so placement starts at 64.8% of the L core instead of 62%, which
-stands in the open items. The layout still routes without overflow and
-meets setup and hold (run ``route-4``).
+The two-lane slice has an outline of its own, sized the same way from its
+108,843 synthesized cells (run ``lanes2-synth-3``) and not frozen. Its die
+corners are (0, 0) (276.480, 0) (276.480, 86.400) (165.888, 86.400)
+(165.888, 172.800) (0, 172.800) um, with the core 1.08 um inside, an L
+core of 37,255 um2 and placement starting at 61.8%. Its bounding box of
+47,776 um2 is over the die-area goal, which holds the one-lane outline, and
+that stands in the open items for this variant.
+
+The RTL changed after the freeze for the review items R16 to R21 (Design
+review, section 2), which added the half-sample interpolator, the framing
+recovery, the freeze of a stopped stream and the held APB write, and for
+the elaboration of the error delay's tap tables. These changes took the
+synthesized netlist from 84,768 to 89,483 cells. A define (``TSSB_LANES``)
+now sets the lane count of a build that gives no parameter, so that
+sign-off can build either variant. The cell work below then took the
+one-lane slice to 70,434 cells. The outline stays as frozen, so placement
+starts at 59.3% of the L core instead of 62%, which stands in the open
+items (run ``signoff-5``).
 
 Only the two-lane slice meets the throughput of one block pair every 64
 cycles, and at 137,285 synthesized cells it was more than one sign-off run

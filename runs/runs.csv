@@ -16,3 +16,9 @@ lanes2-route-2,2026-12-23,23bd215,detailed route,9.3,0.0,9.1,0,0,26923,150349,LA
 lanes2-synth-1,2026-12-23,23bd215,synthesis,,,,,,23249.8,137285,LANES = 2 before the cell work: 29726 flops and 32413 INVx1; complex multipliers 47.6% of the cells (hierarchical count in the capacity record)
 lanes2-synth-2,2026-12-23,a2cdf39,synthesis,,,,,,,118126,LANES = 2 with alternate delay places held in complement and the error line on its own clock gate; 29726 flops and 19870 INVx1; one lane 74418
 lanes2-synth-3,2026-12-23,17e7023,synthesis,,,,,,20658.8,108843,LANES = 2 with complex products from three real products as well; 29036 flops; one lane 70434 cells and 24146 flops
+lanes2-route-3,2026-12-23,867b14d,detailed route,10.2,0.0,6.4,0,0,24067,117851,LANES = 2 after the cell work on its outline of 276.48 x 172.80 um sized for 62% (start 61.8%); 108843 synthesized cells; the layout of attempt c from a clean checkout
+signoff-lanes2-a,2026-12-23,23bd215,whole sign-off,15.0,0.0,9.2,0,,26923,150349,two-lane capacity attempt a at -j 2: 25 checks passed; ir failed VSS 4.81%; drc and mutants not ended when the kernel's out-of-memory killer ended the run at 1 h 59 min; peak of the run's tree 28.6 GB (own process 15.3 GB, routing 12.9 GB)
+signoff-lanes2-c,2026-12-23,867b14d,whole sign-off,14.4,0.0,5.4,0,,24067,117851,two-lane attempt c at -j 2 from a clean checkout: 20 checks passed; ir failed VSS 3.42%; bench failed on a clock gating assertion armed by a random start (mended in eb5cd1a); ended by hand at 69 min; peak 26.5 GB
+notch-after,2026-12-23,5077a04,detailed route,8.3,0.0,9.6,0,0,,,one lane at 4 threads with the reserved M4 obstruction of the notch removed: 0 router markers (76 before); sign-off routing placement and slack passed
+hold-5,2026-12-23,d2e713c,detailed route,4.0,0.0,9.3,0,0,19612,95355,one lane at 4 threads: scan chains by leaf net and macro clock lead; 837 hold buffers (5027 in hold-0) and 62 macro inputs behind one; 33766 decap cells 80.3 pF; sign-off drc lvs routing placement slack electrical passed (setup +11.5 ps hold +8.4 ps)
+leakage-1,2026-12-23,3a6ad72,leakage recovery ECO,13.2,0.0,8.6,0,0,,,13513 cells to RVT on the routed one-lane slice of aca253c: RVT 66.1% to 79.7% and SLVT 13.0% to 8.0%; TT leakage of the logic cells 221.1 to 158.8 uW (Liberty sum); sign-off lock frozen placement routing slack electrical power passed
