@@ -41,6 +41,44 @@ foreach bterm [[block] getBTerms] {
     }
 }
 
+# An output whose driver is neither a buffer nor an inverter and also
+# feeds other cells, such as a scan chain that ends on a delay place whose
+# inverted output loads the next place, gets a buffer of its own in front
+# of the port
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    set logic 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV)} $master]} {
+            set logic 1
+        }
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    set logic [expr {$logic && $loads > 0}]
+    if {$logic} {
+        set name [$bterm getName]
+        set stem [string map {[ _ ] {}} $name]
+        lassign [$bterm getFirstPinLocation] found x y
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] ${stem}_port]
+        set port_net [odb::dbNet_create [block] ${stem}_buffered]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffered $name
+    }
+}
+global_connect
+
 # Repair takes out buffers that gain no time, the resets' among them
 foreach name $buffered {
     foreach iterm [[[[block] findBTerm $name] getNet] getITerms] {
