@@ -297,7 +297,12 @@ $(ROUTED_PICTURE): $(FLOW_DIR)/6_final.odb flow/picture.tcl
 # Vt mix. The Liberty models come from an SDC without set_driving_cell.
 VIEW_DIR := $(BUILD)/views
 
-handoff: $(FLOW_DIR)/6_final.gds vt-mix
+# The one-lane views come from the database after leakage recovery
+VIEW_STAGE ?= $(if $(filter 1,$(LANES)),7_1_leakage,6_final)
+VIEW_MIX   := $(if $(filter 1,$(LANES)),$(LEAKAGE_REPORT),$(FLOW_DIR)/reports/vt_mix.txt)
+export VIEW_STAGE
+
+handoff: $(FLOW_DIR)/$(VIEW_STAGE).gds vt-mix $(if $(filter 1,$(LANES)),leakage)
 	@mkdir -p $(VIEW_DIR)
 	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_DIR)/tssb_slice_views.sdc
 	@VIEW=abstract VIEW_DIR=$(abspath $(VIEW_DIR)) STAGE=views \
@@ -307,10 +312,10 @@ handoff: $(FLOW_DIR)/6_final.gds vt-mix
 	    STAGE=views $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	done
-	@cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/tssb_slice.gds
-	@cp $(FLOW_DIR)/6_final.v $(VIEW_DIR)/tssb_slice.v
+	@cp $(FLOW_DIR)/$(VIEW_STAGE).gds $(VIEW_DIR)/tssb_slice.gds
+	@cp $(FLOW_DIR)/$(VIEW_STAGE).v $(VIEW_DIR)/tssb_slice.v
 	@cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
-	@cp $(FLOW_DIR)/reports/vt_mix.txt $(VIEW_DIR)/tssb_slice_vt_mix.txt
+	@cp $(VIEW_MIX) $(VIEW_DIR)/tssb_slice_vt_mix.txt
 	@ls -l $(VIEW_DIR)
 
 # Timing, routing and clock checks of sign-off on the routed DEF

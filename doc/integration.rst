@@ -10,7 +10,10 @@ Integration notes
 =======
 
 ``make handoff`` writes the views of the routed slice into ``build/views``
-from the layout that ``make finish`` builds. The table below lists them.
+from the database after leakage recovery (``make leakage``), which has the
+product Vt mix. The recovery swaps cells for their RVT twins in place, so
+the layout, pins and wires are those that ``make finish`` builds. The table
+below lists the views.
 
 ======================  ===============================================================
 File                    Content
@@ -24,7 +27,8 @@ tssb_slice_ss.lib       Timing model at SS (0.63 V, 100 C)
 tssb_slice_ff.lib       Timing model at FF
 tssb_slice_func.sdc     Constraints of the functional mode
 tssb_slice_shift.sdc    Constraints of the scan shift mode
-tssb_slice_vt_mix.txt   Cell count and Vt mix, fill, tap and decap cells left out
+tssb_slice_vt_mix.txt   Vt mix and TT leakage before and after recovery, fill, tap and
+                        decap cells left out
 ======================  ===============================================================
 
 Each timing model is written in a session that holds only its own corner,
