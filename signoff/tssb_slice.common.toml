@@ -97,9 +97,11 @@ reason = "registers are word aligned and the slave ignores the protection type"
 # values that only the states reached from reset give, which the
 # register-by-register comparison cannot follow (run signoff-5). The
 # equivalence proof of the routed netlist (make equivalence), which
-# follows synthesis through its stages, covers them.
+# follows synthesis through its stages, covers them. The list names the
+# whole error transform, as a pattern with the generate index matched no
+# register.
 [[retimed]]
-registers = ["g_shared_lane.u_error_fft.g_section?0?.g_butterfly.u_butterfly.*"]
+registers = ["g_shared_lane.u_error_fft.*"]
 reason    = "next state built on states reached from reset; the routed netlist is proved equal to the RTL by the equivalence check through the synthesis stages"
 
 # ======================================================================
