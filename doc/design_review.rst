@@ -128,7 +128,7 @@ R23    The router's own report held 76 markers, a  Minor     The floorplan remov
        M4 obstruction over the notch touched the             check counts every marker and fails on a
        end of every pin, and the DEF leaves it               wire outside the die.
        out, so sign-off passed.
-R24    The routed slice held 5,027 hold buffers,   Minor     Scan chains are reordered by leaf net after   make hold-buffers: 538 buffers and 1 macro
+R24    The routed slice held 5,027 hold buffers,   Minor     Scan chains are reordered by leaf net after   make hold-buffers: 539 buffers and 2 macro
        and 209 macro inputs were driven by one:              the tree. Each macro branch is fed higher in  input on the layout of run signoff-5 (837 and
        scan links between leaf nets (3,553                   the tree for up to 20 ps of lead at FF,       62 on run hold-5), and the slack checks of the
        buffers), the memories' 50 ps hold time               capped by its setup slack. Hold repair pads   whole runs.

@@ -58,12 +58,12 @@ The slice assumes the chip's VDD bumps at (10 + 50 i, 10 + 50 j) um and
 its VSS bumps at (35 + 50 i, 35 + 50 j) um of the slice's own origin, with
 16 um pads over its M9 straps (Specification, section 7). Placed otherwise
 on the bump grid, the drop must be checked again. The slice's own static
-drop is 1.70% of VDD on VDD and 2.03% on VSS (run ``signoff-4``), an
+drop is 1.69% of VDD on VDD and 1.70% on VSS (run ``signoff-5``), an
 estimate that rests on the SRAM power estimates of the requirements. The
 drop of the package and bumps adds to it within the 3% of each rail.
 
-Decap cells fill every free site of the slice, 33,766 cells with 80.3 pF
-(run ``hold-5``). With the logic's own capacitance they hold under half of
+Decap cells fill every free site of the slice, 33,843 cells in run
+``signoff-5`` (33,766 cells with 80.3 pF in run ``hold-5``). With the logic's own capacitance they hold under half of
 what the logic needs for a droop of 5% within a cycle, if the slice alone
 carries the charge of a cycle, and none of the memories' 130 pC a cycle by
 the SRAM estimates (Specification, section 7.1). The chip's grid and
@@ -74,8 +74,9 @@ views must bring their own decoupling.
 ===================
 
 clk_dsp enters on the south edge and reaches its registers and macros
-after 291 ps at SS and 172 ps at FF, with 34.4 ps and 25.5 ps of skew
-(``make clock-skew`` on the layout of run ``signoff-4``). The chip's tree
+after 287 ps at SS and 170 ps at FF on average, with 21.3 ps of skew
+between registers at both corners (``make clock-skew`` in run
+``signoff-5``). The chip's tree
 for clk_dsp must allow for this insertion delay. The memory macros are
 clocked ahead of the registers on purpose, by up to 107 ps at SS (run
 ``hold-5``), so that their inputs meet the memories' hold time

@@ -873,25 +873,27 @@ not get worse. Scan shift is timed again after the swaps. The ECO has its
 own sign-off configuration, which freezes the logic, placement, clock tree,
 pins, outline and every routing layer against the routed DEF.
 
-The table below gives the Vt mix of the 99,351 placed logic cells (fill,
-tap and decap cells left out) and their TT leakage before and after the ECO
-(run ``leakage-1``). The leakage is the sum of each cell's state-free
-leakage in the kit's TT Liberty files. The sign-off power check, which
-weighs each state by the workload, reads 175.1 uW before and 126.0 uW after
-for the same cells, and 1.805 mW for the macros in both.
+The table below gives the Vt mix of the 76,202 placed logic cells of the
+released layout (fill, tap and decap cells left out) and their TT leakage
+before and after the ECO (``make leakage`` in run ``leakage-2``). The
+leakage is the sum of each cell's state-free leakage in the kit's TT
+Liberty files. The first run of the ECO, on the layout before the cell
+work (run ``leakage-1``), swapped 13,513 of 99,351 cells and took the
+sign-off's own leakage figure of the logic cells from 175.1 uW to
+126.0 uW, with 1.805 mW in the macros.
 
 =================  ======================  =========================
 Figure             Before (``6_final``)    After (``7_1_leakage``)
 =================  ======================  =========================
-RVT                66.1%                   79.7%
-LVT                20.9%                   12.4%
-SLVT               13.0%                   8.0%
-TT leakage         221.1 uW                158.8 uW
-Setup slack, SS    +14.7 ps                +13.2 ps
-Hold slack, FF     +8.6 ps                 +8.6 ps
+RVT                57.2%                   71.8%
+LVT                24.3%                   16.0%
+SLVT               18.5%                   12.2%
+TT leakage         222.7 uW                165.9 uW
+Setup slack, SS    +8.5 ps                 +8.9 ps
+Hold slack, FF     +9.4 ps                 +9.4 ps
 =================  ======================  =========================
 
-The slack figures are the sign-off command's, at the worst corner of each
-check in both modes. The ECO swapped 13,513 cells (4,994 SLVT and 8,519
-LVT). The 7,916 SLVT cells left have too little slack for a swap at these
-floors.
+The slack figures are the flow's own on the route's parasitics, which read
+setup about 4 ps below sign-off (+12.7 ps in run ``signoff-5``). The ECO
+swapped 11,127 cells (4,750 SLVT and 6,377 LVT). The 9,329 SLVT cells left
+have too little slack for a swap at these floors.

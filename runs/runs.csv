@@ -22,3 +22,7 @@ signoff-lanes2-c,2026-12-23,867b14d,whole sign-off,14.4,0.0,5.4,0,,24067,117851,
 notch-after,2026-12-23,5077a04,detailed route,8.3,0.0,9.6,0,0,,,one lane at 4 threads with the reserved M4 obstruction of the notch removed: 0 router markers (76 before); sign-off routing placement and slack passed
 hold-5,2026-12-23,d2e713c,detailed route,4.0,0.0,9.3,0,0,19612,95355,one lane at 4 threads: scan chains by leaf net and macro clock lead; 837 hold buffers (5027 in hold-0) and 62 macro inputs behind one; 33766 decap cells 80.3 pF; sign-off drc lvs routing placement slack electrical passed (setup +11.5 ps hold +8.4 ps)
 leakage-1,2026-12-23,3a6ad72,leakage recovery ECO,13.2,0.0,8.6,0,0,,,13513 cells to RVT on the routed one-lane slice of aca253c: RVT 66.1% to 79.7% and SLVT 13.0% to 8.0%; TT leakage of the logic cells 221.1 to 158.8 uW (Liberty sum); sign-off lock frozen placement routing slack electrical power passed
+signoff-5,2026-12-23,94360e9,whole sign-off,12.7,0.0,8.4,0,0,14495,76202,make signoff on a clean checkout at -j 4 (46 min): SIGNOFF FAIL with 25 passed; rtl failed on 64 registers of the error transform's first butterfly (listed as retimed in c025e90); routing failed on a V6 cut spacing and an M4 spacing (listed as pending); goals open (128 cycles); ir 1.69% VDD 1.70% VSS; power 151.5 mW estimate; 539 hold buffers; own checks passed with start utilization 59.3% pending
+signoff-5b,2026-12-23,c025e90,sign-off --only lock rtl routing,,,,,,,,on the layout of signoff-5: routing open with both violations listed; rtl stopped on a retimed pattern that matched no register
+leakage-2,2026-12-23,94360e9,leakage recovery ECO,8.9,0.0,9.4,0,1,,76202,11127 cells to RVT (RVT 57.2% to 71.8% and SLVT 18.5% to 12.2%; TT leakage of the logic cells 222.7 to 165.9 uW); its sign-off ended by the out-of-memory killer after 18 checks passed (frozen slack electrical clocks among them)
+leakage-3,2026-12-23,cb1748f,leakage recovery sign-off,,,,,,,,sign-off of the ECO again at -j 6: ended by the out-of-memory killer after 6 checks passed

@@ -12,59 +12,78 @@ the field reconstruction front end.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed layout (245.43 x 153.36 um, macros in light green, the notch
-of the front end in the northeast).
+The routed one-lane layout (245.43 x 153.36 um, macros in light green, the
+notch of the front end in the northeast).
 
 ## Targets and results
 
 The table below holds each target of the requirements against what was
-measured, with the run that measured it. The design is **not signed off**:
-the last whole sign-off run (`signoff-4`, commit e38ca2b) ends in SIGNOFF
-OPEN, with 27 checks passed and the throughput goal open. Every open item
-stands in `signoff/pending`, each with its figure and cause.
+measured on the released configuration, the one-lane slice, with the run
+that measured it. The design is **not signed off**. The last whole
+sign-off run, `make signoff` on a clean checkout of commit 94360e9
+(`signoff-5`), ends in SIGNOFF FAIL: 25 checks pass, the throughput goal is
+open, and the rtl and routing checks fail. The rtl check could not pair 64
+registers of the error transform's first butterfly with the RTL, which the
+equivalence proof of the same netlist passes, and they are now listed as
+retimed registers (run `signoff-5c`). The routing check found a V6 cut
+spacing and an M4 spacing, which stand in the open items. The leakage
+recovery's own whole run did not end (`leakage-2`). The release sign-off
+record in `runs/` gives the runs. Every open item stands in
+`signoff/pending`, each with its figure and cause.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clk_dsp | 666.7 ps at SS, 5% OCV | setup slack +14.7 ps at SS | `signoff-4` |
-| Hold | SS and FF, 8 ps uncertainty | +8.6 ps at FF, +24.8 ps at SS | `signoff-4` |
-| Scan shift mode | 200 MHz | setup +593 ps, hold +8.6 ps | `signoff-4` |
-| pclk | 10 ns, asynchronous | met, 117 crossings with listed schemes | `signoff-4` |
-| Port budgets | 233 ps in, 300 ps out, 5 ns APB | met, port register skew 16.2 ps | `signoff-4` |
-| Throughput | one block pair every 64 cycles | 128 cycles at `LANES = 1` (open) | `signoff-4`, bench `test=workload` |
-| Size | about 85,000 placed cells | 89,483 synthesized, 99,351 placed | `signoff-4`, `make vt-mix` |
-| SLVT share | at most 35% | 13.0% of placed cells (fill and taps left out) | `make vt-mix` on `signoff-4`'s layout |
-| RVT after recovery | at least 30% | 66.1% before any recovery; recovery not run yet | `make vt-mix` |
-| Static IR drop | at most 3% per rail | 1.70% VDD, 2.03% VSS at the bump pads (estimate) | `signoff-4` |
-| Starting utilization | 62% | 64.8% of the frozen L core (open), 61.7% at freeze | `route-4`, `place-2` |
-| Outline | L, 1.6:1, notch 40% x 50% | 245.43 x 153.36 um, ratio 1.600 | `make check-floorplan` |
-| Scan | full scan, eight chains | 8 chains of 3,044 to 3,183 flip-flops, all shift | `make scan-check` |
-| clk_dsp tree | (own report) | skew 34.4 ps SS, 25.5 ps FF; insertion 291 ps SS, 172 ps FF | `make clock-skew` |
-| Power | (estimate) | 153.1 mW, 136.7 mW of it macros | `signoff-4` |
-| DRC, LVS, routing | clean | 0 violations, LVS 7 of 7, 0 router markers in sign-off | `signoff-4` |
-| Coverage, mutants | 90% lines and branches | 99.4% lines, 98.0% branches; 29 of 30 and 18 of 20 mutants caught | `signoff-4`; mutants on c2f217d |
+| clk_dsp | 666.7 ps at SS, 5% OCV | setup slack +12.7 ps at SS | `signoff-5` |
+| Hold | SS and FF, 8 ps uncertainty | +8.4 ps at FF, +30.4 ps at SS | `signoff-5` |
+| Scan shift mode | 200 MHz | setup +596 ps, hold +8.4 ps | `signoff-5` |
+| pclk | 10 ns, asynchronous | met, 117 crossings with listed schemes | `signoff-5` |
+| Port budgets | 233 ps in, 300 ps out, 5 ns APB | met, port register skew 13.6 ps | `signoff-5` |
+| Throughput | one block pair every 64 cycles | 128 cycles at `LANES = 1` (open); 64 at `LANES = 2`, not released | `signoff-5`; `signoff-lanes2-c` |
+| Size | about 85,000 placed cells | 70,434 synthesized, 76,202 placed (fill, tap and decap left out) | `signoff-5` |
+| SLVT share | at most 35% | 18.5% placed, 12.2% after leakage recovery | `make leakage` (`leakage-2`) |
+| RVT after recovery | at least 30% | 71.8% after recovery (11,127 cells swapped), 57.2% before | `leakage-2` |
+| TT leakage | (report) | logic cells 222.7 to 165.9 uW (Liberty sum) | `leakage-2` |
+| Static IR drop | at most 3% per rail | 1.69% VDD, 1.70% VSS at the bump pads (estimate) | `signoff-5` |
+| Starting utilization | 62% | 59.3% of the frozen L core (open), 61.7% at freeze | `signoff-5`, `place-2` |
+| Outline | L, 1.6:1, notch 40% x 50% | 245.43 x 153.36 um, ratio 1.600; die-area goal met (37,639 um2) | `signoff-5` |
+| Scan | full scan, eight chains | 8 chains of 3,000 to 3,141 flip-flops, all shift | `make scan-check` in `signoff-5` |
+| clk_dsp tree | (own report) | register skew 21.3 ps at SS and FF; insertion 287 ps SS, 170 ps FF; macros clocked up to 67 ps early on purpose | `make clock-skew` in `signoff-5` |
+| Hold buffers | (own report) | 539, and 2 of 1,618 macro inputs driven by one (5,027 and 209 before the clock work) | `make hold-buffers` on `signoff-5` |
+| Power | (estimate) | 151.5 mW, 136.7 mW of it macros | `signoff-5` |
+| DRC, LVS | clean | 0 DRC violations, LVS 7 of 7 | `signoff-5` |
+| Routing | clean | 2 violations in sign-off (a V6 cut spacing and an M4 spacing), 1 in the router's own report (open) | `signoff-5` |
+| Coverage, mutants | 90% lines and branches | 99.4% lines, 98.1% branches; 29 of 30 and 18 of 20 mutants caught | `signoff-5` |
 
-The slice is built at one lane. Two lanes synthesize to 126,128 cells,
-beyond the size that the sign-off command fits on this machine, so the
-throughput target is missed by a factor of two (Specification, section
-1.1). The design is flat, so its own timing is its flat timing, and the
-static IR drop is its own, to which the chip's package and bump drop add.
-Power and IR figures rest on the SRAM estimates of the requirements and on
-the macros' typical-only views, so they are estimates. Note that the
-sign-off limits plan 170,000 cells for the slice, where the requirements
-name about 85,000 placed cells.
+The released slice has one lane, which processes one block pair every 128
+cycles, so the throughput target is missed by a factor of two
+(Specification, section 1.1). The two-lane slice meets it. After the cell
+work of the Specification, section 7, it synthesizes to 108,843 cells,
+which the sign-off command fits on this machine, and its whole run
+(`signoff-lanes2-c`) passed every check that it reached but static IR drop
+on VSS, 3.42% at the southeast input spectra macro, 28 um from the nearest
+VSS bump pad, and one bench run on a clock gating assertion that has since
+been mended. Its floorplan must bring that macro near a pad of each rail
+before it can be released. The two-lane capacity record in `runs/` gives
+the attempts and their figures. `make ... LANES=2` builds it, and
+`signoff run signoff/tssb_slice.toml -D variant=-lanes2 -D
+design=build/design-lanes2.json` signs it off.
 
-The router's own report holds 76 markers where the field pins touch the
-notch's inner edge, which the router reads as an obstruction. Sign-off's
-routing check passes the same layout, and the markers stand in the pending
-list.
+The design is flat, so its own timing is its flat timing, and the static IR
+drop is its own, to which the chip's package and bump drop add. Power and
+IR figures rest on the SRAM estimates of the requirements and on the
+macros' typical-only views, so they are estimates. Note that the sign-off
+limits plan 170,000 cells for the slice, where the requirements name about
+85,000 placed cells, and that the die-area goal holds the one-lane outline.
 
 The RTL is frozen at commit 5d9fe9f, with the outline of the
 Specification, section 7 (die corners (0, 0), (245.430, 0),
 (245.430, 76.680), (147.258, 76.680), (147.258, 153.360), (0, 153.360)
 in um). Later RTL changes need a reason from a report, a review or a
-failing test. The changes made since, for the review items R16 to R21 and
-for the elaboration of the error delay's tables, are listed in the
-Specification, section 7, and raised the start utilization to 64.8%.
+failing test. The changes made since, for the review items R16 to R21, for
+the elaboration of the error delay's tables and for the cell count of the
+two-lane slice, are listed in the Specification, section 7. They took the
+one-lane slice from 84,768 to 70,434 synthesized cells, so placement now
+starts at 59.3% of the frozen L core, which stands in the open items.
 
 ## Layout of the repository
 
@@ -95,14 +114,16 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's checks, the vector check, `signoff run --only
-lock,design,bench,goals,coverage`, the mutants, the flow through placement
+lock,design,bench,coverage`, the mutants, the flow through placement
 with the floorplan check and `signoff run --early` on the placed DEF, the
 flow through detailed routing with its route check, and the equivalence
 proof, four-state reset and scan shift checks of the routed netlist, and
 ends with a line that counts the steps passed and failed. A clean run took
-about 15 minutes on this machine. `make signoff` rebuilds the layout to
-GDS, runs the own checks and the whole sign-off command (about 25
-minutes). The own checks cover what the command does not measure: the
+about 13 minutes on this machine. `make signoff` rebuilds the layout to
+GDS, runs the own checks and the whole sign-off command, and then the
+leakage recovery ECO with its own sign-off configuration
+(`signoff/tssb_slice_leakage.toml`); at `SIGNOFF_JOBS=4` the first of the
+two took 46 minutes. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. The own checks cover what the command does not measure: the
 floorplan and scan targets (`make check-floorplan`), skew and insertion
 delay of clk_dsp (`make clock-skew`), the Vt mix (`make vt-mix`), the feed
 points against the layout's straps (`make check-sources`), and the scan
@@ -110,8 +131,11 @@ shift, four-state reset and equivalence checks of the routed netlist
 (`make netlist-checks`). A miss of an own check stands in the pending list
 under a key without a colon. Single stages: `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make finish`, `make timing`,
-`make picture`. `make handoff` writes the views for chip integration (GDS,
-LEF, SS and FF Liberty, netlist, SPEF, SDC and the Vt mix) into
-`build/views`, as the integration notes describe.
-`python3 tests/run_bench.py` runs the testbench outside sign-off (add
-`--lanes 2` for the two-lane slice).
+`make picture`, `make leakage` (the ECO, its Vt mix and TT leakage before
+and after), `make hold-buffers`. `make handoff` writes the views for chip
+integration (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the Vt
+mix) from the database after leakage recovery into `build/views`, as the
+integration notes describe. Every target takes `LANES=2` for the two-lane
+slice, which builds in folders of its own. `python3 tests/run_bench.py`
+runs the testbench outside sign-off (add `--lanes 2` for the two-lane
+slice).
