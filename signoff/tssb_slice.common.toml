@@ -89,22 +89,6 @@ names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "registers are word aligned and the slave ignores the protection type"
 
 # ======================================================================
-# Registers built on reached states
-# ======================================================================
-
-# At one lane synthesis builds the next state of the error transform's
-# first butterfly (its first delay place and its output, 64 registers) on
-# values that only the states reached from reset give, which the
-# register-by-register comparison cannot follow (run signoff-5). The
-# equivalence proof of the routed netlist (make equivalence), which
-# follows synthesis through its stages, covers them. The list names the
-# whole error transform, as a pattern with the generate index matched no
-# register.
-[[retimed]]
-registers = ["g_shared_lane.u_error_fft.*"]
-reason    = "next state built on states reached from reset; the routed netlist is proved equal to the RTL by the equivalence check through the synthesis stages"
-
-# ======================================================================
 # Scan
 # ======================================================================
 
