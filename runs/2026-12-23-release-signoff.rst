@@ -25,7 +25,9 @@ signoff-5     94360e9  SIGNOFF FAIL in 46 minutes: 25 checks passed, the
 signoff-5b    c025e90  ``--only lock,rtl,routing`` on the same layout:
                        routing open (both violations listed), rtl stopped
                        on a retimed pattern that matched no register
-signoff-5c    cb1748f  ``--only lock,rtl`` on the same layout: @RTL@
+signoff-5c    cb1748f  ``--only lock,rtl`` on the same layout: rtl
+                       stopped, since nothing behind the retimed list
+                       changed in its random cycles
 leakage-2     94360e9  ECO in 4 minutes (11,127 cells to RVT); its sign-off
                        ended by the kernel's out-of-memory killer after 18
                        checks passed, frozen, slack, electrical and clocks
@@ -51,12 +53,19 @@ The rtl check of ``signoff-5`` failed on 64 registers::
     g_shared_lane.u_error_fft.g_section[0].g_butterfly.u_butterfly.delay_im[0][0], ...
 
 They are the first delay place and the output registers of the error
-transform's first butterfly, which at one lane synthesis builds on values
-that only the states reached from reset give. The equivalence proof of the
-same netlist passed, as did sign-off's equiv check. The error transform is
-now listed under ``[[retimed]]`` in the slice's shared configuration, as
-the sign-off command's help asks for registers that the equivalence proof
-covers.
+transform's first butterfly at one lane. The equivalence proof of the same
+netlist passed, as did sign-off's equiv check, so the netlist computes what
+the RTL does, and the comparison of single registers could not follow how
+synthesis built them. The error transform was listed under
+``[[retimed]]``, as the sign-off command's help suggests for registers that
+the equivalence proof covers, but the check then stopped::
+
+    error run: nothing behind [[retimed]] changed in the random cycles
+    (g_shared_lane.u_update_engine.error_im_q[0], ... and 46 more)
+
+since the error transform is gated in those cycles. The list was taken out
+again, and the 64 registers stand in the open items. Their cause in
+synthesis was not found in this session.
 
 The routing check failed on two violations::
 
@@ -110,5 +119,5 @@ assertions, so it survives there (mutant survivors record).
   the checks after the first 18 were not run on it. The earlier ECO run
   ``leakage-1`` passed lock, frozen, placement, routing, slack, electrical
   and power on the layout before the cell work.
-- ``signoff-5`` was not repeated after the retimed list, so its verdict
-  stands as run.
+- The rtl miss (open item), whose cause in synthesis was not found.
+- ``signoff-5`` was not repeated, so its verdict stands as run.

@@ -26,3 +26,4 @@ signoff-5,2026-12-23,94360e9,whole sign-off,12.7,0.0,8.4,0,0,14495,76202,make si
 signoff-5b,2026-12-23,c025e90,sign-off --only lock rtl routing,,,,,,,,on the layout of signoff-5: routing open with both violations listed; rtl stopped on a retimed pattern that matched no register
 leakage-2,2026-12-23,94360e9,leakage recovery ECO,8.9,0.0,9.4,0,1,,76202,11127 cells to RVT (RVT 57.2% to 71.8% and SLVT 18.5% to 12.2%; TT leakage of the logic cells 222.7 to 165.9 uW); its sign-off ended by the out-of-memory killer after 18 checks passed (frozen slack electrical clocks among them)
 leakage-3,2026-12-23,cb1748f,leakage recovery sign-off,,,,,,,,sign-off of the ECO again at -j 6: ended by the out-of-memory killer after 6 checks passed
+signoff-5c,2026-12-23,cb1748f,sign-off --only lock rtl,,,,,,,,on the layout of signoff-5 with the error transform listed as retimed: rtl stopped as nothing behind the list changed in its random cycles; the list was taken out again (2f7cb8e)
