@@ -22,6 +22,11 @@ proc port_names {pattern} {
     return [lsort -dictionary $names]
 }
 
+proc pin_y {name} {
+    set box [[[block] findBTerm $name] getBBox]
+    return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # ----------------------------------------------------------------------
 # Field inputs on the notch's inner edge
 # ----------------------------------------------------------------------
@@ -44,6 +49,23 @@ foreach name $field_pins {
         -location [list [expr {$notch_x - $pin_depth / 2.0}] $y_track] \
         -pin_size [list $pin_depth 0.024]
     set y [expr {$y - $step}]
+}
+
+# Sign-off reads the notch as one wide block flush with the die edge, so
+# a wire that ends beside it keeps the wide spacing (72 nm on M4). The
+# pin layer's blockage stands off the edge for the pins' sake, so between
+# the pins it is brought flush again, leaving each pin a gap in which its
+# own wire keeps that spacing.
+set pin_gap   0.084
+set edge_ends [list $notch_y]
+foreach pin_y [lsort -real [lmap name $field_pins {pin_y $name}]] {
+    lappend edge_ends [expr {$pin_y - $pin_gap}] [expr {$pin_y + $pin_gap}]
+}
+lappend edge_ends $height
+foreach {low high} $edge_ends {
+    if {$high > $low} {
+        create_obstruction -region [list $notch_x $low $width $high] -layer $pin_layer_horizontal
+    }
 }
 
 # ----------------------------------------------------------------------
