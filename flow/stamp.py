@@ -11,10 +11,21 @@ import hashlib
 import os
 import sys
 
+
+# A file inside the checkout counts by its path from the checkout, so
+# that a clone elsewhere finds the same stamps
+def name_of(item):
+    if os.path.isabs(item):
+        relative = os.path.relpath(item)
+        if not relative.startswith(".."):
+            return relative
+    return item
+
+
 stamp = sys.argv[1]
 digest = hashlib.sha256()
 for item in sys.argv[2:]:
-    digest.update(item.encode() + b"\0")
+    digest.update(name_of(item).encode() + b"\0")
     if "=" in item and not os.path.exists(item):
         continue
     if not os.path.isfile(item):
