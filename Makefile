@@ -238,49 +238,71 @@ check-sources: $(FLOW_DIR)/6_final.odb
 GDS_CELLS       := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_ALLOW_EMPTY := fake.*
 
-$(FLOW_DIR)/6_final.gds $(FLOW_DIR)/7_1_leakage.gds: $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds.py
-	@echo "== gds $*"
-	@python3 flow/gds.py --def $(FLOW_DIR)/$*.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+# gds_rule FOLDER STAGE
+define gds_rule
+$(1)/$(2).gds: $(1)/$(2).odb flow/gds.py
+	@echo "== gds $(2)"
+	@python3 flow/gds.py --def $(1)/$(2).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) \
-	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_DIR)/logs/$*_gds.log 2>&1 \
-	  || { tail -5 $(FLOW_DIR)/logs/$*_gds.log; exit 1; }
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ > $(1)/logs/$(2)_gds.log 2>&1 \
+	  || { tail -5 $(1)/logs/$(2)_gds.log; exit 1; }
+endef
+
+$(eval $(call gds_rule,$(FLOW_DIR),6_final))
 
 # ----------------------------------------------------------------------
-# Leakage recovery
+# Leakage recovery ECO
 # ----------------------------------------------------------------------
 
-# LVT and SLVT cells with slack are swapped to their RVT twins in place on
-# the routed layout, so its wires and parasitics stand. Scan shift is
-# timed again afterwards, and the Vt mix and TT leakage are compared
-# with the routed netlist.
-script_7_1_leakage := flow/leakage_eco.tcl
-extra_7_1_leakage  := $(ROUTE_COMMON)
+# The ECO works on the routed database in a folder of its own. LVT and
+# SLVT cells with slack take their higher-Vt twins in place, judged in the
+# functional mode (7_1) and then in scan shift (7_2), whose database is
+# the recovered layout. Wires and parasitics of the route stand.
+ECO_DIR         := $(BUILD)/eco
+ECO_FINAL       := 7_2_leakage
+ECO_REPORT      := $(ECO_DIR)/reports/7_leakage_vt.txt
+ECO_TIMING      := $(ECO_DIR)/reports/7_3_leakage_timing.txt
+TT_LIB_FILES    := $(strip $(call lib_set,TT))
+ROUTED_SPEF     := $(FLOW_DIR)/5_3_detail_route.spef
 
-$(eval $(call stage_rules,7_1_leakage,$(FLOW_DIR)/6_final.odb))
+# eco_stage STAGE SCRIPT PREVIOUS EXTRA_INPUTS
+define eco_stage
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/.stamp/$(1)
+	@echo "== $(1)"
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@start=$$$$(date +%s); \
+	STAGE=$(1) PREVIOUS=$(abspath $(3)) FLOW_BUILD=$(abspath $(ECO_DIR)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
+	ROUTED_SHIFT_REPORT=$(abspath $(SHIFT_REPORT)) $(call run_pnr,$(2),$(ECO_DIR)/logs/$(1).log); \
+	echo $$$$(( $$$$(date +%s) - start )) > $(ECO_DIR)/logs/$(1).seconds
 
-TT_LIB_FILES   := $(strip $(call lib_set,TT))
-LEAKAGE_SHIFT  := $(FLOW_DIR)/reports/7_2_leakage_shift.txt
-LEAKAGE_REPORT := $(FLOW_DIR)/reports/7_1_leakage_vt.txt
+$(ECO_DIR)/.stamp/$(1): $(3) $(4) FORCE
+	@python3 flow/stamp.py $$@ $(3) $(2) $(4) $(ROUTE_COMMON) $(COMMON_STAGE_INPUTS)
+endef
 
-.PHONY: leakage-eco leakage
+$(eval $(call eco_stage,7_1_leakage,flow/leakage_eco.tcl,$(FLOW_DIR)/6_final.odb,$(ROUTED_SPEF)))
+$(eval $(call eco_stage,7_2_leakage,flow/leakage_shift.tcl,$(ECO_DIR)/7_1_leakage.odb,$(ROUTED_SPEF) $(SHIFT_REPORT) $(FLOW_SHIFT_SDC)))
+$(eval $(call gds_rule,$(ECO_DIR),$(ECO_FINAL)))
 
-leakage-eco: $(FLOW_DIR)/7_1_leakage.gds
+$(ECO_TIMING): $(ECO_DIR)/$(ECO_FINAL).odb flow/leakage_timing.tcl
+	@echo "== functional timing after the ECO"
+	@STAGE=7_3_leakage_timing PREVIOUS=$(abspath $<) FLOW_BUILD=$(abspath $(ECO_DIR)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
+	  $(call run_pnr,flow/leakage_timing.tcl,$(ECO_DIR)/logs/7_3_leakage_timing.log)
 
-$(LEAKAGE_SHIFT): $(FLOW_DIR)/7_1_leakage.odb flow/leakage_shift.tcl
-	@echo "== shift timing after leakage recovery"
-	@STAGE=7_2_leakage_shift PREVIOUS=$(abspath $<) \
-	  $(call run_pnr,flow/leakage_shift.tcl,$(FLOW_DIR)/logs/7_2_leakage_shift.log)
+# The own Vt-mix check: shares of the requirements, a pending key on a miss
+$(ECO_REPORT): $(ECO_DIR)/$(ECO_FINAL).odb flow/leakage_report.py signoff/pending
+	@python3 flow/leakage_report.py --before $(FLOW_DIR)/6_final.v --after $(ECO_DIR)/$(ECO_FINAL).v \
+	  $(addprefix --lib ,$(TT_LIB_FILES)) --pending signoff/pending --out $@ > /dev/null || { cat $@; rm -f $@; exit 1; }
 
-$(LEAKAGE_REPORT): $(FLOW_DIR)/7_1_leakage.odb flow/leakage_report.py
-	@python3 flow/leakage_report.py --before $(FLOW_DIR)/6_final.v --after $(FLOW_DIR)/7_1_leakage.v \
-	  $(addprefix --lib ,$(TT_LIB_FILES)) --out $@ > /dev/null || { cat $@; rm -f $@; exit 1; }
+.PHONY: eco
 
-leakage: $(FLOW_DIR)/7_1_leakage.gds $(LEAKAGE_SHIFT) $(LEAKAGE_REPORT)
-	@cat $(LEAKAGE_REPORT)
+eco: $(ECO_DIR)/$(ECO_FINAL).gds $(ECO_TIMING) $(ECO_REPORT)
+	@cat $(ECO_REPORT)
 	@echo
-	@grep -E "^(setup|hold|cells|from|taken)" $(FLOW_DIR)/reports/7_1_leakage.txt
+	@grep -E "^(cells|clock|swapped|taken|spread)" $(ECO_DIR)/reports/7_1_leakage.txt
+	@echo "functional:"
+	@grep -E "^(setup|hold) wns" $(ECO_TIMING)
 	@echo "scan shift:"
-	@grep -E "^(setup|hold) wns" $(LEAKAGE_SHIFT)
+	@grep -E "^(setup|hold) wns|^clock swaps" $(ECO_DIR)/reports/7_2_leakage.txt
 
 ROUTED_PICTURE := $(FLOW_DIR)/routed.png
 
@@ -298,11 +320,11 @@ $(ROUTED_PICTURE): $(FLOW_DIR)/6_final.odb flow/picture.tcl
 VIEW_DIR := $(BUILD)/views
 
 # The one-lane views come from the database after leakage recovery
-VIEW_STAGE ?= $(if $(filter 1,$(LANES)),7_1_leakage,6_final)
-VIEW_MIX   := $(if $(filter 1,$(LANES)),$(LEAKAGE_REPORT),$(FLOW_DIR)/reports/vt_mix.txt)
-export VIEW_STAGE
+VIEW_LAYOUT := $(if $(filter 1,$(LANES)),$(ECO_DIR)/$(ECO_FINAL),$(FLOW_DIR)/6_final)
+VIEW_MIX    := $(if $(filter 1,$(LANES)),$(ECO_REPORT),$(FLOW_DIR)/reports/vt_mix.txt)
+export VIEW_DB := $(abspath $(VIEW_LAYOUT).odb)
 
-handoff: $(FLOW_DIR)/$(VIEW_STAGE).gds vt-mix $(if $(filter 1,$(LANES)),leakage)
+handoff: $(VIEW_LAYOUT).gds vt-mix $(if $(filter 1,$(LANES)),eco)
 	@mkdir -p $(VIEW_DIR)
 	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_DIR)/tssb_slice_views.sdc
 	@VIEW=abstract VIEW_DIR=$(abspath $(VIEW_DIR)) STAGE=views \
@@ -312,8 +334,8 @@ handoff: $(FLOW_DIR)/$(VIEW_STAGE).gds vt-mix $(if $(filter 1,$(LANES)),leakage)
 	    STAGE=views $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	done
-	@cp $(FLOW_DIR)/$(VIEW_STAGE).gds $(VIEW_DIR)/tssb_slice.gds
-	@cp $(FLOW_DIR)/$(VIEW_STAGE).v $(VIEW_DIR)/tssb_slice.v
+	@cp $(VIEW_LAYOUT).gds $(VIEW_DIR)/tssb_slice.gds
+	@cp $(VIEW_LAYOUT).v $(VIEW_DIR)/tssb_slice.v
 	@cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
 	@cp $(VIEW_MIX) $(VIEW_DIR)/tssb_slice_vt_mix.txt
 	@ls -l $(VIEW_DIR)
@@ -409,7 +431,7 @@ signoff: finish check-floorplan clock-skew vt-mix check-sources netlist-checks l
 
 .PHONY: signoff-leakage
 
-signoff-leakage: leakage
+signoff-leakage: eco
 	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Every CI step runs, and a summary line counts them

@@ -1,20 +1,25 @@
 # ======================================================================
-# leakage_eco.tcl    Vt swaps to RVT on the routed layout
+# leakage_eco.tcl    Vt swaps to higher Vt on the routed layout
 # ======================================================================
 
 source [file dirname [info script]]/corners.tcl
 load_corner_stage $::env(FLOW_SDC)
-update_parasitics $build_dir/5_3_detail_route.spef
+update_parasitics $::env(ROUTED_SPEF)
 
 # ----------------------------------------------------------------------
 # Twins
 # ----------------------------------------------------------------------
 
-proc rvt_twin_name {master_name} {
-    if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $master_name -> stem]} {
-        return ${stem}R
+proc vt_of {master_name} {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> tag]} {
+        return $tag
     }
     return {}
+}
+
+proc twin_name {master_name tag} {
+    regsub {_(L|R|SL)$} $master_name _$tag twin
+    return $twin
 }
 
 # The Vt implant layers differ between twins by design, so their
@@ -74,35 +79,50 @@ proc drives_clock {inst} {
 
 set db [ord::get_db]
 set candidates {}
+set clock_candidates {}
 set checked_masters {}
-set clock_cells 0
+set kept_cells 0
+
+# Every LVT and SLVT master in use must have twins of equal footprint
+proc check_twins {master} {
+    set tags [dict get {L {R} SL {L R}} [vt_of [$master getName]]]
+    foreach tag $tags {
+        set name [twin_name [$master getName] $tag]
+        set twin [[ord::get_db] findMaster $name]
+        if {$twin eq "NULL" || [llength [get_lib_cells */$name]] == 0} {
+            utl::error FLW 701 "[$master getName] has no twin $name"
+        }
+        if {[footprint $master] ne [footprint $twin]} {
+            utl::error FLW 702 "[$master getName] and $name differ in size or pin shapes"
+        }
+    }
+}
+
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
         continue
     }
-    set twin_name [rvt_twin_name [$master getName]]
-    if {$twin_name eq ""} {
+    if {[vt_of [$master getName]] ni {L SL}} {
         continue
     }
-    if {[$inst isDoNotTouch] || [drives_clock $inst]} {
-        incr clock_cells
+    if {[$inst isDoNotTouch]} {
+        incr kept_cells
         continue
     }
     if {![dict exists $checked_masters [$master getName]]} {
-        set twin [$db findMaster $twin_name]
-        if {$twin eq "NULL" || [llength [get_lib_cells */$twin_name]] == 0} {
-            utl::error FLW 701 "[$master getName] has no RVT twin $twin_name"
-        }
-        if {[footprint $master] ne [footprint $twin]} {
-            utl::error FLW 702 "[$master getName] and $twin_name differ in size or pin shapes"
-        }
-        dict set checked_masters [$master getName] $twin_name
+        check_twins $master
+        dict set checked_masters [$master getName] 1
     }
-    lappend candidates [$inst getName]
+    if {[drives_clock $inst]} {
+        lappend clock_candidates [$inst getName]
+    } else {
+        lappend candidates [$inst getName]
+    }
 }
-puts "leakage: [llength $candidates] LVT and SLVT logic cells, [dict size $checked_masters] masters\
-      with equal RVT twins, $clock_cells clock tree or dont_touch cells left alone"
+puts "leakage: [llength $candidates] LVT and SLVT logic cells and flip-flops,\
+      [llength $clock_candidates] clock tree cells, [dict size $checked_masters] masters\
+      with equal twins, $kept_cells dont_touch cells left alone"
 
 # ----------------------------------------------------------------------
 # Starting point
@@ -284,12 +304,13 @@ proc settle_batch {batch_name} {
     return $taken_back
 }
 
-# An SLVT cell leaks about seven times what an LVT cell does at TT, so
-# the SLVT cells take the slack first, then once more where swaps were
-# taken back, and the LVT cells take what is left. Cells nearer the floor
-# than the guard (ps) are not tried. Cells on one path share its slack,
-# so a batch takes one cell of each slack value and a path gives up its
-# slack a cell at a time.
+# At TT an SLVT cell leaks about seven times what an LVT cell does and
+# eighty times an RVT cell, so SLVT cells take the slack first: to RVT,
+# once more where swaps were taken back, then to LVT where RVT is too
+# slow. The LVT cells take what is left. Cells nearer the floor than the
+# guard (ps) are not tried. Cells on one path share its slack, so a batch
+# takes one cell of each slack value and a path gives up its slack a cell
+# at a time.
 #
 # Cells that the functional mode does not time stay as built: scan_en is
 # held there, so the slews of its tree and the scan chains' paths are not
@@ -302,10 +323,12 @@ set swapped {}
 set taken_back 0
 set batch_count 0
 set untimed {}
-foreach flavor {SL SL L} {
+
+proc swap_pass {from to} {
+    global candidates swapped taken_back batch_count untimed setup_floor leakage_slack_guard leakage_batch
     set remaining {}
     foreach name $candidates {
-        if {[string match *_$flavor [[[[block] findInst $name] getMaster] getName]]} {
+        if {[vt_of [[[[block] findInst $name] getMaster] getName]] eq $from} {
             lappend remaining $name
         }
     }
@@ -342,16 +365,190 @@ foreach flavor {SL SL L} {
             set name [lindex $row 0]
             set master_name [[[[block] findInst $name] getMaster] getName]
             dict set batch $name $master_name
-            swap $name [dict get $checked_masters $master_name]
+            swap $name [twin_name $master_name $to]
         }
         set back [settle_batch batch]
         incr taken_back $back
         incr batch_count
-        set swapped [dict merge $swapped $batch]
-        puts [format "leakage: batch %d (%sVT), %d cells down to slack %.1f ps, %d kept, %d taken back, setup %.1f ps, hold %.1f ps" \
-                  $batch_count $flavor [llength $chosen] [lindex $chosen end 1] [dict size $batch] $back \
+        # A cell keeps its first master in the list, also when swapped again
+        set swapped [dict merge $batch $swapped]
+        puts [format "leakage: batch %d (%sVT to %sVT), %d cells down to slack %.1f ps, %d kept, %d taken back, setup %.1f ps, hold %.1f ps" \
+                  $batch_count $from $to [llength $chosen] [lindex $chosen end 1] [dict size $batch] $back \
                   [worst_slack -max -corner ss] [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]]
     }
+}
+
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# A clock cell's swap moves the arrival of every register below it, so
+# the tree is swapped a level at a time, where all branches slow alike.
+# A level is kept only while the paths keep their floors, no limit is
+# added and the spread of register arrivals grows by at most the skew
+# allowance (ps) at SS and FF.
+set skew_allowance 2.0
+
+proc clock_depth {name} {
+    global clock_depths clock_cell_names
+    if {[dict exists $clock_depths $name]} {
+        return [dict get $clock_depths $name]
+    }
+    set depth 0
+    foreach iterm [[[block] findInst $name] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            set driver_name [[$driver getInst] getName]
+            if {[$driver isOutputSignal] && [dict exists $clock_cell_names $driver_name]} {
+                set depth [expr {max($depth, [clock_depth $driver_name] + 1)}]
+            }
+        }
+    }
+    dict set clock_depths $name $depth
+    return $depth
+}
+
+proc register_spread {corner} {
+    set values {}
+    foreach clock {clk_dsp pclk} {
+        set arrivals {}
+        foreach pin [register_clock_pins $clock] {
+            set arrival [rising_arrival $pin $corner $clock]
+            if {$arrival ne {}} {
+                lappend arrivals $arrival
+            }
+        }
+        lappend values [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    }
+    return $values
+}
+
+proc spread_grew {start} {
+    foreach corner $::timing_corners start_values [dict values $start] {
+        foreach now [register_spread $corner] before $start_values {
+            if {$now > $before + $::skew_allowance} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set clock_cell_names {}
+set clock_tree_cells {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [drives_clock $inst]} {
+        dict set clock_cell_names [$inst getName] 1
+    }
+}
+set clock_depths {}
+set levels {}
+foreach name $clock_candidates {
+    dict lappend levels [clock_depth $name] $name
+}
+
+set start_spread {}
+foreach corner $timing_corners {
+    dict set start_spread $corner [register_spread $corner]
+}
+set clock_swapped {}
+# The clock cells above both ends of a path that broke a floor are taken
+# back, for a few rounds; a level that still breaks a floor or widens
+# the spread is taken back whole.
+proc clock_ancestors {name batch} {
+    set found {}
+    set pending [list $name]
+    set seen {}
+    while {[llength $pending] > 0} {
+        set current [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [[[block] findInst $current] getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach driver [[$iterm getNet] getITerms] {
+                set driver_name [[$driver getInst] getName]
+                if {![$driver isOutputSignal] || ![dict exists $::clock_cell_names $driver_name]
+                    || [dict exists $seen $driver_name]} {
+                    continue
+                }
+                dict set seen $driver_name 1
+                lappend pending $driver_name
+                if {[dict exists $batch $driver_name]} {
+                    lappend found $driver_name
+                }
+            }
+        }
+    }
+    return $found
+}
+
+foreach depth [lsort -integer [dict keys $levels]] {
+    set batch {}
+    foreach name [dict get $levels $depth] {
+        set master_name [[[[block] findInst $name] getMaster] getName]
+        dict set batch $name $master_name
+        swap $name [twin_name $master_name R]
+    }
+    set tried [dict size $batch]
+    for {set round 0} {$round < $leakage_settle_rounds} {incr round} {
+        set broken [broken_paths]
+        if {[llength $broken] == 0} {
+            break
+        }
+        set culprits {}
+        foreach names $broken {
+            foreach end [list [lindex $names 0] [lindex $names end]] {
+                foreach name [clock_ancestors $end $batch] {
+                    dict set culprits $name 1
+                }
+            }
+        }
+        if {[dict size $culprits] == 0} {
+            break
+        }
+        foreach name [dict keys $culprits] {
+            swap $name [dict get $batch $name]
+            dict unset batch $name
+        }
+    }
+    set reasons {}
+    set broken [broken_paths]
+    if {[llength $broken] > 0} {
+        lappend reasons "[llength $broken] paths under their floors"
+    }
+    if {[limit_violations] > $start_limit_violations} {
+        lappend reasons "limits"
+    }
+    if {[spread_grew $start_spread]} {
+        lappend reasons "spread [join [lmap corner $timing_corners {join [lmap value [register_spread $corner] {format %.1f $value}] /}] { }] ps"
+    }
+    if {[llength $reasons] > 0} {
+        dict for {name master_name} $batch {
+            swap $name $master_name
+        }
+        set batch {}
+    }
+    set clock_swapped [dict merge $clock_swapped $batch]
+    puts [format "leakage: clock level %d, %d of %d cells kept%s, setup %.1f ps, hold %.1f ps" \
+              $depth [dict size $batch] $tried [expr {[llength $reasons] ? " ([join $reasons {, }])" : ""}] \
+              [worst_slack -max -corner ss] [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]]
+}
+
+# ----------------------------------------------------------------------
+# Logic cells and flip-flops
+# ----------------------------------------------------------------------
+
+foreach {from to} {SL R SL R SL L L R} {
+    swap_pass $from $to
+}
+
+set end_spread {}
+foreach corner $timing_corners {
+    dict set end_spread $corner [register_spread $corner]
 }
 
 # ----------------------------------------------------------------------
@@ -380,25 +577,34 @@ set_max_transition 1e6 [current_design]
 save_stage
 write_verilog $build_dir/$stage.v
 
-set by_vt [dict create L 0 SL 0]
-dict for {name master_name} $swapped {
-    regexp {_(L|SL)$} $master_name -> tag
-    dict incr by_vt $tag
+set by_swap {}
+dict for {name master_name} [dict merge $swapped $clock_swapped] {
+    set now [[[[block] findInst $name] getMaster] getName]
+    dict incr by_swap "[vt_of $master_name] to [vt_of $now]"
 }
-report_stage_figures $report_dir/$stage.txt [list \
-    "cells swapped" [dict size $swapped] \
-    "from lvt" [dict get $by_vt L] \
-    "from slvt" [dict get $by_vt SL] \
+set figures [list \
+    "cells swapped" [expr {[dict size $swapped] + [dict size $clock_swapped]}] \
+    "clock cells swapped" [dict size $clock_swapped] \
     "taken back" $taken_back \
     "batches" $batch_count \
-    "candidates" [llength $candidates] \
+    "candidates" [expr {[llength $candidates] + [llength $clock_candidates]}] \
     "untimed left" [dict size $untimed] \
     "cells moved" $moved \
     "unrouted nets" [count_unrouted_nets]]
+foreach key [lsort [dict keys $by_swap]] {
+    lappend figures "swapped [string map {SL SLVT L LVT R RVT} $key]" [dict get $by_swap $key]
+}
+foreach corner $timing_corners {
+    lappend figures "spread before $corner" [join [lmap value [dict get $start_spread $corner] {format %.1f $value}] /] \
+                    "spread after $corner" [join [lmap value [dict get $end_spread $corner] {format %.1f $value}] /]
+}
+report_stage_figures $report_dir/$stage.txt $figures
 report_worst_paths $report_dir/$stage
 
 set listing [open $report_dir/${stage}_swaps.txt w]
-dict for {name master_name} [lsort -stride 2 -index 0 $swapped] {
-    puts $listing "$name $master_name [dict get $checked_masters $master_name]"
+foreach {kind cells} [list logic $swapped clock $clock_swapped] {
+    dict for {name master_name} [lsort -stride 2 -index 0 $cells] {
+        puts $listing "$name $master_name [[[[block] findInst $name] getMaster] getName] $kind"
+    }
 }
 close $listing

@@ -87,6 +87,21 @@ def read_leakage(paths):
     return leakage
 
 
+# Keys of the own checks in the pending list: a row under which nothing
+# fails must go, as with the sign-off command's rows
+PENDING_KEYS = ("vt_mix_rvt_share", "vt_mix_slvt_share")
+
+
+def read_pending(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text and not text.startswith("#"):
+                keys.add(text.split()[0])
+    return keys
+
+
 def read_netlist(path):
     cells = {}
     with open(path) as handle:
@@ -99,10 +114,16 @@ def read_netlist(path):
     return cells
 
 
-def figures(cells, leakage):
+def is_flop(name):
+    return re.match(r"(DFF|SDF)", name) is not None
+
+
+def figures(cells, leakage, only=lambda name: True):
     counts = collections.Counter()
     leak = collections.Counter()
     for name in cells.values():
+        if not only(name):
+            continue
         tag = CELL.match(f"{name} x (").group(2)
         if name not in leakage:
             fail(f"{name} has no TT leakage in the Liberty files given")
@@ -115,6 +136,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True, help="netlist of the routed layout")
 parser.add_argument("--after", required=True, help="netlist after recovery")
 parser.add_argument("--lib", action="append", required=True, help="TT Liberty file of the cells")
+parser.add_argument("--pending", required=True, help="list of open items")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -138,7 +160,12 @@ for instance, cell in before.items():
 
 counts_before, leak_before = figures(before, leakage)
 counts_after, leak_after = figures(after, leakage)
+flops_before, _ = figures(before, leakage, is_flop)
+flops_after, _ = figures(after, leakage, is_flop)
 total = len(before)
+flop_total = sum(flops_before.values())
+if flop_total == 0:
+    fail(f"no flip-flops in {args.before}")
 
 lines = [
     f"Vt mix and TT leakage of {total} logic cells (fill, tap and decap cells left out)",
@@ -160,24 +187,50 @@ lines.append(
     f"{sum_before * 1e6:>18.2f} {sum_after * 1e6:>17.2f}"
 )
 lines.append("")
+lines.append(f"Flip-flops, {flop_total} cells")
+for tag, name in VT_NAMES:
+    lines.append(
+        f"{name:<6} {flops_before[tag]:>12} {100.0 * flops_before[tag] / flop_total:>6.1f}% "
+        f"{flops_after[tag]:>12} {100.0 * flops_after[tag] / flop_total:>6.1f}%"
+    )
+lines.append("")
 for (old, new), count in sorted(swaps.items()):
     lines.append(f"swapped {dict(VT_NAMES)[old]} to {dict(VT_NAMES)[new]}: {count}")
 lines.append(f"cells swapped: {sum(swaps.values())}")
 lines.append(f"TT leakage saved: {(sum_before - sum_after) * 1e6:.2f} uW "
              f"({100.0 * (sum_before - sum_after) / sum_before:.1f}%)")
 
+# A share of the requirements that is missed fails unless its key stands
+# in the pending list
+pending = read_pending(args.pending)
 rvt_pct = 100.0 * counts_after["R"] / total
 slvt_pct = 100.0 * counts_after["SL"] / total
+misses = {
+    "vt_mix_rvt_share": rvt_pct < RVT_FLOOR_PCT,
+    "vt_mix_slvt_share": slvt_pct > SLVT_LIMIT_PCT,
+}
+texts = {
+    "vt_mix_rvt_share": f"RVT is {rvt_pct:.1f}% of cells after recovery, at least {RVT_FLOOR_PCT}% required",
+    "vt_mix_slvt_share": f"SLVT is {slvt_pct:.1f}% of cells after recovery, at most {SLVT_LIMIT_PCT}% allowed",
+}
 verdict = []
-if rvt_pct < RVT_FLOOR_PCT:
-    verdict.append(f"RVT is {rvt_pct:.1f}% of cells after recovery, under {RVT_FLOOR_PCT}%")
-if slvt_pct > SLVT_LIMIT_PCT:
-    verdict.append(f"SLVT is {slvt_pct:.1f}% of cells after recovery, over {SLVT_LIMIT_PCT}%")
+notes = []
+for key in PENDING_KEYS:
+    if misses[key] and key in pending:
+        notes.append(f"OPEN {key}: {texts[key]} (pending)")
+    elif misses[key]:
+        verdict.append(f"{key}: {texts[key]}")
+    elif key in pending:
+        verdict.append(f"{key} stands in the pending list but is met: {texts[key]}")
+    else:
+        notes.append(f"PASS {key}: {texts[key]}")
 if sum_after > sum_before:
     verdict.append("TT leakage rose")
-if any(new != "R" for _, new in swaps):
-    verdict.append("a swap went to another Vt than RVT")
+rank = {"SL": 0, "L": 1, "R": 2}
+if any(rank[new] <= rank[old] for old, new in swaps):
+    verdict.append("a swap went to a lower or equal Vt")
 lines.append("")
+lines.extend(notes)
 lines.extend(f"FAIL {text}" for text in verdict)
 lines.append("leakage recovery: " + ("FAIL" if verdict else "PASS"))
 

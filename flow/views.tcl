@@ -6,7 +6,7 @@ source [file dirname [info script]]/common.tcl
 
 set view     $::env(VIEW)
 set view_dir $::env(VIEW_DIR)
-set final    $build_dir/$::env(VIEW_STAGE).odb
+set final    $::env(VIEW_DB)
 
 # ----------------------------------------------------------------------
 # Abstract and parasitics

@@ -4,8 +4,8 @@
 
 [files]
 synth = "build/synth/tssb_slice.v"
-def   = "build/flow/$final.def"
-gds   = "build/flow/$final.gds"
+def   = "$layout/$final.def"
+gds   = "$layout/$final.gds"
 
 # ======================================================================
 # Coverage

@@ -17,3 +17,4 @@ design  = "$design"
 variant = "-lanes1"
 design  = "design.json"
 final   = "6_final"
+layout  = "build/flow"
