@@ -846,54 +846,101 @@ rest (Integration notes, section 3).
 =============================
 
 Synthesis maps logic to LVT, RVT and SLVT cells, with SLVT at most 35% of
-cells. After the routed design signs off, a leakage recovery ECO swaps cells
-with slack to RVT on the same routed database, without moving a cell, until
-at least 30% of cells are RVT with setup, hold and TNS still free of
-violations. The Vt mix and the TT leakage are reported before and after from
-that one database.
+cells. The SLVT cells buy the setup margin of the slowest paths. After the
+routed slice signs off, a leakage recovery ECO spends what is left of that
+margin: cells with slack take a higher-Vt twin on the same routed database,
+until at least 30% of cells are RVT, with setup, TNS and hold still free of
+violations in both modes. The Vt mix and the TT leakage are reported before
+and after from that one database.
 
-The ECO is the layout stage ``7_1_leakage`` on the routed database
-``6_final`` (``make leakage``). Each LVT and SLVT cell has an RVT twin of
-the same LEF size and pin shapes, so a swap moves no cell and changes no
-wire, and the route's parasitics still hold. The clock tree, the fill, tap
-and tie cells, and the cells that the functional mode does not time (the
-scan enable tree) stay as built. At TT an SLVT cell leaks 13.3 nW on
-average, an LVT cell 1.8 nW and an RVT cell 0.17 nW, so the SLVT cells are
-swapped first and the LVT cells take the slack that is left.
+8.1 The ECO
+-----------
+
+The ECO (``make eco``) starts from the routed database ``6_final`` and
+works in a build folder of its own. Each LVT and SLVT cell has twins of the
+same LEF size and pin shapes in the other flavours, so a swap moves no cell
+and changes no wire, and the route's parasitics still hold. The ECO checks
+every twin's footprint before it swaps. Fill, tap, tie and dont_touch
+cells stay as built, as do the cells that the functional mode does not
+time (the scan enable tree). The ECO changes no RTL and no test, so it
+needs no patch.
+
+The ECO has three steps. The first (``7_1_leakage``) swaps cells and
+judges them in the functional mode, with setup at SS and hold at SS and
+FF. The second (``7_2_leakage``) times scan shift on the result, with the
+same floors, and is the recovered database. The third times the
+functional mode again and reports it. The ECO has its own sign-off
+configuration, which freezes ports, logic, placement, clock tree, pins,
+outline and every routing layer against the routed DEF.
+
+8.2 Order of the swaps
+----------------------
+
+The table below gives the mean TT leakage of a logic cell of each flavour
+in the routed slice (run ``leakage-4``, the Liberty sum of section 8.4).
+
+======  =================
+Vt      Mean TT leakage
+======  =================
+SLVT    12.1 nW
+LVT     1.75 nW
+RVT     0.21 nW
+======  =================
+
+An SLVT to RVT swap saves about 12 nW, an SLVT to LVT swap 10 nW and an
+LVT to RVT swap 1.5 nW, so the swaps run in that order. SLVT cells first
+try RVT, twice, since the slack of a path that gave back a swap can serve
+another of its cells. Those that RVT makes too slow then try LVT, which
+saves most of the same leakage for less delay. The LVT cells, flip-flops
+among them, take what is left.
 
 Cells are swapped in batches, from the largest setup slack at SS down, with
 one cell of each slack value in a batch, because the cells of one path
 share its slack. After each batch the layout is timed at SS and FF. A swap
 is taken back where a path through it, or through a net that it loads,
-falls under 10 ps of setup slack at SS or 5 ps of hold slack at SS or FF.
-It is also taken back where a capacitance or fanout violation appears, or
-where one more pin's slew passes 256 ps, which is the kit's 320 ps less the
-20% margin of the flow's repair. An endpoint that starts under a floor may
-not get worse. Scan shift is timed again after the swaps. The ECO has its
-own sign-off configuration, which freezes the logic, placement, clock tree,
-pins, outline and every routing layer against the routed DEF.
+falls under a floor, or where a limit violation appears. The clock tree is
+tried first, while every path still has its slack (section 8.4).
 
-The table below gives the Vt mix of the 76,202 placed logic cells of the
-released layout (fill, tap and decap cells left out) and their TT leakage
-before and after the ECO (``make leakage`` in run ``leakage-2``). The
-leakage is the sum of each cell's state-free leakage in the kit's TT
-Liberty files. The first run of the ECO, on the layout before the cell
-work (run ``leakage-1``), swapped 13,513 of 99,351 cells and took the
-sign-off's own leakage figure of the logic cells from 175.1 uW to
-126.0 uW, with 1.805 mW in the macros.
+8.3 Margins
+-----------
 
-=================  ======================  =========================
-Figure             Before (``6_final``)    After (``7_1_leakage``)
-=================  ======================  =========================
-RVT                57.2%                   71.8%
-LVT                24.3%                   16.0%
-SLVT               18.5%                   12.2%
-TT leakage         222.7 uW                165.9 uW
-Setup slack, SS    +8.5 ps                 +8.9 ps
-Hold slack, FF     +9.4 ps                 +9.4 ps
-=================  ======================  =========================
+The floors below keep margin between the ECO's own timing, on the route's
+parasitics, and sign-off, which extracts the layout again.
 
-The slack figures are the flow's own on the route's parasitics, which read
-setup about 4 ps below sign-off (+12.7 ps in run ``signoff-5``). The ECO
-swapped 11,127 cells (4,750 SLVT and 6,377 LVT). The 9,329 SLVT cells left
-have too little slack for a swap at these floors.
+=======================  ========  ===============================================
+Margin                   Value     Basis
+=======================  ========  ===============================================
+Setup floor, SS          10 ps     The ECO reads the worst setup 4 to 8 ps under
+                                   sign-off (runs ``signoff-5`` and ``route-1``),
+                                   but the difference is not the same at every
+                                   endpoint. 10 ps is 1.5% of the period.
+Hold floor, SS and FF    5 ps      The ECO reads hold at FF up to 1.4 ps above
+                                   sign-off (9.0 against 7.6 ps in run
+                                   ``route-1``), so 5 ps keeps more than 3 ps at
+                                   sign-off.
+Endpoints under a floor  0.01 ps   An endpoint that starts under a floor may not
+                                   lose more than this.
+Guard                    3 ps      A cell within this of the setup floor is not
+                                   tried, since it could give only that much.
+Slew                     256 ps    The kit's 320 ps less the 20% margin of the
+                                   flow's repair, which a slower driver would
+                                   otherwise spend.
+Register spread          +2 ps     The spread of register clock arrivals at SS and
+                                   FF, a quarter of the hold uncertainty.
+=======================  ========  ===============================================
+
+8.4 Clock tree and scan shift
+-----------------------------
+
+A clock cell's swap moves the arrival of every register below it, so the
+tree is tried a level at a time, where all branches slow alike. The clock
+cells above both ends of a path that falls under a floor are taken back,
+and a level that still breaks a floor or widens the register spread by
+more than 2 ps at SS or FF is taken back whole.
+
+The functional mode holds scan_en low and does not time the scan paths,
+whose hold rests on the clock tree. The second step therefore times scan
+shift with the same floors, or the routed layout's own shift hold where
+that starts lower. On a miss it takes back every clock swap, which restores
+the tree as routed, and fails if the miss remains.
+
