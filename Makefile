@@ -293,8 +293,9 @@ $(ROUTED_PICTURE): $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
 	convert $@ -resize 900x -colors 64 $@
 
-# Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the
-# Vt mix. The Liberty models come from an SDC without set_driving_cell.
+# Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, one SDC of
+# each mode and corner, and the Vt mix. The Liberty models come from an
+# SDC without set_driving_cell.
 VIEW_DIR := $(BUILD)/views
 
 # The one-lane views come from the database after leakage recovery
@@ -302,21 +303,60 @@ VIEW_STAGE ?= $(if $(filter 1,$(LANES)),7_1_leakage,6_final)
 VIEW_MIX   := $(if $(filter 1,$(LANES)),$(LEAKAGE_REPORT),$(FLOW_DIR)/reports/vt_mix.txt)
 export VIEW_STAGE
 
+# The run that built the database, named in the delivered SDCs
+VIEW_RUN ?= commit $(shell git rev-parse --short HEAD)
+
+VIEW_CORNERS := ss ff
+VIEW_MODES   := func shift
+
+VIEW_INPUTS := $(addprefix $(FLOW_DIR)/$(VIEW_STAGE),.odb .def .gds .v) $(VIEW_MIX)
+
+.PHONY: views
+
 handoff: $(FLOW_DIR)/$(VIEW_STAGE).gds vt-mix $(if $(filter 1,$(LANES)),leakage)
-	@mkdir -p $(VIEW_DIR)
-	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_DIR)/tssb_slice_views.sdc
-	@VIEW=abstract VIEW_DIR=$(abspath $(VIEW_DIR)) STAGE=views \
-	  $(call run_pnr,flow/views.tcl,$(VIEW_DIR)/abstract.log)
-	@for corner in ss ff; do \
-	  VIEW=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_DIR))/tssb_slice_views.sdc \
-	    STAGE=views $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	@$(MAKE) --no-print-directory views
+
+# The views of the database in $(FLOW_DIR), which no layout stage rebuilds
+views:
+	@for file in $(VIEW_INPUTS); do test -f $$file || { echo "views: missing $$file"; exit 1; }; done
+	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/check
+	@echo "== views of $(VIEW_STAGE), $(VIEW_RUN)"
+	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_DIR)/check/tssb_slice_liberty.sdc
+	@start=$$(date +%s); VIEW=abstract VIEW_DIR=$(abspath $(VIEW_DIR)) STAGE=views \
+	  $(call run_pnr,flow/views.tcl,$(VIEW_DIR)/check/abstract.log); \
+	  echo "abstract and parasitics: $$(( $$(date +%s) - start )) s" >> $(VIEW_DIR)/check/seconds.txt
+	@set -e; for corner in $(VIEW_CORNERS); do \
+	  start=$$(date +%s); \
+	  VIEW=liberty VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) STAGE=views \
+	    VIEW_SDC=$(abspath $(VIEW_DIR))/check/tssb_slice_liberty.sdc \
+	    $(call run_pnr,flow/views.tcl,$(VIEW_DIR)/check/liberty_$$corner.log); \
+	  echo "liberty $$corner: $$(( $$(date +%s) - start )) s" >> $(VIEW_DIR)/check/seconds.txt; \
+	  for mode in $(VIEW_MODES); do \
+	    sdc=$$( [ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT) ); \
+	    base=$(VIEW_DIR)/check/$${mode}_$$corner; \
+	    start=$$(date +%s); \
+	    VIEW=ports VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) STAGE=views \
+	      VIEW_SDC=$(abspath .)/$$sdc VIEW_SLACKS=$(abspath .)/$$base.project.txt \
+	      VIEW_ARRIVALS=$(abspath .)/$$base.arrivals.txt VIEW_CLOCKS=$(abspath .)/$$base.clocks.txt \
+	      $(call run_pnr,flow/views.tcl,$$base.project.log); \
+	    python3 flow/delivered_sdc.py --sdc $$sdc --arrivals $$base.arrivals.txt --corner $$corner \
+	      --run "$(VIEW_RUN)" --out $(VIEW_DIR)/tssb_slice_$${mode}_$$corner.sdc; \
+	    VIEW=ports VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) STAGE=views \
+	      VIEW_SDC=$(abspath $(VIEW_DIR))/tssb_slice_$${mode}_$$corner.sdc \
+	      VIEW_SLACKS=$(abspath .)/$$base.delivered.txt \
+	      $(call run_pnr,flow/views.tcl,$$base.delivered.log); \
+	    echo "ports $$mode $$corner: $$(( $$(date +%s) - start )) s" >> $(VIEW_DIR)/check/seconds.txt; \
+	    python3 checks/compare_port_slacks.py --project $$base.project.txt --delivered $$base.delivered.txt \
+	      --log $$base.project.log --log $$base.delivered.log --label "$$mode $$corner" \
+	      > $$base.compare.txt || { cat $$base.compare.txt; exit 1; }; \
+	    tail -1 $$base.compare.txt; \
+	  done; \
 	done
 	@cp $(FLOW_DIR)/$(VIEW_STAGE).gds $(VIEW_DIR)/tssb_slice.gds
 	@cp $(FLOW_DIR)/$(VIEW_STAGE).v $(VIEW_DIR)/tssb_slice.v
-	@cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
 	@cp $(VIEW_MIX) $(VIEW_DIR)/tssb_slice_vt_mix.txt
-	@ls -l $(VIEW_DIR)
+	@cd $(VIEW_DIR) && ls -l --time-style=+ tssb_slice* | awk '{print $$5, $$6}' | column -t
+	@cat $(VIEW_DIR)/check/seconds.txt
 
 # Timing, routing and clock checks of sign-off on the routed DEF
 signoff-routed: $(FLOW_DIR)/6_final.gds lane-design

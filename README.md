@@ -134,9 +134,11 @@ under a key without a colon. Single stages: `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make finish`, `make timing`,
 `make picture`, `make leakage` (the ECO, its Vt mix and TT leakage before
 and after), `make hold-buffers`. `make handoff` writes the views for chip
-integration (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the Vt
-mix) from the database after leakage recovery into `build/views`, as the
-integration notes describe. Every target takes `LANES=2` for the two-lane
+integration (GDS, LEF, SS and FF Liberty, netlist, SPEF, an SDC of each
+mode and corner and the Vt mix) from the database after leakage recovery
+into `build/views`, as the integration notes describe; `make views` writes
+them from a routed database already in `build/flow`, and
+`VIEW_RUN='run NAME'` names its run in the SDCs. Every target takes `LANES=2` for the two-lane
 slice, which builds in folders of its own. `python3 tests/run_bench.py`
 runs the testbench outside sign-off (add `--lanes 2` for the two-lane
 slice).
