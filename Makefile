@@ -325,6 +325,8 @@ views:
 	@start=$$(date +%s); VIEW=abstract VIEW_DIR=$(abspath $(VIEW_DIR)) STAGE=views \
 	  $(call run_pnr,flow/views.tcl,$(VIEW_DIR)/check/abstract.log); \
 	  echo "abstract and parasitics: $$(( $$(date +%s) - start )) s" >> $(VIEW_DIR)/check/seconds.txt
+	@python3 flow/abstract_outline.py --lef $(VIEW_DIR)/tssb_slice.lef --def $(FLOW_DIR)/$(VIEW_STAGE).def \
+	  > $(VIEW_DIR)/check/abstract_outline.txt
 	@set -e; for corner in $(VIEW_CORNERS); do \
 	  start=$$(date +%s); \
 	  VIEW=liberty VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) STAGE=views \
@@ -352,6 +354,9 @@ views:
 	    tail -1 $$base.compare.txt; \
 	  done; \
 	done
+	@python3 checks/check_abstract.py --lef $(VIEW_DIR)/tssb_slice.lef --def $(FLOW_DIR)/$(VIEW_STAGE).def \
+	  > $(VIEW_DIR)/check/abstract.txt || { cat $(VIEW_DIR)/check/abstract.txt; exit 1; }
+	@tail -1 $(VIEW_DIR)/check/abstract.txt
 	@cp $(FLOW_DIR)/$(VIEW_STAGE).gds $(VIEW_DIR)/tssb_slice.gds
 	@cp $(FLOW_DIR)/$(VIEW_STAGE).v $(VIEW_DIR)/tssb_slice.v
 	@cp $(VIEW_MIX) $(VIEW_DIR)/tssb_slice_vt_mix.txt
