@@ -311,7 +311,7 @@ VIEW_MODES   := func shift
 
 VIEW_INPUTS := $(addprefix $(FLOW_DIR)/$(VIEW_STAGE),.odb .def .gds .v) $(VIEW_MIX)
 
-.PHONY: views
+.PHONY: views pin-table
 
 handoff: $(FLOW_DIR)/$(VIEW_STAGE).gds vt-mix $(if $(filter 1,$(LANES)),leakage)
 	@$(MAKE) --no-print-directory views
@@ -362,6 +362,10 @@ views:
 	@cp $(VIEW_MIX) $(VIEW_DIR)/tssb_slice_vt_mix.txt
 	@cd $(VIEW_DIR) && ls -l --time-style=+ tssb_slice* | awk '{print $$5, $$6}' | column -t
 	@cat $(VIEW_DIR)/check/seconds.txt
+
+# Port groups along each edge, the tables of the integration notes
+pin-table:
+	@python3 flow/pin_table.py --pins $(FLOW_DIR)/reports/2_6_pins.txt --def $(FLOW_DIR)/2_6_pins.def
 
 # Timing, routing and clock checks of sign-off on the routed DEF
 signoff-routed: $(FLOW_DIR)/6_final.gds lane-design
