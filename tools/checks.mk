@@ -26,6 +26,12 @@ $(CHECK_DIR)/netlist/%.v: $(FLOW_DIR)/%.odb checks/write_netlist.tcl
 	@NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) \
 	  $(call run_pnr,checks/write_netlist.tcl,$(@D)/$*.log)
 
+# The leakage recovery's databases lie in a folder of their own
+$(CHECK_DIR)/netlist/%.v: $(ECO_DIR)/%.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) \
+	  $(call run_pnr,checks/write_netlist.tcl,$(@D)/$*.log)
+
 # ----------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------
