@@ -481,6 +481,7 @@ signoff: finish check-floorplan clock-skew vt-mix check-sources netlist-checks l
 .PHONY: signoff-leakage
 
 signoff-leakage: eco
+	$(MAKE) --no-print-directory netlist-checks FINAL_DB=$(ECO_DIR)/$(ECO_FINAL).odb
 	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Every CI step runs, and a summary line counts them
