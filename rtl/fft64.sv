@@ -75,6 +75,8 @@ module fft64
 
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] next_count;
+  logic signed [15:0]    input_re;
+  logic signed [15:0]    input_im;
   logic signed [15:0]    chain_re [SECTIONS+1];
   logic signed [15:0]    chain_im [SECTIONS+1];
 
@@ -88,10 +90,15 @@ module fft64
     end
   end
 
+  // The input register is a vector of its own, not a row of the chain, so
+  // that synthesis and the register comparison give its bits one name.
   always_ff @(posedge clk) begin
-    chain_re[0] <= in_re;
-    chain_im[0] <= in_im;
+    input_re <= in_re;
+    input_im <= in_im;
   end
+
+  assign chain_re[0] = input_re;
+  assign chain_im[0] = input_im;
 
   // ==========================================================================
   // Pipeline
