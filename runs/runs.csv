@@ -27,3 +27,5 @@ signoff-5b,2026-12-23,c025e90,sign-off --only lock rtl routing,,,,,,,,on the lay
 leakage-2,2026-12-23,94360e9,leakage recovery ECO,8.9,0.0,9.4,0,1,,76202,11127 cells to RVT (RVT 57.2% to 71.8% and SLVT 18.5% to 12.2%; TT leakage of the logic cells 222.7 to 165.9 uW); its sign-off ended by the out-of-memory killer after 18 checks passed (frozen slack electrical clocks among them)
 leakage-3,2026-12-23,cb1748f,leakage recovery sign-off,,,,,,,,sign-off of the ECO again at -j 6: ended by the out-of-memory killer after 6 checks passed
 signoff-5c,2026-12-23,cb1748f,sign-off --only lock rtl,,,,,,,,on the layout of signoff-5 with the error transform listed as retimed: rtl stopped as nothing behind the list changed in its random cycles; the list was taken out again (2f7cb8e)
+rtl-names-1,2026-12-23,223e380,sign-off --only lock rtl equiv,,,,,,,,new layout of the input register fix: rtl passes every item (22054 of 24146 next states proved; 0 differences in 64 random runs) and equiv passes; the open rtl row was removed
+rtl-names-2,2026-12-23,223e380,leakage sign-off --only lock rtl,,,,,,,,leakage recovery ECO on the layout of rtl-names-1: rtl passes every item; the open rtl row was removed

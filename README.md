@@ -23,11 +23,13 @@ that measured it. The design is **not signed off**. The last whole
 sign-off run, `make signoff` on a clean checkout of commit 94360e9
 (`signoff-5`), ends in SIGNOFF FAIL: 25 checks pass, the throughput goal is
 open, and the rtl and routing checks fail. The rtl check could not pair 64
-registers of the error transform's first butterfly with the RTL, which the
-equivalence proof of the same netlist passes. Listing them as retimed
-registers stopped that check (run `signoff-5c`), so they stand in the open
-items. The routing check found a V6 cut spacing and an M4 spacing, which
-stand in the open items too. The leakage
+registers of the error transform's first butterfly with the RTL, because
+synthesis and the check named the transform's input register differently.
+That register now has a name of its own, and the rtl check passes on a
+layout of the fix, also after leakage recovery (runs `rtl-names-1` and
+`rtl-names-2`), but the whole run was not repeated. The routing check
+found a V6 cut spacing and an M4 spacing, which stand in the open items
+too. The leakage
 recovery's own whole run did not end (`leakage-2`). The release sign-off
 record in `runs/` gives the runs. Every open item stands in
 `signoff/pending`, each with its figure and cause.
