@@ -16,6 +16,14 @@ update_parasitics [expr {$routed ? "global_routing" : "placement"}]
 report_stage_figures $report_dir/${stage}_before_repair.txt
 report_worst_paths $report_dir/${stage}_before_repair
 
+# The scan links reach the scan inputs only with scan_en high, so the
+# functional repair does not see their slews, and sign-off found 333 ps at
+# one scan input against the kit's 320 ps. They are repaired on the global
+# routes, where few are left, since buffers added at placement moved
+# enough cells to cost the functional setup 10 ps.
+if {$routed} {
+    repair_design -slew_margin $repair_slew_margin {*}[tool_options repair_design]
+}
 repair_timing -hold -hold_margin $shift_hold_margin {*}[tool_options "repair_timing -hold"]
 
 if {$routed} {
