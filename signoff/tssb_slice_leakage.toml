@@ -22,13 +22,16 @@ layout = "build/eco"
 # ======================================================================
 
 # A Vt swap keeps the cell's footprint and pin shapes, so no cell moves,
-# the clock tree keeps its cells, places and sinks, and no wire or via
-# changes on any layer.
+# the clock tree keeps its places and sinks, and no wire or via changes on
+# any layer. The clock buffers may change their Vt, which the clock tree
+# item counts as a change.
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5",
           "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["clkbuf_*"]
+reason = "the ECO may swap a clock buffer for its higher-Vt twin of the same footprint, a tree level at a time within 2 ps of added register spread (Specification, section 8); the placement and logic items still hold each buffer's place and connections, and the clocks check judges the tree"
 
 # ======================================================================
 # Goals
