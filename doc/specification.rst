@@ -944,3 +944,26 @@ shift with the same floors, or the routed layout's own shift hold where
 that starts lower. On a miss it takes back every clock swap, which restores
 the tree as routed, and fails if the miss remains.
 
+8.5 Result
+----------
+
+The table below gives the Vt mix and TT leakage of the release run
+(``leakage-7``, on the routed database of ``signoff-7``), from the same
+routed database before and after the ECO. Fill, tap and decap cells are
+left out, and the leakage is the sum of each cell's TT Liberty leakage.
+
+=================  ======================  =========================
+Figure             Before (``6_final``)    After (``7_2_leakage``)
+=================  ======================  =========================
+RVT                57.6%                   72.0%
+LVT                24.6%                   19.4%
+SLVT               17.9%                   8.6%
+TT leakage         213.3 uW                133.5 uW
+Setup slack, SS    +12.4 ps                +12.4 ps
+Hold slack, FF     +6.6 ps                 +5.8 ps
+=================  ======================  =========================
+
+The slack figures are sign-off's. The ECO swapped 13,159 cells: 4,997
+SLVT to RVT, 2,118 SLVT to LVT and 6,044 LVT to RVT. It kept two levels of
+the clock tree, 28 buffers, and took the other seven back on the spread
+allowance or the floors. The scan shift step found no miss.

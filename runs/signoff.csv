@@ -18,16 +18,32 @@ tssb_slice,wire_length_um,493487
 tssb_slice-lanes1,bench_cycles_per_block,128
 tssb_slice-lanes1,bench_steady_from_ns,28193.4
 tssb_slice-lanes1,bench_steady_to_ns,31267
-tssb_slice-lanes1,cell_area_um2,14495.3
+tssb_slice-lanes1,cell_area_um2,14522.8
 tssb_slice-lanes1,core_area_um2,36782.4
 tssb_slice-lanes1,die_area_um2,37639.1
 tssb_slice-lanes1,excepted_endpoints,172
 tssb_slice-lanes1,exceptions,9
-tssb_slice-lanes1,hold_slack_ns,0.008437
+tssb_slice-lanes1,hold_slack_ns,0.00656
 tssb_slice-lanes1,max_delays_ns,0.6667
 tssb_slice-lanes1,period_ns,0.6667
-tssb_slice-lanes1,power_mw,151.513
-tssb_slice-lanes1,setup_slack_ns,0.012711
+tssb_slice-lanes1,power_mw,152.385
+tssb_slice-lanes1,setup_slack_ns,0.012414
 tssb_slice-lanes1,synth_cells,70434
 tssb_slice-lanes1,timed_endpoints,99912
-tssb_slice-lanes1,wire_length_um,396383
+tssb_slice-lanes1,wire_length_um,402867
+tssb_slice_leakage,bench_cycles_per_block,128
+tssb_slice_leakage,bench_steady_from_ns,28193.4
+tssb_slice_leakage,bench_steady_to_ns,31267
+tssb_slice_leakage,cell_area_um2,14522.8
+tssb_slice_leakage,core_area_um2,36782.4
+tssb_slice_leakage,die_area_um2,37639.1
+tssb_slice_leakage,excepted_endpoints,172
+tssb_slice_leakage,exceptions,9
+tssb_slice_leakage,hold_slack_ns,0.005788
+tssb_slice_leakage,max_delays_ns,0.6667
+tssb_slice_leakage,period_ns,0.6667
+tssb_slice_leakage,power_mw,152.235
+tssb_slice_leakage,setup_slack_ns,0.012351
+tssb_slice_leakage,synth_cells,70434
+tssb_slice_leakage,timed_endpoints,99912
+tssb_slice_leakage,wire_length_um,402867
