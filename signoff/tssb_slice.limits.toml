@@ -101,8 +101,8 @@ load_ff    = 2.0
 figure = "bench_cycles_per_block"
 max    = 64
 
-# Outline frozen with the RTL, sized for 62% of its L core: bounding box
-# 245.430 x 153.360 um
+# Outline of the two-lane slice, sized for 62% of its L core: bounding
+# box 276.480 x 172.800 um
 [[goal]]
 figure = "die_area_um2"
-max    = 37640
+max    = 47776
