@@ -8,8 +8,12 @@ space := $(empty) $(empty)
 
 DESIGN_JSON ?= design.json
 BUILD       ?= build
-LANES       ?= 1
+LANES       ?= 2
 THREADS     ?= 8
+
+# The released slice has two lanes; the one-lane variant builds in
+# folders of its own
+LANE_SUFFIX := $(if $(filter 2,$(LANES)),,_lanes$(LANES))
 
 export DESIGN_TOP     := $(shell python3 flow/design_info.py $(DESIGN_JSON) top)
 export DESIGN_FILES   := $(shell python3 flow/design_info.py $(DESIGN_JSON) files)
@@ -64,7 +68,7 @@ include tools/tools.mk
 # Synthesis
 # ----------------------------------------------------------------------
 
-SYNTH_DIR := $(BUILD)/synth$(if $(filter 1,$(LANES)),,_lanes$(LANES))
+SYNTH_DIR := $(BUILD)/synth$(LANE_SUFFIX)
 NETLIST   := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SYNTH_SDC := $(FLOW_SDC)
 
@@ -94,13 +98,13 @@ $(SYNTH_DIR)/.stamp: FORCE
 synth-counts:
 	$(MAKE) synth LANES=2
 	$(MAKE) synth LANES=1
-	@grep -H . $(BUILD)/synth/vt_mix.txt $(BUILD)/synth_lanes2/vt_mix.txt
+	@grep -H . $(BUILD)/synth/vt_mix.txt $(BUILD)/synth_lanes1/vt_mix.txt
 
 # ----------------------------------------------------------------------
 # Floorplan and placement
 # ----------------------------------------------------------------------
 
-FLOW_DIR := $(BUILD)/flow$(if $(filter 1,$(LANES)),,_lanes$(LANES))
+FLOW_DIR := $(BUILD)/flow$(LANE_SUFFIX)
 export FLOW_LANES := $(LANES)
 export FLOW_BUILD := $(abspath $(FLOW_DIR))
 export FLOW_NETLIST := $(abspath $(NETLIST))
@@ -229,10 +233,10 @@ decap-capacitance: $(FLOW_DIR)/6_final.odb
 
 # Supply feed points of sign-off against the routed layout's straps
 bump-sources: $(FLOW_DIR)/6_final.odb
-	@python3 flow/bump_sources.py --def $(FLOW_DIR)/6_final.def
+	@python3 flow/bump_sources.py --def $(FLOW_DIR)/6_final.def --settings flow/settings.tcl
 
 check-sources: $(FLOW_DIR)/6_final.odb
-	@python3 flow/bump_sources.py --def $(FLOW_DIR)/6_final.def --check $(SIGNOFF_LAYOUT)
+	@python3 flow/bump_sources.py --def $(FLOW_DIR)/6_final.def --settings flow/settings.tcl --check $(SIGNOFF_LAYOUT)
 
 # GDS of the final layout; the macros have no drawn layout
 GDS_CELLS       := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -258,7 +262,7 @@ $(eval $(call gds_rule,$(FLOW_DIR),6_final))
 # SLVT cells with slack take their higher-Vt twins in place, judged in the
 # functional mode (7_1) and then in scan shift (7_2), whose database is
 # the recovered layout. Wires and parasitics of the route stand.
-ECO_DIR         := $(BUILD)/eco
+ECO_DIR         := $(BUILD)/eco$(LANE_SUFFIX)
 ECO_FINAL       := 7_2_leakage
 ECO_REPORT      := $(ECO_DIR)/reports/7_leakage_vt.txt
 ECO_TIMING      := $(ECO_DIR)/reports/7_3_leakage_timing.txt
@@ -318,11 +322,11 @@ $(ROUTED_PICTURE): $(FLOW_DIR)/6_final.odb flow/picture.tcl
 # Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, one SDC of
 # each mode and corner, and the Vt mix. The Liberty models come from an
 # SDC without set_driving_cell.
-VIEW_DIR := $(BUILD)/views
+VIEW_DIR := $(BUILD)/views$(LANE_SUFFIX)
 
-# The one-lane views come from the database after leakage recovery
-VIEW_LAYOUT := $(if $(filter 1,$(LANES)),$(ECO_DIR)/$(ECO_FINAL),$(FLOW_DIR)/6_final)
-VIEW_MIX    := $(if $(filter 1,$(LANES)),$(ECO_REPORT),$(FLOW_DIR)/reports/vt_mix.txt)
+# The views come from the database after leakage recovery
+VIEW_LAYOUT := $(ECO_DIR)/$(ECO_FINAL)
+VIEW_MIX    := $(ECO_REPORT)
 export VIEW_DB := $(abspath $(VIEW_LAYOUT).odb)
 
 # The run that built the database, named in the delivered SDCs
@@ -335,7 +339,7 @@ VIEW_INPUTS := $(addprefix $(VIEW_LAYOUT),.odb .def .gds .v) $(VIEW_MIX)
 
 .PHONY: views pin-table
 
-handoff: $(VIEW_LAYOUT).gds vt-mix $(if $(filter 1,$(LANES)),eco)
+handoff: $(VIEW_LAYOUT).gds vt-mix eco
 	@$(MAKE) --no-print-directory views
 
 # The views of the database built, which no layout stage rebuilds
@@ -447,28 +451,31 @@ $(addprefix stage-,$(STAGES)): stage-%: $(FLOW_DIR)/%.odb
 # CI
 # ----------------------------------------------------------------------
 
-# The two-lane slice is a variant of the same configuration, with a
+# Each lane count is a variant of the same configuration, with its own
+# layout files, bump feed and folders; the one-lane variant also has a
 # design description that sets its lane count
 SIGNOFF_CONFIG  := signoff/tssb_slice.toml
 SIGNOFF_VARIANT := -lanes$(LANES)
 SIGNOFF_LAYOUT  := signoff/tssb_slice$(SIGNOFF_VARIANT).layout.toml
-LANE_DESIGN     := $(BUILD)/design$(SIGNOFF_VARIANT).json
-SIGNOFF_ARGS    := $(if $(filter 1,$(LANES)),,-D variant=$(SIGNOFF_VARIANT) -D design=$(LANE_DESIGN))
+LANE_DESIGN     := $(if $(filter 2,$(LANES)),$(DESIGN_JSON),$(BUILD)/design$(SIGNOFF_VARIANT).json)
+SIGNOFF_ARGS    := -D variant=$(SIGNOFF_VARIANT) -D design=$(LANE_DESIGN) -D layout=$(FLOW_DIR)
+LEAKAGE_ARGS    := -D variant=$(SIGNOFF_VARIANT) -D design=$(LANE_DESIGN) -D layout=$(ECO_DIR) \
+                   -D routed=$(FLOW_DIR)
 SIGNOFF_JOBS    ?= $(THREADS)
 
 $(BUILD)/design-lanes%.json: $(DESIGN_JSON) flow/lane_design.py
 	@mkdir -p $(BUILD)
 	python3 flow/lane_design.py --design $(DESIGN_JSON) --lanes $* --out $@
 
-lane-design: $(if $(filter 1,$(LANES)),,$(LANE_DESIGN))
+lane-design: $(LANE_DESIGN)
 
 early-placed: $(FLOW_DIR)/3_2_detail_place.odb lane-design
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --early $(FLOW_DIR)/3_2_detail_place.def
 
 ci-layout: timing check-floorplan early-placed
 
-# The whole sign-off: the layout to GDS, the command, and the own checks;
-# at one lane also the leakage recovery ECO, under its own configuration
+# The whole sign-off: the layout to GDS, the command, and the own checks,
+# then the leakage recovery ECO under its own configuration
 LEAKAGE_CONFIG := signoff/tssb_slice_leakage.toml
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the run
@@ -476,13 +483,13 @@ SIGNOFF_RECORD ?=
 
 signoff: finish check-floorplan clock-skew vt-mix check-sources netlist-checks lane-design
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(if $(filter 1,$(LANES)),$(MAKE) signoff-leakage)
+	$(MAKE) signoff-leakage
 
 .PHONY: signoff-leakage
 
 signoff-leakage: eco
 	$(MAKE) --no-print-directory netlist-checks FINAL_DB=$(ECO_DIR)/$(ECO_FINAL).odb
-	signoff run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run $(LEAKAGE_CONFIG) $(LEAKAGE_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Every CI step runs, and a summary line counts them
 ci:

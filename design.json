@@ -26,6 +26,7 @@
     "rtl/tssb_slice.sv"
   ],
   "inc": [],
+  "defines": {"TSSB_LANES": "2"},
   "clocks": [
     {"port": "clk_dsp", "period_ns": 0.6667, "target_ns": 0.6667},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}

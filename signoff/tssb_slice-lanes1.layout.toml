@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 [files]
-synth = "build/synth/tssb_slice.v"
+synth = "build/synth_lanes1/tssb_slice.v"
 def   = "$layout/$final.def"
 gds   = "$layout/$final.gds"
 

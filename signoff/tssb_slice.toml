@@ -2,9 +2,9 @@
 # tssb_slice.toml    Sign-off configuration of the receiver slice
 # ----------------------------------------------------------------------
 
-# The one-lane slice is the default variant. The two-lane slice is built
-# with -D variant=-lanes2 and its own design description, layout files
-# and bump feed.
+# The two-lane slice is the default variant. The one-lane slice is built
+# with -D variant=-lanes1, its own design description and layout folder,
+# and has its own layout files and bump feed.
 name    = "tssb_slice$variant"
 include = [
     "signoff/tssb_slice.limits.toml",
@@ -14,7 +14,7 @@ include = [
 design  = "$design"
 
 [vars]
-variant = "-lanes1"
+variant = "-lanes2"
 design  = "design.json"
 final   = "6_final"
 layout  = "build/flow"

@@ -3,19 +3,25 @@
 # ----------------------------------------------------------------------
 
 # The ECO swaps LVT and SLVT cells to their higher-Vt twins on the routed
-# one-lane slice, in a build folder of its own. It is judged by the same
-# limits, modes and layout files as the slice, on its own final stage.
-name    = "tssb_slice_leakage"
+# slice, in a build folder of its own. It is judged by the same limits,
+# modes and layout files as the slice of its lane count, on its own final
+# stage. The two-lane slice is the default variant; the one-lane slice
+# takes -D variant=-lanes1 with its design description and folders.
+name    = "tssb_slice_leakage$variant"
 include = [
     "signoff/tssb_slice.limits.toml",
     "signoff/tssb_slice.common.toml",
-    "signoff/tssb_slice-lanes1.layout.toml",
+    "signoff/tssb_slice$variant.layout.toml",
+    "signoff/tssb_slice_leakage$variant.goals.toml",
 ]
-design  = "design.json"
+design  = "$design"
 
 [vars]
-final  = "7_2_leakage"
-layout = "build/eco"
+variant = "-lanes2"
+design  = "design.json"
+final   = "7_2_leakage"
+layout  = "build/eco"
+routed  = "build/flow"
 
 # ======================================================================
 # Frozen
@@ -26,7 +32,7 @@ layout = "build/eco"
 # any layer. The clock buffers may change their Vt, which the clock tree
 # item counts as a change.
 [frozen]
-start  = "build/flow/6_final.def"
+start  = "$routed/6_final.def"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5",
           "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
@@ -53,12 +59,3 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 0
-
-# The macros leak 1.805 mW at TT by their typical views (an estimate), and
-# the logic cells of the routed slice about 0.17 mW (sign-off's power
-# figure of run signoff-4 less the macros). The ECO must take
-# at least a fifth of the logic cells' share away.
-[[goal]]
-figure = "leakage_power_mw"
-max    = 1.945
-

@@ -98,7 +98,7 @@ def run(program, words, period, folder, minutes):
 def main():
     parser = argparse.ArgumentParser(description="Build the testbench and run it outside sign-off.")
     parser.add_argument("tests", nargs="*", help="runs to do, by test name (default: every run of design.json)")
-    parser.add_argument("--lanes", type=int, choices=(1, 2), default=1)
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=2)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--minutes", type=float, default=10)
     parser.add_argument("--folder", default=os.path.join("build", "bench"),
