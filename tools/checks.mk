@@ -5,7 +5,7 @@
 EQUIV_TOOL := eqcheck
 SIM_TOOL   := poppy
 
-CHECK_DIR     := $(BUILD)/equiv$(if $(filter 1,$(LANES)),,_lanes$(LANES))
+CHECK_DIR     := $(BUILD)/equiv$(LANE_SUFFIX)
 CHECK_THREADS ?= 3
 comma         := ,
 
