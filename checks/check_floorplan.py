@@ -13,10 +13,15 @@ be read.
 """
 
 import argparse
+import math
+import os
 import re
 import subprocess
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from bump_sources import bump_grid, bump_pads  # noqa: E402
 
 
 class InputError(Exception):
@@ -238,14 +243,15 @@ def inside_l(box, width, height, notch_x, notch_y, tolerance=1e-3):
 # A miss stands in the pending list under "floorplan_" and the check's
 # name with underscores, and is then reported without failing.
 class Checks:
-    def __init__(self, pending):
+    def __init__(self, pending, suffix):
         self.passed = 0
         self.failed = 0
         self.listed = 0
         self.pending = pending
+        self.suffix = suffix
 
     def report(self, name, ok, detail):
-        key = "floorplan_" + name.replace(" ", "_")
+        key = "floorplan_" + name.replace(" ", "_") + self.suffix
         if ok:
             word = "PASS"
             self.passed += 1
@@ -278,14 +284,16 @@ def run(args):
     for key in ("outline_aspect", "notch_width_share", "notch_height_share",
                 "target_utilization", "core_margin", "signal_layers",
                 "supply_only_layers", "macro_orientations", "scan_chain_count",
-                "scan_in_port", "scan_out_port"):
+                "scan_in_port", "scan_out_port", "bump_reach"):
         if key not in settings:
             raise InputError(f"settings lack {key}")
     sizes = read_lef_sizes(args.lef)
     netlist_flops = read_netlist_flops(args.netlist)
     placed = Layout(args.placed_def, sizes)
     start = Layout(args.start_def, sizes)
-    checks = Checks(read_pending(args.pending))
+    # Open items of the one-lane variant carry its lane count in their key
+    suffix = "" if settings.get("lanes") == "2" else f"_lanes{settings.get('lanes')}"
+    checks = Checks(read_pending(args.pending), suffix)
 
     # Outline ----------------------------------------------------------
     xs = [x for x, _ in placed.die]
@@ -375,6 +383,30 @@ def run(args):
                   f"{len(macro_items)} macros, orientations {sorted(allowed)}; "
                   f"{len(bad)} turned, {len(clashes)} overlaps, {len(outside)} outside"
                   + (f"; first {(bad + clashes + outside)[0]}" if bad or clashes or outside else ""))
+
+    # Macros near pads of both rails ----------------------------------
+    try:
+        pitch, pad, first = bump_grid(args.settings)
+    except SystemExit as error:
+        raise InputError(str(error))
+    reach = float(settings["bump_reach"])
+    worst = (0.0, "", "")
+    far = []
+    for rail in ("VDD", "VSS"):
+        pads = bump_pads(placed.die, pitch, pad, first[rail])
+        if not pads:
+            raise InputError(f"no {rail} pad lies inside the outline")
+        for name, item in sorted(macro_items.items()):
+            x0, y0, x1, y1 = item["box"]
+            centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+            distance = min(math.hypot(centre_x - x, centre_y - y) for x, y in pads)
+            if distance > worst[0]:
+                worst = (distance, name, rail)
+            if distance > reach:
+                far.append(f"{name} {distance:.1f} um from {rail}")
+    checks.report("macro pads", not far,
+                  f"worst {worst[1]} {worst[0]:.1f} um from a {worst[2]} pad, allowed {reach:.1f}; "
+                  f"{len(far)} farther" + (f", first {far[0]}" if far else ""))
 
     # Routing layers ---------------------------------------------------
     signal = settings["signal_layers"].split("-")

@@ -53,16 +53,70 @@ proc put_macro {inst x y orientation} {
 }
 
 # ----------------------------------------------------------------------
+# Bump pads
+# ----------------------------------------------------------------------
+
+# Pad centres of a rail that lie whole inside the L
+proc bump_pads {rail} {
+    lassign $::bump_first_vdd first_x first_y
+    if {$rail eq "VSS"} {
+        lassign $::bump_ground_shift shift_x shift_y
+        set first_x [expr {$first_x + $shift_x}]
+        set first_y [expr {$first_y + $shift_y}]
+    }
+    set first_x [expr {fmod($first_x, $::bump_pitch)}]
+    set first_y [expr {fmod($first_y, $::bump_pitch)}]
+    set half [expr {$::bump_pad / 2.0}]
+    set pads {}
+    for {set x $first_x} {$x + $half <= $::width} {set x [expr {$x + $::bump_pitch}]} {
+        for {set y $first_y} {$y + $half <= $::height} {set y [expr {$y + $::bump_pitch}]} {
+            if {$x - $half < 0 || $y - $half < 0} {
+                continue
+            }
+            if {$x + $half > $::notch_x && $y + $half > $::notch_y} {
+                continue
+            }
+            lappend pads [list $x $y]
+        }
+    }
+    return $pads
+}
+
+# The column of a rail's pads nearest x, among pads between y0 and y1
+proc pad_column {rail x y0 y1} {
+    set best {}
+    foreach pad [bump_pads $rail] {
+        lassign $pad pad_x pad_y
+        if {$pad_y < $y0 || $pad_y > $y1} {
+            continue
+        }
+        if {$best eq {} || abs($pad_x - $x) < abs($best - $x)} {
+            set best $pad_x
+        }
+    }
+    if {$best eq {}} {
+        error "macro_place: no $rail pad between y $y0 and $y1"
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------
 # Input buffers
 # ----------------------------------------------------------------------
 
 # A pair by the notch edge, under the north edge, pins facing a shared
-# channel. East of the pair a strip of rows takes the framers.
+# channel. East of the pair a strip of rows takes the framers. On the
+# bump grid the channel moves west onto the last VDD pad column of the
+# north leg, which widens the framers' strip.
 set upper_buffer [find_macros input_buffer upper]
 set lower_buffer [find_macros input_buffer lower]
 lassign [macro_size [lindex $upper_buffer 0]] buffer_w buffer_h
 
 set east_x [expr {$notch_x - $margin - $framer_strip - $buffer_w}]
+if {$macro_anchor eq "bumps"} {
+    set channel_x [pad_column VDD [expr {$east_x - $macro_channel / 2.0}] $notch_y $height]
+    set east_x [expr {$channel_x + $macro_channel / 2.0}]
+}
 set west_x [expr {$east_x - $macro_channel - $buffer_w}]
 set top_y  [expr {$height - $margin - $buffer_h}]
 put_macro [lindex $upper_buffer 0] $west_x $top_y MY
@@ -76,6 +130,9 @@ put_macro [lindex $lower_buffer 0] $east_x $top_y R0
 # of both sidebands west of a shared channel, copy A of the coefficients
 # and the dispersion tables east of it. Upper above, lower below.
 set junction_x [expr {$margin + $junction_x_share * ($notch_x - 2 * $margin)}]
+if {$macro_anchor eq "bumps"} {
+    set junction_x [pad_column VDD $junction_x 0 $height]
+}
 set gap_half   [expr {$macro_gap / 2.0}]
 
 lassign [macro_size [lindex [find_macros mirror upper] 0]] regfile_w regfile_h
@@ -106,6 +163,18 @@ set column4_x [expr {$width - $margin - $spectra_w}]
 set column3_x [expr {$column4_x - $macro_channel - $spectra_w}]
 set column2_x [expr {$column3_x - $macro_gap - $spectra_w}]
 set column1_x [expr {$column2_x - $macro_channel - $spectra_w}]
+
+# On the bump grid the pairs stand either side of the VDD pad column
+# nearest the middle of the corner, a channel of logic as wide as a pin
+# channel between them, and the strip that this frees by the east edge
+# takes logic.
+if {$macro_anchor eq "bumps"} {
+    set split_x [pad_column VDD [expr {($notch_x + $width) / 2.0}] 0 $notch_y]
+    set column3_x [expr {$split_x + $macro_channel / 2.0}]
+    set column4_x [expr {$column3_x + $spectra_w + $macro_channel}]
+    set column2_x [expr {$split_x - $macro_channel / 2.0 - $spectra_w}]
+    set column1_x [expr {$column2_x - $macro_channel - $spectra_w}]
+}
 set bottom_y  [expr {$margin + $macro_gap / 2.0}]
 set upper_y   [expr {$bottom_y + $spectra_h + $macro_gap}]
 

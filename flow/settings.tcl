@@ -15,10 +15,11 @@ set core_margin           1.08
 set notch_spacing         0.1
 
 # The one-lane outline was fixed from the first synthesis of the whole
-# RTL (62% of the L core). The two-lane outline is sized the same way
-# from the two-lane netlist of 108,843 cells (run lanes2-synth-3) and is
-# not frozen. Empty lists size an outline from the netlist again.
-set lanes 1
+# RTL (62% of the L core). The two-lane outline, the released one, is
+# sized the same way from the two-lane netlist of 108,843 cells (run
+# lanes2-synth-3) and is frozen. Empty lists size an outline from the
+# netlist again.
+set lanes 2
 if {[info exists ::env(FLOW_LANES)]} {
     set lanes $::env(FLOW_LANES)
 }
@@ -40,6 +41,25 @@ if {$lanes == 2} {
         164.808  85.320    164.808 171.720      1.080 171.720
     }
 }
+
+# ----------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------
+
+# The chip's bump map: each rail on a 50 um grid of 16 um pads, the
+# ground pads offset by half a pitch in both directions. The slice's
+# offset on it is the centre of its first VDD pad (Specification,
+# section 7). The one-lane offset stands with release 1.0.
+set bump_pitch            50.0
+set bump_pad              16.0
+set bump_first_vdd        {10.0 10.0}
+set bump_ground_shift     {25.0 25.0}
+if {$lanes == 2} {
+    set bump_first_vdd    {11.0 35.5}
+}
+
+# Every macro centre lies within half a bump pitch of a pad of each rail
+set bump_reach            25.0
 
 set site_name             asap7sc7p5t
 set row_height            0.27
@@ -90,6 +110,15 @@ set macro_gap             2.16
 # Combiner macros straddle the junction of the legs, at this share of
 # the north leg's width from the west edge.
 set junction_x_share      0.40
+
+# The two-lane macro columns stand on the bump grid: each pair's channel
+# on a VDD pad column, and the two update pairs either side of one, so
+# that every macro lies between pads of both rails. The one-lane columns
+# stand on the die edges, as in release 1.0.
+set macro_anchor          edge
+if {$lanes == 2} {
+    set macro_anchor      bumps
+}
 
 # Strip between the input buffers and the notch edge for the framers
 set framer_strip          15.12

@@ -6,223 +6,221 @@
 patience = 3
 
 [files]
-synth = "build/synth_lanes2/tssb_slice.v"
-def   = "build/flow_lanes2/$final.def"
-gds   = "build/flow_lanes2/$final.gds"
+synth = "build/synth/tssb_slice.v"
+def   = "$layout/$final.def"
+gds   = "$layout/$final.gds"
 
 # ======================================================================
 # Power
 # ======================================================================
 
 # Each rail is fed at three points along every M9 strap under each of its
-# 16 um bump pads, as in the one-lane slice; written by flow/bump_sources.py
-# from the routed DEF of run lanes2-route-3.
+# 16 um bump pads, the first VDD pad at (11.0, 35.5) um of the slice's
+# origin (Specification, section 7); written by flow/bump_sources.py from
+# the routed DEF.
 [power]
 workload = "test=workload"
-# VDD: 18 bumps, 126 points
+# VDD: 12 bumps, 84 points
 sources.VDD = [
-    ["M9", 11.580, 4.000],
-    ["M9", 11.580, 10.000],
-    ["M9", 11.580, 16.000],
-    ["M9", 5.580, 4.000],
-    ["M9", 5.580, 10.000],
-    ["M9", 5.580, 16.000],
-    ["M9", 11.580, 54.000],
-    ["M9", 11.580, 60.000],
-    ["M9", 11.580, 66.000],
-    ["M9", 5.580, 54.000],
-    ["M9", 5.580, 60.000],
-    ["M9", 5.580, 66.000],
-    ["M9", 11.580, 104.000],
-    ["M9", 11.580, 110.000],
-    ["M9", 11.580, 116.000],
-    ["M9", 5.580, 104.000],
-    ["M9", 5.580, 110.000],
-    ["M9", 5.580, 116.000],
-    ["M9", 11.580, 154.000],
-    ["M9", 11.580, 160.000],
-    ["M9", 11.580, 166.000],
-    ["M9", 5.580, 154.000],
-    ["M9", 5.580, 160.000],
-    ["M9", 5.580, 166.000],
-    ["M9", 65.580, 4.000],
-    ["M9", 65.580, 10.000],
-    ["M9", 65.580, 16.000],
-    ["M9", 59.580, 4.000],
-    ["M9", 59.580, 10.000],
-    ["M9", 59.580, 16.000],
-    ["M9", 53.580, 4.000],
-    ["M9", 53.580, 10.000],
-    ["M9", 53.580, 16.000],
-    ["M9", 65.580, 54.000],
-    ["M9", 65.580, 60.000],
-    ["M9", 65.580, 66.000],
-    ["M9", 59.580, 54.000],
-    ["M9", 59.580, 60.000],
-    ["M9", 59.580, 66.000],
-    ["M9", 53.580, 54.000],
-    ["M9", 53.580, 60.000],
-    ["M9", 53.580, 66.000],
-    ["M9", 65.580, 104.000],
-    ["M9", 65.580, 110.000],
-    ["M9", 65.580, 116.000],
-    ["M9", 59.580, 104.000],
-    ["M9", 59.580, 110.000],
-    ["M9", 59.580, 116.000],
-    ["M9", 53.580, 104.000],
-    ["M9", 53.580, 110.000],
-    ["M9", 53.580, 116.000],
-    ["M9", 65.580, 154.000],
-    ["M9", 65.580, 160.000],
-    ["M9", 65.580, 166.000],
-    ["M9", 59.580, 154.000],
-    ["M9", 59.580, 160.000],
-    ["M9", 59.580, 166.000],
-    ["M9", 53.580, 154.000],
-    ["M9", 53.580, 160.000],
-    ["M9", 53.580, 166.000],
-    ["M9", 113.580, 4.000],
-    ["M9", 113.580, 10.000],
-    ["M9", 113.580, 16.000],
-    ["M9", 107.580, 4.000],
-    ["M9", 107.580, 10.000],
-    ["M9", 107.580, 16.000],
-    ["M9", 113.580, 54.000],
-    ["M9", 113.580, 60.000],
-    ["M9", 113.580, 66.000],
-    ["M9", 107.580, 54.000],
-    ["M9", 107.580, 60.000],
-    ["M9", 107.580, 66.000],
-    ["M9", 113.580, 104.000],
-    ["M9", 113.580, 110.000],
-    ["M9", 113.580, 116.000],
-    ["M9", 107.580, 104.000],
-    ["M9", 107.580, 110.000],
-    ["M9", 107.580, 116.000],
-    ["M9", 113.580, 154.000],
-    ["M9", 113.580, 160.000],
-    ["M9", 113.580, 166.000],
-    ["M9", 107.580, 154.000],
-    ["M9", 107.580, 160.000],
-    ["M9", 107.580, 166.000],
-    ["M9", 161.580, 4.000],
-    ["M9", 161.580, 10.000],
-    ["M9", 161.580, 16.000],
-    ["M9", 155.580, 4.000],
-    ["M9", 155.580, 10.000],
-    ["M9", 155.580, 16.000],
-    ["M9", 161.580, 54.000],
-    ["M9", 161.580, 60.000],
-    ["M9", 161.580, 66.000],
-    ["M9", 155.580, 54.000],
-    ["M9", 155.580, 60.000],
-    ["M9", 155.580, 66.000],
-    ["M9", 215.580, 4.000],
-    ["M9", 215.580, 10.000],
-    ["M9", 215.580, 16.000],
-    ["M9", 209.580, 4.000],
-    ["M9", 209.580, 10.000],
-    ["M9", 209.580, 16.000],
-    ["M9", 203.580, 4.000],
-    ["M9", 203.580, 10.000],
-    ["M9", 203.580, 16.000],
-    ["M9", 215.580, 54.000],
-    ["M9", 215.580, 60.000],
-    ["M9", 215.580, 66.000],
-    ["M9", 209.580, 54.000],
-    ["M9", 209.580, 60.000],
-    ["M9", 209.580, 66.000],
-    ["M9", 203.580, 54.000],
-    ["M9", 203.580, 60.000],
-    ["M9", 203.580, 66.000],
-    ["M9", 263.580, 4.000],
-    ["M9", 263.580, 10.000],
-    ["M9", 263.580, 16.000],
-    ["M9", 257.580, 4.000],
-    ["M9", 257.580, 10.000],
-    ["M9", 257.580, 16.000],
-    ["M9", 263.580, 54.000],
-    ["M9", 263.580, 60.000],
-    ["M9", 263.580, 66.000],
-    ["M9", 257.580, 54.000],
-    ["M9", 257.580, 60.000],
-    ["M9", 257.580, 66.000],
+    ["M9", 17.580, 29.500],
+    ["M9", 17.580, 35.500],
+    ["M9", 17.580, 41.500],
+    ["M9", 11.580, 29.500],
+    ["M9", 11.580, 35.500],
+    ["M9", 11.580, 41.500],
+    ["M9", 5.580, 29.500],
+    ["M9", 5.580, 35.500],
+    ["M9", 5.580, 41.500],
+    ["M9", 17.580, 79.500],
+    ["M9", 17.580, 85.500],
+    ["M9", 17.580, 91.500],
+    ["M9", 11.580, 79.500],
+    ["M9", 11.580, 85.500],
+    ["M9", 11.580, 91.500],
+    ["M9", 5.580, 79.500],
+    ["M9", 5.580, 85.500],
+    ["M9", 5.580, 91.500],
+    ["M9", 17.580, 129.500],
+    ["M9", 17.580, 135.500],
+    ["M9", 17.580, 141.500],
+    ["M9", 11.580, 129.500],
+    ["M9", 11.580, 135.500],
+    ["M9", 11.580, 141.500],
+    ["M9", 5.580, 129.500],
+    ["M9", 5.580, 135.500],
+    ["M9", 5.580, 141.500],
+    ["M9", 65.580, 29.500],
+    ["M9", 65.580, 35.500],
+    ["M9", 65.580, 41.500],
+    ["M9", 59.580, 29.500],
+    ["M9", 59.580, 35.500],
+    ["M9", 59.580, 41.500],
+    ["M9", 65.580, 79.500],
+    ["M9", 65.580, 85.500],
+    ["M9", 65.580, 91.500],
+    ["M9", 59.580, 79.500],
+    ["M9", 59.580, 85.500],
+    ["M9", 59.580, 91.500],
+    ["M9", 65.580, 129.500],
+    ["M9", 65.580, 135.500],
+    ["M9", 65.580, 141.500],
+    ["M9", 59.580, 129.500],
+    ["M9", 59.580, 135.500],
+    ["M9", 59.580, 141.500],
+    ["M9", 113.580, 29.500],
+    ["M9", 113.580, 35.500],
+    ["M9", 113.580, 41.500],
+    ["M9", 107.580, 29.500],
+    ["M9", 107.580, 35.500],
+    ["M9", 107.580, 41.500],
+    ["M9", 113.580, 79.500],
+    ["M9", 113.580, 85.500],
+    ["M9", 113.580, 91.500],
+    ["M9", 107.580, 79.500],
+    ["M9", 107.580, 85.500],
+    ["M9", 107.580, 91.500],
+    ["M9", 113.580, 129.500],
+    ["M9", 113.580, 135.500],
+    ["M9", 113.580, 141.500],
+    ["M9", 107.580, 129.500],
+    ["M9", 107.580, 135.500],
+    ["M9", 107.580, 141.500],
+    ["M9", 167.580, 29.500],
+    ["M9", 167.580, 35.500],
+    ["M9", 167.580, 41.500],
+    ["M9", 161.580, 29.500],
+    ["M9", 161.580, 35.500],
+    ["M9", 161.580, 41.500],
+    ["M9", 155.580, 29.500],
+    ["M9", 155.580, 35.500],
+    ["M9", 155.580, 41.500],
+    ["M9", 215.580, 29.500],
+    ["M9", 215.580, 35.500],
+    ["M9", 215.580, 41.500],
+    ["M9", 209.580, 29.500],
+    ["M9", 209.580, 35.500],
+    ["M9", 209.580, 41.500],
+    ["M9", 263.580, 29.500],
+    ["M9", 263.580, 35.500],
+    ["M9", 263.580, 41.500],
+    ["M9", 257.580, 29.500],
+    ["M9", 257.580, 35.500],
+    ["M9", 257.580, 41.500],
 ]
-# VSS: 11 bumps, 75 points
+# VSS: 16 bumps, 114 points
 sources.VSS = [
-    ["M9", 38.580, 29.000],
-    ["M9", 38.580, 35.000],
-    ["M9", 38.580, 41.000],
-    ["M9", 32.580, 29.000],
-    ["M9", 32.580, 35.000],
-    ["M9", 32.580, 41.000],
-    ["M9", 38.580, 79.000],
-    ["M9", 38.580, 85.000],
-    ["M9", 38.580, 91.000],
-    ["M9", 32.580, 79.000],
-    ["M9", 32.580, 85.000],
-    ["M9", 32.580, 91.000],
-    ["M9", 38.580, 129.000],
-    ["M9", 38.580, 135.000],
-    ["M9", 38.580, 141.000],
-    ["M9", 32.580, 129.000],
-    ["M9", 32.580, 135.000],
-    ["M9", 32.580, 141.000],
-    ["M9", 86.580, 29.000],
-    ["M9", 86.580, 35.000],
-    ["M9", 86.580, 41.000],
-    ["M9", 80.580, 29.000],
-    ["M9", 80.580, 35.000],
-    ["M9", 80.580, 41.000],
-    ["M9", 86.580, 79.000],
-    ["M9", 86.580, 85.000],
-    ["M9", 86.580, 91.000],
-    ["M9", 80.580, 79.000],
-    ["M9", 80.580, 85.000],
-    ["M9", 80.580, 91.000],
-    ["M9", 86.580, 129.000],
-    ["M9", 86.580, 135.000],
-    ["M9", 86.580, 141.000],
-    ["M9", 80.580, 129.000],
-    ["M9", 80.580, 135.000],
-    ["M9", 80.580, 141.000],
-    ["M9", 140.580, 29.000],
-    ["M9", 140.580, 35.000],
-    ["M9", 140.580, 41.000],
-    ["M9", 134.580, 29.000],
-    ["M9", 134.580, 35.000],
-    ["M9", 134.580, 41.000],
-    ["M9", 128.580, 29.000],
-    ["M9", 128.580, 35.000],
-    ["M9", 128.580, 41.000],
-    ["M9", 140.580, 79.000],
-    ["M9", 140.580, 85.000],
-    ["M9", 140.580, 91.000],
-    ["M9", 134.580, 79.000],
-    ["M9", 134.580, 85.000],
-    ["M9", 134.580, 91.000],
-    ["M9", 128.580, 79.000],
-    ["M9", 128.580, 85.000],
-    ["M9", 128.580, 91.000],
-    ["M9", 140.580, 129.000],
-    ["M9", 140.580, 135.000],
-    ["M9", 140.580, 141.000],
-    ["M9", 134.580, 129.000],
-    ["M9", 134.580, 135.000],
-    ["M9", 134.580, 141.000],
-    ["M9", 128.580, 129.000],
-    ["M9", 128.580, 135.000],
-    ["M9", 128.580, 141.000],
-    ["M9", 188.580, 29.000],
-    ["M9", 188.580, 35.000],
-    ["M9", 188.580, 41.000],
-    ["M9", 182.580, 29.000],
-    ["M9", 182.580, 35.000],
-    ["M9", 182.580, 41.000],
-    ["M9", 236.580, 29.000],
-    ["M9", 236.580, 35.000],
-    ["M9", 236.580, 41.000],
-    ["M9", 230.580, 29.000],
-    ["M9", 230.580, 35.000],
-    ["M9", 230.580, 41.000],
+    ["M9", 38.580, 4.500],
+    ["M9", 38.580, 10.500],
+    ["M9", 38.580, 16.500],
+    ["M9", 32.580, 4.500],
+    ["M9", 32.580, 10.500],
+    ["M9", 32.580, 16.500],
+    ["M9", 38.580, 54.500],
+    ["M9", 38.580, 60.500],
+    ["M9", 38.580, 66.500],
+    ["M9", 32.580, 54.500],
+    ["M9", 32.580, 60.500],
+    ["M9", 32.580, 66.500],
+    ["M9", 38.580, 104.500],
+    ["M9", 38.580, 110.500],
+    ["M9", 38.580, 116.500],
+    ["M9", 32.580, 104.500],
+    ["M9", 32.580, 110.500],
+    ["M9", 32.580, 116.500],
+    ["M9", 38.580, 154.500],
+    ["M9", 38.580, 160.500],
+    ["M9", 38.580, 166.500],
+    ["M9", 32.580, 154.500],
+    ["M9", 32.580, 160.500],
+    ["M9", 32.580, 166.500],
+    ["M9", 92.580, 4.500],
+    ["M9", 92.580, 10.500],
+    ["M9", 92.580, 16.500],
+    ["M9", 86.580, 4.500],
+    ["M9", 86.580, 10.500],
+    ["M9", 86.580, 16.500],
+    ["M9", 80.580, 4.500],
+    ["M9", 80.580, 10.500],
+    ["M9", 80.580, 16.500],
+    ["M9", 92.580, 54.500],
+    ["M9", 92.580, 60.500],
+    ["M9", 92.580, 66.500],
+    ["M9", 86.580, 54.500],
+    ["M9", 86.580, 60.500],
+    ["M9", 86.580, 66.500],
+    ["M9", 80.580, 54.500],
+    ["M9", 80.580, 60.500],
+    ["M9", 80.580, 66.500],
+    ["M9", 92.580, 104.500],
+    ["M9", 92.580, 110.500],
+    ["M9", 92.580, 116.500],
+    ["M9", 86.580, 104.500],
+    ["M9", 86.580, 110.500],
+    ["M9", 86.580, 116.500],
+    ["M9", 80.580, 104.500],
+    ["M9", 80.580, 110.500],
+    ["M9", 80.580, 116.500],
+    ["M9", 92.580, 154.500],
+    ["M9", 92.580, 160.500],
+    ["M9", 92.580, 166.500],
+    ["M9", 86.580, 154.500],
+    ["M9", 86.580, 160.500],
+    ["M9", 86.580, 166.500],
+    ["M9", 80.580, 154.500],
+    ["M9", 80.580, 160.500],
+    ["M9", 80.580, 166.500],
+    ["M9", 140.580, 4.500],
+    ["M9", 140.580, 10.500],
+    ["M9", 140.580, 16.500],
+    ["M9", 134.580, 4.500],
+    ["M9", 134.580, 10.500],
+    ["M9", 134.580, 16.500],
+    ["M9", 140.580, 54.500],
+    ["M9", 140.580, 60.500],
+    ["M9", 140.580, 66.500],
+    ["M9", 134.580, 54.500],
+    ["M9", 134.580, 60.500],
+    ["M9", 134.580, 66.500],
+    ["M9", 140.580, 104.500],
+    ["M9", 140.580, 110.500],
+    ["M9", 140.580, 116.500],
+    ["M9", 134.580, 104.500],
+    ["M9", 134.580, 110.500],
+    ["M9", 134.580, 116.500],
+    ["M9", 140.580, 154.500],
+    ["M9", 140.580, 160.500],
+    ["M9", 140.580, 166.500],
+    ["M9", 134.580, 154.500],
+    ["M9", 134.580, 160.500],
+    ["M9", 134.580, 166.500],
+    ["M9", 188.580, 4.500],
+    ["M9", 188.580, 10.500],
+    ["M9", 188.580, 16.500],
+    ["M9", 182.580, 4.500],
+    ["M9", 182.580, 10.500],
+    ["M9", 182.580, 16.500],
+    ["M9", 188.580, 54.500],
+    ["M9", 188.580, 60.500],
+    ["M9", 188.580, 66.500],
+    ["M9", 182.580, 54.500],
+    ["M9", 182.580, 60.500],
+    ["M9", 182.580, 66.500],
+    ["M9", 242.580, 4.500],
+    ["M9", 242.580, 10.500],
+    ["M9", 242.580, 16.500],
+    ["M9", 236.580, 4.500],
+    ["M9", 236.580, 10.500],
+    ["M9", 236.580, 16.500],
+    ["M9", 230.580, 4.500],
+    ["M9", 230.580, 10.500],
+    ["M9", 230.580, 16.500],
+    ["M9", 242.580, 54.500],
+    ["M9", 242.580, 60.500],
+    ["M9", 242.580, 66.500],
+    ["M9", 236.580, 54.500],
+    ["M9", 236.580, 60.500],
+    ["M9", 236.580, 66.500],
+    ["M9", 230.580, 54.500],
+    ["M9", 230.580, 60.500],
+    ["M9", 230.580, 66.500],
 ]
