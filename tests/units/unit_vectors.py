@@ -80,7 +80,7 @@ def transform_block(rng, index):
     if kind == 3:
         errors = [(rng.randint(-320, 319), rng.randint(-320, 319))
                   for _ in range(tm.SYMBOLS)]
-        return [(16 * gr, 16 * gi) for gr, gi in tm.error_grid(errors)]
+        return tm.error_grid(errors)
     if kind == 4:
         value = (rng.choice(EXTREMES), rng.choice(EXTREMES))
         return [value] * tm.POINTS
