@@ -128,9 +128,22 @@ module apb_slave (
     end
   end
 
-  // Answer steady from the acknowledge to the edge that takes it
+  // Answer steady from the acknowledge to the edge that takes it. The check
+  // starts once the slave has been held in reset, because from an all-ones
+  // or random start the synchronizer hides presetn for up to two clocks while
+  // request and acknowledge_sync can read high. The start is marked by a
+  // pattern, which a random first value matches once in 65,536 starts.
+  localparam logic [15:0] ANSWER_ARMED = 16'hA5C3;
+
+  logic [15:0] answer_armed = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      answer_armed <= ANSWER_ARMED;
+  end
+
   always @(posedge clk) begin
-    if (request && acknowledge_sync && !dsp_in_reset)
+    if (!reset && answer_armed == ANSWER_ARMED && request && acknowledge_sync && !dsp_in_reset)
       answer_held: assert (response_read_data == $past(response_read_data) && response_error == $past(response_error));
   end
 
