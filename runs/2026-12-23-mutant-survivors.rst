@@ -84,6 +84,13 @@ with the mutant and the assertions off gave the same value on every output
 port in every cycle as the design, from zero and all-ones starts and from
 random starts with seeds 2, 3 and 4.
 
+No test at the ports can catch the mutant. No register reads the gate
+enables (the freeze bits of STATUS follow the clear tags of the slots), and
+the extra edges only refill engine stages whose results are never written,
+so the one effect is clock power, which neither the testbench nor the
+mutant check measures. Survivor 2 therefore stays as long as the mutant
+check runs without assertions.
+
 Synthesis is unchanged at 89,497 cells, with the same cell usage, because
 the assertions and the flag that arms them at the first reset drive no
 logic.
@@ -191,3 +198,6 @@ at 4 ns in every run, before the pclk reset has reached the slave, on the
 design as it was before this change too. The comparisons from all ones
 above were therefore run with the assertions off. The bench runs from zero,
 except ``test=reset_min`` from a random start, so this does not show there.
+The assertion has since been armed by the first pclk edge at which the
+slave is in reset, and every bench run then passes from all ones and from
+random starts with seeds 2, 3 and 4 at one and at two lanes.
