@@ -156,7 +156,7 @@ SDC_SHIFT ?= constraints/tssb_slice_shift.sdc
 export FLOW_SHIFT_SDC := $(abspath $(SDC_SHIFT))
 
 ROUTE_STAGES := 4_1_cts 4_2_post_cts 4_3_shift_hold 5_1_global_route 5_2_shift_hold \
-                5_3_detail_route 6_final
+                5_3_detail_route 5_4_route_hold 5_5_route_shift_hold 6_final
 
 script_4_1_cts          := flow/cts.tcl
 script_4_2_post_cts     := flow/post_cts.tcl
@@ -164,6 +164,8 @@ script_4_3_shift_hold   := flow/shift_hold.tcl
 script_5_1_global_route := flow/global_route.tcl
 script_5_2_shift_hold   := flow/shift_hold.tcl
 script_5_3_detail_route := flow/detail_route.tcl
+script_5_4_route_hold   := flow/route_hold.tcl
+script_5_5_route_shift_hold := flow/route_hold.tcl
 script_6_final          := flow/finish.tcl
 
 ROUTE_COMMON := flow/corners.tcl flow/clock_skew.tcl $(ROUTE_TOOL_FILES)
@@ -174,6 +176,8 @@ extra_4_3_shift_hold   := $(ROUTE_COMMON) $(FLOW_SHIFT_SDC)
 extra_5_1_global_route := $(ROUTE_COMMON)
 extra_5_2_shift_hold   := $(ROUTE_COMMON) $(FLOW_SHIFT_SDC)
 extra_5_3_detail_route := $(ROUTE_COMMON)
+extra_5_4_route_hold   := $(ROUTE_COMMON)
+extra_5_5_route_shift_hold := $(ROUTE_COMMON) $(FLOW_SHIFT_SDC)
 extra_6_final          := $(ROUTE_COMMON)
 
 ROUTE_INPUTS := $(patsubst %,$(FLOW_DIR)/%.odb,$(lastword $(STAGES)) \
@@ -186,29 +190,31 @@ $(foreach i,$(shell seq 1 $(words $(ROUTE_STAGES))), \
         signoff-routed ci-route hold-buffers decap-capacitance
 
 cts: $(FLOW_DIR)/4_3_shift_hold.odb
-route: $(FLOW_DIR)/5_3_detail_route.odb
+ROUTED := $(FLOW_DIR)/5_5_route_shift_hold
+
+route: $(ROUTED).odb
 finish: $(FLOW_DIR)/6_final.gds
 
 $(addprefix stage-,$(ROUTE_STAGES)): stage-%: $(FLOW_DIR)/%.odb
 
 # Shift timing of the routed layout, on the route's parasitics
-SHIFT_REPORT := $(FLOW_DIR)/reports/5_4_shift_timing.txt
+SHIFT_REPORT := $(FLOW_DIR)/reports/5_6_shift_timing.txt
 
 shift-timing: $(SHIFT_REPORT)
 
-$(SHIFT_REPORT): $(FLOW_DIR)/.stamp/5_4_shift_timing
+$(SHIFT_REPORT): $(FLOW_DIR)/.stamp/5_6_shift_timing
 	@echo "== routed shift timing"
-	@STAGE=5_4_shift_timing PREVIOUS=$(abspath $(FLOW_DIR)/5_3_detail_route.odb) \
-	  $(call run_pnr,flow/shift_timing.tcl,$(FLOW_DIR)/logs/5_4_shift_timing.log)
+	@STAGE=5_6_shift_timing PREVIOUS=$(abspath $(ROUTED).odb) \
+	  $(call run_pnr,flow/shift_timing.tcl,$(FLOW_DIR)/logs/5_6_shift_timing.log)
 
-$(FLOW_DIR)/.stamp/5_4_shift_timing: $(FLOW_DIR)/5_3_detail_route.odb FORCE
-	@python3 flow/stamp.py $@ $(FLOW_DIR)/5_3_detail_route.odb flow/shift_timing.tcl \
+$(FLOW_DIR)/.stamp/5_6_shift_timing: $(ROUTED).odb FORCE
+	@python3 flow/stamp.py $@ $(ROUTED).odb flow/shift_timing.tcl \
 	  $(ROUTE_COMMON) $(FLOW_SHIFT_SDC) $(COMMON_STAGE_INPUTS)
 
 # Clock skew and insertion delay of any stage from the tree on; an
 # empty CLOCK_SPEF times on placement estimates
 CLOCK_DB   ?= $(FLOW_DIR)/6_final.odb
-CLOCK_SPEF ?= $(FLOW_DIR)/5_3_detail_route.spef
+CLOCK_SPEF ?= $(ROUTED).spef
 
 clock-skew: $(CLOCK_DB)
 	@STAGE=clock_skew PREVIOUS=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(abspath $(CLOCK_SPEF)) \
@@ -228,7 +234,7 @@ hold-buffers: $(FLOW_DIR)/6_final.odb
 # of its nets, with the typical views
 decap-capacitance: $(FLOW_DIR)/6_final.odb
 	@set -o pipefail; python3 flow/decap_capacitance.py --pdk $(PDK_DIR) --work $(BUILD)/decap \
-	  --def $(FLOW_DIR)/6_final.def --spef $(FLOW_DIR)/5_3_detail_route.spef \
+	  --def $(FLOW_DIR)/6_final.def --spef $(ROUTED).spef \
 	  $(addprefix --liberty ,$(call lib_set,TT)) | tee $(FLOW_DIR)/reports/decap_capacitance.txt
 
 # Supply feed points of sign-off against the routed layout's straps
@@ -267,7 +273,7 @@ ECO_FINAL       := 7_2_leakage
 ECO_REPORT      := $(ECO_DIR)/reports/7_leakage_vt.txt
 ECO_TIMING      := $(ECO_DIR)/reports/7_3_leakage_timing.txt
 TT_LIB_FILES    := $(strip $(call lib_set,TT))
-ROUTED_SPEF     := $(FLOW_DIR)/5_3_detail_route.spef
+ROUTED_SPEF     := $(ROUTED).spef
 
 # eco_stage STAGE SCRIPT PREVIOUS EXTRA_INPUTS
 define eco_stage
@@ -401,10 +407,10 @@ signoff-routed: $(FLOW_DIR)/6_final.gds lane-design
 # The flow through detailed routing; fails on an unrouted net, a router
 # violation, a wire outside the die or negative slack that signoff/pending
 # does not list
-ci-route: $(FLOW_DIR)/5_3_detail_route.odb $(SHIFT_REPORT)
+ci-route: $(FLOW_DIR)/6_final.odb $(SHIFT_REPORT)
 	python3 checks/check_route.py --pending signoff/pending \
-	  --func $(FLOW_DIR)/reports/5_3_detail_route.txt --shift $(SHIFT_REPORT) \
-	  --violations $(FLOW_DIR)/reports/5_3_route_drc.rpt --def $(FLOW_DIR)/5_3_detail_route.def
+	  --func $(FLOW_DIR)/reports/6_final.txt --shift $(SHIFT_REPORT) \
+	  --violations $(FLOW_DIR)/reports/5_3_route_drc.rpt --def $(FLOW_DIR)/6_final.def
 
 # ----------------------------------------------------------------------
 # Reports, picture and checks

@@ -13,7 +13,7 @@ save_stage
 write_verilog $build_dir/$stage.v
 
 # Fillers carry no signal, so the parasitics of the route still hold
-update_parasitics $build_dir/5_3_detail_route.spef
+update_parasitics [file rootname $::env(PREVIOUS)].spef
 report_stage_figures $report_dir/6_final.txt [list \
     "router violations" [count_markers $report_dir/5_3_route_drc.rpt] \
     "unrouted nets" [count_unrouted_nets]]

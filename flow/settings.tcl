@@ -236,6 +236,11 @@ set macro_pin_keepout     0.07
 set routed_setup_margin   0
 set routed_hold_margin    12
 
+# Hold that every endpoint keeps on the extracted wires of the route,
+# functional and shift, at SS and FF (ps); the hold repair of the route
+# buffers the ends under it
+set route_hold_floor      10
+
 # Decap cells take the free sites before the detailed route, widest
 # first, with the fillers below in the gaps that no decap cell fits
 set decap_cells           {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R

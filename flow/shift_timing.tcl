@@ -5,6 +5,6 @@
 source [file dirname [info script]]/corners.tcl
 load_corner_stage $::env(FLOW_SHIFT_SDC)
 
-update_parasitics $build_dir/5_3_detail_route.spef
-report_stage_figures $report_dir/5_4_shift_timing.txt
-report_worst_paths $report_dir/5_4_shift_timing
+update_parasitics [file rootname $::env(PREVIOUS)].spef
+report_stage_figures $report_dir/5_6_shift_timing.txt
+report_worst_paths $report_dir/5_6_shift_timing
