@@ -42,7 +42,7 @@ proc marker_boxes {path} {
     set channel [open $path]
     set boxes {}
     foreach line [split [read $channel] \n] {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
             lappend boxes [list $x0 $y0 $x1 $y1]
         }
     }
