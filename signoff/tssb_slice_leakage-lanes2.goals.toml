@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------
 
 # The macros leak 1.805 mW at TT by their typical views (an estimate), and
-# the logic cells of the routed two-lane slice about 0.255 mW (sign-off's
-# power figure less the macros, Specification, section 8). The ECO must
-# take at least a fifth of the logic cells' share away.
+# the logic cells of the routed two-lane slice 0.329 mW (sign-off's power
+# of run ir-after-1 less the macros, Specification, section 8). The ECO
+# must take at least a fifth of the logic cells' share away.
 [[goal]]
 figure = "leakage_power_mw"
-max    = 2.009
+max    = 2.068
