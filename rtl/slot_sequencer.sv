@@ -456,7 +456,10 @@ module slot_sequencer #(
   // Gating rules outside reset, checked against the tags that each slot was
   // decided with. They read the registers behind the enables, because
   // disable iff sees reset after the edge that ends it, while the enables
-  // sampled before that edge still hold it.
+  // sampled before that edge still hold it. A variable named only in a
+  // function body can be read after the edge, when the start of a slot has
+  // already shifted the tags, so each window is registered at the edge that
+  // decides a slot, as the slot flags are.
   function automatic logic block_inside(input int first, input int last, input int sideband);
     block_inside = 1'b0;
     for (int a = first; a <= last; a++) begin
@@ -480,6 +483,18 @@ module slot_sequencer #(
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_gate_rules
+    logic [LEAD:0] forward_inside;
+    logic [LEAD:0] inverse_inside;
+    logic [LEAD:0] error_inside;
+    logic [LEAD:0] update_inside;
+
+    always_ff @(posedge clk) begin
+      forward_inside <= {forward_inside[LEAD-1:0], block_inside(FORWARD_FIRST_AGE, FORWARD_LAST_AGE, s)};
+      inverse_inside <= {inverse_inside[LEAD-1:0], block_inside(INVERSE_FIRST_AGE, INVERSE_LAST_AGE, s)};
+      error_inside <= {error_inside[LEAD-1:0], block_inside(ERROR_FIRST_AGE, ERROR_LAST_AGE, s)};
+      update_inside <= {update_inside[LEAD-1:0], block_inside(UPDATE_FIRST_AGE, UPDATE_LAST_AGE, s)};
+    end
+
     closed_without_slot: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
       !slot_running |-> !forward_open[s] && !inverse_open[s] && !error_open[s] && !update_open[s]);
 
@@ -490,16 +505,16 @@ module slot_sequencer #(
       stage[0].active && stage[0].cycle != '0 |-> $stable(forward_open[s]) && $stable(inverse_open[s]) && $stable(error_open[s]) && $stable(update_open[s]));
 
     forward_with_block: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
-      stage[0].active && stage[0].cycle == '0 && forward_open[s] |-> $past(block_inside(FORWARD_FIRST_AGE, FORWARD_LAST_AGE, s), LEAD + 1));
+      stage[0].active && stage[0].cycle == '0 && forward_open[s] |-> forward_inside[LEAD]);
 
     inverse_with_block: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
-      stage[0].active && stage[0].cycle == '0 && inverse_open[s] |-> $past(block_inside(INVERSE_FIRST_AGE, INVERSE_LAST_AGE, s), LEAD + 1));
+      stage[0].active && stage[0].cycle == '0 && inverse_open[s] |-> inverse_inside[LEAD]);
 
     error_with_block: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
-      stage[0].active && stage[0].cycle == '0 && error_open[s] |-> $past(block_inside(ERROR_FIRST_AGE, ERROR_LAST_AGE, s), LEAD + 1));
+      stage[0].active && stage[0].cycle == '0 && error_open[s] |-> error_inside[LEAD]);
 
     update_with_block: assert property (@(posedge clk) disable iff (reset || rules_armed != RULES_ARMED)
-      stage[0].active && stage[0].cycle == '0 && update_open[s] |-> $past(block_inside(UPDATE_FIRST_AGE, UPDATE_LAST_AGE, s), LEAD + 1));
+      stage[0].active && stage[0].cycle == '0 && update_open[s] |-> update_inside[LEAD]);
   end
 
   always_ff @(posedge clk) begin
