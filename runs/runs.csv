@@ -38,3 +38,12 @@ slew-1,2026-12-23,9cc8cdb,sign-off --only lock electrical slack,12.4,0.0,6.6,,,,
 signoff-7,2026-12-23,9cc8cdb,whole sign-off (release 1.0),12.4,0.0,6.6,0,0,14523,76691,make signoff on a clean checkout at -j 4 (93 min with the ECO): SIGNOFF OPEN with 27 passed and the throughput goal open; ir 1.74% VDD 1.70% VSS; power 152.4 mW estimate; own checks pass with utilization pending
 leakage-7,2026-12-23,9cc8cdb,leakage recovery ECO and its whole sign-off (release 1.0),12.4,0.0,5.8,0,0,14523,76691,13159 swaps (28 clock buffers); RVT 57.6 to 72.0% SLVT 17.9 to 8.6%; TT leakage 213.3 to 133.5 uW; sign-off leakage 1.971 to 1.910 mW; SIGNOFF FAIL with 27 passed: frozen clock tree counted the 28 clock buffer swaps
 leakage-7b,2026-12-23,1e89848,leakage sign-off --only lock frozen,,,,,,,76691,on the database of leakage-7 with clock buffer Vt swaps allowed: frozen passes 24 of 24
+lanes2-ir-0,2026-12-23,fe2ccd0,sign-off --only ir (old two-lane floorplan),,,,0,0,,118004,floorplan of release 1.0 at LANES = 2 with bump offset (10 10): ir failed VSS 3.42% (23.9 mV) at u_spectra_memory_lower_1 (271.2 18.7); VDD 0.96% at u_spectra_memory_upper_1 (232.7 19.1); flow setup +6.2 ps hold +8.4 ps FF; 16 min at -j 4
+floorplan-check-lanes2,2026-12-23,539093b,own floorplan check on the old placement,,,,,,,118004,macro pads check fails on the old placement: u_spectra_memory_lower_1 39.6 um from VSS at the old offset; 37.6 um from VDD (u_input_memory_lower) at the new offset
+route-lanes2-1,2026-12-23,539093b,detailed route (bump grid floorplan),4.4,0.0,2.9,0,0,24125,118219,macro columns on the bump grid with offset (11 35.5); floorplan check 11 of 11 (worst macro 21.8 um from a pad); shift hold +1.6 ps SS in the flow
+lanes2-ir-1,2026-12-23,539093b,sign-off --only ir,,,,0,0,,118219,ir passes: VDD 1.12% (7.84 mV) at cell _198987_ (53.9 112.1); VSS 1.18% (8.24 mV) at u_spectra_memory_lower_0_u_macro_clock (231.4 33.5); logic leakage 0.329 mW and macros 1.805 mW at TT; 14 min at -j 4
+slack-lanes2-1,2026-12-23,539093b,sign-off --only slack electrical,11.2,0.0,1.4,,,,118219,passes; hold +1.4 ps is thin; the leakage ECO stopped on a shift hold floor (hold 1.6 ps SS in the flow)
+route-hold-1,2026-12-23,d6a137d,hold repair on the extracted route,4.4,0.0,10.1,0,0,24126,118232,12 hold buffers in the functional mode and 1 in shift; hold +10.1 ps FF and +24.7 ps SS in shift; no router violation
+route-swap-1,2026-12-23,d6a137d,copy B over the spectra its engine reads (tried),-8.7,-21.3,6.9,0,0,,117837,first detailed route left 286 violations over the copy A macros; 3579 nets rerouted; setup at SS -8.7 ps on mirror memory to combiner paths; not kept
+route-lanes2-2,2026-12-23,7a3bad5,layout to GDS,4.4,0.0,10.1,0,0,24126,118309,flow in about 5 min at THREADS=8; floorplan check 11 of 11; equivalence scan shift and reset checks pass; clk_dsp register skew 24.3 ps SS insertion 304 ps SS mean; SLVT 22.2% RVT 48.5%
+leakage-lanes2-1,2026-12-23,7a3bad5,leakage recovery ECO,5.5,0.0,10.1,0,0,,118309,26300 swaps (18 clock buffers); RVT 48.5 to 68.2% SLVT 22.2 to 10.8%; TT leakage of logic cells 422.5 to 264.9 uW (Liberty sum); shift hold +14.8 ps SS after; flow timing
