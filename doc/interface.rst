@@ -137,6 +137,13 @@ during slot n+3, so the last three blocks of a burst stay inside until more
 blocks arrive. ``dm_*_valid`` is low during and after a clk_dsp reset until
 the first valid block leaves.
 
+A slot lasts 64 clk_dsp cycles in the released slice (``LANES = 2``) and
+128 cycles in the one-lane variant (Specification, section 1.1). The released
+slice therefore sustains a block pair every 64 cycles, and the one-lane
+variant one every 128 cycles, holding its readies low while the input
+buffers have no room. Ports, registers and the order of results are the
+same at both lane counts.
+
 4 APB
 =====
 
