@@ -16,6 +16,14 @@ names the testbench run (``test=NAME`` of the bench in design.json), the
 flow run or the sign-off check that covers the finding. A run that does not
 exist yet is marked as planned, with the stage of the work that will make it.
 
+R26 to R30 come from a reading of the two-lane release plan against its
+budgets, by one reader given the requirements, the plan and the project.
+The two-lane floorplan stands its macro columns on the bump grid, not on
+the die edge, and keeps both input buffers in the north leg, so it was
+reviewed once more before its whole run, by one reviewer given only the
+requirements, the plan and the floorplan. R31 to R35 are that review's
+findings.
+
 2 Findings
 ==========
 
@@ -140,4 +148,56 @@ R25    At about 5 W/mm2 (estimate) a cycle draws   Minor     Decap cells fill th
        logic alone needs 446 pF for a droop of 35            nF) cannot fit on the slice and must come
        mV, and its quiet nets give about 130 pF.             from the chip (Specification 7.1,
                                                              integration notes).
+R26    The IR bar would leave the package and      Serious   The limit stays 3% per rail. The two-lane     Run lanes2-ir-1: VDD 1.12%, VSS 1.18%. The ir
+       bumps almost nothing: a two-lane fix that             floorplan aims at the one-lane figure of      check of the two-lane whole run signoff-8, and
+       only takes VSS from 3.42% to 2.9% passes              about 1.7% per rail, and the integration      the integration notes.
+       3% and leaves 0.1%.                                   notes give each rail's figure and what
+                                                             remains (Specification 7).
+R27    The notch edges cut four pads, so the       Serious   Bump offset (11.0, 35.5) um, chosen once: 12  The floorplan check, seen to fail on the old
+       southeast macros and the east end of the              VDD and 16 VSS pads. The macro columns stand  placement (run floorplan-check-lanes2: 39.6
+       north leg lack a pad of one rail: the                 on VDD pad columns, the update pairs either   um) and to pass on the new (21.8 um). Runs
+       macro at x = 267 um stood 28 um from VSS              side of one, logic in the freed strips. The   lanes2-ir-0 and lanes2-ir-1 with the worst
+       and read 3.42%.                                       floorplan check holds every macro centre      node of each rail (two-lane floorplan record).
+                                                             within 25 um of a pad of each rail
+                                                             (Specification 7).
+R28    The release run had no time budget, and no  Serious   One two-lane whole run alone at three jobs,   Run signoff-8 and its record (two-lane
+       two-lane whole run had ended: at two jobs             each check's time and memory recorded. The    sign-off record).
+       drc and mutants still ran after 2 hours               release budget of Specification 9 holds the
+       beside other runs.                                    layout, both whole sign-offs in series and
+                                                             the ECO within 5 hours.
+R29    The leakage ECO and its sign-off were       Serious   The ECO configuration is a variant like the   Run leakage-lanes2-1 (26,300 swaps, RVT 68.2%,
+       one-lane only, with the one-lane layout               slice's. make signoff runs the ECO at either  SLVT 10.8%), the ECO's sign-off checks on it
+       file, bumps, design description and goal              lane count. The two-lane goal is 2.068 mW,    (run leakage-lanes2-2) and make handoff at two
+       (1.945 mW, out of reach at two lanes).                from 1.805 mW of macros and 0.329 mW of       lanes.
+                                                             logic (Specification 8.6). make handoff
+                                                             takes every view from the recovered
+                                                             database.
+R30    The project's copy of the limits held the   Minor     The locked limits are copied (at most 47,776  signoff lock, and the lock and goals checks of
+       one-lane outline, so the two-lane die-area            um2), the die-area row removed, and the       run signoff-8.
+       goal failed.                                          two-lane outline frozen.
+R31    The bump offset holds for one phase only:   Serious   Every slice must be placed at the phase of    Integration notes, section 4. No run at
+       the 276.48 x 172.8 um slice is not a                  Specification 7, for example at a pitch that  another phase.
+       multiple of the 50 um pitch, so a                     is a multiple of 50 um. The integration
+       neighbour placed against it sits at                   notes state it. The IR figures hold only at
+       another phase (11 VDD pads at (34.52,                 that phase.
+       35.5), a macro 25.2 um from VSS at (11,
+       12.7)).
+R32    Stacked macros stand closer than two halos  Minor     None. The gaps are too narrow for a row, so   The placement, macros, grid, routing and drc
+       (0.96 um between input spectra and copy B,            no cell stands in them, and the halo only     checks of run signoff-8.
+       1.76 um between dispersion and copy A),               keeps cells away. As in release 1.0.
+       and the input buffers' halo leaves the
+       core.
+R33    The pin channels measure 19.29 to 19.72     Minor     Specification 7 gives the channels as laid    The floorplan check and the hold-buffers
+       um, not the 19.44 um of the settings, once            out. About 15 um of rows remain after the     report of the routed layout.
+       the corners are put on the track and row              halos, room for the hold buffers and taps.
+       grid.
+R34    Each update engine reads the other          Minor     Tried: copy B over the spectra that its       Run route-swap-1 (two-lane floorplan record).
+       sideband's input spectra, so its copy B               engine reads. The route then left 286
+       stands 55 um from the spectra it reads.               violations over the copy A macros and setup
+                                                             fell from +4.4 to -8.7 ps, so it was not
+                                                             kept (Specification 7).
+R35    The floorplan check judges macro centres    Minor     None in the check. The ir check judges every  The ir check of runs lanes2-ir-1 and
+       only: the framer and forward transform                cell at the workload's power, and its worst   signoff-8.
+       strip by the notch edge lies up to 46 um              nodes lie elsewhere (VDD at (53.9, 112.1)).
+       from VDD, and macro corners up to 40 um.              Listed as a weakness of the check.
 =====  ==========================================  ========  ============================================  ==============================================

@@ -48,22 +48,21 @@ twice the slices.
 The first synthesis of the whole RTL gave 126,128 cells at two lanes and
 83,638 at one (runs ``synth-lanes2`` and ``synth-lanes1`` of the runs
 table), and the sign-off command fits about 110,000 synthesized cells on the
-project's machine. The block is therefore built and signed off at
-``LANES = 1``, which is the default of ``tssb_slice``. It processes one
-block pair every 128 cycles, against the 64 cycles of the requirements, and
-that miss stands in the open items.
+project's machine. Release 1.0 was therefore built and signed off at
+``LANES = 1``, and missed the throughput by a factor of two. The cell work
+of section 7 then took the two-lane slice from 137,285 to 108,843
+synthesized cells, and ``LANES = 2`` became the released configuration and
+the default of ``tssb_slice``, of the Makefile and of the sign-off
+configuration. ``LANES = 1`` stays a variant, built by ``make ...
+LANES=1`` on its own outline in folders of its own and signed off as
+``tssb_slice-lanes1``.
 
-``LANES = 2`` is built by the same scripts (``make ... LANES=2``) on an
-outline of its own and signed off as the variant ``tssb_slice-lanes2``.
-The cell work of section 7 took it from 137,285 to 108,843 synthesized
-cells. Its whole sign-off (run ``signoff-lanes2-c``) passed every check
-that it reached but two: static IR drop on VSS, 3.42% against 3% at the
-southeast input spectra macro, which stands 28 um east of the nearest VSS
-bump pad, and one bench run, in which a clock gating assertion armed on a
-random start. The assertion now arms only after a reset of eight clocks,
-and every bench run passes in the bench runner at both lane counts, but the
-two-lane sign-off has not been run again. The two-lane capacity record
-gives the attempts.
+The requirements estimate the slice at about 85,000 placed cells. The
+two-lane slice measures 108,843 synthesized and 118,309 placed logic cells,
+with fill, tap and decap cells left out (run ``route-lanes2-2``), of which
+29,036 are flip-flops. The estimate of the plan was corrected from this
+measurement. The design was neither reduced nor padded to meet it, and
+every cell serves the function.
 
 2 Clocks, resets and modes
 ==========================
@@ -642,13 +641,20 @@ layer, flush with its edges. On M4, the layer of the field pins, the
 blockage stands 0.1 um off the inner vertical edge, so that the end of
 each pin on that edge keeps its end-of-line spacing.
 
-The two-lane slice has an outline of its own, sized the same way from its
-108,843 synthesized cells (run ``lanes2-synth-3``) and not frozen. Its die
-corners are (0, 0) (276.480, 0) (276.480, 86.400) (165.888, 86.400)
-(165.888, 172.800) (0, 172.800) um, with the core 1.08 um inside, an L
-core of 37,255 um2 and placement starting at 61.8%. Its bounding box of
-47,776 um2 is over the die-area goal, which holds the one-lane outline, and
-that stands in the open items for this variant.
+The released slice has two lanes and an outline of its own, sized the same
+way from its 108,843 synthesized cells (run ``lanes2-synth-3``) and frozen
+with release 2.0. The table below gives its corners in um. Its L core
+covers 37,255 um2, and placement starts at 61.8% of it. The one-lane
+outline above stays as the one-lane variant's.
+
+=======  ===========================================================
+Outline  Corners
+=======  ===========================================================
+Die      (0, 0) (276.480, 0) (276.480, 86.400) (165.888, 86.400)
+         (165.888, 172.800) (0, 172.800)
+Core     (1.080, 1.080) (275.400, 1.080) (275.400, 85.320)
+         (164.808, 85.320) (164.808, 171.720) (1.080, 171.720)
+=======  ===========================================================
 
 The RTL changed after the freeze for the review items R16 to R21 (Design
 review, section 2), which added the half-sample interpolator, the framing
@@ -748,11 +754,70 @@ M6 over macros  horizontal  0.288  0.096    1.35
 ==============  ==========  =====  =======  =====
 
 The chip's bumps stand on a 50 um grid for each rail, with the VSS grid
-offset by 25 um in both directions. The slice is placed with its VDD bumps
-at (10 + 50 i, 10 + 50 j) um and its VSS bumps at (35 + 50 i, 35 + 50 j) um
-of its own origin, so 13 VDD and 11 VSS pads of 16 um lie wholly over the L.
-Each rail is fed at three points 6 um apart along every M9 strap under each
-of its pads, and nowhere else.
+offset by 25 um in both directions. The slice is fed only at the 16 um pads
+that lie wholly over its L, at three points 6 um apart along every M9 strap
+under each pad. Its offset on the grid is the centre of its first VDD pad,
+measured from the slice's origin, and the chip must place every slice at
+that phase of the grid, for example at a pitch that is a multiple of 50 um
+in both directions (Integration notes, section 4). The table below gives
+the offset and the pads of each outline.
+
+=========  ============  ===========================  ===========================
+Outline    Offset, um    VDD pads                     VSS pads
+=========  ============  ===========================  ===========================
+One lane   (10.0, 10.0)  13, at (10 + 50 i,           11, at (35 + 50 i,
+                         10 + 50 j)                   35 + 50 j)
+Two lanes  (11.0, 35.5)  12, at (11 + 50 i,           16, at (36 + 50 i,
+                         35.5 + 50 j)                 10.5 + 50 j)
+=========  ============  ===========================  ===========================
+
+The two-lane offset was chosen once, as follows. The notch edges
+(x = 165.888 um and y = 86.4 um) and the die edges cut pads at every offset.
+Over all offsets the worse rail keeps 11 or 12 pads, and 11 at about four
+offsets in five. The offsets that keep 12 leave 16 on the other rail. At
+the old offset (10, 10) the southeast macros against the east edge stood up
+to 39.6 um from the nearest VSS pad, and static IR drop read 3.42% on VSS.
+The macro columns are therefore placed on the pad columns, not on the die
+edge. The channel of the combiner block and of the input buffer pair lies on
+a VDD pad column, and the two update pairs stand either side of one, with
+a logic channel between them and a strip of logic by the east edge. With
+these rules, offsets of 8.5 to 13.5 um in x and 35.5 um in y bring every
+macro centre within 21.4 um of a pad of each rail, the least over all
+offsets that keep 12 pads on the worse rail, and the slice takes the middle
+of that range in x. The floorplan check holds every macro centre within
+25 um, half the bump pitch, of a pad of each rail. On the laid-out slice the
+worst is 21.8 um (u_spectra_memory_upper_1 to the VDD pad at (211.0, 35.5)).
+
+The two-lane macros stand as below (lower left corners in um). The pin
+channels are 19.3 to 19.7 um wide once the corners are put on the M4 track
+and row grid.
+
+===========================  ====================  ===========  =====
+Macros                       Corners               Orientation  Pads
+===========================  ====================  ===========  =====
+Input buffers                (92.880, 129.600)     MY, R0       VDD column 111.0
+                             (120.528, 129.600)
+Mirror memories              (42.768, 86.400)      MY           VDD column 61.0
+                             (42.768, 56.160)
+Copy A coefficients          (70.416, 86.400)      R0
+                             (70.416, 56.160)
+Dispersion tables            (70.416, 116.640)     R0
+                             (70.416, 43.200)
+Input spectra, upper         (165.024, 2.160)      MY, R0       VDD column 211.0
+                             (192.672, 2.160)                   between the pairs
+Input spectra, lower         (220.320, 2.160)      MY, R0
+                             (248.400, 2.160)
+Copy B coefficients, upper   (165.024, 36.720)     MY
+Copy B coefficients, lower   (248.400, 36.720)     R0
+===========================  ====================  ===========  =====
+
+Each update engine reads the other sideband's input spectra and writes its
+own copies A and B, so its macros lie in both pairs and at the junction.
+Copy B over the input spectra that its engine reads, so that one pair holds
+both, was tried. The first detailed route then left 286 violations over the
+copy A macros at the junction, and the reroute of 3,579 nets around them
+took setup at SS from +4.4 to -8.7 ps in the flow (run ``route-swap-1``),
+so copy B stands with its own sideband's input spectra, as at one lane.
 
 The grid is sized from the power of the workload run at the typical corner,
 152 mW in the first whole sign-off run (``signoff-1``). Of this, 136.7 mW is
@@ -763,15 +828,16 @@ at full rate) add 38 mW. At 0.7 V this is about 220 mA a rail over
 0.03 mm2, or 5 W/mm2. M8 and M9 therefore stand at the deck's widest strap
 (2 um) and its spacing for wide metal (1 um), and M5 to M7 at a 2.7 um
 pitch, which takes under a fifth of those layers' tracks. With this grid
-the sign-off ir check reads 1.69% on VDD and 1.87% on VSS (run
-``route-3``). A register-file
+the sign-off ir check reads 1.69% on VDD and 1.87% on VSS at one lane
+(run ``route-3``), and 1.12% on VDD and 1.18% on VSS at two lanes on the
+bump grid above (run ``lanes2-ir-1``). A register-file
 macro draws about 16 mA a rail, and the mesh over it gives each of its
 M4 stripes a V4 cut every 0.48 um. Static IR drop is at most 3% of VDD on
 each rail. Every power and IR figure rests on the SRAM estimates and on the
 macros' typical-only views, so it is an estimate.
 
-clk_dsp enters at the south edge and reaches 23,017 flip-flops and the 14
-macros, and pclk reaches 140. The macro clock pins hang on the register
+clk_dsp enters at the south edge and reaches 28,896 flip-flops and the 14
+macros at two lanes (23,017 at one lane), and pclk reaches 141 (140). The macro clock pins hang on the register
 tree, each macro on a branch of its own. The memories hold their inputs for
 50 ps after the clock at every corner (55 ps with the derate of their
 typical-only view), where a flip-flop needs a few ps. Each branch is
@@ -840,7 +906,7 @@ the chip's grid brings none of the charge from beyond the outline. The
 memories' 130 pC a cycle is far beyond what the slice can hold, since its
 whole free area at 16.7 fF/um2 gives about 160 pF. The memories that
 replace the kit's views must bring their own decoupling, and the chip the
-rest (Integration notes, section 3).
+rest (Integration notes, section 4).
 
 8 Vt mix and leakage recovery
 =============================
@@ -944,12 +1010,12 @@ shift with the same floors, or the routed layout's own shift hold where
 that starts lower. On a miss it takes back every clock swap, which restores
 the tree as routed, and fails if the miss remains.
 
-8.5 Result
-----------
+8.5 Result at one lane
+----------------------
 
-The table below gives the Vt mix and TT leakage of the release run
-(``leakage-7``, on the routed database of ``signoff-7``), from the same
-routed database before and after the ECO. Fill, tap and decap cells are
+The table below gives the Vt mix and TT leakage of the one-lane slice in
+the release 1.0 run (``leakage-7``, on the routed database of
+``signoff-7``), from the same routed database before and after the ECO. Fill, tap and decap cells are
 left out, and the leakage is the sum of each cell's TT Liberty leakage.
 
 =================  ======================  =========================
@@ -967,3 +1033,40 @@ The slack figures are sign-off's. The ECO swapped 13,159 cells: 4,997
 SLVT to RVT, 2,118 SLVT to LVT and 6,044 LVT to RVT. It kept two levels of
 the clock tree, 28 buffers, and took the other seven back on the spread
 allowance or the floors. The scan shift step found no miss.
+
+8.6 Two lanes
+-------------
+
+The ECO, its sign-off configuration and its leakage goal follow the lane
+count. The two-lane variant recovers the routed two-lane database in
+``build/eco``, and the one-lane variant its own in ``build/eco_lanes1``.
+The goal follows from the routed two-lane slice in the same way as at one
+lane. Sign-off's TT leakage of the routed slice is 2.134 mW, of which the
+memories' typical views give 1.805 mW and the logic cells 0.329 mW (run
+``lanes2-ir-1``). The ECO must take at least a fifth of the logic's share
+away, so the goal is 1.805 + 0.8 x 0.329 = 2.068 mW at most. The one-lane
+goal of 1.945 mW is out of reach at two lanes, since the memories alone
+leak 1.805 mW and the two-lane logic leaks twice the one-lane logic's
+0.17 mW.
+
+The table below gives the Vt mix and TT leakage of the two-lane slice from
+the same routed database before and after the ECO (run
+``leakage-lanes2-1``), with fill, tap and decap cells left out and the
+leakage as the sum of each cell's TT Liberty leakage. The slack figures are
+the flow's own, on the route's extracted parasitics.
+
+=================  ======================  =========================
+Figure             Before (``6_final``)    After (``7_2_leakage``)
+=================  ======================  =========================
+RVT                48.5%                   68.2%
+LVT                29.3%                   20.9%
+SLVT               22.2%                   10.8%
+TT leakage         422.5 uW                264.9 uW
+Setup slack, SS    +4.4 ps                 +5.5 ps
+Hold slack, FF     +10.1 ps                +10.1 ps
+=================  ======================  =========================
+
+The ECO swapped 26,300 cells: 10,478 SLVT to RVT, 2,960 SLVT to LVT and
+12,862 LVT to RVT, 18 of them clock buffers, and the scan shift step found
+no miss.
+
