@@ -1070,3 +1070,41 @@ The ECO swapped 26,300 cells: 10,478 SLVT to RVT, 2,960 SLVT to LVT and
 12,862 LVT to RVT, 18 of them clock buffers, and the scan shift step found
 no miss.
 
+
+9 Release run
+=============
+
+A release is signed off by ``make signoff SIGNOFF_JOBS=3
+SIGNOFF_RECORD=--record`` from a clean checkout of the release commit. It
+builds the layout to GDS, runs the own checks and the whole sign-off of the
+routed slice, then the leakage recovery ECO, the own checks of the
+recovered netlist and the whole sign-off of the recovered database. The two
+whole sign-offs run in series, because one two-lane whole run takes up to
+26.9 GB of the machine's 47 GB at three jobs (run ``signoff-8``), and two
+side by side would not fit. The release run starts at the opening of a
+session with nothing else on the machine, and must end within 5 hours.
+The table below gives the budget at two lanes, from the runs named, each
+at ``THREADS=8``.
+
+======================================  ========  ======================================
+Step                                    Minutes   Basis
+======================================  ========  ======================================
+Synthesis and layout to GDS             6         ``route-lanes2-2``: 12 s synthesis,
+                                                  5 min layout
+Own checks of the routed slice          3         floorplan, clock skew, feed points,
+                                                  equivalence (1 min), scan, reset
+Whole sign-off of the routed slice      80        ``signoff-8`` at ``-j 3``, alone
+Leakage recovery ECO                    5         ``leakage-lanes2-1``: 3.6 min
+Own checks of the recovered netlist     2         equivalence, scan, reset
+Whole sign-off of the recovered         80        as the routed slice's; the same
+database                                          checks on the same netlist size
+Views (``make handoff``)                2         ``handoff-lanes2-1``: 68 s
+Total                                   178       against 300
+======================================  ========  ======================================
+
+The budget leaves 2 hours for a slower machine or a check that runs long.
+The longest checks of ``signoff-8`` were the mutants (ended at 80 min),
+drc (76 min) and the gate-level simulations (66 min), which run after the
+shared timing and extraction (26 min). A run that passes 4 hours must be
+stopped and the check that holds it found from the run's folder before any
+other run.

@@ -47,3 +47,5 @@ route-hold-1,2026-12-23,d6a137d,hold repair on the extracted route,4.4,0.0,10.1,
 route-swap-1,2026-12-23,d6a137d,copy B over the spectra its engine reads (tried),-8.7,-21.3,6.9,0,0,,117837,first detailed route left 286 violations over the copy A macros; 3579 nets rerouted; setup at SS -8.7 ps on mirror memory to combiner paths; not kept
 route-lanes2-2,2026-12-23,7a3bad5,layout to GDS,4.4,0.0,10.1,0,0,24126,118309,flow in about 5 min at THREADS=8; floorplan check 11 of 11; equivalence scan shift and reset checks pass; clk_dsp register skew 24.3 ps SS insertion 304 ps SS mean; SLVT 22.2% RVT 48.5%
 leakage-lanes2-1,2026-12-23,7a3bad5,leakage recovery ECO,5.5,0.0,10.1,0,0,,118309,26300 swaps (18 clock buffers); RVT 48.5 to 68.2% SLVT 22.2 to 10.8%; TT leakage of logic cells 422.5 to 264.9 uW (Liberty sum); shift hold +14.8 ps SS after; flow timing
+handoff-lanes2-1,2026-12-23,7a3bad5,make handoff (views of the recovered two-lane database),5.5,0.0,10.1,,,,118309,views in 68 s; SDC check of the four mode and corner files within 1 ps; abstract check passes; dm_upper_valid 6.7 ps setup at SS against the clock port
+signoff-8,2026-12-24,7a3bad5,whole sign-off (two lanes alone at -j 3),11.2,0.0,6.7,0,0,20576,118309,SIGNOFF FAIL with 28 passed: only record failed (no row for tssb_slice-lanes2 without --record); 64 cycles a block pair; ir 1.12% VDD 1.18% VSS; power 150.4 mW estimate; 80 min; peak 26.9 GB of the process tree (own process 14.0 GB and routing 11.2 GB)

@@ -8,123 +8,99 @@ crosstalk and mutual beat with adaptive coefficients per bin (block LMS
 with a six-block loop), and returns equalized symbols at one sample per
 symbol. It is hardened flat in ASAP7 for 1.5 GHz at the SS corner, with
 14 SRAM macros, on an L-shaped outline that leaves the northeast corner to
-the field reconstruction front end.
+the field reconstruction front end. The released configuration has two
+datapath lanes, one for each sideband.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed one-lane layout (245.43 x 153.36 um, macros in light green, the
+The routed two-lane layout (276.48 x 172.80 um, macros in light green, the
 notch of the front end in the northeast).
+
+## Releases
+
+The table below names each release by its commits and runs.
+
+| Release | Configuration | Design commit | Record commit | Runs | Verdict |
+|---|---|---|---|---|---|
+| 1.0 | one lane (`LANES = 1`) | 9cc8cdb | 5e382d7 | `signoff-7`, `leakage-7`, `leakage-7b` | Routed slice SIGNOFF OPEN (27 passed, throughput open); recovered database SIGNOFF FAIL on the frozen clock tree alone, which passes once clock buffer Vt swaps are allowed (1e89848, `leakage-7b`) |
+| 2.0 | two lanes (`LANES = 2`) | not yet released | | `signoff-8` (whole run of the routed slice at 7a3bad5, not a release run) | Routed slice SIGNOFF FAIL with 28 checks passed and only the record check failed, since no row for the two-lane variant stands in `runs/signoff.csv` before a run with `--record`; the recovered database has not had a whole run |
+
+Release 2.0 is not signed off yet. Its release run, `make signoff` from a
+clean checkout of the release commit with both whole sign-offs, has not
+been made.
 
 ## Targets and results
 
 The table below holds each target of the requirements against what was
-measured on the released configuration, the one-lane slice, with the run
-that measured it. Release 1.0 is the tag `v1.0`. Its design, flow and
-routed database are those of commit 9cc8cdb, and it adds only the frozen
-exception below, the records and the documents. `make signoff` on a clean
-checkout of 9cc8cdb (run `signoff-7`) rebuilt the layout to GDS, ran the
-own checks and the whole sign-off command, then the leakage recovery ECO,
-the own checks of the recovered netlist and the ECO's own sign-off (run
-`leakage-7`).
-
-The design is **not signed off**. The routed slice ends in SIGNOFF OPEN:
-27 checks pass, and the one failure is the throughput goal, which is
-listed as open. The recovered database ends in SIGNOFF FAIL with 27 checks
-passed. The one failure is the frozen clock tree, which counted the Vt
-swaps of 28 clock buffers that the ECO makes on purpose. The ECO's
-configuration now lets clock buffers change their Vt (commit 1e89848), and
-the frozen check then passes on the same database (run `leakage-7b`, 24 of
-24 items). Every other check of `leakage-7` passed, so only the throughput
-goal is open there too, but the whole run was not repeated after the fix.
-
-The open items are the throughput of the one-lane slice (128 cycles a
-block pair against 64), the utilization of the frozen L core after the
-cell work (59.3% at the start of placement against 60.5% to 63.5%), and
-the die area of the two-lane outline, which is not released. Each stands
-in `signoff/pending` with its figure and cause. The release record in
-`runs/` gives the runs.
+measured on the two-lane slice, with the run that measured it. Run
+`signoff-8` is the whole sign-off of the routed two-lane slice of commit
+7a3bad5, made alone on the machine at `-j 3`. The leakage
+recovery ECO ran on the same routed database (run `leakage-lanes2-1`), and
+its sign-off checks in run `leakage-lanes2-2`. The recovered database has
+not had a whole sign-off run.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clk_dsp | 666.7 ps at SS, 5% OCV | setup slack +12.4 ps at SS; +12.4 ps after recovery | `signoff-7`, `leakage-7` |
-| Hold | SS and FF, 8 ps uncertainty | +6.6 ps at FF, +10.4 ps at SS (both in shift); +5.8 ps at FF, +8.8 ps at SS after recovery | `signoff-7`, `leakage-7` |
-| Scan shift mode | 200 MHz | setup +592 ps, hold +6.6 ps at FF | `signoff-7` |
-| pclk | 10 ns, asynchronous | met, 117 crossings with listed schemes | `signoff-7` |
-| Port budgets | 233 ps in, 300 ps out, 5 ns APB | met, port register skew 12.8 ps at SS | `signoff-7` |
-| Throughput | one block pair every 64 cycles | 128 cycles at `LANES = 1` (open); 64 at `LANES = 2`, not released | `signoff-7`; `signoff-lanes2-c` |
-| Size | about 85,000 placed cells | 70,434 synthesized, 76,691 placed (fill, tap and decap left out) | `signoff-7` |
-| SLVT share | at most 35% | 17.9% routed, 8.6% after recovery | `leakage-7` |
-| RVT after recovery | at least 30% | 72.0% after recovery, 57.6% before (13,159 cells swapped) | `leakage-7` |
-| TT leakage | report before and after | logic cells 213.3 to 133.5 uW (Liberty sum); sign-off leakage 1.971 to 1.910 mW, macros included (estimate) | `leakage-7` |
-| Static IR drop | at most 3% per rail | 1.74% VDD, 1.70% VSS at the bump pads (estimate) | `signoff-7` |
-| Starting utilization | 62% | 59.3% of the frozen L core (open), 61.7% at freeze | `signoff-7`, `place-2` |
-| Outline | L, 1.6:1, notch 40% x 50% | 245.43 x 153.36 um, ratio 1.600; die-area goal met (37,639 um2) | `signoff-7` |
-| Scan | full scan, eight chains | 8 chains of 3,000 to 3,140 flip-flops, all shift, also after recovery | `make scan-check` in `signoff-7`, `leakage-7` |
-| clk_dsp tree | (own report) | register skew 25.4 ps SS, 22.9 ps FF; insertion 298 ps SS, 177 ps FF; macros clocked up to 86 ps early on purpose | `make clock-skew` in `signoff-7` |
-| Power | (estimate) | 152.4 mW, 136.7 mW of it macros; 152.2 mW after recovery | `signoff-7`, `leakage-7` |
-| DRC, LVS | clean | 0 DRC violations, LVS 7 of 7, also after recovery | `signoff-7`, `leakage-7` |
-| Routing | clean | 0 violations in sign-off and in the router's report | `signoff-7` |
-| Register comparison | netlist against RTL | every register paired; equivalence proof passes, also after recovery | `signoff-7`, `leakage-7` |
-| Coverage, mutants | 90% lines and branches | 99.4% lines, 98.1% branches; 29 of 30 and 18 of 20 mutants caught | `signoff-7` |
+| clk_dsp | 666.7 ps at SS, 5% OCV | setup slack +11.2 ps at SS; +5.5 ps in the ECO's own timing after recovery | `signoff-8`, `leakage-lanes2-1` |
+| Hold | SS and FF, 8 ps uncertainty | +6.7 ps at FF (both modes), +26.0 ps at SS; +10.1 ps at FF in the ECO's own timing after recovery | `signoff-8`, `leakage-lanes2-1` |
+| Scan shift mode | 200 MHz | setup +591 ps, hold +6.7 ps at FF | `signoff-8` |
+| pclk | 10 ns, asynchronous | met, crossings 8 of 8 with listed schemes | `signoff-8` |
+| Port budgets | 233 ps in, 300 ps out, 5 ns APB | met; port register skew 14.1 ps at SS; `dm_upper_valid` keeps 6.7 ps of its budget against the clock port | `signoff-8`, `handoff-lanes2-1` |
+| Throughput | one block pair every 64 cycles | 64 cycles | `signoff-8` |
+| Size | about 85,000 placed cells | 108,843 synthesized, 118,309 placed (fill, tap and decap left out); the estimate was corrected from this measurement, and the design was neither reduced nor padded | `signoff-8`, `route-lanes2-2` |
+| SLVT share | at most 35% | 22.2% routed, 10.8% after recovery | `leakage-lanes2-1` |
+| RVT after recovery | at least 30% | 68.2% after recovery, 48.5% before (26,300 cells swapped) | `leakage-lanes2-1` |
+| TT leakage | report before and after | logic cells 422.5 to 264.9 uW (Liberty sum); sign-off leakage 2.134 mW before, macros included (estimate) | `leakage-lanes2-1`, `lanes2-ir-1` |
+| Static IR drop | at most 3% per rail | 1.12% VDD, 1.18% VSS at the bump pads (estimate) | `signoff-8` |
+| Starting utilization | 62% | 61.8% of the L core | `route-lanes2-2` |
+| Outline | L, 1.6:1, notch 40% x 50% | 276.48 x 172.80 um, ratio 1.600; die-area goal met (47,776 um2) | `signoff-8` |
+| Scan | full scan, eight chains | 8 chains of 3,612 to 3,753 flip-flops, all shift, also after recovery | `make scan-check` on `route-lanes2-2` and the recovered netlist |
+| clk_dsp tree | (own report) | register skew 24.3 ps SS, 20.4 ps FF; insertion 304.1 ps SS, 180.3 ps FF (mean) | `make clock-skew` on `route-lanes2-2` |
+| Power | (estimate) | 150.4 mW on the workload | `signoff-8` |
+| DRC, LVS | clean | 0 DRC violations, LVS 7 of 7 | `signoff-8` |
+| Routing | clean | 0 violations in sign-off and in the router's report | `signoff-8`, `route-lanes2-2` |
+| Register comparison | netlist against RTL | rtl 7 of 7, equivalence proof passes, also on the recovered netlist | `signoff-8`, `leakage-lanes2-1` |
+| Coverage, mutants | 90% lines and branches | 99.4% lines, 97.8% branches; 30 of 30 and 17 of 20 mutants caught | `signoff-8` |
 
-The table below compares the routed database before and after leakage
-recovery, from runs `signoff-7` (before) and `leakage-7` (after) of the
-release run. Vt shares count the 76,691 logic cells (fill, tap and decap
-cells left out) and the 24,146 flip-flops. TT leakage is given once as the
-sum of the cells' Liberty leakage and once as sign-off's figure on the
-signed-off netlist and parasitics, which includes the memories' typical
-views and is an estimate. TNS is 0 in every mode and corner in both.
+The table below compares the routed two-lane database before and after
+leakage recovery (run `leakage-lanes2-1`). Vt shares count the 118,309
+logic cells and the 29,036 flip-flops. TT leakage is the sum of the cells'
+Liberty leakage. The slack figures are the ECO's own timing on the route's
+extracted parasitics, in which TNS is 0 in every mode and corner.
 
 | Figure | Before | After |
 |---|---|---|
-| RVT / LVT / SLVT, all cells | 57.6% / 24.6% / 17.9% | 72.0% / 19.4% / 8.6% |
-| RVT / LVT / SLVT, flip-flops | 95.9% / 3.0% / 1.1% | 96.1% / 3.2% / 0.8% |
-| TT leakage, logic cells (Liberty sum) | 0.213 mW | 0.133 mW |
-| TT leakage, sign-off (estimate) | 1.971 mW | 1.910 mW |
-| Power on the workload (estimate) | 152.4 mW | 152.2 mW |
-| Setup WNS, functional, SS | +12.4 ps | +12.4 ps |
-| Setup WNS, scan shift, SS | +592.3 ps | +592.3 ps |
-| Hold WNS, functional, SS / FF | +15.8 / +6.6 ps | +28.1 / +5.8 ps |
-| Hold WNS, scan shift, SS / FF | +10.4 / +6.6 ps | +8.8 / +5.8 ps |
+| RVT / LVT / SLVT, all cells | 48.5% / 29.3% / 22.2% | 68.2% / 20.9% / 10.8% |
+| RVT / LVT / SLVT, flip-flops | 86.9% / 9.9% / 3.2% | 88.2% / 8.9% / 2.9% |
+| TT leakage, logic cells (Liberty sum) | 0.422 mW | 0.265 mW |
+| Setup WNS, functional, SS | +4.4 ps | +5.5 ps |
+| Hold WNS, functional, SS / FF | +25.1 / +10.1 ps | +24.6 / +10.1 ps |
+| Hold WNS, scan shift, SS / FF | +24.7 / +10.1 ps | +14.8 / +10.1 ps |
 
-Leakage recovery spends the setup margin that the SLVT cells bought. The
-ECO judges each swap in both modes against floors of 10 ps of setup and
-5 ps of hold in its own timing (Specification, section 8), so sign-off
-slack after recovery stays above zero, and the Vt-mix figures above come
-from the same routed database before and after. The leakage of the
-memories rests on their typical-only views, and is an estimate.
+The design is not signed off. The routed two-lane slice passed every check
+of its whole run but the record check, which a release run with
+`SIGNOFF_RECORD=--record` writes. The recovered database has passed the
+ECO's own checks and equivalence, scan shift and reset checks, and its
+sign-off is listed in the two-lane sign-off record. Release 2.0 needs one
+`make signoff` from a clean checkout of its release commit, started at the
+opening of a session with nothing else on the machine (Specification,
+section 9).
 
-The released slice has one lane, which processes one block pair every 128
-cycles, so the throughput target is missed by a factor of two
-(Specification, section 1.1), and the chip needs 128 slices in place of 64
-(integration notes). The two-lane slice meets it. After the cell work of
-the Specification, section 7, it synthesizes to 108,843 cells, which the
-sign-off command fits on this machine, and its whole run
-(`signoff-lanes2-c`) passed every check that it reached but static IR drop
-on VSS, 3.42% at the southeast input spectra macro, 28 um from the nearest
-VSS bump pad, and one bench run on a clock gating assertion that has since
-been mended. Its floorplan must bring that macro near a pad of each rail
-before it can be released. The two-lane capacity record in `runs/` gives
-the attempts and their figures. `make ... LANES=2` builds it, and
-`signoff run signoff/tssb_slice.toml -D variant=-lanes2 -D
-design=build/design-lanes2.json` signs it off.
+The one-lane variant keeps the release 1.0 figures (commit 9cc8cdb, runs
+`signoff-7` and `leakage-7`): 128 cycles a block pair, setup +12.4 ps and
+hold +6.6 ps, IR 1.74% VDD and 1.70% VSS, 70,434 synthesized and 76,691
+placed cells, RVT 57.6 to 72.0% and SLVT 17.9 to 8.6% by recovery. Its
+throughput and the utilization of its frozen L core (59.3% at the start of
+placement) stand in the open items for that variant.
 
 The design is flat, so its own timing is its flat timing, and the static IR
-drop is its own, to which the chip's package and bump drop add. Power and
-IR figures rest on the SRAM estimates of the requirements and on the
-macros' typical-only views, so they are estimates. Note that the sign-off
-limits plan 170,000 cells for the slice, where the requirements name about
-85,000 placed cells, and that the die-area goal holds the one-lane outline.
-
-The RTL is frozen at commit 5d9fe9f, with the outline of the
-Specification, section 7 (die corners (0, 0), (245.430, 0),
-(245.430, 76.680), (147.258, 76.680), (147.258, 153.360), (0, 153.360)
-in um). Later RTL changes need a reason from a report, a review or a
-failing test. The changes made since are listed in the Specification,
-section 7, and the register comparison record in `runs/` gives the last
-one, which only names the error transform's input register. They took the
-one-lane slice from 84,768 to 70,434 synthesized cells, so placement now
-starts at 59.3% of the frozen L core, which stands in the open items.
+drop is its own, to which the chip's package and bump drop add, so these
+may take at most 1.88% on VDD and 1.82% on VSS. The IR figures hold for the
+bump offset of the Specification, section 7, at which every slice must be
+placed. Power and IR figures rest on the SRAM estimates of the requirements
+and on the macros' typical-only views, so they are estimates. Note that the
+sign-off limits plan 170,000 cells for the slice, where the requirements
+name about 85,000 placed cells.
 
 ## Layout of the repository
 
@@ -155,34 +131,43 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's checks, the vector check, `signoff run --only
-lock,design,bench,coverage`, the mutants, the flow through placement
-with the floorplan check and `signoff run --early` on the placed DEF, the
-flow through detailed routing with its route check, and the equivalence
-proof, four-state reset and scan shift checks of the routed netlist, and
-ends with a line that counts the steps passed and failed. A clean run took
-about 14 minutes on this machine.
+lock,design,bench,coverage` at `-j 4`, the mutants at `-j 8`, the flow of
+the two-lane slice through placement with the floorplan check and `signoff
+run --early` on the placed DEF, the flow through detailed routing with its
+route check, and the equivalence proof, four-state reset and scan shift
+checks of the routed netlist, all at `THREADS=8`, and ends with a line that
+counts the steps passed and failed. A clean run of commit 7a3bad5 with an
+empty HOME took 20.5 minutes (1,232 s) on this machine: bench 232 s,
+mutants 359 s, layout 263 s, route 296 s, the rest under 2 minutes.
 
-`make signoff` rebuilds the layout to GDS, runs the own checks and the
-whole sign-off command, and then the leakage recovery ECO (`make eco`, in
-`build/eco`), the own netlist checks of the recovered netlist and the ECO's
-own sign-off configuration (`signoff/tssb_slice_leakage.toml`). At
-`SIGNOFF_JOBS=4` the release run took 93 minutes, 44 of them for the routed slice's sign-off. `SIGNOFF_RECORD=--record`
-renews `runs/signoff.csv`. The own checks cover what the command does not
-measure: the floorplan and scan targets (`make check-floorplan`), skew and
-insertion delay of clk_dsp (`make clock-skew`), the Vt mix (`make vt-mix`,
-and the shares after recovery in `make eco`), the feed points against the
-layout's straps (`make check-sources`), and the scan shift, four-state
-reset and equivalence checks of the routed netlist (`make
-netlist-checks`). A miss of an own check stands in the pending list under
-a key without a colon.
+`make signoff SIGNOFF_JOBS=3` rebuilds the layout to GDS, runs the own
+checks and the whole sign-off command, and then the leakage recovery ECO
+(`make eco`, in `build/eco`), the own netlist checks of the recovered
+netlist and the ECO's own sign-off configuration
+(`signoff/tssb_slice_leakage.toml`). The whole sign-off of the routed
+two-lane slice took 80 minutes at `-j 3` alone on the machine, with a peak
+of 26.9 GB (run `signoff-8`), and the release budget is in the
+Specification, section 9. At one lane, the release 1.0 run took 93 minutes
+at `SIGNOFF_JOBS=4`, 44 of them for the routed slice's sign-off.
+`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, which the record check
+compares. The own checks cover what the command does not measure: the
+floorplan and scan targets, with every macro within 25 um of a pad of each
+rail (`make check-floorplan`), skew and insertion delay of clk_dsp (`make
+clock-skew`), the Vt mix (`make vt-mix`, and the shares after recovery in
+`make eco`), the feed points against the layout's straps (`make
+check-sources`), and the scan shift, four-state reset and equivalence
+checks of the routed netlist (`make netlist-checks`). A miss of an own
+check stands in the pending list under a key without a colon.
 
 Single stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make finish`, `make timing`, `make picture`, `make eco` (the
 ECO, its Vt mix and TT leakage before and after, and its timing in both
-modes), `make hold-buffers`. `make handoff` writes the views for chip
-integration (GDS, LEF, SS and FF Liberty, netlist, SPEF, an SDC of each
-mode and corner, and the Vt mix) from the recovered database into
-`build/views`, and checks the SDCs and the abstract, as the integration
-notes describe. Every target takes `LANES=2` for the two-lane slice, which
-builds in folders of its own. `python3 tests/run_bench.py` runs the
-testbench outside sign-off (add `--lanes 2` for the two-lane slice).
+modes), `make hold-buffers`, `make unit-tests` (the unit benches under
+`tests/units`). `make handoff` writes the views for chip integration (GDS,
+LEF, SS and FF Liberty, netlist, SPEF, an SDC of each mode and corner, and
+the Vt mix) from the recovered database into `build/views`, and checks the
+SDCs and the abstract, as the integration notes describe. Every target
+takes `LANES=1` for the one-lane variant, which builds in folders of its own
+(`build/flow_lanes1`, `build/eco_lanes1`) and signs off as
+`tssb_slice-lanes1`. `python3 tests/run_bench.py` runs the testbench
+outside sign-off (add `--lanes 1` for the one-lane variant).
