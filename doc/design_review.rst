@@ -166,10 +166,10 @@ R28    The release run had no time budget, and no  Serious   One two-lane whole 
        beside other runs.                                    layout, both whole sign-offs in series and
                                                              the ECO within 5 hours.
 R29    The leakage ECO and its sign-off were       Serious   The ECO configuration is a variant like the   Run leakage-lanes2-1 (26,300 swaps, RVT 68.2%,
-       one-lane only, with the one-lane layout               slice's. make signoff runs the ECO at either  SLVT 10.8%), the ECO's sign-off checks on it
-       file, bumps, design description and goal              lane count. The two-lane goal is 2.068 mW,    (run leakage-lanes2-2) and make handoff at two
-       (1.945 mW, out of reach at two lanes).                from 1.805 mW of macros and 0.329 mW of       lanes.
-                                                             logic (Specification 8.6). make handoff
+       one-lane only, with the one-lane layout               slice's. make signoff runs the ECO at either  SLVT 10.8%), the whole run of the recovered
+       file, bumps, design description and goal              lane count. The two-lane goal is 2.068 mW,    database leakage-lanes2-2 (29 passed, leakage
+       (1.945 mW, out of reach at two lanes).                from 1.805 mW of macros and 0.329 mW of       2.013 mW, only record failed) and make handoff
+                                                             logic (Specification 8.6). make handoff       at two lanes.
                                                              takes every view from the recovered
                                                              database.
 R30    The project's copy of the limits held the   Minor     The locked limits are copied (at most 47,776  signoff lock, and the lock and goals checks of

@@ -1068,7 +1068,10 @@ Hold slack, FF     +10.1 ps                +10.1 ps
 
 The ECO swapped 26,300 cells: 10,478 SLVT to RVT, 2,960 SLVT to LVT and
 12,862 LVT to RVT, 18 of them clock buffers, and the scan shift step found
-no miss.
+no miss. The whole sign-off of the recovered database (run
+``leakage-lanes2-2``) read setup +10.7 ps at SS against +11.2 ps before
+(run ``signoff-8``), hold +6.7 ps at FF in both runs, and TT leakage
+2.013 mW against the goal of 2.068 mW.
 
 
 9 Release run
@@ -1096,10 +1099,10 @@ Own checks of the routed slice          3         floorplan, clock skew, feed po
 Whole sign-off of the routed slice      80        ``signoff-8`` at ``-j 3``, alone
 Leakage recovery ECO                    5         ``leakage-lanes2-1``: 3.6 min
 Own checks of the recovered netlist     2         equivalence, scan, reset
-Whole sign-off of the recovered         80        as the routed slice's; the same
-database                                          checks on the same netlist size
+Whole sign-off of the recovered         86        ``leakage-lanes2-2`` at ``-j 3``,
+database                                          beside CI for 21 minutes
 Views (``make handoff``)                2         ``handoff-lanes2-1``: 68 s
-Total                                   178       against 300
+Total                                   184       against 300
 ======================================  ========  ======================================
 
 The budget leaves 2 hours for a slower machine or a check that runs long.

@@ -104,9 +104,42 @@ IR drop VDD / VSS       1.74% / 1.70%         1.12% / 1.18%
 Whole run               44 min                80 min
 ======================  ====================  ====================
 
-4 Not run
+4 Recovered database
+====================
+
+The leakage recovery ECO of run ``leakage-lanes2-1`` and the own checks of
+its netlist (equivalence, scan shift and reset, 64 s) were followed by the
+ECO's whole sign-off on the same commit (run ``leakage-lanes2-2``)::
+
+    signoff run signoff/tssb_slice_leakage.toml -D variant=-lanes2 -D design=design.json \
+        -D layout=build/eco -D routed=build/flow -j 3
+
+It ran beside CI for 21 of its 86 minutes, so its times are not a budget
+of their own. It ended::
+
+    SIGNOFF FAIL tssb_slice_leakage-lanes2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+with the same record failure as section 1. The table below gives its main
+figures against the routed slice's.
+
+======================  ====================  ======================
+Figure                  ``signoff-8``         ``leakage-lanes2-2``
+======================  ====================  ======================
+Setup slack, SS         +11.2 ps              +10.7 ps
+Hold slack, FF          +6.7 ps               +6.7 ps
+Hold slack, shift, SS   +26.0 ps              +13.6 ps
+TT leakage (estimate)   2.134 mW              2.013 mW, goal 2.068
+Power (estimate)        150.4 mW              150.2 mW
+IR drop VDD / VSS       1.12% / 1.18%         1.12% / 1.18%
+Frozen                  (none)                24 of 24 items
+Mutants, all / control  30 of 30, 17 of 20    29 of 30, 17 of 20
+Whole run               80 min                86 min
+======================  ====================  ======================
+
+5 Not run
 =========
 
-- The recovered two-lane database had no whole sign-off in this run.
 - No row for the two-lane variants stands in ``runs/signoff.csv`` yet.
-  The release run writes it with ``SIGNOFF_RECORD=--record``.
+  The release run writes them with ``SIGNOFF_RECORD=--record``.
+- The release run itself, ``make signoff`` from a clean checkout at the
+  opening of a session, was not made.
