@@ -1100,7 +1100,7 @@ Whole sign-off of the routed slice      80        ``signoff-8`` at ``-j 3``, alo
 Leakage recovery ECO                    5         ``leakage-lanes2-1``: 3.6 min
 Own checks of the recovered netlist     2         equivalence, scan, reset
 Whole sign-off of the recovered         86        ``leakage-lanes2-2`` at ``-j 3``,
-database                                          beside CI for 21 minutes
+database                                          beside two CI runs for 42 min
 Views (``make handoff``)                2         ``handoff-lanes2-1``: 68 s
 Total                                   184       against 300
 ======================================  ========  ======================================

@@ -114,7 +114,7 @@ ECO's whole sign-off on the same commit (run ``leakage-lanes2-2``)::
     signoff run signoff/tssb_slice_leakage.toml -D variant=-lanes2 -D design=design.json \
         -D layout=build/eco -D routed=build/flow -j 3
 
-It ran beside CI for 21 of its 86 minutes, so its times are not a budget
+It ran beside two CI runs for about 42 of its 86 minutes, so its times are not a budget
 of their own. It ended::
 
     SIGNOFF FAIL tssb_slice_leakage-lanes2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults

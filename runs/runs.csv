@@ -49,5 +49,5 @@ route-lanes2-2,2026-12-23,7a3bad5,layout to GDS,4.4,0.0,10.1,0,0,24126,118309,fl
 leakage-lanes2-1,2026-12-23,7a3bad5,leakage recovery ECO,5.5,0.0,10.1,0,0,,118309,26300 swaps (18 clock buffers); RVT 48.5 to 68.2% SLVT 22.2 to 10.8%; TT leakage of logic cells 422.5 to 264.9 uW (Liberty sum); shift hold +14.8 ps SS after; flow timing
 handoff-lanes2-1,2026-12-23,7a3bad5,make handoff (views of the recovered two-lane database),5.5,0.0,10.1,,,,118309,views in 68 s; SDC check of the four mode and corner files within 1 ps; abstract check passes; dm_upper_valid 6.7 ps setup at SS against the clock port
 signoff-8,2026-12-24,7a3bad5,whole sign-off (two lanes alone at -j 3),11.2,0.0,6.7,0,0,20576,118309,SIGNOFF FAIL with 28 passed: only record failed (no row for tssb_slice-lanes2 without --record); 64 cycles a block pair; ir 1.12% VDD 1.18% VSS; power 150.4 mW estimate; 80 min; peak 26.9 GB of the process tree (own process 14.0 GB and routing 11.2 GB)
-leakage-lanes2-2,2026-12-24,7a3bad5,leakage whole sign-off (two lanes at -j 3),10.7,0.0,6.7,0,0,20576,118309,SIGNOFF FAIL with 29 passed: only record failed (no row for tssb_slice_leakage-lanes2 without --record); frozen 24 of 24; leakage 2.013 mW (goal 2.068); ir 1.12% VDD 1.18% VSS; 86 min beside CI for 21 min
+leakage-lanes2-2,2026-12-24,7a3bad5,leakage whole sign-off (two lanes at -j 3),10.7,0.0,6.7,0,0,20576,118309,SIGNOFF FAIL with 29 passed: only record failed (no row for tssb_slice_leakage-lanes2 without --record); frozen 24 of 24; leakage 2.013 mW (goal 2.068); ir 1.12% VDD 1.18% VSS; 86 min beside two CI runs for 42 min
 ci-lanes2,2026-12-24,4c5d315,.ci/run on a clean clone (empty HOME),,,,,,,,9 of 9 passed in 1250 s beside the leakage sign-off run; 1232 s alone on 7a3bad5
