@@ -74,7 +74,7 @@ Leakage, sign-off       1.971 mW            1.910 mW
 Power (estimate)        152.4 mW            152.2 mW
 IR drop VDD / VSS       1.74% / 1.70%       1.74% / 1.70%
 Coverage, lines         99.4%               99.4%
-Mutants, all / control  29 of 30 / 18 of 20 29 of 30 / 18 of 20
+Mutants, all / control  29/30, 18/20        29/30, 18/20
 DRC, LVS                0, 7 of 7           0, 7 of 7
 Routing violations      0                   0
 ======================  ==================  ==================

@@ -102,7 +102,7 @@ IR drop VDD / VSS       1.70% / 2.03%       1.69% / 1.70%
 Power (estimate)        153.1 mW            151.5 mW
 Coverage, lines         99.4%               99.4%
 Coverage, branches      98.0%               98.1%
-Mutants, all / control  29 of 30 / 16 of 20 29 of 30 / 18 of 20
+Mutants, all / control  29/30, 16/20        29/30, 18/20
 DRC, LVS                0, 7 of 7           0, 7 of 7
 Router violations       76 (notch)          1
 ======================  ==================  ==================

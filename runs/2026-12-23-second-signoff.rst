@@ -65,7 +65,7 @@ IR drop VDD / VSS       4.37% / 4.25%       1.70% / 2.03%
 Power (estimate)        152.4 mW            153.1 mW
 Coverage, lines         99.3%               99.4%
 Coverage, branches      99.0%               98.0%
-Mutants, all / control  29 of 30 / 17 of 20 29 of 30 / 16 of 20
+Mutants, all / control  29/30, 17/20        29/30, 16/20
 DRC, LVS                0, 7 of 7           0, 7 of 7
 ======================  ==================  ==================
 

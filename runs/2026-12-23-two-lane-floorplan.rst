@@ -54,11 +54,12 @@ Rail        ``lanes2-ir-0`` (old floorplan,  ``lanes2-ir-1`` (bump grid,
             offset (10, 10))                 offset (11.0, 35.5))
 ==========  ===============================  ===============================
 VDD         0.96% (6.71 mV) at               1.12% (7.84 mV) at cell
-            u_spectra_memory_upper_1         _198987_ (53.9, 112.1)
+            u_spectra_memory_upper_1         ``_198987_`` (53.9, 112.1)
             (232.7, 19.1)
 VSS         3.42% (23.9 mV) at               1.18% (8.24 mV) at the clock
-            u_spectra_memory_lower_1         buffer of u_spectra_memory_
-            (271.2, 18.7)                    lower_0 (231.4, 33.5)
+            u_spectra_memory_lower_1         buffer of
+            (271.2, 18.7)                    u_spectra_memory_lower_0
+                                             (231.4, 33.5)
 Feed        126 VDD and 75 VSS points        84 VDD and 114 VSS points
 ==========  ===============================  ===============================
 
