@@ -161,16 +161,16 @@ R27    The notch edges cut four pads, so the       Serious   Bump offset (11.0, 
                                                              within 25 um of a pad of each rail
                                                              (Specification 7).
 R28    The release run had no time budget, and no  Serious   One two-lane whole run alone at three jobs,   Run signoff-8 and its record (two-lane
-       two-lane whole run had ended: at two jobs             each check's time and memory recorded. The    sign-off record).
-       drc and mutants still ran after 2 hours               release budget of Specification 9 holds the
-       beside other runs.                                    layout, both whole sign-offs in series and
-                                                             the ECO within 5 hours.
+       two-lane whole run had ended: at two jobs             each check's time and memory recorded. The    sign-off record); the release run of
+       drc and mutants still ran after 2 hours               release budget of Specification 9 holds the   release 2.0 took 176 of the 300 minutes
+       beside other runs.                                    layout, both whole sign-offs in series and    (runs signoff-9 and leakage-9, release
+                                                             the ECO within 5 hours.                       2.0 record).
 R29    The leakage ECO and its sign-off were       Serious   The ECO configuration is a variant like the   Run leakage-lanes2-1 (26,300 swaps, RVT 68.2%,
        one-lane only, with the one-lane layout               slice's. make signoff runs the ECO at either  SLVT 10.8%), the whole run of the recovered
        file, bumps, design description and goal              lane count. The two-lane goal is 2.068 mW,    database leakage-lanes2-2 (29 passed, leakage
-       (1.945 mW, out of reach at two lanes).                from 1.805 mW of macros and 0.329 mW of       2.013 mW, only record failed) and make handoff
-                                                             logic (Specification 8.6). make handoff       at two lanes.
-                                                             takes every view from the recovered
+       (1.945 mW, out of reach at two lanes).                from 1.805 mW of macros and 0.329 mW of       2.013 mW, only record failed), the release
+                                                             logic (Specification 8.6). make handoff       run's leakage-9 (SIGNOFF PASS) and make
+                                                             takes every view from the recovered           handoff at two lanes (handoff-9).
                                                              database.
 R30    The project's copy of the limits held the   Minor     The locked limits are copied (at most 47,776  signoff lock, and the lock and goals checks of
        one-lane outline, so the two-lane die-area            um2), the die-area row removed, and the       run signoff-8.

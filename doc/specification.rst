@@ -319,7 +319,7 @@ h3     58
 h4     -16
 =====  =====
 
-A 24 GBd signal at 36 GS/s occupies |f| <= 12 GHz, one third of the sample
+A 24 GBd signal at 36 GS/s occupies ``|f| <= 12 GHz``, one third of the sample
 rate. The taps are the least-squares fit of a flat response over that band,
 rounded to 1/1024.
 For a noise-free signal with sinc pulses the table below gives an odd
@@ -1087,25 +1087,35 @@ whole sign-offs run in series, because one two-lane whole run takes up to
 side by side would not fit. The release run starts at the opening of a
 session with nothing else on the machine, and must end within 5 hours.
 The table below gives the budget at two lanes, from the runs named, each
-at ``THREADS=8``.
+at ``THREADS=8``, and the minutes that the release run of release 2.0
+took (runs ``signoff-9``, ``leakage-9`` and ``handoff-9``, commit e9babe9,
+alone on the machine; release 2.0 record).
 
-======================================  ========  ======================================
-Step                                    Minutes   Basis
-======================================  ========  ======================================
-Synthesis and layout to GDS             6         ``route-lanes2-2``: 12 s synthesis,
-                                                  5 min layout
-Own checks of the routed slice          3         floorplan, clock skew, feed points,
-                                                  equivalence (1 min), scan, reset
-Whole sign-off of the routed slice      80        ``signoff-8`` at ``-j 3``, alone
-Leakage recovery ECO                    5         ``leakage-lanes2-1``: 3.6 min
-Own checks of the recovered netlist     2         equivalence, scan, reset
-Whole sign-off of the recovered         86        ``leakage-lanes2-2`` at ``-j 3``,
-database                                          beside two CI runs for 42 min
-Views (``make handoff``)                2         ``handoff-lanes2-1``: 68 s
-Total                                   184       against 300
-======================================  ========  ======================================
+======================================  ========  ========  ===========================
+Step                                    Budget    Release   Basis of the budget
+                                                  run
+======================================  ========  ========  ===========================
+Synthesis and layout to GDS             6         5.8       ``route-lanes2-2``: 12 s
+                                                            synthesis, 5 min layout
+Own checks of the routed slice          3         1.3       floorplan, clock skew, feed
+                                                            points, equivalence (1
+                                                            min), scan, reset
+Whole sign-off of the routed slice      80        75.6      ``signoff-8`` at ``-j 3``,
+                                                            alone
+Leakage recovery ECO                    5         3.6       ``leakage-lanes2-1``: 3.6
+                                                            min
+Own checks of the recovered netlist     2         2.2       equivalence, scan, reset
+Whole sign-off of the recovered         86        86.6      ``leakage-lanes2-2`` at
+database                                                    ``-j 3``, beside two CI
+                                                            runs for 42 min
+Views (``make handoff``)                2         1.2       ``handoff-lanes2-1``: 68 s
+Total                                   184       176.3     against 300
+======================================  ========  ========  ===========================
 
 The budget leaves 2 hours for a slower machine or a check that runs long.
+The whole run of the recovered database took as long alone in the release
+run as beside CI before; its timing checks ended about 10 minutes later
+than the routed slice's, for a cause not looked into.
 The longest checks of ``signoff-8`` were the mutants (ended at 80 min),
 drc (76 min) and the gate-level simulations (66 min), which run after the
 shared timing and extraction (26 min). A run that passes 4 hours must be

@@ -233,3 +233,14 @@ simulator at one lane, and two broken copies of the gating (one gate
 always open, one window a slot too wide) fail the rules. Verilator was not
 run at one lane after the change. The netlist is unchanged, since synthesis
 drops registers that only assertions read.
+
+8 Release draw
+==============
+
+The release runs ``signoff-9`` and ``leakage-9`` drew the same mutants as
+run ``signoff-8``, with the same control survivors 92, 99 and 103. Mutant
+1 (``rtl/slot_sequencer.sv:447``) was proved equivalent in ``signoff-9``
+in 23.8 s and counted as a survivor in ``leakage-9``, whose proof of it
+ended at the command's limit of 20 s of processor time without a verdict
+(release 2.0 record, section 5). No test was added for it, since the proof
+that did end shows it equivalent and the bench is locked.

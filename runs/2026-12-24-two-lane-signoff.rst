@@ -42,40 +42,40 @@ memory booked to its folder. The checks share their inputs (the
 extraction, the timing sessions and the bench), so a check's time includes
 the wait for them, and the timing sessions are booked to ``timing``.
 
-============  =======  ========  ===================================
-Check         Ended,   Peak, GB  Result
+============  =======  =========  ===================================
+Check         Ended,   Peak, GB   Result
               s
-============  =======  ========  ===================================
-lock          0        0.0       3 of 3
-size          41       0.0       2 of 2, 108,843 synthesized cells
-structure     66       0.0       7 of 7
-design        85       0.0       14 of 14
-grid          88       3.4       7 of 7
-lvs           664      (layout)  7 of 7
-equiv         744      (netlist) 6 of 6
-placement     987      1.0       4 of 4
-crossings     1082     1.5       8 of 8
-electrical    1552     (timing)  13 of 13
-parasitics    1556     0.5       3 of 3
-slack         1562     (timing)  36 of 36: setup +11.2 ps, hold +6.7 ps
-corners       1562     (timing)  11 of 11
-rtl           1596     3.4       7 of 7
-power         2167     2.4       4 of 4: 150.4 mW (estimate)
-bench         2320     1.8       16 of 16: 64 cycles a block pair
-ir            2952     2.2       2 of 2: VDD 1.12%, VSS 1.18%
-exceptions    2996     (timing)  3 of 3
-constrained   2997     (timing)  19 of 19
-clocks        2998     (timing)  16 of 16
-sdc           2998     (timing)  23 of 23
-coverage      3000     3.9       3 of 3
-routing       3066     12.3      6 of 6
-macros        3322     0.0       19 of 19
-gatesim       3938     3.1       24 of 24
-drc           4552     1.3       3 of 3
-mutants       4788     3.4       2 of 2
-goals         4788     0.0       2 of 2
-record        4788     0.0       failed: no row for the variant
-============  =======  ========  ===================================
+============  =======  =========  ===================================
+lock          0        0.0        3 of 3
+size          41       0.0        2 of 2, 108,843 synthesized cells
+structure     66       0.0        7 of 7
+design        85       0.0        14 of 14
+grid          88       3.4        7 of 7
+lvs           664      (layout)   7 of 7
+equiv         744      (netlist)  6 of 6
+placement     987      1.0        4 of 4
+crossings     1082     1.5        8 of 8
+electrical    1552     (timing)   13 of 13
+parasitics    1556     0.5        3 of 3
+slack         1562     (timing)   36 of 36: setup +11.2 ps, hold +6.7 ps
+corners       1562     (timing)   11 of 11
+rtl           1596     3.4        7 of 7
+power         2167     2.4        4 of 4: 150.4 mW (estimate)
+bench         2320     1.8        16 of 16: 64 cycles a block pair
+ir            2952     2.2        2 of 2: VDD 1.12%, VSS 1.18%
+exceptions    2996     (timing)   3 of 3
+constrained   2997     (timing)   19 of 19
+clocks        2998     (timing)   16 of 16
+sdc           2998     (timing)   23 of 23
+coverage      3000     3.9        3 of 3
+routing       3066     12.3       6 of 6
+macros        3322     0.0        19 of 19
+gatesim       3938     3.1        24 of 24
+drc           4552     1.3        3 of 3
+mutants       4788     3.4        2 of 2
+goals         4788     0.0        2 of 2
+record        4788     0.0        failed: no row for the variant
+============  =======  =========  ===================================
 
 The shared folders peaked at 5.5 GB (``timing``), 3.9 GB (``activity``)
 and 1.9 GB (``layout``). The run's process tree peaked at 26.9 GB, 23
@@ -143,3 +143,6 @@ Whole run               80 min                86 min
   The release run writes them with ``SIGNOFF_RECORD=--record``.
 - The release run itself, ``make signoff`` from a clean checkout at the
   opening of a session, was not made.
+
+The release run was made afterwards, on commit e9babe9 (release 2.0
+record).

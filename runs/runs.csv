@@ -10,14 +10,14 @@ route-1,2026-12-22,f6297b2,detailed route,9.2,0.0,9.7,0,76,19022,93554,76 router
 route-2,2026-12-22,22cf447,detailed route,10.0,0.0,9.1,0,76,19076,94300,shift hold +24.1/+9.1 ps; clk_dsp skew 30.0 ps SS 19.1 ps FF; sign-off slack electrical clocks routing placement pass (setup +16.0 ps hold +9.1 ps); SLVT 9.5%
 route-3,2026-12-23,d10582c,detailed route,9.2,0.0,9.0,0,76,19063,94692,power grid for the bump feed; sign-off ir at the 16 um bump pads 1.69% VDD (11.9 mV) and 1.87% VSS (13.1 mV); power 152.2 mW estimate (98.7 mW macro clock pins and 38 mW SRAM estimates); SLVT 9.5% RVT 68.9% without fill and tap
 route-4,2026-12-23,401567f,detailed route,9.6,0.0,9.4,0,76,20050,100381,RTL with review fixes R16 to R21: 89483 synthesized cells (SLVT 13.9%); start utilization 64.8% of the frozen L core (pending); 76 router markers at the notch pins (pending)
-signoff-4,2026-12-23,e38ca2b,whole sign-off,14.7,0.0,8.6,0,0,16458,99309,SIGNOFF OPEN: 27 passed, goals open (128 cycles); ir 1.70% VDD 2.03% VSS at the bump pads; power 153.1 mW estimate; coverage 99.4/98.0; mutants 29/30 and 16/20; skew 34.4 ps SS 25.5 ps FF (own report); SLVT 13.0% RVT 66.1%
+signoff-4,2026-12-23,e38ca2b,whole sign-off,14.7,0.0,8.6,0,0,16458,99309,SIGNOFF OPEN: 27 passed; goals open (128 cycles); ir 1.70% VDD 2.03% VSS at the bump pads; power 153.1 mW estimate; coverage 99.4/98.0; mutants 29/30 and 16/20; skew 34.4 ps SS 25.5 ps FF (own report); SLVT 13.0% RVT 66.1%
 lanes2-route-1,2026-12-23,7cd008b,detailed route,7.9,0.0,7.8,0,76,27034,150928,LANES = 2 on its own L outline 291.06 x 181.98 um sized for 62% of its core (start 62.1%); 137285 synthesized cells (29726 flops); flow setup +7.9 ps SS and hold +7.8 ps FF; 76 router markers at the notch pins as at one lane; 4.6 minutes from netlist to GDS at 8 threads
 lanes2-route-2,2026-12-23,23bd215,detailed route,9.3,0.0,9.1,0,0,26923,150349,LANES = 2 as lanes2-route-1 with the notch fix and clean net names: 0 router markers; flow setup +9.3 ps SS and hold +9.1 ps FF; the layout of the two-lane sign-off attempt
 lanes2-synth-1,2026-12-23,23bd215,synthesis,,,,,,23249.8,137285,LANES = 2 before the cell work: 29726 flops and 32413 INVx1; complex multipliers 47.6% of the cells (hierarchical count in the capacity record)
 lanes2-synth-2,2026-12-23,a2cdf39,synthesis,,,,,,,118126,LANES = 2 with alternate delay places held in complement and the error line on its own clock gate; 29726 flops and 19870 INVx1; one lane 74418
 lanes2-synth-3,2026-12-23,17e7023,synthesis,,,,,,20658.8,108843,LANES = 2 with complex products from three real products as well; 29036 flops; one lane 70434 cells and 24146 flops
 lanes2-route-3,2026-12-23,867b14d,detailed route,10.2,0.0,6.4,0,0,24067,117851,LANES = 2 after the cell work on its outline of 276.48 x 172.80 um sized for 62% (start 61.8%); 108843 synthesized cells; the layout of attempt c from a clean checkout
-signoff-lanes2-a,2026-12-23,23bd215,whole sign-off,15.0,0.0,9.2,0,,26923,150349,two-lane capacity attempt a at -j 2: 25 checks passed; ir failed VSS 4.81%; drc and mutants not ended when the kernel's out-of-memory killer ended the run at 1 h 59 min; peak of the run's tree 28.6 GB (own process 15.3 GB, routing 12.9 GB)
+signoff-lanes2-a,2026-12-23,23bd215,whole sign-off,15.0,0.0,9.2,0,,26923,150349,two-lane capacity attempt a at -j 2: 25 checks passed; ir failed VSS 4.81%; drc and mutants not ended when the kernel's out-of-memory killer ended the run at 1 h 59 min; peak of the run's tree 28.6 GB (own process 15.3 GB and routing 12.9 GB)
 signoff-lanes2-c,2026-12-23,867b14d,whole sign-off,14.4,0.0,5.4,0,,24067,117851,two-lane attempt c at -j 2 from a clean checkout: 20 checks passed; ir failed VSS 3.42%; bench failed on a clock gating assertion armed by a random start (mended in eb5cd1a); ended by hand at 69 min; peak 26.5 GB
 notch-after,2026-12-23,5077a04,detailed route,8.3,0.0,9.6,0,0,,,one lane at 4 threads with the reserved M4 obstruction of the notch removed: 0 router markers (76 before); sign-off routing placement and slack passed
 hold-5,2026-12-23,d2e713c,detailed route,4.0,0.0,9.3,0,0,19612,95355,one lane at 4 threads: scan chains by leaf net and macro clock lead; 837 hold buffers (5027 in hold-0) and 62 macro inputs behind one; 33766 decap cells 80.3 pF; sign-off drc lvs routing placement slack electrical passed (setup +11.5 ps hold +8.4 ps)
@@ -51,3 +51,6 @@ handoff-lanes2-1,2026-12-23,7a3bad5,make handoff (views of the recovered two-lan
 signoff-8,2026-12-24,7a3bad5,whole sign-off (two lanes alone at -j 3),11.2,0.0,6.7,0,0,20576,118309,SIGNOFF FAIL with 28 passed: only record failed (no row for tssb_slice-lanes2 without --record); 64 cycles a block pair; ir 1.12% VDD 1.18% VSS; power 150.4 mW estimate; 80 min; peak 26.9 GB of the process tree (own process 14.0 GB and routing 11.2 GB)
 leakage-lanes2-2,2026-12-24,7a3bad5,leakage whole sign-off (two lanes at -j 3),10.7,0.0,6.7,0,0,20576,118309,SIGNOFF FAIL with 29 passed: only record failed (no row for tssb_slice_leakage-lanes2 without --record); frozen 24 of 24; leakage 2.013 mW (goal 2.068); ir 1.12% VDD 1.18% VSS; 86 min beside two CI runs for 42 min
 ci-lanes2,2026-12-24,4c5d315,.ci/run on a clean clone (empty HOME),,,,,,,,9 of 9 passed in 1250 s beside the leakage sign-off run; 1232 s alone on 7a3bad5
+signoff-9,2026-12-24,e9babe9,release whole sign-off of the routed slice (make signoff on a clean clone at -j 3 with --record),11.2,0.0,6.7,0,0,20576,118309,SIGNOFF PASS with 28 passed; 64 cycles a block pair; ir 1.12% VDD 1.18% VSS; power 150.4 mW estimate; mutants 30 of 30 and 17 of 20; 75.6 min alone; rows written to runs/signoff.csv
+leakage-9,2026-12-24,e9babe9,release whole sign-off of the recovered database (same make signoff at -j 3 with --record),10.7,0.0,6.7,0,0,20576,118309,SIGNOFF PASS with 29 passed; frozen 24 of 24; leakage 2.013 mW (goal 2.068); mutants 29 of 30 (mutant 1 proof at the 20 s limit) and 17 of 20; 86.6 min alone; whole make signoff 176 min with make handoff
+handoff-9,2026-12-24,e9babe9,make handoff on the release clone (views of the recovered two-lane database),5.5,0.0,10.1,,,,118309,views in 74 s; SDC check of the four mode and corner files within 1 ps; abstract check passes

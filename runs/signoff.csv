@@ -31,6 +31,22 @@ tssb_slice-lanes1,setup_slack_ns,0.012414
 tssb_slice-lanes1,synth_cells,70434
 tssb_slice-lanes1,timed_endpoints,99912
 tssb_slice-lanes1,wire_length_um,402867
+tssb_slice-lanes2,bench_cycles_per_block,64
+tssb_slice-lanes2,bench_steady_from_ns,27990.7
+tssb_slice-lanes2,bench_steady_to_ns,29783.6
+tssb_slice-lanes2,cell_area_um2,20576
+tssb_slice-lanes2,core_area_um2,46810
+tssb_slice-lanes2,die_area_um2,47775.7
+tssb_slice-lanes2,excepted_endpoints,172
+tssb_slice-lanes2,exceptions,9
+tssb_slice-lanes2,hold_slack_ns,0.006689
+tssb_slice-lanes2,max_delays_ns,0.6667
+tssb_slice-lanes2,period_ns,0.6667
+tssb_slice-lanes2,power_mw,150.434
+tssb_slice-lanes2,setup_slack_ns,0.011173
+tssb_slice-lanes2,synth_cells,108843
+tssb_slice-lanes2,timed_endpoints,119416
+tssb_slice-lanes2,wire_length_um,588295
 tssb_slice_leakage,bench_cycles_per_block,128
 tssb_slice_leakage,bench_steady_from_ns,28193.4
 tssb_slice_leakage,bench_steady_to_ns,31267
@@ -47,3 +63,19 @@ tssb_slice_leakage,setup_slack_ns,0.012351
 tssb_slice_leakage,synth_cells,70434
 tssb_slice_leakage,timed_endpoints,99912
 tssb_slice_leakage,wire_length_um,402867
+tssb_slice_leakage-lanes2,bench_cycles_per_block,64
+tssb_slice_leakage-lanes2,bench_steady_from_ns,27990.7
+tssb_slice_leakage-lanes2,bench_steady_to_ns,29783.6
+tssb_slice_leakage-lanes2,cell_area_um2,20576
+tssb_slice_leakage-lanes2,core_area_um2,46810
+tssb_slice_leakage-lanes2,die_area_um2,47775.7
+tssb_slice_leakage-lanes2,excepted_endpoints,172
+tssb_slice_leakage-lanes2,exceptions,9
+tssb_slice_leakage-lanes2,hold_slack_ns,0.006689
+tssb_slice_leakage-lanes2,max_delays_ns,0.6667
+tssb_slice_leakage-lanes2,period_ns,0.6667
+tssb_slice_leakage-lanes2,power_mw,150.231
+tssb_slice_leakage-lanes2,setup_slack_ns,0.010707
+tssb_slice_leakage-lanes2,synth_cells,108843
+tssb_slice_leakage-lanes2,timed_endpoints,119416
+tssb_slice_leakage-lanes2,wire_length_um,588295

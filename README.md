@@ -23,44 +23,46 @@ The table below names each release by its commits and runs.
 | Release | Configuration | Design commit | Record commit | Runs | Verdict |
 |---|---|---|---|---|---|
 | 1.0 | one lane (`LANES = 1`) | 9cc8cdb | 5e382d7 | `signoff-7`, `leakage-7`, `leakage-7b` | Routed slice SIGNOFF OPEN (27 passed, throughput open); recovered database SIGNOFF FAIL on the frozen clock tree alone, which passes once clock buffer Vt swaps are allowed (1e89848, `leakage-7b`) |
-| 2.0 | two lanes (`LANES = 2`) | not yet released | | `signoff-8` and `leakage-lanes2-2` (whole runs of the routed slice and of the recovered database at 7a3bad5, not a release run) | Routed slice SIGNOFF FAIL with 28 checks passed, recovered database SIGNOFF FAIL with 29 passed; in both only the record check failed, since no row for the two-lane variants stands in `runs/signoff.csv` before a run with `--record` |
+| 2.0 | two lanes (`LANES = 2`) | e9babe9 | the commit that adds `runs/2026-12-24-release-2.0.rst` | `signoff-9`, `leakage-9`, `handoff-9` (release run, `make signoff SIGNOFF_JOBS=3 SIGNOFF_RECORD=--record` and `make handoff` on a clean clone) | Routed slice SIGNOFF PASS (28 passed); recovered database SIGNOFF PASS (29 passed); own checks passed |
 
-Release 2.0 is not signed off yet. Its release run, `make signoff` from a
-clean checkout of the release commit with both whole sign-offs, has not
-been made.
+Release 2.0 is signed off: both whole sign-offs of its release run ended
+SIGNOFF PASS, and the own checks passed (release 2.0 record in
+`runs/2026-12-24-release-2.0.rst`). The release run took 176 minutes at
+`-j 3`, alone on the machine, against a budget of 5 hours.
 
 ## Targets and results
 
 The table below holds each target of the requirements against what was
-measured on the two-lane slice, with the run that measured it. Run
-`signoff-8` is the whole sign-off of the routed two-lane slice of commit
-7a3bad5, made alone on the machine at `-j 3`. The leakage
-recovery ECO ran on the same routed database (run `leakage-lanes2-1`), and
-its whole sign-off is run `leakage-lanes2-2`, at `-j 3` on the same
-commit.
+measured on the two-lane slice, with the run that measured it. Runs
+`signoff-9` and `leakage-9` are the release run's whole sign-offs of the
+routed two-lane slice and of the recovered database (commit e9babe9, `-j
+3`). They rebuilt the layout of commit 7a3bad5 unchanged and gave the same
+figures as its whole runs `signoff-8` and `leakage-lanes2-2`. The leakage
+recovery ECO ran on the same routed database (run `leakage-lanes2-1`, and
+again in the release run).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clk_dsp | 666.7 ps at SS, 5% OCV | setup slack +11.2 ps at SS; +10.7 ps after recovery | `signoff-8`, `leakage-lanes2-2` |
-| Hold | SS and FF, 8 ps uncertainty | +6.7 ps at FF (both modes), +26.0 ps at SS; +6.7 ps at FF and +13.6 ps at SS in shift after recovery | `signoff-8`, `leakage-lanes2-2` |
-| Scan shift mode | 200 MHz | setup +591 ps, hold +6.7 ps at FF | `signoff-8` |
-| pclk | 10 ns, asynchronous | met, crossings 8 of 8 with listed schemes | `signoff-8` |
-| Port budgets | 233 ps in, 300 ps out, 5 ns APB | met; port register skew 14.1 ps at SS; `dm_upper_valid` keeps 6.7 ps of its budget against the clock port | `signoff-8`, `handoff-lanes2-1` |
-| Throughput | one block pair every 64 cycles | 64 cycles | `signoff-8` |
-| Size | about 85,000 placed cells | 108,843 synthesized, 118,309 placed (fill, tap and decap left out); the estimate was corrected from this measurement, and the design was neither reduced nor padded | `signoff-8`, `route-lanes2-2` |
+| clk_dsp | 666.7 ps at SS, 5% OCV | setup slack +11.2 ps at SS; +10.7 ps after recovery | `signoff-9`, `leakage-9` |
+| Hold | SS and FF, 8 ps uncertainty | +6.7 ps at FF (both modes), +26.0 ps at SS; +6.7 ps at FF and +13.6 ps at SS in shift after recovery | `signoff-9`, `leakage-9` |
+| Scan shift mode | 200 MHz | setup +591 ps, hold +6.7 ps at FF | `signoff-9` |
+| pclk | 10 ns, asynchronous | met, crossings 8 of 8 with listed schemes | `signoff-9` |
+| Port budgets | 233 ps in, 300 ps out, 5 ns APB | met; port register skew 14.1 ps at SS; `dm_upper_valid` keeps 6.7 ps of its budget against the clock port | `signoff-9`, `handoff-lanes2-1` |
+| Throughput | one block pair every 64 cycles | 64 cycles | `signoff-9` |
+| Size | about 85,000 placed cells | 108,843 synthesized, 118,309 placed (fill, tap and decap left out); the estimate was corrected from this measurement, and the design was neither reduced nor padded | `signoff-9`, `route-lanes2-2` |
 | SLVT share | at most 35% | 22.2% routed, 10.8% after recovery | `leakage-lanes2-1` |
 | RVT after recovery | at least 30% | 68.2% after recovery, 48.5% before (26,300 cells swapped) | `leakage-lanes2-1` |
-| TT leakage | report before and after | logic cells 422.5 to 264.9 uW (Liberty sum); sign-off leakage 2.134 to 2.013 mW, macros included (estimate), goal 2.068 mW | `leakage-lanes2-1`, `lanes2-ir-1`, `leakage-lanes2-2` |
-| Static IR drop | at most 3% per rail | 1.12% VDD, 1.18% VSS at the bump pads, also after recovery (estimate) | `signoff-8`, `leakage-lanes2-2` |
+| TT leakage | report before and after | logic cells 422.5 to 264.9 uW (Liberty sum); sign-off leakage 2.134 to 2.013 mW, macros included (estimate), goal 2.068 mW | `leakage-lanes2-1`, `lanes2-ir-1`, `leakage-9` |
+| Static IR drop | at most 3% per rail | 1.12% VDD, 1.18% VSS at the bump pads, also after recovery (estimate) | `signoff-9`, `leakage-9` |
 | Starting utilization | 62% | 61.8% of the L core | `route-lanes2-2` |
-| Outline | L, 1.6:1, notch 40% x 50% | 276.48 x 172.80 um, ratio 1.600; die-area goal met (47,776 um2) | `signoff-8` |
+| Outline | L, 1.6:1, notch 40% x 50% | 276.48 x 172.80 um, ratio 1.600; die-area goal met (47,776 um2) | `signoff-9` |
 | Scan | full scan, eight chains | 8 chains of 3,612 to 3,753 flip-flops, all shift, also after recovery | `make scan-check` on `route-lanes2-2` and the recovered netlist |
 | clk_dsp tree | (own report) | register skew 24.3 ps SS, 20.4 ps FF; insertion 304.1 ps SS, 180.3 ps FF (mean) | `make clock-skew` on `route-lanes2-2` |
-| Power | (estimate) | 150.4 mW on the workload | `signoff-8` |
-| DRC, LVS | clean | 0 DRC violations, LVS 7 of 7, also after recovery | `signoff-8`, `leakage-lanes2-2` |
-| Routing | clean | 0 violations in sign-off and in the router's report | `signoff-8`, `route-lanes2-2` |
-| Register comparison | netlist against RTL | rtl 7 of 7, equivalence proof passes, also on the recovered netlist | `signoff-8`, `leakage-lanes2-1` |
-| Coverage, mutants | 90% lines and branches | 99.4% lines, 97.8% branches; 30 of 30 and 17 of 20 mutants caught | `signoff-8` |
+| Power | (estimate) | 150.4 mW on the workload | `signoff-9` |
+| DRC, LVS | clean | 0 DRC violations, LVS 7 of 7, also after recovery | `signoff-9`, `leakage-9` |
+| Routing | clean | 0 violations in sign-off and in the router's report | `signoff-9`, `route-lanes2-2` |
+| Register comparison | netlist against RTL | rtl 7 of 7, equivalence proof passes, also on the recovered netlist | `signoff-9`, `leakage-lanes2-1` |
+| Coverage, mutants | 90% lines and branches | 99.4% lines, 97.8% branches; 30 of 30 and 17 of 20 mutants caught | `signoff-9` |
 
 The table below compares the routed two-lane database before and after
 leakage recovery (run `leakage-lanes2-1`). Vt shares count the 118,309
@@ -77,15 +79,10 @@ extracted parasitics, in which TNS is 0 in every mode and corner.
 | Hold WNS, functional, SS / FF | +25.1 / +10.1 ps | +24.6 / +10.1 ps |
 | Hold WNS, scan shift, SS / FF | +24.7 / +10.1 ps | +14.8 / +10.1 ps |
 
-The design is not signed off. The routed two-lane slice and the recovered
-database each passed every check of their whole runs but the record check,
-which compares the run with `runs/signoff.csv`, where a release run with
-`SIGNOFF_RECORD=--record` writes the rows of the two-lane variants. The
-frozen check of the recovered database passed (no cell added, removed or
-moved, no net rerouted), and so did its goals, leakage included. Release 2.0 needs one
-`make signoff` from a clean checkout of its release commit, started at the
-opening of a session with nothing else on the machine (Specification,
-section 9).
+The two-lane slice is signed off as release 2.0 (runs `signoff-9` and
+`leakage-9`). The frozen check of the recovered database passed (no cell
+added, removed or moved, no net rerouted), and so did its goals, leakage
+included. The one-lane variant is not released.
 
 The one-lane variant keeps the release 1.0 figures (commit 9cc8cdb, runs
 `signoff-7` and `leakage-7`): 128 cycles a block pair, setup +12.4 ps and
@@ -145,10 +142,12 @@ mutants 359 s, layout 263 s, route 296 s, the rest under 2 minutes.
 checks and the whole sign-off command, and then the leakage recovery ECO
 (`make eco`, in `build/eco`), the own netlist checks of the recovered
 netlist and the ECO's own sign-off configuration
-(`signoff/tssb_slice_leakage.toml`). The whole sign-off of the routed
-two-lane slice took 80 minutes at `-j 3` alone on the machine, with a peak
-of 26.9 GB (run `signoff-8`), and the release budget is in the
-Specification, section 9. At one lane, the release 1.0 run took 93 minutes
+(`signoff/tssb_slice_leakage.toml`). In the release run of release
+2.0 (runs `signoff-9` and `leakage-9`, `-j 3`, alone on the machine), the
+whole `make signoff` took 176 minutes: layout 6, the routed slice's
+sign-off 76, the ECO 4 and the recovered database's sign-off 87. One
+two-lane whole run peaked at 26.9 GB at `-j 3` (run `signoff-8`), so the
+two run in series. The release budget is in the Specification, section 9. At one lane, the release 1.0 run took 93 minutes
 at `SIGNOFF_JOBS=4`, 44 of them for the routed slice's sign-off.
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, which the record check
 compares. The own checks cover what the command does not measure: the
