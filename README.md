@@ -23,7 +23,7 @@ The table below names each release by its commits and runs.
 | Release | Configuration | Design commit | Record commit | Runs | Verdict |
 |---|---|---|---|---|---|
 | 1.0 | one lane (`LANES = 1`) | 9cc8cdb | 5e382d7 | `signoff-7`, `leakage-7`, `leakage-7b` | Routed slice SIGNOFF OPEN (27 passed, throughput open); recovered database SIGNOFF FAIL on the frozen clock tree alone, which passes once clock buffer Vt swaps are allowed (1e89848, `leakage-7b`) |
-| 2.0 | two lanes (`LANES = 2`) | e9babe9 | the commit that adds `runs/2026-12-24-release-2.0.rst` | `signoff-9`, `leakage-9`, `handoff-9` (release run, `make signoff SIGNOFF_JOBS=3 SIGNOFF_RECORD=--record` and `make handoff` on a clean clone) | Routed slice SIGNOFF PASS (28 passed); recovered database SIGNOFF PASS (29 passed); own checks passed |
+| 2.0 | two lanes (`LANES = 2`) | e9babe9 | 4c17e67 | `signoff-9`, `leakage-9`, `handoff-9` (release run, `make signoff SIGNOFF_JOBS=3 SIGNOFF_RECORD=--record` and `make handoff` on a clean clone) | Routed slice SIGNOFF PASS (28 passed); recovered database SIGNOFF PASS (29 passed); own checks passed |
 
 Release 2.0 is signed off: both whole sign-offs of its release run ended
 SIGNOFF PASS, and the own checks passed (release 2.0 record in
