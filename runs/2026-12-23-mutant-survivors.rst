@@ -231,7 +231,9 @@ reads them before it. The windows are now registered at the deciding edge,
 every bench run passes in both simulators at two lanes and in the 4-state
 simulator at one lane, and two broken copies of the gating (one gate
 always open, one window a slot too wide) fail the rules. Verilator was not
-run at one lane after the change. The netlist is unchanged, since synthesis
+run at one lane after the change until commit ecf5d74, where
+``python3 tests/run_bench.py --lanes 1 --jobs 4`` passed all 12 runs
+(build 540 s, run ``bench-lanes1-1``). The netlist is unchanged, since synthesis
 drops registers that only assertions read.
 
 8 Release draw

@@ -54,3 +54,5 @@ ci-lanes2,2026-12-24,4c5d315,.ci/run on a clean clone (empty HOME),,,,,,,,9 of 9
 signoff-9,2026-12-24,e9babe9,release whole sign-off of the routed slice (make signoff on a clean clone at -j 3 with --record),11.2,0.0,6.7,0,0,20576,118309,SIGNOFF PASS with 28 passed; 64 cycles a block pair; ir 1.12% VDD 1.18% VSS; power 150.4 mW estimate; mutants 30 of 30 and 17 of 20; 75.6 min alone; rows written to runs/signoff.csv
 leakage-9,2026-12-24,e9babe9,release whole sign-off of the recovered database (same make signoff at -j 3 with --record),10.7,0.0,6.7,0,0,20576,118309,SIGNOFF PASS with 29 passed; frozen 24 of 24; leakage 2.013 mW (goal 2.068); mutants 29 of 30 (mutant 1 proof at the 20 s limit) and 17 of 20; 86.6 min alone; whole make signoff 176 min with make handoff
 handoff-9,2026-12-24,e9babe9,make handoff on the release clone (views of the recovered two-lane database),5.5,0.0,10.1,,,,118309,views in 74 s; SDC check of the four mode and corner files within 1 ps; abstract check passes
+bench-lanes1-1,2026-12-24,ecf5d74,testbench in Verilator at one lane (python3 tests/run_bench.py --lanes 1 --jobs 4),,,,,,,,12 of 12 runs pass at 128 cycles a block pair; built in 540 s; first Verilator run at one lane after the gating windows were registered
+ci-release-2.0,2026-12-24,ecf5d74,.ci/run on a clean clone (empty HOME),,,,,,,,9 of 9 passed in 1265 s alone: bench 227 s; mutants 349 s; layout 291 s; route 318 s; equivalence 56 s

@@ -134,9 +134,9 @@ the two-lane slice through placement with the floorplan check and `signoff
 run --early` on the placed DEF, the flow through detailed routing with its
 route check, and the equivalence proof, four-state reset and scan shift
 checks of the routed netlist, all at `THREADS=8`, and ends with a line that
-counts the steps passed and failed. A clean run of commit 7a3bad5 with an
-empty HOME took 20.5 minutes (1,232 s) on this machine: bench 232 s,
-mutants 359 s, layout 263 s, route 296 s, the rest under 2 minutes.
+counts the steps passed and failed. A clean run of commit ecf5d74 with an
+empty HOME took 21.1 minutes (1,265 s) alone on this machine: bench 227 s,
+mutants 349 s, layout 291 s, route 318 s, the rest under 1 minute.
 
 `make signoff SIGNOFF_JOBS=3` rebuilds the layout to GDS, runs the own
 checks and the whole sign-off command, and then the leakage recovery ECO
