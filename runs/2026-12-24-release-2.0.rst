@@ -117,9 +117,10 @@ slice's configuration freezes nothing.
 =========
 
 The table below gives the main figures of both runs. They equal those of
-runs ``signoff-8`` and ``leakage-lanes2-2`` on commit 7a3bad5, whose layout
-the release commit rebuilt unchanged, the mutant counts included
-(section 5).
+runs ``signoff-8`` and ``leakage-lanes2-2`` on commit 7a3bad5, the mutant
+counts included (section 5). The delivered netlist, SPEF, LEF and Liberty
+views equal those of the earlier build byte for byte; the GDS differs in
+its dates and each SDC in the commit named in its header.
 
 ======================  ======================  ======================
 Figure                  ``signoff-9``           ``leakage-9``

@@ -36,8 +36,10 @@ The table below holds each target of the requirements against what was
 measured on the two-lane slice, with the run that measured it. Runs
 `signoff-9` and `leakage-9` are the release run's whole sign-offs of the
 routed two-lane slice and of the recovered database (commit e9babe9, `-j
-3`). They rebuilt the layout of commit 7a3bad5 unchanged and gave the same
-figures as its whole runs `signoff-8` and `leakage-lanes2-2`. The leakage
+3`). They rebuilt the same layout as before (the delivered netlist, SPEF and
+LEF equal those of the earlier build byte for byte) and gave the same
+figures as the whole runs `signoff-8` and `leakage-lanes2-2` of commit
+7a3bad5. The leakage
 recovery ECO ran on the same routed database (run `leakage-lanes2-1`, and
 again in the release run).
 
