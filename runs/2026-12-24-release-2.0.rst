@@ -194,4 +194,27 @@ the mutants check. The control survivors 92, 99 and 103 are those of run
 - Power, leakage and IR drop rest on the SRAM estimates of the
   requirements and are estimates.
 - Peak memory was not sampled in the release run.
-- ``signoff run --release`` was not run.
+- ``signoff run --release`` was run on the routed slice only (section 7);
+  the recovered database was not run with ``--release``, since its 87
+  minutes would have ended past the session's landing time.
+
+7 Release bars and the record
+=============================
+
+After the record commit, the routed slice of the release clone (layout of
+e9babe9, files of ecf5d74, which changed only documents and
+``runs/signoff.csv``) was signed off again with the release bars and
+without ``--record`` (run ``signoff-9-release``, alone on the machine)::
+
+    signoff run signoff/tssb_slice.toml -D variant=-lanes2 -D design=design.json \
+        -D layout=build/flow -j 3 --release --out build/signoff-release-slice
+
+It took 82 minutes and ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tssb_slice-lanes2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+so the release bars hold for the routed slice, and its committed row in
+``runs/signoff.csv`` matches a new run. Its mutants drew as in
+``signoff-9``, mutant 1 again proved equivalent and the same three control
+survivors.

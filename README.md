@@ -28,7 +28,11 @@ The table below names each release by its commits and runs.
 Release 2.0 is signed off: both whole sign-offs of its release run ended
 SIGNOFF PASS, and the own checks passed (release 2.0 record in
 `runs/2026-12-24-release-2.0.rst`). The release run took 176 minutes at
-`-j 3`, alone on the machine, against a budget of 5 hours.
+`-j 3`, alone on the machine, against a budget of 5 hours. A later whole
+run of the routed slice with `signoff run --release` and without
+`--record` also ended SIGNOFF PASS, its record check passing against the
+committed rows (run `signoff-9-release`); the recovered database was not
+run with `--release`.
 
 ## Targets and results
 
