@@ -79,6 +79,10 @@ DRC, LVS                0, 7 of 7           0, 7 of 7
 Routing violations      0                   0
 ======================  ==================  ==================
 
+The routed slice of ``signoff-7`` has 70,434 synthesized and 76,691
+placed cells. The utilization of its frozen L core was 59.3% at the start
+of placement.
+
 ``make handoff`` on the same clone wrote the views from the recovered
 database, and its checks passed: the four delivered SDCs match the project
 SDC's port slacks within 1 ps, and the abstract's pins match the DEF.

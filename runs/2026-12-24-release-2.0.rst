@@ -218,3 +218,68 @@ so the release bars hold for the routed slice, and its committed row in
 ``runs/signoff.csv`` matches a new run. Its mutants drew as in
 ``signoff-9``, mutant 1 again proved equivalent and the same three control
 survivors.
+
+8 Targets
+=========
+
+The table below holds each target of the requirements against what was
+measured on the two-lane slice, with the run that measured it. The figures
+of ``signoff-9`` and ``leakage-9`` equal those of runs ``signoff-8`` and
+``leakage-lanes2-2`` on commit 7a3bad5 (section 4). The leakage recovery
+ECO of run ``leakage-lanes2-1`` ran on the same routed database, and again
+in the release run.
+
+====================  ======================  ==========================================  ===========================
+Target                Requirement             Measured                                    Run
+====================  ======================  ==========================================  ===========================
+clk_dsp               666.7 ps at SS, 5% OCV  Setup slack +11.2 ps at SS, +10.7 ps after  ``signoff-9``,
+                                              recovery                                    ``leakage-9``
+Hold                  SS and FF, 8 ps         +6.7 ps at FF (both modes), +26.0 ps at     ``signoff-9``,
+                      uncertainty             SS; after recovery +6.7 ps at FF and        ``leakage-9``
+                                              +13.6 ps at SS in shift
+Scan shift mode       200 MHz                 Setup +591.3 ps, hold +6.7 ps at FF         ``signoff-9``
+pclk                  10 ns, asynchronous     Met, crossings 8 of 8 with listed schemes   ``signoff-9``
+Port budgets          233 ps in, 300 ps out,  Met, port register skew 14.1 ps at SS;      ``signoff-9``,
+                      5 ns APB                ``dm_upper_valid`` keeps 6.7 ps of its      ``handoff-lanes2-1``
+                                              budget against the clock port
+Throughput            One block pair every    64 cycles                                   ``signoff-9``
+                      64 cycles
+Size                  About 85,000 placed     108,843 synthesized, 118,309 placed (fill,  ``signoff-9``,
+                      cells                   tap and decap left out)                     ``route-lanes2-2``
+SLVT share            At most 35%             22.2% routed, 10.8% after recovery          ``leakage-lanes2-1``
+RVT after recovery    At least 30%            68.2% after recovery, 48.5% before (26,300  ``leakage-lanes2-1``
+                                              cells swapped)
+TT leakage            Before and after        Logic cells 422.5 to 264.9 uW (Liberty      ``leakage-lanes2-1``,
+                                              sum); sign-off leakage 2.134 to 2.013 mW,   ``lanes2-ir-1``,
+                                              macros included (estimate), goal 2.068 mW   ``leakage-9``
+Static IR drop        At most 3% per rail     1.12% VDD, 1.18% VSS at the bump pads,      ``signoff-9``,
+                                              also after recovery (estimate)              ``leakage-9``
+Utilization           62% at the start        61.8% of the L core                         ``route-lanes2-2``
+Outline               L, 1.6:1, notch 40% x   276.48 x 172.80 um, ratio 1.600, die-area   ``signoff-9``
+                      50%                     goal met (47,776 um2)
+Scan                  Full scan, eight        8 chains of 3,612 to 3,752 flip-flops, all  ``make scan-check`` on
+                      chains                  shift, also after recovery                  ``route-lanes2-2`` and the
+                                                                                          recovered netlist
+clk_dsp tree          (own report)            Register skew 24.3 ps SS, 20.4 ps FF;       ``make clock-skew`` on
+                                              insertion 304.1 ps SS, 180.3 ps FF (mean)   ``route-lanes2-2``
+Power                 (estimate)              150.4 mW on the workload                    ``signoff-9``
+DRC, LVS              Clean                   0 DRC violations, LVS 7 of 7, also after    ``signoff-9``,
+                                              recovery                                    ``leakage-9``
+Routing               Clean                   0 violations in sign-off and in the         ``signoff-9``,
+                                              router's report                             ``route-lanes2-2``
+Register comparison   Netlist against RTL     rtl 7 of 7, equivalence proof passes, also  ``signoff-9``,
+                                              on the recovered netlist                    ``leakage-lanes2-1``
+Coverage, mutants     90% lines and branches  99.4% lines, 97.8% branches; 30 of 30 and   ``signoff-9``
+                                              17 of 20 mutants caught
+====================  ======================  ==========================================  ===========================
+
+The stitch report counts the lockup latch at the head of chain 0 as a
+member, so it lists 3,753 for that chain, one more than its flip-flops.
+The estimate of about 85,000 placed cells was corrected from the measured
+size, and the design was neither reduced nor padded to meet it. Note that
+the sign-off limits plan 170,000 cells for the slice. The design is flat,
+so its own timing is its flat timing. Its static IR drop adds to the
+chip's package and bump drop, which may therefore take at most 1.88% on
+VDD and 1.82% on VSS, and the IR figures hold only at the bump offset of
+the Specification, section 7. The one-lane variant keeps the figures of
+release 1.0 (release 1.0 record).

@@ -136,7 +136,28 @@ Mutants, all / control  30 of 30, 17 of 20    29 of 30, 17 of 20
 Whole run               80 min                86 min
 ======================  ====================  ======================
 
-5 Not run
+5 Leakage recovery
+==================
+
+The table below compares the routed two-lane database before and after
+the leakage recovery ECO (run ``leakage-lanes2-1``). Vt shares count the
+118,309 logic cells and the 29,036 flip-flops, and TT leakage is the sum of
+the cells' Liberty leakage. The slack figures are the ECO's own timing on
+the route's extracted parasitics, in which TNS is 0 in every mode and
+corner.
+
+======================================  ======================  ======================
+Figure                                  Before                  After
+======================================  ======================  ======================
+RVT / LVT / SLVT, all cells             48.5% / 29.3% / 22.2%   68.2% / 20.9% / 10.8%
+RVT / LVT / SLVT, flip-flops            86.9% / 9.9% / 3.2%     88.2% / 8.9% / 2.9%
+TT leakage, logic cells (Liberty sum)   0.422 mW                0.265 mW
+Setup WNS, functional, SS               +4.4 ps                 +5.5 ps
+Hold WNS, functional, SS / FF           +25.1 / +10.1 ps        +24.6 / +10.1 ps
+Hold WNS, scan shift, SS / FF           +24.7 / +10.1 ps        +14.8 / +10.1 ps
+======================================  ======================  ======================
+
+6 Not run
 =========
 
 - No row for the two-lane variants stands in ``runs/signoff.csv`` yet.
