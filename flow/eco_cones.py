@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+# ======================================================================
+# eco_cones.py    Register cones that a functional ECO takes over
+# ======================================================================
+
+import argparse
+import sys
+
+from eco_netlist import evaluate, read_liberty, read_verilog
+
+parser = argparse.ArgumentParser(description="Finds new and changed registers between two synthesized "
+                                             "netlists and writes their fan-in cones as layout edits")
+parser.add_argument("--released", required=True, help="synthesized netlist of the released RTL")
+parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+parser.add_argument("--layout", required=True, help="netlist of the database that the ECO starts from")
+parser.add_argument("--liberty", action="append", required=True)
+parser.add_argument("--new-scope", action="append", required=True,
+                    help="instance prefix under which every new register must lie")
+parser.add_argument("--prefix", default="eco_monitor_")
+parser.add_argument("--plan", required=True, help="Tcl edits for the layout stage")
+parser.add_argument("--report", required=True)
+arguments = parser.parse_args()
+
+cells = read_liberty(arguments.liberty)
+released = read_verilog(arguments.released)
+patched = read_verilog(arguments.patched)
+layout = read_verilog(arguments.layout)
+for netlist in (released, patched):
+    netlist.connect(cells)
+
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+
+
+def unknown_masters(netlist, label):
+    for inst in netlist.instances.values():
+        if inst.master not in cells:
+            fail(f"{label}: {inst.name} has master {inst.master} without Liberty")
+
+
+unknown_masters(released, "released")
+unknown_masters(patched, "patched")
+if failures:
+    sys.exit("\n".join(failures[:20]))
+
+
+def sequential(netlist):
+    return {name for name, inst in netlist.instances.items() if cells[inst.master].sequential}
+
+
+released_state = sequential(released)
+patched_state = sequential(patched)
+new_registers = sorted(patched_state - released_state)
+lost_registers = sorted(released_state - patched_state)
+
+# ----------------------------------------------------------------------
+# Registers whose next state changed
+# ----------------------------------------------------------------------
+
+# Both netlists see the same random word at every register output, port
+# and macro output of the same name; an endpoint whose value differs in
+# any of the 256 trials reads new logic.
+released_value = evaluate(released, cells)
+patched_value = evaluate(patched, cells)
+
+changed = []
+for name in sorted(released_state & patched_state):
+    old = released.instances[name]
+    new = patched.instances[name]
+    if old.master != new.master:
+        changed.append((name, "*master"))
+        continue
+    for pin in cells[new.master].inputs:
+        if pin not in new.pins or pin not in old.pins or pin in ("CLK", "clk", "rclk", "wclk"):
+            continue
+        if released_value(old.pins[pin]) != patched_value(new.pins[pin]):
+            changed.append((name, pin))
+for port, kind in patched.ports.items():
+    if kind == "output" and released_value(port) != patched_value(port):
+        changed.append(("port:" + port, ""))
+
+for name in new_registers:
+    if not any(name.startswith(scope) for scope in arguments.new_scope):
+        fail(f"new register {name} lies outside {', '.join(arguments.new_scope)}")
+for name in lost_registers:
+    fail(f"register {name} of the released netlist is missing in the patched one")
+for name, pin in changed:
+    if name.startswith("port:") or pin == "*master":
+        fail(f"{name} {pin} changed, which the ECO does not take")
+missing_in_layout = [name for name, _ in changed if name not in layout.instances]
+for name in missing_in_layout:
+    fail(f"changed register {name} is not in the start database")
+
+# ----------------------------------------------------------------------
+# Cones
+# ----------------------------------------------------------------------
+
+# A cone ends at a register, macro or port. Gates and nets of the cone
+# are created under new names; its ends are existing pins of the layout.
+new_set = set(new_registers)
+cone_gates = []
+seen = set()
+ends = {}
+roots = [(name, pin) for name in new_registers for pin in cells[patched.instances[name].master].inputs
+         if pin in patched.instances[name].pins]
+roots += [(name, pin) for name, pin in changed]
+
+stack = [patched.instances[name].pins[pin] for name, pin in roots]
+while stack:
+    net = stack.pop()
+    if net in seen:
+        continue
+    seen.add(net)
+    driver = patched.drivers.get(net)
+    if driver is None:
+        if patched.ports.get(net) == "input":
+            ends[net] = ("port", net)
+        else:
+            fail(f"net {net} of a cone has no driver")
+        continue
+    inst = patched.instances[driver[0]]
+    if cells[inst.master].sequential:
+        if inst.name in new_set:
+            continue
+        ends[net] = ("pin", inst.name, driver[1])
+        continue
+    cone_gates.append(inst.name)
+    for pin in cells[inst.master].inputs:
+        if pin in inst.pins:
+            stack.append(inst.pins[pin])
+
+for net, end in ends.items():
+    if end[0] == "pin" and end[1] not in layout.instances:
+        fail(f"cone end {end[1]}/{end[2]} is not in the start database")
+    if end[0] == "port" and end[1] not in layout.ports:
+        fail(f"cone end port {end[1]} is not in the start database")
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def net_word(net):
+    if net in ends:
+        end = ends[net]
+        if end[0] == "port":
+            return f"port {tcl_word(end[1])}"
+        return f"pin {tcl_word(end[1])} {end[2]}"
+    return f"net {tcl_word(arguments.prefix + net.strip('_'))}"
+
+
+with open(arguments.plan, "w") as plan:
+    plan.write("# Written by flow/eco_cones.py\n")
+    for name in new_registers:
+        inst = patched.instances[name]
+        plan.write(f"eco_register {tcl_word(name)} {inst.master}\n")
+    for name in sorted(cone_gates):
+        inst = patched.instances[name]
+        plan.write(f"eco_gate {tcl_word(arguments.prefix + name.strip('_'))} {inst.master}\n")
+    for name in new_registers:
+        inst = patched.instances[name]
+        for pin, net in sorted(inst.pins.items()):
+            if pin in cells[inst.master].inputs and pin != "CLK":
+                plan.write(f"eco_connect {tcl_word(name)} {pin} {net_word(net)}\n")
+        for pin, net in sorted(inst.pins.items()):
+            if pin in cells[inst.master].outputs:
+                plan.write(f"eco_connect {tcl_word(name)} {pin} {net_word(net)}\n")
+    for name in sorted(cone_gates):
+        inst = patched.instances[name]
+        for pin, net in sorted(inst.pins.items()):
+            plan.write(f"eco_connect {tcl_word(arguments.prefix + name.strip('_'))} {pin} {net_word(net)}\n")
+    for name, pin in changed:
+        net = patched.instances[name].pins[pin]
+        plan.write(f"eco_rewire {tcl_word(name)} {pin} {net_word(net)}\n")
+
+with open(arguments.report, "w") as report:
+    report.write(f"{'released cells':<28}{len(released.instances):>9}\n")
+    report.write(f"{'patched cells':<28}{len(patched.instances):>9}\n")
+    report.write(f"{'cells added':<28}{len(patched.instances) - len(released.instances):>9}\n")
+    report.write(f"{'registers added':<28}{len(new_registers):>9}\n")
+    report.write(f"{'registers changed':<28}{len(set(name for name, _ in changed)):>9}\n")
+    report.write(f"{'cone gates':<28}{len(cone_gates):>9}\n")
+    report.write(f"{'cone ends':<28}{len(ends):>9}\n")
+    for name, pin in changed:
+        report.write(f"changed {name} {pin}\n")
+    for net, end in sorted(ends.items(), key=lambda item: str(item[1])):
+        report.write(f"end {' '.join(end[1:])}\n")
+    for text in failures:
+        report.write(f"FAIL {text}\n")
+
+if failures:
+    sys.exit("eco_cones: " + "; ".join(failures[:10]) + f" ({len(failures)} in all)")
+print(f"eco_cones: {len(new_registers)} registers added, {len(set(name for name, _ in changed))} changed, "
+      f"{len(cone_gates)} cone gates, {len(ends)} cone ends")

@@ -1,0 +1,124 @@
+# ======================================================================
+# monitor_route.tcl    Route of the new and changed nets
+# ======================================================================
+
+source [file dirname [info script]]/monitor_common.tcl
+load_corner_stage $::env(FLOW_SDC)
+
+set db [ord::get_db]
+
+# ----------------------------------------------------------------------
+# RVT first
+# ----------------------------------------------------------------------
+
+# New logic cells and flops start as RVT and go faster only where repair
+# asks for it. The leaf buffers keep the tree's master, so that the new
+# leaves see the old ones' insertion delay.
+set to_rvt 0
+foreach inst [new_cells] {
+    set name [[$inst getMaster] getName]
+    if {[string match clkbuf_monitor_* [$inst getName]]} {
+        continue
+    }
+    if {[regsub {_ASAP7_75t_(L|SL)$} $name _ASAP7_75t_R twin]} {
+        set master [$db findMaster $twin]
+        if {$master ne "NULL"} {
+            $inst swapMaster $master
+            incr to_rvt
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Global route of the touched nets
+# ----------------------------------------------------------------------
+
+# The router's incremental mode follows the changes of its own session,
+# so each touched net loses its wire and has one pin taken off and put
+# back inside it.
+global_route -start_incremental
+set nets [touched_nets]
+foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+
+# A violation that the router repeats on its own net goes by routing the
+# nets around it again, as in the slice's own route
+proc marker_boxes {path} {
+    set channel [open $path]
+    set boxes {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+    }
+    close $channel
+    if {[llength $boxes] != [count_markers $path]} {
+        utl::error FLW 841 "$path: [count_markers $path] markers but [llength $boxes] boxes read"
+    }
+    return $boxes
+}
+
+set first_markers [count_markers $report_dir/${stage}_drc.rpt]
+set repair_rounds 0
+foreach reach {1.0 2.0 4.0} {
+    if {[count_markers $report_dir/${stage}_drc.rpt] == 0} {
+        break
+    }
+    set near {}
+    foreach net [[block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set rect [[$net getWire] getBBox]
+        foreach box [marker_boxes $report_dir/${stage}_drc.rpt] {
+            lassign $box x0 y0 x1 y1
+            if {[microns [$rect xMin]] <= $x1 + $reach && [microns [$rect xMax]] >= $x0 - $reach
+                && [microns [$rect yMin]] <= $y1 + $reach && [microns [$rect yMax]] >= $y0 - $reach} {
+                lappend near $net
+                break
+            }
+        }
+    }
+    file copy -force $report_dir/${stage}_drc.rpt $report_dir/${stage}_drc_round$repair_rounds.rpt
+    foreach net $near {
+        touch $net
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+    incr repair_rounds
+}
+
+save_stage
+
+# ----------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/$stage.spef
+update_parasitics $build_dir/$stage.spef
+
+report_stage_figures $report_dir/$stage.txt [list \
+    "cells to rvt" $to_rvt \
+    "nets touched" [llength [touched_nets]] \
+    "first route violations" $first_markers \
+    "repair rounds" $repair_rounds \
+    "router violations" [count_markers $report_dir/${stage}_drc.rpt] \
+    "unrouted nets" [count_unrouted_nets]]
+report_worst_paths $report_dir/$stage
