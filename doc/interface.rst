@@ -174,18 +174,22 @@ zero.
 
 The table below gives the registers. Addresses are byte addresses.
 
-=======  ===========  ====  ============  ===========================================
-Address  Name         Type  Reset         Fields
-=======  ===========  ====  ============  ===========================================
-0x000    CONTROL      RW    0x0000_0018   [0] run, [1] enable_upper, [2] enable_lower,
-                                          [3] freeze_upper, [4] freeze_lower
-0x004    STEP         RW    0x0000_0000   [3:0] step_upper, [11:8] step_lower
-0x008    STATUS       RO    ..            [0] slot running, [1] freeze in effect upper,
-                                          [2] freeze in effect lower, [7:4] blocks in
-                                          the input buffers (0 to 8)
-0x00C    BLOCK_COUNT  RO    0             Slots started since reset, wraps
-0x010    DROP_COUNT   RO    0             Dropped block pairs since reset, wraps
-=======  ===========  ====  ============  ===========================================
+=======  =================  ====  ============  ===========================================
+Address  Name               Type  Reset         Fields
+=======  =================  ====  ============  ===========================================
+0x000    CONTROL            RW    0x0000_0018   [0] run, [1] enable_upper, [2] enable_lower,
+                                                [3] freeze_upper, [4] freeze_lower
+0x004    STEP               RW    0x0000_0000   [3:0] step_upper, [11:8] step_lower
+0x008    STATUS             RO    ..            [0] slot running, [1] freeze in effect upper,
+                                                [2] freeze in effect lower, [7:4] blocks in
+                                                the input buffers (0 to 8)
+0x00C    BLOCK_COUNT        RO    0             Slots started since reset, wraps
+0x010    DROP_COUNT         RO    0             Dropped block pairs since reset, wraps
+0x014    ERROR_POWER_UPPER  RO    0             [30:0] error power of the upper sideband
+                                                (section 4.4), from release 2.1
+0x018    ERROR_POWER_LOWER  RO    0             [30:0] error power of the lower sideband
+                                                (section 4.4), from release 2.1
+=======  =================  ====  ============  ===========================================
 
 Undefined bits read as zero and are ignored on writes. ``run``, the enables,
 the freeze bits and the step exponents are sampled at each slot start
@@ -218,6 +222,68 @@ a staging register shared by both tables. A write of word 1 commits the
 staging register and its own bits 13:0 to the entry, so word 0 must be
 written first. A read of either word reads the entry.
 
+4.4 Error power
+---------------
+
+From release 2.1, ERROR_POWER_UPPER and ERROR_POWER_LOWER measure how well
+the equalizer of each sideband has converged. Each register holds in bits
+30:0 the sum of e_I² + e_Q² over the 32 symbols of each of the last 256
+valid blocks of its sideband (8,192 symbols). Here e is the decision error
+of a symbol, e = y - d per part (Specification, section 3.7), between -320
+and 319. The sum is exact and never saturates, since its largest value,
+2 x 320² x 8,192 = 1,677,721,600, is below 2^31. Bit 31 reads zero. The mean
+squared error per symbol is the register value divided by 8,192.
+
+A window is 256 valid blocks of the sideband. A block is valid for a
+sideband when its valid tag for that sideband is set, which is the tag that
+makes its symbols leave on ``dm_*_valid`` (Specification, section 4.2). A
+block without that tag adds nothing and is not counted. The register loads
+once per window, a fixed number of clk_dsp cycles after the last symbol of
+the window's 256th valid block has left on ``dm_*_valid``, and then holds
+until the next window ends. A read therefore never returns a mix of two
+windows. The next window starts with the next valid block.
+
+A read takes the register at the clk_dsp edge that serves the request,
+which is the edge that raises the acknowledge (Specification, section 2.1).
+If the register loads at that same edge, the read returns the previous
+window's value, and a read served at any later edge returns the new one.
+A write to either address ends with PSLVERR and changes
+nothing, as at every other read-only register.
+
+The table below gives what each event does to the monitor of a sideband.
+The partial window is the sum and the count of the window in progress.
+
+=============================  ===================================================
+Event                          Effect
+=============================  ===================================================
+Valid block leaves             Adds its 32 symbols to the partial window. The
+                               256th block of a window loads the register and
+                               clears the partial window.
+Block without a valid tag      None, and the block is not counted
+``dsp_rst_n``                  Clears the register and the partial window
+``presetn`` alone              None, because the monitor is in the clk_dsp domain.
+                               APB accesses follow the reset rules of section 6.
+``run`` set from 0 to 1        Clears the partial window. The register keeps the
+                               last complete window. This holds while no slot
+                               runs and the sideband's transforms are gated.
+``run`` cleared from 1 to 0    None
+Sideband disabled              None. It gives no valid blocks, so the register
+                               and the partial window hold.
+Sideband idle                  None. No blocks leave, so both hold.
+Sideband frozen                Counting goes on as usual, because a frozen
+                               sideband keeps its transforms and output stage
+                               running (Specification, section 4.4).
+=============================  ===================================================
+
+After a clk_dsp reset or a setting of ``run``, the register loads first
+when 256 valid blocks have left after it. Blocks that are inside the
+pipeline at a setting of ``run`` become invalid (section 4.2) and do not
+count.
+
+The monitors are written for both lane counts and behave the same at each.
+The one-lane variant as released is not patched, so it answers PSLVERR at
+0x014 and 0x018 as at every unmapped address.
+
 5 Shared resources
 ==================
 
@@ -247,6 +313,8 @@ Enable changed in mid-slot       Takes effect in the framer at once (a change
                                  inside a block drops it) and in the tags of
                                  the next block pair framed.
 Step changed in mid-slot         Takes effect at the next slot start.
+ERROR_POWER read served at the   Returns the previous window's value. The new
+edge that loads the register     value is returned from the next edge on.
 ``run`` set in mid-slot          The running slot finishes. Its blocks and every
                                  block inside the pipeline become invalid.
 clk_dsp reset during an APB      The access ends with PSLVERR. A write may have

@@ -531,6 +531,73 @@ runs, clocks that sideband's spectral store, combiner, interpolator, output
 stage and the tap and grid registers of its error delay. Every gate is open
 during reset and in scan shift.
 
+4.6 Error power monitor
+-----------------------
+
+From release 2.1 each sideband has an error power monitor, so that software
+can see how far the equalizer has converged, choose the step exponent and
+watch the link. The monitor sums the squared decision error of the
+sideband's symbols over windows of 256 valid blocks, and its register is
+read over APB (Interface, section 4.4). The reference model forms the same
+sums bit-exactly.
+
+Each monitor (``error_power_monitor``) is instantiated in ``tssb_slice``
+beside the output stage of its sideband. It takes the decision error that
+the output stage already forms for the error transform (``error_re``,
+``error_im`` and ``error_strobe``), the valid tag of the block and the rise
+of ``run``. The output stage runs on the slot clock of its sideband, so the
+error strobe stays high while that clock's gate is closed. The monitor
+therefore counts a strobe only in a cycle in which the slot gate is open,
+as the gate of the error line does, so that a held strobe is never counted
+twice. The valid tag follows the error through the same slot clock edges,
+so that each symbol meets the tag of its own block.
+
+The datapath is pipelined for 1.5 GHz at SS, with about 490 ps of logic a
+stage (section 6). The inputs are registered first. Two 10-bit squarers
+and the adder that forms the symbol energy e_I² + e_Q² take a stage each.
+The 31-bit accumulator is split into a low part of 16 bits and a high part
+of 15 bits, which takes the low part's carry one cycle later, so that no
+stage holds a carry chain longer than 19 bits. A 13-bit count of symbols
+gives the position in the window, its upper 8 bits counting blocks and its
+lower 5 bits the symbols of a block. The register loads from the
+accumulator in the cycle after the last symbol's energy is added, and the
+next window can start in that same cycle.
+
+The sizes follow from the range of the error. The table below gives the
+largest value of each quantity and the bits kept for it.
+
+==================  ==================  ====================================
+Quantity            Largest magnitude   Bits
+==================  ==================  ====================================
+Error part e        320                 10, signed (-320 to 319)
+Square of a part    102,400             17 (a 10-bit squarer's full result
+                                        takes 19 bits, up to 512²)
+Symbol energy       204,800             18
+Window sum          1,677,721,600       31 (below 2^31 = 2,147,483,648)
+==================  ==================  ====================================
+
+The window sum is 204,800 x 8,192 at most, so 31 bits hold it exactly and
+no saturation is needed.
+
+The monitor runs on clk_dsp from an ungated node of the clock tree, not on
+a gated slot clock. A setting of ``run`` from 0 to 1 that comes while no
+slot runs, and the sideband's transforms are gated, therefore still clears
+the partial window. Each monitor is expected to take about 150 flip-flops
+and 1,000 to 1,250 cells. The register read multiplexer and the decode of
+``control_regs`` gain the two addresses, and no other existing register is
+changed.
+
+The monitors are added as a functional ECO on the recovered database of
+release 2.0 (section 8), so that the closed timing of the rest of the slice
+is kept. The RTL and scripts of release 2.0 stay as released. The monitor
+and the changes to ``control_regs`` and ``tssb_slice`` come as a patch that
+the build applies to a copy. No port, macro, clock or mode changes. The
+new cells are placed beside the output stages by the west edge, and the new
+flip-flops take new leaf buffers from an ungated node of each sideband's
+clock tree, so that no existing register's clock moves. The patched RTL
+works at both lane counts. The one-lane variant is released without the
+patch (Interface, section 4.4).
+
 5 Memories
 ==========
 
