@@ -70,7 +70,7 @@ changed = []
 for name in sorted(released_state & patched_state):
     old = released.instances[name]
     new = patched.instances[name]
-    if old.master != new.master:
+    if old.master.split("x")[0] != new.master.split("x")[0]:
         changed.append((name, "*master"))
         continue
     for pin in cells[new.master].inputs:
@@ -106,7 +106,7 @@ seen = set()
 ends = {}
 roots = [(name, pin) for name in new_registers for pin in cells[patched.instances[name].master].inputs
          if pin in patched.instances[name].pins]
-roots += [(name, pin) for name, pin in changed]
+roots += [(name, pin) for name, pin in changed if not pin.startswith("*") and not name.startswith("port:")]
 
 stack = [patched.instances[name].pins[pin] for name, pin in roots]
 while stack:
