@@ -200,4 +200,9 @@ R35    The floorplan check judges macro centres    Minor     None in the check. 
        only: the framer and forward transform                cell at the workload's power, and its worst   signoff-8.
        strip by the notch edge lies up to 46 um              nodes lie elsewhere (VDD at (53.9, 112.1)).
        from VDD, and macro corners up to 40 um.              Listed as a weakness of the check.
+R37    The monitor of release 2.1 was sized at     Serious   Goals of the monitor ECO are set from a       Run monitor-synth-1 (monitor trial synthesis
+       150 flip-flops and 1,500 cells; a 1.5 GHz             trial synthesis of the patched RTL, and its   record): 325 flip-flops and 3,562 cells
+       squarer and adder pipeline needs about                whole sign-off's peak memory is measured      added, 112,419 in all. The ECO's whole
+       290 and 2,000 to 2,500, near the sign-off             before its release run.                       sign-off has not been run.
+       command's fit on this machine.
 =====  ==========================================  ========  ============================================  ==============================================

@@ -89,7 +89,11 @@ colon. Every run is listed in `runs/runs.csv`.
 ## Open items
 
 - Release 2.1, a decision-error power monitor added as a functional ECO, is
-  in progress.
+  in progress. Its RTL and model stand as a patch in `eco/`, and
+  `make monitor-synth` synthesizes the patched copy (325 flip-flops and
+  3,562 cells added, run `monitor-synth-1`). The testbench part of the
+  patch, the ECO's layout stages on the recovered database and its
+  sign-off have not been run (monitor trial synthesis record).
 - The one-lane variant is not released. It takes 128 cycles a block pair,
   starts placement at 59.3% of its frozen core and keeps macros up to
   31.5 um from a VDD pad, as `signoff/pending` lists.
