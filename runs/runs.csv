@@ -59,3 +59,4 @@ ci-release-2.0,2026-12-24,ecf5d74,.ci/run on a clean clone (empty HOME),,,,,,,,9
 signoff-9-release,2026-12-24,ecf5d74,whole sign-off of the routed slice with --release and without --record (layout of e9babe9 on the release clone),11.2,0.0,6.7,0,0,20576,118309,SIGNOFF PASS with 29 passed: record 18 of 18 against the committed rows; release bars met; 82 min alone at -j 3; the recovered database was not run with --release
 ci-d9d60b9,2026-12-24,d9d60b9,.ci/run on a clean clone (empty HOME),,,,,,,,9 of 9 passed in 1158 s alone: bench 208 s; mutants 333 s; layout 249 s; route 287 s; equivalence 56 s
 monitor-synth-1,2026-12-24,aa82fac,trial synthesis of the patched RTL (eco/monitor.patch),,,,,,,112419,29361 flops; 3562 cells and 325 flops added; cone finder stopped on three register names of unchanged logic and found no changed register (see the monitor trial synthesis record)
+ci-91b589c,2026-12-24,91b589c,.ci/run on a clean clone (empty HOME),,,,,,,,9 of 9 passed in 1543 s beside other jobs: bench 289 s; mutants 396 s; layout 383 s; route 386 s; equivalence 67 s
