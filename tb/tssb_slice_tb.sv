@@ -79,13 +79,13 @@ module tssb_slice_tb;
   // Checks start once the first reset has reached the port registers.
   logic        armed     = 1'b0;
 
+  // The period is read again in every cycle, because one check slows
+  // clk_dsp between slots.
   task automatic run_dsp_clock();
     realtime high;
-    realtime low;
-    high = $rtoi(dsp_period_ns * 500.0 + 0.5) / 1000.0;
-    low  = dsp_period_ns - high;
     forever begin
-      #(low);
+      high = $rtoi(dsp_period_ns * 500.0 + 0.5) / 1000.0;
+      #(dsp_period_ns - high);
       clk_dsp = 1'b1;
       #(high);
       clk_dsp = 1'b0;
@@ -1173,10 +1173,73 @@ module tssb_slice_tb;
     check_register(BLOCK_COUNT_ADDRESS, blocks + 32'd1, 1'b0, "BLOCK_COUNT after the restart");
   endtask
 
+  // ====================================================================
+  // Freeze inside an unfrozen slot
+  // ====================================================================
+
+  // A freeze set in a slot whose freeze tag is clear is not in effect
+  // until that slot ends (Interface, section 5). At the rated clocks the
+  // slot is over before a STATUS read that follows the freeze write can
+  // reach clk_dsp, so clk_dsp runs slower for this check. The handshake is
+  // four-phase, and no rule checked here depends on the ratio of the
+  // clocks. The write follows the first output beat of the only slot, so
+  // it lands inside that slot, and an output beat of that slot after the
+  // read shows that the read was taken inside it too.
+  localparam real SLOW_DSP_NS = 4.0;
+
+  task automatic check_freeze_in_slot();
+    logic [31:0] status;
+    logic [31:0] running_unfrozen;
+    logic [31:0] frozen_upper;
+    bit          error;
+    real         rated_ns;
+    int          first_beat;
+    int          seen;
+
+    running_unfrozen = 32'(1 << ENABLE_UPPER_BIT | 1 << ENABLE_LOWER_BIT | 1 << RUN_BIT);
+    frozen_upper     = running_unfrozen | 32'(1 << FREEZE_UPPER_BIT);
+
+    // restart with an empty pipeline on the slow clock and fill it
+    write_register(CONTROL_ADDRESS, running_unfrozen & ~32'(1 << RUN_BIT), 4'b1111, 1'b0, "freeze in a slot");
+    wait_between_slots();
+    rated_ns      = dsp_period_ns;
+    dsp_period_ns = SLOW_DSP_NS;
+    repeat (4)
+      @(negedge clk_dsp);
+    write_register(CONTROL_ADDRESS, running_unfrozen, 4'b1111, 1'b0, "freeze in a slot");
+    push_zero_blocks(3);
+    wait_between_slots();
+
+    // one slot, freeze set after its first output beat, STATUS at once
+    expect_zero_symbols(1);
+    push_zero_blocks(1);
+    first_beat = upper_beats;
+    wait_first_output("freeze in a slot");
+    write_register(CONTROL_ADDRESS, frozen_upper, 4'b1111, 1'b0, "freeze in a slot", 1'b1);
+    read_register(STATUS_ADDRESS, status, error, 1'b1);
+    seen = upper_beats - first_beat;
+    if (seen >= 32)
+      fail($sformatf("freeze in a slot: the STATUS read ended after all %0d output beats of the slot", seen));
+    else if (error || status[2:0] != 3'b001)
+      fail($sformatf("STATUS 0x%08x with PSLVERR %0d in the slot that the upper freeze was set in, expected 0x1 in bits 2:0",
+                     status, error));
+    $display("freeze in a slot at clk_dsp %0.2f ns: STATUS 0x%08x, read with %0d output beats of the slot still to come",
+             dsp_period_ns, status, 32 - seen);
+
+    wait_between_slots();
+    check_register(STATUS_ADDRESS, 32'h0000_0002, 1'b0, "STATUS once the slot of the freeze has ended");
+    check_symbols_done("slot of the freeze");
+
+    dsp_period_ns = rated_ns;
+    repeat (4)
+      @(negedge clk_dsp);
+  endtask
+
   task automatic run_freeze();
     power_up(100.0);
     run_case(case_name);
     check_mid_slot_control();
+    check_freeze_in_slot();
   endtask
 
   // ====================================================================
