@@ -246,3 +246,139 @@ in 23.8 s and counted as a survivor in ``leakage-9``, whose proof of it
 ended at the command's limit of 20 s of processor time without a verdict
 (release 2.0 record, section 5). No test was added for it, since the proof
 that did end shows it equivalent and the bench is locked.
+
+9 Tests after the release
+=========================
+
+With the bench no longer locked, survivors 92, 99 and 103 of the two-lane
+draw were each put into a scratch copy by hand and the bench was run there
+(``python3 tests/run_bench.py --jobs 3``, zero start, and the same binary
+from an all-ones start). The table below gives the outcome.
+
+======  ==========================================  ==========================================
+Number  Test                                        Scratch runs with the mutant
+======  ==========================================  ==========================================
+92      ``test=freeze`` reads STATUS inside the     ``test=freeze`` fails, 11 of 12 pass, from
+        slot in which the upper freeze is set       zero and from all ones
+99      None (section 9.2)                          12 of 12 pass, from zero and from all ones
+103     None (section 9.3)                          12 of 12 pass, from zero and from all ones
+======  ==========================================  ==========================================
+
+9.1 Freeze in a busy slot (92)
+------------------------------
+
+The mutant reports the upper freeze as in effect as soon as its bit is set,
+also while the update engine still works on a slot whose freeze tag is
+clear. The Interface, section 5, has a freeze set in mid-slot take effect
+at the next slot start, so a STATUS read inside that slot must show bit 1
+low and a coefficient access must end with PSLVERR.
+
+At the rated clocks no read can be taken in that window. The engine is busy
+for at most 67 clk_dsp cycles (44.7 ns) after the slot is decided. A
+STATUS read that follows the freeze write back to back raises its request
+at the sixth pclk edge after the write's acknowledge, so it is taken in
+clk_dsp more than 50 ns after the freeze bit is set. The existing read of
+the freeze run therefore always came after the slot.
+
+The freeze run now repeats that freeze with clk_dsp at 4 ns, after
+restarting with an empty pipeline and one block pair. The write follows the
+first output beat of the only slot, so it lands inside it, and an output
+beat of the slot after the read shows that the read was taken inside it
+too. The design passes with 8 of the slot's 32 output beats still to come
+(1 at 3 ns, which was too close). The mutant fails with this line::
+
+    ERROR STATUS 0x00000013 with PSLVERR 0 in the slot that the upper freeze was set in, expected 0x1 in bits 2:0 at 60659.000 ns
+
+The check runs clk_dsp at a sixth of its rated frequency. The Interface
+states its rules in slots and handshakes, which do not depend on the ratio
+of the clocks, but it does not say in words that clk_dsp may run slower
+than 1.5 GHz.
+
+9.2 Dispersion output register (99)
+-----------------------------------
+
+Section 3 still holds. The APB dispersion read takes its answer with the
+edge at which the mutant makes its extra load, so the answer is the word
+that the read loaded, and the combiner takes the register only in the
+cycle after a datapath read. The mutant shows only on ``dm_*_i`` and
+``dm_*_q`` while the valids are low, which the Interface, section 3, leaves
+undefined. No port or register that the Interface defines differs, so no
+test was added.
+
+9.3 Request strobes (103)
+-------------------------
+
+The mutant loads only the strobe field in every cycle. It shows only if
+the APB request fields change in the clk_dsp cycle after that side has
+taken them, before EXECUTE uses the strobe. The four-phase handshake
+changes them only after the request falls and the acknowledge is seen low
+again, and a pclk reset holds the request low for at least its minimum
+length of 40 ns, against the two clk_dsp cycles (1.3 ns) between the two
+edges. The mutant check's proof takes any inputs, resets and order of clock
+edges, with no minimum reset length or clock ratio, so it cannot prove the
+mutant equivalent. No stimulus that the Interface allows shows it, so no
+test was added.
+
+9.4 Mutant 1
+------------
+
+The verdict of mutant 1 is decided by the check's spread proof (ABC's
+``pdr`` in ``mutants/proofs/spread1.log``), which asks whether the
+difference dies within a number of register steps. Each ask is limited to
+29 s of processor time (``prlimit --cpu=29``, 8 s plus 1 s for each
+megabyte of the model). The ask over every register does not end within
+that limit, so the ask over two register steps decides. When that one is
+also cut off, the check's last step, a 20 s ``dprove`` in
+``mutants/proofs/proof1.log``, ends with an empty log and the mutant is
+counted as a survivor. Run once alone on the model of mutant 1, that
+``dprove`` had no verdict after 300 s of processor time.
+
+The models of mutant 1 were copied as the check wrote them, and they were
+the same in runs ``mutants-11`` and ``mutants-12``. They were then run with
+the check's own ABC script and a limit of 300 s or more, the two-step model
+three times alone and three times as three copies side by side, the
+others once. The table below gives the processor time (user and system).
+The assumptions are the check's own (scan held off, among others).
+
+=================================  ===================================  ===============
+Model                              Processor time                       Outcome
+=================================  ===================================  ===============
+Two steps, with assumptions        27.96, 28.01 and 30.19 s alone.      Property proved
+                                   26.58, 27.33 and 28.39 s as three
+                                   copies side by side
+Every register, with assumptions   46.1 s                               Property proved
+One step, with assumptions         5.3 s                                Goes on
+Every register, no assumptions     19.6 s                               Property proved
+One step, no assumptions           6.9 s                                Goes on
+=================================  ===================================  ===============
+
+The deciding proof needs 26.6 s to 30.2 s against its limit of 29 s, so its
+verdict depends on the load and speed of the machine. The three
+``--only mutants`` runs of this section drew the same mutants and gave:
+
+==========  =======  ======================================  ==========
+Run         Commit   Two-step proof of mutant 1              Verdict
+==========  =======  ======================================  ==========
+mutants-10  230407a  Cut off at 23.88 s of its own time      Survivor
+mutants-11  230407a  Proved at 20.37 s of its own time       Equivalent
+mutants-12  a10ed26  Cut off at 22.46 s of its own time      Survivor
+==========  =======  ======================================  ==========
+
+Both limits are fixed in the sign-off command. ``patience``, which is 3,
+multiplies only each tool's wall-clock time-out, so raising it cannot
+change this verdict, and it was left as it was. The spread proof shows the
+mutant equivalent at every port, so no bench test can catch it either.
+Either way the check passes, with 29 or 30 of 30 over all modules.
+
+9.5 Sign-off run
+----------------
+
+``signoff run signoff/tssb_slice.toml --only mutants -j 3`` on commit
+a10ed26 (run ``mutants-12``, 669 s) passed with 29 of 30 over all modules
+and 18 of 20 in control logic (two more proved equivalent). Mutant 92 was
+caught by ``test=freeze``. The survivors were mutant 1 (section 9.4) and
+control mutants 99 and 103.
+
+Outside sign-off, all 12 bench runs passed in Verilator at two lanes on
+commit a10ed26 (run ``bench-lanes2-1``). The bench was not run at one lane
+or in the 4-state simulator after this change.

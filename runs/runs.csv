@@ -58,3 +58,7 @@ bench-lanes1-1,2026-12-24,ecf5d74,testbench in Verilator at one lane (python3 te
 ci-release-2.0,2026-12-24,ecf5d74,.ci/run on a clean clone (empty HOME),,,,,,,,9 of 9 passed in 1265 s alone: bench 227 s; mutants 349 s; layout 291 s; route 318 s; equivalence 56 s
 signoff-9-release,2026-12-24,ecf5d74,whole sign-off of the routed slice with --release and without --record (layout of e9babe9 on the release clone),11.2,0.0,6.7,0,0,20576,118309,SIGNOFF PASS with 29 passed: record 18 of 18 against the committed rows; release bars met; 82 min alone at -j 3; the recovered database was not run with --release
 ci-d9d60b9,2026-12-24,d9d60b9,.ci/run on a clean clone (empty HOME),,,,,,,,9 of 9 passed in 1158 s alone: bench 208 s; mutants 333 s; layout 249 s; route 287 s; equivalence 56 s
+mutants-10,2026-12-24,230407a,signoff run --only mutants at -j 3,,,,,,,,PASS in 660 s: all 29 of 30 (mutant 1 survived: its two-step spread proof cut off at the 29 s processor limit) and control 17 of 20 (survivors 92 99 103)
+mutants-11,2026-12-24,230407a,signoff run --only mutants at -j 3 with the proof models of mutant 1 copied,,,,,,,,PASS in 613 s: all 30 of 30 (mutant 1 proved equivalent at 20.37 s) and control 17 of 20 (survivors 92 99 103); the two-step proof then took 26.6 to 30.2 s of processor time in six runs of its model
+mutants-12,2026-12-24,a10ed26,signoff run --only mutants at -j 3 after the freeze check in a busy slot,,,,,,,,PASS in 669 s: all 29 of 30 (mutant 1 cut off again) and control 18 of 20 (92 caught by test=freeze; survivors 99 103)
+bench-lanes2-1,2026-12-24,a10ed26,testbench in Verilator at two lanes (python3 tests/run_bench.py --jobs 3),,,,,,,,12 of 12 runs pass in 4.6 s of processor time; built in 593 s; the freeze check in a busy slot read STATUS with 8 output beats to spare at clk_dsp 4 ns

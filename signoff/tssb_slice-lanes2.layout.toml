@@ -2,7 +2,9 @@
 # tssb_slice-lanes2.layout.toml    Layout files of the two-lane slice
 # ----------------------------------------------------------------------
 
-# Every tool's time-out, three times over, for a slice half again as large
+# Every tool's time-out, three times over, for a slice half again as large.
+# It does not reach the processor-time limits of the mutant proofs, so it
+# cannot settle mutant 1 (record of mutant survivors, section 9).
 patience = 3
 
 [files]
