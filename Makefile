@@ -518,3 +518,5 @@ include tools/units.mk
 # ----------------------------------------------------------------------
 
 include eco/monitor.mk
+
+include eco/monitor_flow.mk

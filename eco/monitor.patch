@@ -10,299 +10,6 @@ index 6f5c378..065baf4 100644
      "rtl/update_engine.sv",
      "rtl/tssb_slice.sv"
    ],
-diff --git a/rtl/control_regs.sv b/rtl/control_regs.sv
-index 02b7eee..938c86c 100644
---- a/rtl/control_regs.sv
-+++ b/rtl/control_regs.sv
-@@ -35,6 +35,8 @@ module control_regs (
-   input  logic        freeze_in_effect_lower,
-   input  logic [3:0]  buffer_level,
-   input  logic        block_dropped,
-+  input  logic [30:0] error_power_upper,
-+  input  logic [30:0] error_power_lower,
- 
-   // Table port, one strobe per memory pair: [0] upper, [1] lower. A
-   // coefficient write goes to copy A and copy B, a read to copy B.
-@@ -113,7 +115,7 @@ module control_regs (
-   logic [31:0] drop_count;
-   logic [31:0] staging;
- 
--  assign register_space    = address[9:3] == 7'd0 && address[2:0] <= 3'd4;
-+  assign register_space    = address[9:3] == 7'd0 && address[2:0] <= 3'd6;
-   assign coefficient_space = address[9:8] == 2'b01;
-   assign dispersion_space  = address[9:7] == 3'b100;
-   assign sideband          = coefficient_space ? address[7] : address[6];
-@@ -142,7 +144,9 @@ module control_regs (
-       3'd1:    register_value = {20'd0, step_lower, 4'd0, step_upper};
-       3'd2:    register_value = status;
-       3'd3:    register_value = block_count;
--      default: register_value = drop_count;
-+      3'd4:    register_value = drop_count;
-+      3'd5:    register_value = {1'b0, error_power_upper};
-+      default: register_value = {1'b0, error_power_lower};
-     endcase
-   end
- 
-diff --git a/rtl/error_power_monitor.sv b/rtl/error_power_monitor.sv
-new file mode 100644
-index 0000000..d5a2264
---- /dev/null
-+++ b/rtl/error_power_monitor.sv
-@@ -0,0 +1,199 @@
-+// ============================================================================
-+// error_power_monitor.sv    Decision error power of one sideband
-+// ============================================================================
-+
-+module error_power_monitor (
-+  input  logic              clk,
-+  input  logic              reset,
-+  input  logic              run_set,
-+
-+  // Output stage of the sideband, on its slot clock
-+  input  logic              slot_enable,
-+  input  logic              block_valid,
-+  input  logic              error_strobe,
-+  input  logic signed [9:0] error_re,
-+  input  logic signed [9:0] error_im,
-+
-+  output logic [30:0]       error_power
-+);
-+
-+  localparam int WINDOW = 8192;    // 256 blocks of 32 symbols
-+
-+  // ==========================================================================
-+  // Block tags
-+  // ==========================================================================
-+
-+  // The output stage moves a symbol to its error strobe in two edges of the
-+  // slot clock, which can pause between them. The block tag takes the same
-+  // two steps here, at the edges where slot_enable lets the slot clock
-+  // through, so that it meets the strobe of its own symbol.
-+  //
-+  // A run rise marks the first tick after it. Symbols of earlier ticks still
-+  // close the old window, and the mark restarts the sum behind them.
-+
-+  logic tag_held;
-+  logic tag_strobe;
-+  logic restart_pending;
-+  logic restart_held;
-+  logic restart_strobe;
-+
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      tag_held        <= 1'b0;
-+      tag_strobe      <= 1'b0;
-+      restart_pending <= 1'b0;
-+      restart_held    <= 1'b0;
-+      restart_strobe  <= 1'b0;
-+    end else begin
-+      restart_pending <= run_set || (restart_pending && !slot_enable);
-+      if (slot_enable) begin
-+        tag_held       <= block_valid;
-+        tag_strobe     <= tag_held;
-+        restart_held   <= restart_pending;
-+        restart_strobe <= restart_held;
-+      end
-+    end
-+  end
-+
-+  // ==========================================================================
-+  // Input registers
-+  // ==========================================================================
-+
-+  // A strobe held high by a closed slot clock counts once, at the tick that
-+  // moves it on, as at the error line.
-+
-+  logic              sample_valid;
-+  logic              sample_restart;
-+  logic signed [9:0] sample_re;
-+  logic signed [9:0] sample_im;
-+
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      sample_valid   <= 1'b0;
-+      sample_restart <= 1'b0;
-+    end else begin
-+      sample_valid   <= slot_enable && error_strobe && tag_strobe;
-+      sample_restart <= slot_enable && restart_strobe;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (slot_enable && error_strobe) begin
-+      sample_re <= error_re;
-+      sample_im <= error_im;
-+    end
-+  end
-+
-+  // ==========================================================================
-+  // Squares
-+  // ==========================================================================
-+
-+  // |e| is at most 320, so a square fits in 17 bits
-+  logic signed [19:0] product_re;
-+  logic signed [19:0] product_im;
-+  logic               square_valid;
-+  logic               square_restart;
-+  logic [16:0]        square_re;
-+  logic [16:0]        square_im;
-+
-+  assign product_re = sample_re * sample_re;
-+  assign product_im = sample_im * sample_im;
-+
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      square_valid   <= 1'b0;
-+      square_restart <= 1'b0;
-+    end else begin
-+      square_valid   <= sample_valid;
-+      square_restart <= sample_restart;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    square_re <= product_re[16:0];
-+    square_im <= product_im[16:0];
-+  end
-+
-+  // ==========================================================================
-+  // Symbol energy
-+  // ==========================================================================
-+
-+  logic        energy_valid;
-+  logic        energy_restart;
-+  logic [17:0] energy;
-+
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      energy_valid   <= 1'b0;
-+      energy_restart <= 1'b0;
-+    end else begin
-+      energy_valid   <= square_valid;
-+      energy_restart <= square_restart;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    energy <= 18'(square_re) + 18'(square_im);
-+  end
-+
-+  // ==========================================================================
-+  // Window sum
-+  // ==========================================================================
-+
-+  // The sum is kept as 16 low bits with their carry and 15 high bits that
-+  // take the carry one edge later, so that no edge has a 31-bit carry chain.
-+  // The register loads both halves at the edge after the last term, where
-+  // the next window can already start in the low half.
-+
-+  logic [15:0] sum_low;
-+  logic [2:0]  low_carry;
-+  logic [14:0] sum_high;
-+  logic [12:0] symbol_count;
-+  logic        closing;
-+
-+  logic        window_start;
-+  logic [15:0] low_base;
-+  logic [12:0] count_base;
-+  logic [18:0] low_next;
-+  logic [14:0] high_next;
-+
-+  assign window_start = closing || energy_restart;
-+  assign low_base     = window_start ? 16'd0 : sum_low;
-+  assign count_base   = window_start ? 13'd0 : symbol_count;
-+  assign low_next     = 19'(low_base) + 19'(energy);
-+  assign high_next    = sum_high + 15'(low_carry);
-+
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      sum_low      <= 16'd0;
-+      low_carry    <= 3'd0;
-+      sum_high     <= 15'd0;
-+      symbol_count <= 13'd0;
-+      closing      <= 1'b0;
-+    end else begin
-+      if (energy_valid) begin
-+        sum_low      <= low_next[15:0];
-+        low_carry    <= low_next[18:16];
-+        symbol_count <= count_base + 13'd1;
-+      end else begin
-+        sum_low      <= low_base;
-+        low_carry    <= 3'd0;
-+        symbol_count <= count_base;
-+      end
-+      sum_high <= window_start ? 15'd0 : high_next;
-+      closing  <= energy_valid && count_base == 13'(WINDOW - 1);
-+    end
-+  end
-+
-+  // ==========================================================================
-+  // Result
-+  // ==========================================================================
-+
-+  always_ff @(posedge clk) begin
-+    if (reset)
-+      error_power <= 31'd0;
-+    else if (closing)
-+      error_power <= {high_next, sum_low};
-+  end
-+
-+endmodule
-diff --git a/rtl/tssb_slice.sv b/rtl/tssb_slice.sv
-index 6ca0146..5974450 100644
---- a/rtl/tssb_slice.sv
-+++ b/rtl/tssb_slice.sv
-@@ -190,6 +190,7 @@ module tssb_slice
-   logic [63:0] coefficient_a_read_data [2];
-   logic [63:0] coefficient_b_read_data [2];
-   logic [63:0] spectra_read_data       [2][2];
-+  logic [30:0] error_power             [2];
- 
-   control_regs u_regs (
-     .clk                        (clk_dsp),
-@@ -216,6 +217,8 @@ module tssb_slice
-     .freeze_in_effect_lower     (freeze_lower && !update_busy[1]),
-     .buffer_level               (buffer_level),
-     .block_dropped              (block_dropped),
-+    .error_power_upper          (error_power[0]),
-+    .error_power_lower          (error_power[1]),
-     .coefficient_table_write    (coefficient_table_write),
-     .coefficient_table_read     (coefficient_table_read),
-     .dispersion_table_write     (dispersion_table_write),
-@@ -633,6 +636,33 @@ module tssb_slice
-     .error_im    (error_im[1])
-   );
- 
-+  // The monitors run on clk_dsp itself and follow the slot clock through
-+  // slot_enable, so that they catch a run rise while no slot runs.
-+
-+  error_power_monitor u_error_power_monitor_upper (
-+    .clk         (clk_dsp),
-+    .reset       (dsp_reset),
-+    .run_set     (run_set),
-+    .slot_enable (slot_enable),
-+    .block_valid (output_valid[0]),
-+    .error_strobe(error_strobe[0]),
-+    .error_re    (error_re[0]),
-+    .error_im    (error_im[0]),
-+    .error_power (error_power[0])
-+  );
-+
-+  error_power_monitor u_error_power_monitor_lower (
-+    .clk         (clk_dsp),
-+    .reset       (dsp_reset),
-+    .run_set     (run_set),
-+    .slot_enable (slot_enable),
-+    .block_valid (output_valid[1]),
-+    .error_strobe(error_strobe[1]),
-+    .error_re    (error_re[1]),
-+    .error_im    (error_im[1]),
-+    .error_power (error_power[1])
-+  );
-+
-   // Each error line shifts only at its sideband's error strobes. The gate
-   // passes a clk_dsp edge where the slot clock has one and the strobe is up.
- 
 diff --git a/model/test_model.py b/model/test_model.py
 index 573ee69..0d5a2b6 100644
 --- a/model/test_model.py
@@ -645,3 +352,313 @@ index 9ed207e..36b46b5 100644
  
          # coefficient update from block t-7
          source = self.pipeline.get(t - 7)
+diff --git a/rtl/control_regs.sv b/rtl/control_regs.sv
+index 02b7eee..938c86c 100644
+--- a/rtl/control_regs.sv
++++ b/rtl/control_regs.sv
+@@ -35,6 +35,8 @@ module control_regs (
+   input  logic        freeze_in_effect_lower,
+   input  logic [3:0]  buffer_level,
+   input  logic        block_dropped,
++  input  logic [30:0] error_power_upper,
++  input  logic [30:0] error_power_lower,
+ 
+   // Table port, one strobe per memory pair: [0] upper, [1] lower. A
+   // coefficient write goes to copy A and copy B, a read to copy B.
+@@ -113,7 +115,7 @@ module control_regs (
+   logic [31:0] drop_count;
+   logic [31:0] staging;
+ 
+-  assign register_space    = address[9:3] == 7'd0 && address[2:0] <= 3'd4;
++  assign register_space    = address[9:3] == 7'd0 && address[2:0] <= 3'd6;
+   assign coefficient_space = address[9:8] == 2'b01;
+   assign dispersion_space  = address[9:7] == 3'b100;
+   assign sideband          = coefficient_space ? address[7] : address[6];
+@@ -142,7 +144,9 @@ module control_regs (
+       3'd1:    register_value = {20'd0, step_lower, 4'd0, step_upper};
+       3'd2:    register_value = status;
+       3'd3:    register_value = block_count;
+-      default: register_value = drop_count;
++      3'd4:    register_value = drop_count;
++      3'd5:    register_value = {1'b0, error_power_upper};
++      default: register_value = {1'b0, error_power_lower};
+     endcase
+   end
+ 
+diff --git a/rtl/error_power_monitor.sv b/rtl/error_power_monitor.sv
+new file mode 100644
+index 0000000..7bf5a71
+--- /dev/null
++++ b/rtl/error_power_monitor.sv
+@@ -0,0 +1,216 @@
++// ============================================================================
++// error_power_monitor.sv    Decision error power of one sideband
++// ============================================================================
++
++module error_power_monitor (
++  input  logic              clk,
++  input  logic              reset,
++  input  logic              run_set,
++
++  // Output stage of the sideband, on its slot clock
++  input  logic              slot_enable,
++  input  logic              block_valid,
++  input  logic              error_strobe,
++  input  logic signed [9:0] error_re,
++  input  logic signed [9:0] error_im,
++
++  output logic [30:0]       error_power
++);
++
++  localparam int WINDOW = 8192;    // 256 blocks of 32 symbols
++
++  // ==========================================================================
++  // Block tags
++  // ==========================================================================
++
++  // The output stage moves a symbol to its error strobe in two edges of the
++  // slot clock, which can pause between them. The block tag takes the same
++  // two steps here, at the edges where slot_enable lets the slot clock
++  // through, so that it meets the strobe of its own symbol.
++  //
++  // A run rise marks the first tick after it. Symbols of earlier ticks still
++  // close the old window, and the mark restarts the sum behind them.
++
++  logic tag_held;
++  logic tag_strobe;
++  logic restart_pending;
++  logic restart_held;
++  logic restart_strobe;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      tag_held        <= 1'b0;
++      tag_strobe      <= 1'b0;
++      restart_pending <= 1'b0;
++      restart_held    <= 1'b0;
++      restart_strobe  <= 1'b0;
++    end else begin
++      restart_pending <= run_set || (restart_pending && !slot_enable);
++      if (slot_enable) begin
++        tag_held       <= block_valid;
++        tag_strobe     <= tag_held;
++        restart_held   <= restart_pending;
++        restart_strobe <= restart_held;
++      end
++    end
++  end
++
++  // ==========================================================================
++  // Input registers
++  // ==========================================================================
++
++  // A strobe held high by a closed slot clock counts once, at the tick that
++  // moves it on, as at the error line.
++
++  logic              sample_valid;
++  logic              sample_restart;
++  logic signed [9:0] sample_re;
++  logic signed [9:0] sample_im;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      sample_valid   <= 1'b0;
++      sample_restart <= 1'b0;
++    end else begin
++      sample_valid   <= slot_enable && error_strobe && tag_strobe;
++      sample_restart <= slot_enable && restart_strobe;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (slot_enable && error_strobe) begin
++      sample_re <= error_re;
++      sample_im <= error_im;
++    end
++  end
++
++  // ==========================================================================
++  // Squares
++  // ==========================================================================
++
++  // A 10-bit square does not fit one edge at 1.5 GHz, so each square is
++  // taken in pieces, as the combiner's products are. With e = 32 h + l
++  // (h signed, l unsigned), e^2 = 1024 h^2 + 64 h l + l^2. The outer terms
++  // sit side by side in one word, because l^2 is below 1024 and |h| is at
++  // most 10 for |e| up to 320. The cross term is added at the next edge.
++
++  logic signed [4:0]  high_re;
++  logic signed [4:0]  high_im;
++  logic [4:0]         low_re;
++  logic [4:0]         low_im;
++  logic               square_valid;
++  logic               square_restart;
++  logic [16:0]        outer_re;
++  logic [16:0]        outer_im;
++  logic signed [9:0]  cross_re;
++  logic signed [9:0]  cross_im;
++
++  assign high_re = sample_re[9:5];
++  assign high_im = sample_im[9:5];
++  assign low_re  = sample_re[4:0];
++  assign low_im  = sample_im[4:0];
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      square_valid   <= 1'b0;
++      square_restart <= 1'b0;
++    end else begin
++      square_valid   <= sample_valid;
++      square_restart <= sample_restart;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    outer_re <= {7'(high_re * high_re), 10'(low_re * low_re)};
++    outer_im <= {7'(high_im * high_im), 10'(low_im * low_im)};
++    cross_re <= 10'(high_re * $signed({1'b0, low_re}));
++    cross_im <= 10'(high_im * $signed({1'b0, low_im}));
++  end
++
++  // ==========================================================================
++  // Symbol energy
++  // ==========================================================================
++
++  logic               energy_valid;
++  logic               energy_restart;
++  logic [17:0]        energy;
++  logic signed [10:0] cross_sum;
++
++  assign cross_sum = 11'(cross_re) + 11'(cross_im);
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      energy_valid   <= 1'b0;
++      energy_restart <= 1'b0;
++    end else begin
++      energy_valid   <= square_valid;
++      energy_restart <= square_restart;
++    end
++  end
++
++  // The sum is below 2^18, so the sign of the cross term wraps away
++  always_ff @(posedge clk) begin
++    energy <= 18'(outer_re) + 18'(outer_im) + {cross_sum[10], cross_sum, 6'd0};
++  end
++
++  // ==========================================================================
++  // Window sum
++  // ==========================================================================
++
++  // The sum is kept as 16 low bits with their carry and 15 high bits that
++  // take the carry one edge later, so that no edge has a 31-bit carry chain.
++  // The register loads both halves at the edge after the last term, where
++  // the next window can already start in the low half.
++
++  logic [15:0] sum_low;
++  logic [2:0]  low_carry;
++  logic [14:0] sum_high;
++  logic [12:0] symbol_count;
++  logic        closing;
++
++  logic        window_start;
++  logic [15:0] low_base;
++  logic [12:0] count_base;
++  logic [18:0] low_next;
++  logic [14:0] high_next;
++
++  assign window_start = closing || energy_restart;
++  assign low_base     = window_start ? 16'd0 : sum_low;
++  assign count_base   = window_start ? 13'd0 : symbol_count;
++  assign low_next     = 19'(low_base) + 19'(energy);
++  assign high_next    = sum_high + 15'(low_carry);
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      sum_low      <= 16'd0;
++      low_carry    <= 3'd0;
++      sum_high     <= 15'd0;
++      symbol_count <= 13'd0;
++      closing      <= 1'b0;
++    end else begin
++      if (energy_valid) begin
++        sum_low      <= low_next[15:0];
++        low_carry    <= low_next[18:16];
++        symbol_count <= count_base + 13'd1;
++      end else begin
++        sum_low      <= low_base;
++        low_carry    <= 3'd0;
++        symbol_count <= count_base;
++      end
++      sum_high <= window_start ? 15'd0 : high_next;
++      closing  <= energy_valid && count_base == 13'(WINDOW - 1);
++    end
++  end
++
++  // ==========================================================================
++  // Result
++  // ==========================================================================
++
++  always_ff @(posedge clk) begin
++    if (reset)
++      error_power <= 31'd0;
++    else if (closing)
++      error_power <= {high_next, sum_low};
++  end
++
++endmodule
+diff --git a/rtl/tssb_slice.sv b/rtl/tssb_slice.sv
+index 6ca0146..5974450 100644
+--- a/rtl/tssb_slice.sv
++++ b/rtl/tssb_slice.sv
+@@ -190,6 +190,7 @@ module tssb_slice
+   logic [63:0] coefficient_a_read_data [2];
+   logic [63:0] coefficient_b_read_data [2];
+   logic [63:0] spectra_read_data       [2][2];
++  logic [30:0] error_power             [2];
+ 
+   control_regs u_regs (
+     .clk                        (clk_dsp),
+@@ -216,6 +217,8 @@ module tssb_slice
+     .freeze_in_effect_lower     (freeze_lower && !update_busy[1]),
+     .buffer_level               (buffer_level),
+     .block_dropped              (block_dropped),
++    .error_power_upper          (error_power[0]),
++    .error_power_lower          (error_power[1]),
+     .coefficient_table_write    (coefficient_table_write),
+     .coefficient_table_read     (coefficient_table_read),
+     .dispersion_table_write     (dispersion_table_write),
+@@ -633,6 +636,33 @@ module tssb_slice
+     .error_im    (error_im[1])
+   );
+ 
++  // The monitors run on clk_dsp itself and follow the slot clock through
++  // slot_enable, so that they catch a run rise while no slot runs.
++
++  error_power_monitor u_error_power_monitor_upper (
++    .clk         (clk_dsp),
++    .reset       (dsp_reset),
++    .run_set     (run_set),
++    .slot_enable (slot_enable),
++    .block_valid (output_valid[0]),
++    .error_strobe(error_strobe[0]),
++    .error_re    (error_re[0]),
++    .error_im    (error_im[0]),
++    .error_power (error_power[0])
++  );
++
++  error_power_monitor u_error_power_monitor_lower (
++    .clk         (clk_dsp),
++    .reset       (dsp_reset),
++    .run_set     (run_set),
++    .slot_enable (slot_enable),
++    .block_valid (output_valid[1]),
++    .error_strobe(error_strobe[1]),
++    .error_re    (error_re[1]),
++    .error_im    (error_im[1]),
++    .error_power (error_power[1])
++  );
++
+   // Each error line shifts only at its sideband's error strobes. The gate
+   // passes a clk_dsp edge where the slot clock has one and the strobe is up.
+ 

@@ -16,6 +16,9 @@ parser.add_argument("--layout", required=True, help="netlist of the database tha
 parser.add_argument("--liberty", action="append", required=True)
 parser.add_argument("--new-scope", action="append", required=True,
                     help="instance prefix under which every new register must lie")
+parser.add_argument("--differences", required=True,
+                    help="registers whose next state differs, from a register-paired proof of the two netlists "
+                         "with the one-sided registers cut ('register NAME' or 'port NAME' a line)")
 parser.add_argument("--prefix", default="eco_monitor_")
 parser.add_argument("--plan", required=True, help="Tcl edits for the layout stage")
 parser.add_argument("--report", required=True)
@@ -53,44 +56,68 @@ def sequential(netlist):
 
 released_state = sequential(released)
 patched_state = sequential(patched)
-new_registers = sorted(patched_state - released_state)
+one_sided_new = sorted(patched_state - released_state)
 lost_registers = sorted(released_state - patched_state)
+
+# Synthesis keeps or sweeps some registers that drive nothing observable
+# (unread bits) differently from one run to the next. The proof cuts every
+# one-sided register to a free input, so such a register outside the new
+# scope is shown to matter nowhere: it is neither built nor removed, and a
+# cone that still reaches one fails below.
+new_registers = [name for name in one_sided_new if any(name.startswith(scope) for scope in arguments.new_scope)]
+unbuilt = [name for name in one_sided_new if name not in new_registers]
 
 # ----------------------------------------------------------------------
 # Registers whose next state changed
 # ----------------------------------------------------------------------
 
-# Both netlists see the same random word at every register output, port
-# and macro output of the same name; an endpoint whose value differs in
-# any of the 256 trials reads new logic.
+changed = []
+proved = set()
+with open(arguments.differences) as handle:
+    for line in handle:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 2 or words[0] not in ("register", "port"):
+            fail(f"unread line in {arguments.differences}: {line.strip()}")
+            continue
+        if words[0] == "port":
+            changed.append(("port:" + words[1], ""))
+            continue
+        name = words[1]
+        if name not in released_state or name not in patched_state:
+            fail(f"differing register {name} is not in both netlists")
+            continue
+        proved.add(name)
+        new = patched.instances[name]
+        for pin in cells[new.master].inputs:
+            if pin in new.pins and pin not in ("CLK", "clk", "rclk", "wclk"):
+                changed.append((name, pin))
+
+# Cross-check: both netlists see the same random word at every register
+# output, port and macro output of the same name, and a register whose
+# next state differs in any of the 256 trials must be among the proof's.
 released_value = evaluate(released, cells)
 patched_value = evaluate(patched, cells)
-
-changed = []
 for name in sorted(released_state & patched_state):
     old = released.instances[name]
     new = patched.instances[name]
     if old.master.split("x")[0] != new.master.split("x")[0]:
-        changed.append((name, "*master"))
+        fail(f"{name} changed its cell from {old.master} to {new.master}, which the ECO does not take")
         continue
     for pin in cells[new.master].inputs:
         if pin not in new.pins or pin not in old.pins or pin in ("CLK", "clk", "rclk", "wclk"):
             continue
-        if released_value(old.pins[pin]) != patched_value(new.pins[pin]):
-            changed.append((name, pin))
-for port, kind in patched.ports.items():
-    if kind == "output" and released_value(port) != patched_value(port):
-        changed.append(("port:" + port, ""))
+        if released_value(old.pins[pin]) != patched_value(new.pins[pin]) and name not in proved:
+            fail(f"{name}/{pin} differs in random evaluation but not in the proof")
 
-for name in new_registers:
-    if not any(name.startswith(scope) for scope in arguments.new_scope):
-        fail(f"new register {name} lies outside {', '.join(arguments.new_scope)}")
 for name in lost_registers:
-    fail(f"register {name} of the released netlist is missing in the patched one")
+    if any(name.startswith(scope) for scope in arguments.new_scope):
+        fail(f"register {name} of the released netlist is missing in the patched one")
 for name, pin in changed:
-    if name.startswith("port:") or pin == "*master":
-        fail(f"{name} {pin} changed, which the ECO does not take")
-missing_in_layout = [name for name, _ in changed if name not in layout.instances]
+    if name.startswith("port:"):
+        fail(f"{name} changed, which the ECO does not take")
+missing_in_layout = [name for name, _ in changed if not name.startswith("port:") and name not in layout.instances]
 for name in missing_in_layout:
     fail(f"changed register {name} is not in the start database")
 
@@ -102,11 +129,12 @@ for name in missing_in_layout:
 # are created under new names; its ends are existing pins of the layout.
 new_set = set(new_registers)
 cone_gates = []
+gate_set = set()
 seen = set()
 ends = {}
 roots = [(name, pin) for name in new_registers for pin in cells[patched.instances[name].master].inputs
          if pin in patched.instances[name].pins]
-roots += [(name, pin) for name, pin in changed if not pin.startswith("*") and not name.startswith("port:")]
+roots += [(name, pin) for name, pin in changed if not name.startswith("port:")]
 
 stack = [patched.instances[name].pins[pin] for name, pin in roots]
 while stack:
@@ -127,6 +155,9 @@ while stack:
             continue
         ends[net] = ("pin", inst.name, driver[1])
         continue
+    if inst.name in gate_set:
+        continue
+    gate_set.add(inst.name)
     cone_gates.append(inst.name)
     for pin in cells[inst.master].inputs:
         if pin in inst.pins:
@@ -173,6 +204,8 @@ with open(arguments.plan, "w") as plan:
         for pin, net in sorted(inst.pins.items()):
             plan.write(f"eco_connect {tcl_word(arguments.prefix + name.strip('_'))} {pin} {net_word(net)}\n")
     for name, pin in changed:
+        if name.startswith("port:"):
+            continue
         net = patched.instances[name].pins[pin]
         plan.write(f"eco_rewire {tcl_word(name)} {pin} {net_word(net)}\n")
 
@@ -184,8 +217,14 @@ with open(arguments.report, "w") as report:
     report.write(f"{'registers changed':<28}{len(set(name for name, _ in changed)):>9}\n")
     report.write(f"{'cone gates':<28}{len(cone_gates):>9}\n")
     report.write(f"{'cone ends':<28}{len(ends):>9}\n")
+    report.write(f"{'registers not built':<28}{len(unbuilt):>9}\n")
+    report.write(f"{'registers left in place':<28}{len(lost_registers):>9}\n")
     for name, pin in changed:
         report.write(f"changed {name} {pin}\n")
+    for name in unbuilt:
+        report.write(f"not built {name}\n")
+    for name in lost_registers:
+        report.write(f"left in place {name}\n")
     for net, end in sorted(ends.items(), key=lambda item: str(item[1])):
         report.write(f"end {' '.join(end[1:])}\n")
     for text in failures:

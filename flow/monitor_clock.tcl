@@ -12,10 +12,11 @@ set db [ord::get_db]
 # ----------------------------------------------------------------------
 
 # The symbol port registers of a sideband run on clk_dsp without a gate.
-# Their leaf buffer's input net is the node that the new leaves hang on,
-# so that no existing leaf gains load and the new flip-flops see the
-# port registers' insertion delay. Every driver up to the clock port is
-# checked to be a buffer or an inverter, not a gate.
+# The new leaves hang on a new branch buffer beside the one that drives
+# the port registers' leaf, so that the new flip-flops see the same number
+# of stages and the old node gains one input pin a sideband, not a
+# leaf's worth of load. Every driver up to the clock port is checked to
+# be a buffer or an inverter, not a gate.
 proc port_register {port} {
     set net [[[block] findBTerm $port] getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -31,11 +32,12 @@ proc port_register {port} {
 proc ungated_node {register} {
     set leaf_net [[$register findITerm CLK] getNet]
     set leaf [[driver_of $leaf_net] getInst]
-    set node [[$leaf findITerm A] getNet]
+    set branch [[driver_of [[$leaf findITerm A] getNet]] getInst]
+    set node [[$branch findITerm A] getNet]
     set net $node
     for {set depth 0} {$depth < 32} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
-            return [list $node [$leaf getMaster]]
+            return [list $node [$branch getMaster] [$leaf getMaster]]
         }
         set inst [[driver_of $net] getInst]
         if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
@@ -67,7 +69,7 @@ set buffers {}
 set report [open $report_dir/$stage.txt w]
 foreach {side port} {upper dm_upper_valid lower dm_lower_valid} {
     set register [port_register $port]
-    lassign [ungated_node $register] node leaf_master
+    lassign [ungated_node $register] node branch_master leaf_master
     set flops {}
     foreach inst [new_cells] {
         if {[is_register $inst] && [string match "*_$side*" [$inst getName]]} {
@@ -76,8 +78,19 @@ foreach {side port} {upper dm_upper_valid lower dm_lower_valid} {
     }
     set flops [flop_order $flops]
     set groups [expr {int(ceil([llength $flops] / double($sink_cluster_size)))}]
-    puts $report [format "%-6s node %s (%s), %d flops in %d leaves of %s" $side [$node getName] \
-        [$register getName] [llength $flops] $groups [$leaf_master getName]]
+    puts $report [format "%-6s node %s (%s), %d flops in %d leaves of %s under a branch of %s" $side \
+        [$node getName] [$register getName] [llength $flops] $groups [$leaf_master getName] \
+        [$branch_master getName]]
+    set branch [odb::dbInst_create [block] $branch_master clkbuf_monitor_${side}_branch]
+    mark $branch eco_new
+    set branch_net [odb::dbNet_create [block] clknet_monitor_${side}_branch]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $node
+    [$branch findITerm Y] connect $branch_net
+    touch $node
+    touch $branch_net
+    set branch_x 0.0
+    set branch_y 0.0
     for {set group 0} {$group < $groups} {incr group} {
         set first [expr {$group * [llength $flops] / $groups}]
         set last  [expr {($group + 1) * [llength $flops] / $groups - 1}]
@@ -94,18 +107,22 @@ foreach {side port} {upper dm_upper_valid lower dm_lower_valid} {
         mark $buffer eco_new
         set leaf [odb::dbNet_create [block] clknet_monitor_${side}_$group]
         $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $node
+        [$buffer findITerm A] connect $branch_net
         [$buffer findITerm Y] connect $leaf
         foreach inst $members {
             [$inst findITerm CLK] connect $leaf
         }
-        touch $node
         touch $leaf
         $buffer setLocation [dbu [expr {$xs / [llength $members]}]] [dbu [expr {$ys / [llength $members]}]]
         $buffer setPlacementStatus PLACED
         lappend buffers $buffer
+        set branch_x [expr {$branch_x + $xs / [llength $members] / $groups}]
+        set branch_y [expr {$branch_y + $ys / [llength $members] / $groups}]
         puts $report [format "  %-28s %3d flops" $name [llength $members]]
     }
+    $branch setLocation [dbu $branch_x] [dbu $branch_y]
+    $branch setPlacementStatus PLACED
+    lappend buffers $branch
 }
 
 # Every new flip-flop must now have a clock
