@@ -9,16 +9,21 @@ MONITOR_PROOF       := $(MONITOR_ROOT)/proof
 MONITOR_DIFFERENCES := $(MONITOR_ROOT)/differences.txt
 MONITOR_PLAN        := $(MONITOR_ECO)/plan.tcl
 MONITOR_START       := $(BUILD)/eco/7_2_leakage
-MONITOR_FINAL       := 8_8_final
+MONITOR_FINAL       := 8_9_final
 
-.PHONY: monitor-plan monitor-place monitor-route monitor-layout monitor-picture
+.PHONY: monitor-plan monitor-place monitor-global-route monitor-route monitor-layout monitor-picture
 
 # ----------------------------------------------------------------------
 # Patched netlist and its changes
 # ----------------------------------------------------------------------
 
-$(MONITOR_NETLIST): $(MONITOR_SRC)/.applied
-	@$(MAKE) --no-print-directory -C $(MONITOR_SRC) synth BUILD=$(abspath $(MONITOR_ROOT)) LANES=2
+# The monitor's own paths are synthesized tighter than the clock (see the
+# constraints file); the rest of the patched netlist only serves the proof.
+MONITOR_SYNTH_SDC := constraints/tssb_slice_monitor_synth.sdc
+
+$(MONITOR_NETLIST): $(MONITOR_SRC)/.applied FORCE
+	@$(MAKE) --no-print-directory -C $(MONITOR_SRC) synth BUILD=$(abspath $(MONITOR_ROOT)) LANES=2 \
+	  SDC_FUNC=$(MONITOR_SYNTH_SDC)
 
 include tools/eco.mk
 
@@ -38,7 +43,9 @@ monitor-plan: $(MONITOR_PLAN)
 # Stages
 # ----------------------------------------------------------------------
 
-MONITOR_COMMON := flow/monitor_common.tcl flow/monitor_settings.tcl $(ROUTE_COMMON) $(COMMON_STAGE_INPUTS)
+MONITOR_OPTIONS := tools/monitor_options.tcl
+MONITOR_COMMON  := flow/monitor_common.tcl flow/monitor_settings.tcl $(MONITOR_OPTIONS) $(ROUTE_COMMON) \
+                   $(COMMON_STAGE_INPUTS)
 
 # monitor_stage STAGE SCRIPT PREVIOUS EXTRA_INPUTS
 define monitor_stage
@@ -47,7 +54,8 @@ $(MONITOR_ECO)/$(1).odb: $(MONITOR_ECO)/.stamp/$(1)
 	@mkdir -p $(MONITOR_ECO)/logs $(MONITOR_ECO)/reports
 	@start=$$$$(date +%s); \
 	STAGE=$(1) PREVIOUS=$(abspath $(3)) FLOW_BUILD=$(abspath $(MONITOR_ECO)) MONITOR_PLAN=$(abspath $(MONITOR_PLAN)) \
-	ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) $(call run_pnr,$(2),$(MONITOR_ECO)/logs/$(1).log); \
+	ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) FLOW_TOOL_OPTIONS=$(abspath $(MONITOR_OPTIONS)) \
+	$(call run_pnr,$(2),$(MONITOR_ECO)/logs/$(1).log); \
 	echo $$$$(( $$$$(date +%s) - start )) > $(MONITOR_ECO)/logs/$(1).seconds
 
 $(MONITOR_ECO)/.stamp/$(1): $(3) $(4) FORCE
@@ -58,14 +66,16 @@ $(eval $(call monitor_stage,8_1_cones,flow/monitor_cones.tcl,$(MONITOR_START).od
 $(eval $(call monitor_stage,8_2_place,flow/monitor_place.tcl,$(MONITOR_ECO)/8_1_cones.odb,))
 $(eval $(call monitor_stage,8_3_clock,flow/monitor_clock.tcl,$(MONITOR_ECO)/8_2_place.odb,))
 $(eval $(call monitor_stage,8_4_scan,flow/monitor_scan.tcl,$(MONITOR_ECO)/8_3_clock.odb,))
-$(eval $(call monitor_stage,8_5_route,flow/monitor_route.tcl,$(MONITOR_ECO)/8_4_scan.odb,))
-$(eval $(call monitor_stage,8_6_repair,flow/monitor_repair.tcl,$(MONITOR_ECO)/8_5_route.odb,))
-$(eval $(call monitor_stage,8_7_shift_repair,flow/monitor_repair.tcl,$(MONITOR_ECO)/8_6_repair.odb,$(FLOW_SHIFT_SDC)))
-$(eval $(call monitor_stage,8_8_final,flow/monitor_final.tcl,$(MONITOR_ECO)/8_7_shift_repair.odb,))
+$(eval $(call monitor_stage,8_5_global_route,flow/monitor_global_route.tcl,$(MONITOR_ECO)/8_4_scan.odb,))
+$(eval $(call monitor_stage,8_6_route,flow/monitor_route.tcl,$(MONITOR_ECO)/8_5_global_route.odb,))
+$(eval $(call monitor_stage,8_7_repair,flow/monitor_repair.tcl,$(MONITOR_ECO)/8_6_route.odb,))
+$(eval $(call monitor_stage,8_8_shift_repair,flow/monitor_repair.tcl,$(MONITOR_ECO)/8_7_repair.odb,$(FLOW_SHIFT_SDC)))
+$(eval $(call monitor_stage,8_9_final,flow/monitor_final.tcl,$(MONITOR_ECO)/8_8_shift_repair.odb,))
 $(eval $(call gds_rule,$(MONITOR_ECO),$(MONITOR_FINAL)))
 
 monitor-place: $(MONITOR_ECO)/8_4_scan.odb
-monitor-route: $(MONITOR_ECO)/8_5_route.odb
+monitor-global-route: $(MONITOR_ECO)/8_5_global_route.odb
+monitor-route: $(MONITOR_ECO)/8_6_route.odb
 monitor-layout: $(MONITOR_ECO)/$(MONITOR_FINAL).gds
 
 # ----------------------------------------------------------------------
@@ -73,15 +83,39 @@ monitor-layout: $(MONITOR_ECO)/$(MONITOR_FINAL).gds
 # ----------------------------------------------------------------------
 
 MONITOR_PICTURE := $(MONITOR_ECO)/monitor.png
+MONITOR_NEW_CELLS := ^(eco_|u_error_power_monitor_|clkbuf_monitor_)
 
-$(MONITOR_PICTURE): $(MONITOR_ECO)/$(MONITOR_FINAL).odb flow/monitor_picture.tcl
-	@QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_WIDTH=2700 \
-	  DEF=$(abspath $(MONITOR_ECO)/$(MONITOR_FINAL).def) NEW_CELLS=$(abspath $(MONITOR_ECO)/$(MONITOR_FINAL)_new_cells.txt) \
+$(MONITOR_PICTURE): $(MONITOR_ECO)/$(MONITOR_FINAL).odb flow/monitor_picture.tcl flow/mark_cells.py
+	@QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@).raw.png PICTURE_WIDTH=2700 \
+	  DEF=$(abspath $(MONITOR_ECO)/$(MONITOR_FINAL).def) \
 	  openroad -no_init -exit flow/monitor_picture.tcl > $(MONITOR_ECO)/logs/picture.log 2>&1 \
 	  || { tail -20 $(MONITOR_ECO)/logs/picture.log; exit 1; }
+	@python3 flow/mark_cells.py --def $(MONITOR_ECO)/$(MONITOR_FINAL).def --picture $@.raw.png \
+	  --pattern '$(MONITOR_NEW_CELLS)' --out $@
 	@convert $@ -resize 900x -colors 64 $@
 
 monitor-picture: $(MONITOR_PICTURE)
 
 doc/images/monitor.png: $(MONITOR_PICTURE)
 	cp $< $@
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The monitor's sign-off runs from the patched copy, whose design
+# description holds the monitor; its layout paths count from there.
+MONITOR_CONFIG      := signoff/tssb_slice_monitor.toml
+MONITOR_SIGNOFF_OUT ?= $(abspath $(MONITOR_ROOT))/signoff
+MONITOR_ONLY        ?=
+MONITOR_ARGS        ?=
+
+.PHONY: monitor-signoff check-monitor-sources
+
+monitor-signoff: $(MONITOR_ECO)/$(MONITOR_FINAL).gds check-monitor-sources
+	cd $(MONITOR_SRC) && signoff run $(MONITOR_CONFIG) $(if $(MONITOR_ONLY),--only $(MONITOR_ONLY)) \
+	  $(MONITOR_ARGS) -j $(SIGNOFF_JOBS) --out $(MONITOR_SIGNOFF_OUT) $(SIGNOFF_RECORD)
+
+check-monitor-sources: $(MONITOR_ECO)/$(MONITOR_FINAL).odb
+	@python3 flow/bump_sources.py --def $(MONITOR_ECO)/$(MONITOR_FINAL).def --settings flow/settings.tcl \
+	  --check signoff/tssb_slice_monitor-lanes2.layout.toml

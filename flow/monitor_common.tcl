@@ -106,3 +106,105 @@ proc restore_status {saved} {
         $inst setPlacementStatus $status
     }
 }
+
+# ----------------------------------------------------------------------
+# Repair of the touched paths
+# ----------------------------------------------------------------------
+
+# Worst setup and hold of every path through a touched net, which holds
+# the new cells' pins, the changed registers' inputs, the new leaves and
+# their parent node, the scan links and the old cone ends
+proc touched_slacks {} {
+    set pins {}
+    foreach net [touched_nets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                break
+            }
+        }
+    }
+    set result {}
+    set setup [find_timing_paths -path_delay max -through $pins -corner ss -group_path_count 1]
+    lappend result [expr {[llength $setup] ? [$setup slack] * 1e12 : "none"}]
+    foreach corner $::timing_corners {
+        set hold [find_timing_paths -path_delay min -through $pins -corner $corner -group_path_count 1]
+        lappend result [expr {[llength $hold] ? [$hold slack] * 1e12 : "none"}]
+    }
+    return $result
+}
+
+# Repair may resize and buffer only what the ECO made: every old cell and
+# every untouched net is left as signed off. New cells are legalized with
+# the others locked, and their nets lose their wires and are routed again
+# globally; the cells that repair made are returned.
+proc repair_touched {setup hold} {
+    foreach inst [[block] getInsts] {
+        if {![marked $inst eco_new]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net [[block] getNets] {
+        if {![$net isSpecial] && ![marked $net eco_touched]} {
+            $net setDoNotTouch 1
+        }
+    }
+
+    set before {}
+    foreach inst [[block] getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    global_route -start_incremental
+    if {$setup} {
+        set effort [tool_options "monitor setup effort"]
+        if {[llength $effort]} {
+            {*}$effort
+        }
+        repair_timing -setup -setup_margin $::monitor_setup_floor {*}[tool_options "monitor repair_timing -setup"]
+    }
+    if {$hold} {
+        repair_timing -hold -hold_margin $::route_hold_floor {*}[tool_options "monitor repair_timing -hold"]
+    }
+
+    set added {}
+    foreach inst [[block] getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            mark $inst eco_new
+            lappend added $inst
+        }
+    }
+    set saved [lock_except [new_cells]]
+    detailed_placement
+    restore_status $saved
+
+    foreach inst [new_cells] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                touch $net
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
+    global_route -end_incremental
+
+    foreach inst [[block] getInsts] {
+        $inst setDoNotTouch 0
+    }
+    foreach net [[block] getNets] {
+        $net setDoNotTouch 0
+    }
+
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {![marked $inst eco_new] && [dict get $before [$inst getName]] ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        utl::error FLW 852 "repair moved $moved old cells"
+    }
+    return $added
+}

@@ -86,6 +86,7 @@ source $::env(MONITOR_PLAN)
 # Gates of the old cones that now drive nothing go, and with them the
 # nets that only they read, back to the registers.
 set pending $old_nets
+set swept {}
 while {[llength $pending]} {
     set net [[block] findNet [lindex $pending end]]
     set pending [lrange $pending 0 end-1]
@@ -105,6 +106,7 @@ while {[llength $pending]} {
                 touch $input
             }
         }
+        lappend swept [$inst getName]
         odb::dbInst_destroy $inst
         incr removed_cells
     }
@@ -122,6 +124,10 @@ foreach inst $added {
         incr flops
     }
 }
+set listing [open $report_dir/${stage}_swept.txt w]
+puts $listing [join [lsort $swept] \n]
+close $listing
+
 set report [open $report_dir/$stage.txt w]
 puts $report [format "%-22s %10d" "cells added" [llength $added]]
 puts $report [format "%-22s %10d" "flops added" $flops]

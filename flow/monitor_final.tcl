@@ -23,6 +23,19 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# Cells that repair made carry its own names: they take the ECO's prefix,
+# so that the frozen comparison can tell every new cell from an old one
+set renamed 0
+foreach inst [new_cells] {
+    if {![regexp {^(eco_|u_error_power_monitor_|clkbuf_monitor_|FILL_ECO_)} [$inst getName]]} {
+        $inst rename eco_[$inst getName]
+        incr renamed
+    }
+}
+set listing [open $report_dir/${stage}_new_cells.txt w]
+puts $listing [join [lsort [lmap inst [new_cells] {$inst getName}]] \n]
+close $listing
+
 save_stage
 write_verilog $build_dir/$stage.v
 
@@ -31,6 +44,7 @@ update_parasitics [file rootname $::env(PREVIOUS)].spef
 file copy -force [file rootname $::env(PREVIOUS)].spef $build_dir/$stage.spef
 report_stage_figures $report_dir/$stage.txt [list \
     "cells added" [llength [new_cells]] \
+    "cells renamed" $renamed \
     "fill and decap added" $refilled \
     "decap added" $decaps \
     "unrouted nets" [count_unrouted_nets]]

@@ -66,85 +66,6 @@ if {$unplaced} {
 }
 
 # ----------------------------------------------------------------------
-# Compact monitors
-# ----------------------------------------------------------------------
-
-# The estimates spread each monitor's pipeline along the line from the
-# output stage to the register file, which stretches its adders over
-# tens of microns. Each sideband's registers and the gates of their own
-# fan-in are drawn towards their centre at the same order, into a square
-# of twice their area; the external wires have the slack.
-proc side_cells {side added} {
-    set members {}
-    set stack {}
-    foreach inst $added {
-        if {[is_register $inst] && [string match "*_${side}.*" [$inst getName]]} {
-            dict set members $inst 1
-            lappend stack $inst
-        }
-    }
-    while {[llength $stack]} {
-        set inst [lindex $stack end]
-        set stack [lrange $stack 0 end-1]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set driver [driver_of $net]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            set source [$driver getInst]
-            if {[dict exists $members $source] || ![marked $source eco_new] || [is_register $source]} {
-                continue
-            }
-            dict set members $source 1
-            lappend stack $source
-        }
-    }
-    return [dict keys $members]
-}
-
-set compaction {}
-foreach side {upper lower} {
-    set members [side_cells $side $added]
-    set area 0.0
-    set cx 0.0
-    set cy 0.0
-    set x_low 1e9
-    set x_high -1e9
-    set y_low 1e9
-    set y_high -1e9
-    foreach inst $members {
-        set master [$inst getMaster]
-        set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-        lassign [dict get $estimate $inst] x y
-        set area [expr {$area + $cell_area}]
-        set cx [expr {$cx + $x * $cell_area}]
-        set cy [expr {$cy + $y * $cell_area}]
-        set x_low [expr {min($x_low, $x)}]
-        set x_high [expr {max($x_high, $x)}]
-        set y_low [expr {min($y_low, $y)}]
-        set y_high [expr {max($y_high, $y)}]
-    }
-    set cx [expr {$cx / $area}]
-    set cy [expr {$cy / $area}]
-    set side_um [expr {sqrt($monitor_compact_factor * $area)}]
-    set scale_x [expr {min(1.0, $side_um / max($x_high - $x_low, 0.1))}]
-    set scale_y [expr {min(1.0, $side_um / max($y_high - $y_low, 0.1))}]
-    foreach inst $members {
-        lassign [dict get $estimate $inst] x y
-        dict set estimate $inst [list [expr {$cx + ($x - $cx) * $scale_x}] [expr {$cy + ($y - $cy) * $scale_y}]]
-    }
-    lappend compaction [format "%-6s %4d cells %7.1f um2, spread %.1f x %.1f um drawn to %.1f um square at (%.1f, %.1f)" \
-        $side [llength $members] $area [expr {$x_high - $x_low}] [expr {$y_high - $y_low}] $side_um $cx $cy]
-}
-
-# ----------------------------------------------------------------------
 # Room
 # ----------------------------------------------------------------------
 
@@ -245,9 +166,6 @@ puts $report [format "%-22s %10.1f um2" "fill area freed" $freed_area]
 puts $report [format "%-22s %10d" "fillers removed" $removed_fill]
 puts $report [format "%-22s %10d" "decaps removed" $removed_decap]
 puts $report [format "%-22s %10.1f um" "largest move" $worst_move]
-foreach line $compaction {
-    puts $report $line
-}
 close $report
 
 save_stage

@@ -1,54 +1,9 @@
 # ======================================================================
-# monitor_route.tcl    Route of the new and changed nets
+# monitor_route.tcl    Detailed route of the new and changed nets
 # ======================================================================
 
 source [file dirname [info script]]/monitor_common.tcl
 load_corner_stage $::env(FLOW_SDC)
-
-set db [ord::get_db]
-
-# ----------------------------------------------------------------------
-# RVT first
-# ----------------------------------------------------------------------
-
-# New logic cells and flops start as RVT and go faster only where repair
-# asks for it. The leaf buffers keep the tree's master, so that the new
-# leaves see the old ones' insertion delay.
-set to_rvt 0
-foreach inst [new_cells] {
-    set name [[$inst getMaster] getName]
-    if {[string match clkbuf_monitor_* [$inst getName]]} {
-        continue
-    }
-    if {[regsub {_ASAP7_75t_(L|SL)$} $name _ASAP7_75t_R twin]} {
-        set master [$db findMaster $twin]
-        if {$master ne "NULL"} {
-            $inst swapMaster $master
-            incr to_rvt
-        }
-    }
-}
-
-# ----------------------------------------------------------------------
-# Global route of the touched nets
-# ----------------------------------------------------------------------
-
-# The router's incremental mode follows the changes of its own session,
-# so each touched net loses its wire and has one pin taken off and put
-# back inside it.
-global_route -start_incremental
-set nets [touched_nets]
-foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 
 # ----------------------------------------------------------------------
 # Detailed route
@@ -115,7 +70,6 @@ write_spef $build_dir/$stage.spef
 update_parasitics $build_dir/$stage.spef
 
 report_stage_figures $report_dir/$stage.txt [list \
-    "cells to rvt" $to_rvt \
     "nets touched" [llength [touched_nets]] \
     "first route violations" $first_markers \
     "repair rounds" $repair_rounds \

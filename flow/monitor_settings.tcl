@@ -11,6 +11,3 @@ set monitor_setup_floor   5
 set monitor_room_factor   3.0
 set monitor_room_reach    20.0
 
-# Each monitor's own cells are drawn into a square of this multiple of
-# their area before legalization
-set monitor_compact_factor 2.0
