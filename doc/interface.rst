@@ -42,6 +42,13 @@ scan_in         in   8      ..       Scan chain inputs
 scan_out        out  8      ..       Scan chain outputs
 ==============  ===  =====  =======  ==============================================
 
+The two clocks are asynchronous. clk_dsp may also run slower than its
+1.5 GHz target relative to pclk, and the rules of this document do not
+depend on the ratio of the two clocks, as long as a reset of the minimum
+length (section 6) spans the clk_dsp edges that the Specification counts
+for it (section 2.2). One check of the testbench runs clk_dsp at a 4 ns
+period.
+
 2 Field input framing
 =====================
 
