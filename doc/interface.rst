@@ -245,17 +245,41 @@ A window is 256 valid blocks of the sideband. A block is valid for a
 sideband when its valid tag for that sideband is set, which is the tag that
 makes its symbols leave on ``dm_*_valid`` (Specification, section 4.2). A
 block without that tag adds nothing and is not counted. The register loads
-once per window, a fixed number of clk_dsp cycles after the last symbol of
-the window's 256th valid block has left on ``dm_*_valid``, and then holds
-until the next window ends. A read therefore never returns a mix of two
-windows. The next window starts with the next valid block.
+once per window, after the last symbol of the window's 256th valid block
+has left, and then holds until the next window ends. A read therefore never
+returns a mix of two windows. The next window starts with the next valid
+block.
 
-A read takes the register at the clk_dsp edge that serves the request,
-which is the edge that raises the acknowledge (Specification, section 2.1).
-If the register loads at that same edge, the read returns the previous
-window's value, and a read served at any later edge returns the new one.
-A write to either address ends with PSLVERR and changes
-nothing, as at every other read-only register.
+The output stage is clocked only in the cycles of a running slot, which
+are its ticks. It forms the decision error of a symbol at the tick after
+the one at which the symbol leaves, and the monitor counts the error at the
+tick after that. The register then loads four clk_dsp edges later. Here a
+symbol leaves at slot cycle c when the edge that ends cycle c of its slot
+raises ``dm_*_valid`` for it, and the cycles of a slot are numbered from 0.
+The table below gives the load instant at each lane count.
+
+=====  ============================  ===========================================
+LANES  Window's last symbol leaves   Register loads with the edge that ends
+=====  ============================  ===========================================
+2      Slot cycle 63                 Cycle 5 of the next slot
+1      Slot cycle 94 (upper) or      Cycle 100 (upper) or 101 (lower) of the
+       95 (lower)                    same slot
+=====  ============================  ===========================================
+
+At one lane the load therefore comes exactly six clk_dsp edges after the
+edge that raises ``dm_*_valid`` for the window's last symbol. At two lanes
+it comes six edges after that edge only when the next slot follows at once.
+A pause between the slots delays the load by the length of the pause. A
+window whose last block is the last to leave before the stream stops is
+loaded only once a slot runs again, which needs ``run`` and a buffered block
+pair, whatever the valid tags of that slot's blocks.
+
+A read takes the register at the clk_dsp edge before the one that raises
+the acknowledge (Specification, section 2.1). It returns the previous
+window if the register loads with the edge that raises the acknowledge or
+with the edge before it, and the new window if the register loads two or
+more edges before the acknowledge. A write to either address ends with
+PSLVERR and changes nothing, as at every other read-only register.
 
 The table below gives what each event does to the monitor of a sideband.
 The partial window is the sum and the count of the window in progress.
@@ -264,32 +288,54 @@ The partial window is the sum and the count of the window in progress.
 Event                          Effect
 =============================  ===================================================
 Valid block leaves             Adds its 32 symbols to the partial window. The
-                               256th block of a window loads the register and
-                               clears the partial window.
+                               256th block of a window loads the register at the
+                               instant given above and clears the partial window.
 Block without a valid tag      None, and the block is not counted
-``dsp_rst_n``                  Clears the register and the partial window
+``dsp_rst_n``                  Clears the register and the partial window, with
+                               any symbol that has left but is not yet counted
 ``presetn`` alone              None, because the monitor is in the clk_dsp domain.
                                APB accesses follow the reset rules of section 6.
-``run`` set from 0 to 1        Clears the partial window. The register keeps the
-                               last complete window. This holds while no slot
-                               runs and the sideband's transforms are gated.
+``run`` set from 0 to 1        Clears the partial window once every symbol that
+                               left before the setting is counted. The register
+                               keeps the last complete window, or loads the one
+                               that those symbols complete. This also holds
+                               while no slot runs and the sideband's transforms
+                               are gated.
 ``run`` cleared from 1 to 0    None
 Sideband disabled              None. It gives no valid blocks, so the register
-                               and the partial window hold.
-Sideband idle                  None. No blocks leave, so both hold.
+                               and the partial window hold. At two lanes the
+                               last symbol of its last valid block is counted
+                               in the next slot that runs.
+Sideband idle                  None. No slot runs, so both hold. At two lanes the
+                               last symbol that left waits for the next slot.
 Sideband frozen                Counting goes on as usual, because a frozen
                                sideband keeps its transforms and output stage
                                running (Specification, section 4.4).
 =============================  ===================================================
 
-After a clk_dsp reset or a setting of ``run``, the register loads first
-when 256 valid blocks have left after it. Blocks that are inside the
-pipeline at a setting of ``run`` become invalid (section 4.2) and do not
-count.
+``run`` is set by the edge that carries out the CONTROL write, and the valid
+tags inside the pipeline are cleared by the next edge, so the last symbol of
+an old block can still leave at that next edge. Every symbol that has left
+by then counts in the window in progress. At two lanes this includes a last
+symbol of a block that waits for a slot, so a window can still be completed
+and loaded after the setting, once a slot runs. The partial window is then
+cleared behind these symbols, before any block of the new run leaves, and
+the next window starts with the first valid block of the new run. A block
+cut short by a setting of ``run`` in mid-slot adds the symbols that left
+before the tags were cleared. It cannot complete a window, because the
+blocks before it in the window are whole, so its symbols are cleared with
+the rest of the partial window. Blocks that are inside the pipeline at a
+setting of ``run`` become invalid (section 4.2) and do not count.
 
-The monitors are written for both lane counts and behave the same at each.
-The one-lane variant as released is not patched, so it answers PSLVERR at
-0x014 and 0x018 as at every unmapped address.
+After a clk_dsp reset the register next loads when 256 valid blocks have
+left after it. After a setting of ``run`` it next loads with the old window
+if the symbols that left before the setting complete it, and otherwise when
+256 valid blocks of the new run have left.
+
+The monitors are written for both lane counts and give the same sums at
+each, with the load instants of the table above. The one-lane variant as
+released is not patched, so it answers PSLVERR at 0x014 and 0x018 as at
+every unmapped address.
 
 5 Shared resources
 ==================
@@ -320,8 +366,9 @@ Enable changed in mid-slot       Takes effect in the framer at once (a change
                                  inside a block drops it) and in the tags of
                                  the next block pair framed.
 Step changed in mid-slot         Takes effect at the next slot start.
-ERROR_POWER read served at the   Returns the previous window's value. The new
-edge that loads the register     value is returned from the next edge on.
+ERROR_POWER read served near     Returns exactly the previous or the new
+the edge that loads the          window's value, as the edge rule of section 4.4
+register                         gives.
 ``run`` set in mid-slot          The running slot finishes. Its blocks and every
                                  block inside the pipeline become invalid.
 clk_dsp reset during an APB      The access ends with PSLVERR. A write may have

@@ -88,6 +88,12 @@ no reset, so they stay steady until the next request is served. The only
 other crossing is the raw ``dsp_rst_n``, which enters pclk through its own
 synchronizer.
 
+The clk_dsp side takes a request at the first edge at which it is idle and
+sees the synchronized request high. It raises the acknowledge two edges
+later for a register access or a refused access, three edges later for a
+table write and five edges later for a table read. A register read takes
+the register's value one edge before the acknowledge rises.
+
 2.2 Resets
 ----------
 
@@ -549,41 +555,67 @@ of ``run``. The output stage runs on the slot clock of its sideband, so the
 error strobe stays high while that clock's gate is closed. The monitor
 therefore counts a strobe only in a cycle in which the slot gate is open,
 as the gate of the error line does, so that a held strobe is never counted
-twice. The valid tag follows the error through the same slot clock edges,
-so that each symbol meets the tag of its own block.
+twice.
+
+The cycles of a running slot, in which the slot clock has an edge, are
+its ticks. The output stage holds a symbol at the tick at which the symbol
+leaves and forms its error at the next tick, and the monitor takes the
+error at the tick after that. The valid tag of the block is taken at the tick at which
+the symbol leaves and moved along the same ticks, so that each symbol meets
+the tag of its own block. At two lanes the last symbol of a block leaves in
+the last cycle of its slot (section 4.3), so its error is taken in the
+second cycle of the next slot, and the load of a window that it ends waits
+for that slot (Interface, section 4.4).
+
+A rise of ``run`` is marked at the first tick after the cycle in which the
+control registers flag it (``run_set``), and the mark moves along the same
+ticks as a tag. It therefore reaches the sum behind every symbol that left
+before the valid tags were cleared, and clears the partial window there.
 
 The datapath is pipelined for 1.5 GHz at SS, with about 490 ps of logic a
-stage (section 6). The inputs are registered first. Two 10-bit squarers
-and the adder that forms the symbol energy e_I² + e_Q² take a stage each.
-The 31-bit accumulator is split into a low part of 16 bits and a high part
-of 15 bits, which takes the low part's carry one cycle later, so that no
-stage holds a carry chain longer than 19 bits. A 13-bit count of symbols
+stage (section 6). The error and the two flags are registered first. A
+10-bit square does not fit one stage, so each part is split as
+e = 32 h + l, with h its signed upper five bits and l its unsigned lower
+five bits, and e² = 1024 h² + 64 h l + l². The next stage forms h² and l²,
+which stand side by side in one word because l² is below 1024, and the
+cross product h l. The stage after it adds the two words and 64 times the
+sum of the two cross products to the symbol energy e_I² + e_Q². The sign of
+the cross term wraps away in this 18-bit sum, because the energy is below
+2^18. The 31-bit accumulator is split into a low part of 16 bits and a high
+part of 15 bits, which takes the low part's carry one cycle later, so that
+no stage holds a carry chain longer than 19 bits. A 13-bit count of symbols
 gives the position in the window, its upper 8 bits counting blocks and its
 lower 5 bits the symbols of a block. The register loads from the
-accumulator in the cycle after the last symbol's energy is added, and the
-next window can start in that same cycle.
+accumulator in the cycle after the last symbol's energy is added, four
+clk_dsp edges after the tick that takes the error, and the next window can
+start in that same cycle.
 
 The sizes follow from the range of the error. The table below gives the
 largest value of each quantity and the bits kept for it.
 
-==================  ==================  ====================================
-Quantity            Largest magnitude   Bits
-==================  ==================  ====================================
-Error part e        320                 10, signed (-320 to 319)
-Square of a part    102,400             17 (a 10-bit squarer's full result
-                                        takes 19 bits, up to 512²)
-Symbol energy       204,800             18
-Window sum          1,677,721,600       31 (below 2^31 = 2,147,483,648)
-==================  ==================  ====================================
+==========================  ==================  ===========================
+Quantity                    Largest magnitude   Bits
+==========================  ==================  ===========================
+Error part e                320                 10, signed (-320 to 319)
+Upper bits h                10                  5, signed (-10 to 9)
+Lower bits l                31                  5, unsigned
+h² and l² side by side      100 and 961         7 + 10 = 17
+Cross product h l           310                 10, signed (-310 to 279)
+Sum of the cross products   620                 11, signed
+Symbol energy               204,800             18
+Window sum                  1,677,721,600       31 (below 2^31 = 2,147,483,648)
+==========================  ==================  ===========================
 
 The window sum is 204,800 x 8,192 at most, so 31 bits hold it exactly and
-no saturation is needed.
+no saturation is needed. The RTL of each monitor holds 182 flip-flops. The
+trial synthesis of an earlier form, which took each square in one stage
+and held 162 flip-flops a monitor, added 325 flip-flops and 3,562 cells for
+both monitors and the read path (run ``monitor-synth-1``).
 
 The monitor runs on clk_dsp from an ungated node of the clock tree, not on
 a gated slot clock. A setting of ``run`` from 0 to 1 that comes while no
 slot runs, and the sideband's transforms are gated, therefore still clears
-the partial window. Each monitor is expected to take about 150 flip-flops
-and 1,000 to 1,250 cells. The register read multiplexer and the decode of
+the partial window. The register read multiplexer and the decode of
 ``control_regs`` gain the two addresses, and no other existing register is
 changed.
 
