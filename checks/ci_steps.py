@@ -17,6 +17,7 @@ STEPS = [
     ("vectors",     ["python3", "tests/cases/gen_vectors.py", "--check"]),
     ("bench",       SIGNOFF + ["--only", "lock,design,bench,coverage", "-j", "4", "--out", "build/ci/bench"]),
     ("mutants",     SIGNOFF + ["--only", "mutants", "-j", "8", "--out", "build/ci/mutants"]),
+    ("monitor",     ["make", "monitor-bench", "MONITOR_JOBS=3"]),
     ("layout",      ["make", "ci-layout", "THREADS=8"]),
     ("route",       ["make", "ci-route", "THREADS=8"]),
     ("equivalence", ["make", "equivalence"]),

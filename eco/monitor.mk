@@ -1,5 +1,5 @@
 # ======================================================================
-# monitor.mk    Patched copy and trial synthesis of the monitor ECO
+# monitor.mk    Patched copy, its tests and its trial synthesis
 # ======================================================================
 
 # The released sources stay as they are. The monitor's RTL and model
@@ -11,7 +11,7 @@ MONITOR_SRC   := $(MONITOR_ROOT)/src
 MONITOR_SYNTH := $(MONITOR_ROOT)/synth
 MONITOR_NETLIST := $(MONITOR_SYNTH)/$(DESIGN_TOP).v
 
-.PHONY: monitor-src monitor-synth monitor-model
+.PHONY: monitor-src monitor-synth monitor-model monitor-bench
 
 monitor-src: $(MONITOR_SRC)/.applied
 
@@ -38,3 +38,32 @@ monitor-synth: $(MONITOR_SRC)/.applied $(NETLIST)
 
 monitor-model: $(MONITOR_SRC)/.applied
 	cd $(MONITOR_SRC) && python3 -m unittest -q model.test_model
+
+# ----------------------------------------------------------------------
+# Testbench and unit tests of the patched copy
+# ----------------------------------------------------------------------
+
+MONITOR_JOBS    ?= 3
+MONITOR_SIGNOFF := $(abspath $(MONITOR_ROOT))/signoff_bench
+
+# Sign-off looks for the lock beside the checkout that it runs in. The copy
+# has none beside it, so its lock check has nothing to compare and reports
+# lock as not applicable. The lock is therefore checked in this checkout,
+# whose signoff/ files the copy must hold unchanged.
+monitor-bench: $(MONITOR_SRC)/.applied
+	@start=$$(date +%s); \
+	signoff run signoff/tssb_slice.toml --only lock --out $(abspath $(MONITOR_ROOT))/signoff_lock \
+	  > $(MONITOR_ROOT)/lock.log 2>&1 || { cat $(MONITOR_ROOT)/lock.log; exit 1; }; \
+	grep -E "^(PASS|FAIL|N/A) +lock" $(MONITOR_ROOT)/lock.log; \
+	for file in $$(git ls-files signoff); do \
+	  cmp -s $$file $(MONITOR_SRC)/$$file || { echo "$$file differs in the patched copy"; exit 1; }; \
+	done; \
+	cd $(MONITOR_SRC) && signoff run signoff/tssb_slice.toml --only lock,design,bench -j $(MONITOR_JOBS) \
+	  --out $(MONITOR_SIGNOFF) || exit 1; \
+	echo "== patched copy: sign-off bench in $$(( $$(date +%s) - start )) s"
+	cd $(MONITOR_SRC) && python3 -m unittest -q model.test_model
+	cd $(MONITOR_SRC) && python3 tests/cases/gen_vectors.py --check > $(abspath $(MONITOR_ROOT))/vectors.log \
+	  || { tail -20 $(abspath $(MONITOR_ROOT))/vectors.log; exit 1; }
+	@echo "== patched copy: vectors equal the model's"
+	@$(MAKE) --no-print-directory -C $(MONITOR_SRC) unit-error_power_monitor unit-apb_control \
+	  BUILD=$(abspath $(MONITOR_ROOT))
