@@ -64,3 +64,9 @@ mutants-10,2026-12-24,230407a,signoff run --only mutants at -j 3,,,,,,,,PASS in 
 mutants-11,2026-12-24,230407a,signoff run --only mutants at -j 3 with the proof models of mutant 1 copied,,,,,,,,PASS in 613 s: all 30 of 30 (mutant 1 proved equivalent at 20.37 s) and control 17 of 20 (survivors 92 99 103); the two-step proof then took 26.6 to 30.2 s of processor time in six runs of its model
 mutants-12,2026-12-24,a10ed26,signoff run --only mutants at -j 3 after the freeze check in a busy slot,,,,,,,,PASS in 669 s: all 29 of 30 (mutant 1 cut off again) and control 18 of 20 (92 caught by test=freeze; survivors 99 103)
 bench-lanes2-1,2026-12-24,a10ed26,testbench in Verilator at two lanes (python3 tests/run_bench.py --jobs 3),,,,,,,,12 of 12 runs pass in 4.6 s of processor time; built in 593 s; the freeze check in a busy slot read STATUS with 8 output beats to spare at clk_dsp 4 ns
+monitor-bench-lanes2-1,2026-12-24,59fd8f0,patched copy's testbench in Verilator at two lanes (python3 tests/run_bench.py --jobs 4 in build/monitor/src),,,,,,,,12 of 12 runs pass at 64 cycles a block pair in 10.0 s of processor time; built in 364 s; sweep reads change between setup edges 21 and 20 cycles before the window's last beat
+monitor-bench-lanes1-1,2026-12-24,59fd8f0,patched copy's testbench in Verilator at one lane (python3 tests/run_bench.py --lanes 1 --jobs 4 in build/monitor/src),,,,,,,,12 of 12 runs pass at 128 cycles a block pair in 9.8 s of processor time; built in 223 s; pause reads see the window loaded
+monitor-faults-1,2026-12-24,79461f6,broken copies of the patched RTL (16 faults switched by plusarg; 15 at both lane counts),,,,,,,,14 faults fail at least one bench run; 2 pass every run (partial window kept over a clk_dsp reset; strobe counted while the slot clock is off) and fail the monitor's unit testbench
+mutants-monitor-1,2026-12-24,79461f6,signoff run --only mutants and coverage at -j 3 in the patched copy,,,,,,,,PASS in 987 s with a peak of 3.7 GB: mutants all 30 of 30 and control 18 of 20 (survivors 100 105 as released); coverage lines 99.4% branches 97.9%
+ci-monitor-1,2026-12-24,16a651f,python3 checks/ci_steps.py monitor on a clone with the lock beside it,,,,,,,,PASS in 309 s beside other jobs: sign-off of the copy 224 s (bench 222 s); lock of the checkout PASS; lock of the copy not applicable
+bench-lanes1-2,2026-12-24,59fd8f0,released testbench without the monitor patch at one lane (python3 tests/run_bench.py --lanes 1 --jobs 4),,,,,,,,12 of 12 runs pass at 128 cycles a block pair in 4.4 s of processor time; built in 552 s; tables still expects PSLVERR at 0x014 and 0x018
