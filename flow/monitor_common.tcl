@@ -124,14 +124,30 @@ proc touched_slacks {} {
             }
         }
     }
-    set result {}
-    set setup [find_timing_paths -path_delay max -through $pins -corner ss -group_path_count 1]
-    lappend result [expr {[llength $setup] ? [$setup slack] * 1e12 : "none"}]
+    set result [list [least_slack [find_timing_paths -path_delay max -through $pins -corner ss -group_path_count 1]]]
     foreach corner $::timing_corners {
-        set hold [find_timing_paths -path_delay min -through $pins -corner $corner -group_path_count 1]
-        lappend result [expr {[llength $hold] ? [$hold slack] * 1e12 : "none"}]
+        lappend result [least_slack [find_timing_paths -path_delay min -through $pins -corner $corner -group_path_count 1]]
     }
     return $result
+}
+
+# Worst slack of a list of path ends, one for each path group, in ps
+proc least_slack {paths} {
+    if {![llength $paths]} {
+        return none
+    }
+    return [tcl::mathfunc::min {*}[lmap path $paths {expr {[$path slack] * 1e12}}]]
+}
+
+proc moved_since {before} {
+    set moved 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && ![marked $inst eco_new] && [dict get $before $name] ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    return $moved
 }
 
 # Repair may resize and buffer only what the ECO made: every old cell and
@@ -154,6 +170,9 @@ proc repair_touched {setup hold} {
     foreach inst [[block] getInsts] {
         dict set before [$inst getName] [$inst getLocation]
     }
+    # Old cells are locked as well, because repair moves cells for shorter
+    # wires even where they are not to be touched
+    set locked [lock_except [new_cells]]
     global_route -start_incremental
     if {$setup} {
         set effort [tool_options "monitor setup effort"]
@@ -161,9 +180,11 @@ proc repair_touched {setup hold} {
             {*}$effort
         }
         repair_timing -setup -setup_margin $::monitor_setup_floor {*}[tool_options "monitor repair_timing -setup"]
+        puts "monitor repair: [moved_since $before] old cells moved by setup repair"
     }
     if {$hold} {
         repair_timing -hold -hold_margin $::route_hold_floor {*}[tool_options "monitor repair_timing -hold"]
+        puts "monitor repair: [moved_since $before] old cells moved by hold repair"
     }
 
     set added {}
@@ -173,9 +194,9 @@ proc repair_touched {setup hold} {
             lappend added $inst
         }
     }
-    set saved [lock_except [new_cells]]
     detailed_placement
-    restore_status $saved
+    restore_status $locked
+    puts "monitor repair: [moved_since $before] old cells moved after legalization"
 
     foreach inst [new_cells] {
         foreach iterm [$inst getITerms] {
@@ -197,12 +218,7 @@ proc repair_touched {setup hold} {
         $net setDoNotTouch 0
     }
 
-    set moved 0
-    foreach inst [[block] getInsts] {
-        if {![marked $inst eco_new] && [dict get $before [$inst getName]] ne [$inst getLocation]} {
-            incr moved
-        }
-    }
+    set moved [moved_since $before]
     if {$moved} {
         utl::error FLW 852 "repair moved $moved old cells"
     }

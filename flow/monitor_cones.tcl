@@ -34,6 +34,28 @@ proc eco_gate {name master} {
     mark [odb::dbInst_create [block] $cell $name] eco_new
 }
 
+# An existing net that the new logic reads gains one pin only: a new
+# buffer that drives all the new loads, so that signed-off paths on that
+# net keep their load.
+set end_buffers {}
+
+proc end_net {net} {
+    set name [$net getName]
+    if {[dict exists $::end_buffers $name]} {
+        return [dict get $::end_buffers $name]
+    }
+    set index [dict size $::end_buffers]
+    set buffer [odb::dbInst_create [block] [$::db findMaster $::monitor_end_buffer] eco_end_$index]
+    mark $buffer eco_new
+    set output [odb::dbNet_create [block] eco_end_${index}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    touch $net
+    touch $output
+    dict set ::end_buffers $name $output
+    return $output
+}
+
 proc plan_net {kind args} {
     switch -- $kind {
         net {
@@ -51,9 +73,10 @@ proc plan_net {kind args} {
                 set net [odb::dbNet_create [block] "${inst_name}_$pin"]
                 $iterm connect $net
             }
+            set net [end_net $net]
         }
         port {
-            set net [[[block] findBTerm [lindex $args 0]] getNet]
+            set net [end_net [[[block] findBTerm [lindex $args 0]] getNet]]
         }
     }
     touch $net

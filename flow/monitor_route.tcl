@@ -9,6 +9,17 @@ load_corner_stage $::env(FLOW_SDC)
 # Detailed route
 # ----------------------------------------------------------------------
 
+# The router may take up old wires near the new ones to clear its
+# violations. Each old net keeps its wire length on record, and one that
+# was routed again counts as touched, so that repair and its checks take
+# the paths through it.
+set old_lengths {}
+foreach net [[block] getNets] {
+    if {![$net isSpecial] && ![marked $net eco_touched] && [$net getWire] ne "NULL"} {
+        dict set old_lengths [$net getName] [[$net getWire] getLength]
+    }
+}
+
 detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 
 # A violation that the router repeats on its own net goes by routing the
@@ -58,6 +69,15 @@ foreach reach {1.0 2.0 4.0} {
     incr repair_rounds
 }
 
+set rerouted 0
+dict for {name length} $old_lengths {
+    set net [[block] findNet $name]
+    if {[$net getWire] eq "NULL" || [[$net getWire] getLength] != $length} {
+        touch $net
+        incr rerouted
+    }
+}
+
 save_stage
 
 # ----------------------------------------------------------------------
@@ -71,6 +91,7 @@ update_parasitics $build_dir/$stage.spef
 
 report_stage_figures $report_dir/$stage.txt [list \
     "nets touched" [llength [touched_nets]] \
+    "old nets routed again" $rerouted \
     "first route violations" $first_markers \
     "repair rounds" $repair_rounds \
     "router violations" [count_markers $report_dir/${stage}_drc.rpt] \

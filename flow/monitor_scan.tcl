@@ -9,14 +9,17 @@ load_corner_stage $::env(FLOW_SDC)
 # Chains as built
 # ----------------------------------------------------------------------
 
-# A link between members may hold hold buffers and inverters
+# A link between members may hold hold buffers and inverters. Only a
+# scan output ends a chain: a member whose output also reaches another
+# port through a buffer (the dm_* port registers) goes on to its next
+# member.
 proc next_member {net} {
     set pending [list $net]
     while {[llength $pending] > 0} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[string match "${::scan_out_port}\\\[*" [$bterm getName]]} {
                 return [list port $bterm $net]
             }
         }

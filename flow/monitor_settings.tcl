@@ -11,3 +11,6 @@ set monitor_setup_floor   5
 set monitor_room_factor   3.0
 set monitor_room_reach    20.0
 
+
+# Buffer between an existing net and the new logic that reads it
+set monitor_end_buffer    BUFx2_ASAP7_75t_R
