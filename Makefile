@@ -520,3 +520,5 @@ include tools/units.mk
 include eco/monitor.mk
 
 include eco/monitor_flow.mk
+
+include eco/monitor_checks.mk

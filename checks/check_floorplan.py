@@ -6,7 +6,7 @@
 
 Usage: check_floorplan.py --def PLACED.def --start-def FLOORPLAN.def
                           --settings flow/settings.tcl --netlist SYNTH.v
-                          --lef FILE [--lef FILE ...]
+                          --lef FILE [--lef FILE ...] [--without-fill]
 
 Exit 0 when every check passes, 1 when one fails, 2 when an input cannot
 be read.
@@ -314,9 +314,13 @@ def run(args):
     core = l_polygon(width, height, notch_x, notch_y, float(settings["core_margin"]))
     core_area = polygon_area(core)
     target = 100.0 * float(settings["target_utilization"])
+    # A finished layout is filled, and its fill and decap cells are left
+    # out so that it compares with a placement
+    fill = re.compile(r"^(FILLER|DECAP)")
     for label, layout, low, high in (("start utilization", start, target - 1.5, target + 1.5),
                                      ("placed utilization", placed, target - 1.5, target + 8.0)):
-        used = sum(item["area"] for item in layout.components.values())
+        used = sum(item["area"] for item in layout.components.values()
+                   if not (args.without_fill and fill.match(item["master"])))
         share = 100.0 * used / core_area
         checks.report(label, low <= share <= high,
                       f"{share:.1f}% of the L core ({core_area:.0f} um2), allowed {low:.1f} to {high:.1f}")
@@ -511,6 +515,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--pending", required=True, help="open items of the slice")
+    parser.add_argument("--without-fill", action="store_true",
+                        help="leave fill and decap cells out of the utilization")
     args = parser.parse_args()
     try:
         return run(args)

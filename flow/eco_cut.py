@@ -52,7 +52,7 @@ def cut(path, netlist, own, out):
     names = ", ".join(ports.values())
     text = text[:header_end] + ", " + names + text[header_end:]
     declarations = "".join(f"  input {port};\n" for port in ports.values())
-    first_wire = text.index("\n  wire ") + 1
+    first_wire = re.search(r"\n\s*wire ", text).start() + 1
     text = text[:first_wire] + declarations + text[first_wire:]
     assigns = []
     for name in sorted(own):

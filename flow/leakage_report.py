@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import fnmatch
 import gzip
 import re
 import sys
@@ -102,20 +103,36 @@ def read_pending(path):
     return keys
 
 
+def is_flop(name):
+    return re.match(r"(DFF|SDF)", name) is not None
+
+
+# Instance names without escapes, as the database keeps them in a list
+def plain(name):
+    return name.replace("\\", "")
+
+
 def read_netlist(path):
     cells = {}
     with open(path) as handle:
         for line in handle:
             match = CELL.match(line)
             if match and not PHYSICAL.match(match.group(1)):
-                cells[match.group(3)] = match.group(1)
+                cells[plain(match.group(3))] = match.group(1)
     if not cells:
         fail(f"no ASAP7 logic cells in {path}")
     return cells
 
 
-def is_flop(name):
-    return re.match(r"(DFF|SDF)", name) is not None
+def read_new_cells(path):
+    cells = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 2:
+                fail(f"{path}:{number}: expected an instance and its master")
+            cells[plain(fields[0])] = fields[1]
+    return cells
 
 
 def figures(cells, leakage, only=lambda name: True):
@@ -138,6 +155,11 @@ parser.add_argument("--after", required=True, help="netlist after recovery")
 parser.add_argument("--lib", action="append", required=True, help="TT Liberty file of the cells")
 parser.add_argument("--pending", required=True, help="list of open items")
 parser.add_argument("--out", required=True)
+parser.add_argument("--new-cells", help="cells that a functional ECO marked as new, one "
+                    "instance and master a line; the netlists may then differ by those "
+                    "cells and by the logic that the ECO removed")
+parser.add_argument("--new-groups", default="eco_* u_error_power_monitor_* clkbuf_monitor_*",
+                    help="name patterns by which the new cells are reported")
 args = parser.parse_args()
 
 leakage = read_leakage(args.lib)
@@ -145,12 +167,32 @@ before = read_netlist(args.before)
 after = read_netlist(args.after)
 
 # Both netlists must hold the same instances, and a cell may change only
-# its Vt
-if set(before) != set(after):
+# its Vt. After a functional ECO, every instance of the later netlist
+# alone must be marked new, and no register may be lost.
+added = {}
+removed = {}
+if args.new_cells:
+    marked = read_new_cells(args.new_cells)
+    added = {name: cell for name, cell in after.items() if name not in before}
+    removed = {name: cell for name, cell in before.items() if name not in after}
+    unmarked = sorted(set(added) - set(marked))
+    if unmarked:
+        fail(f"{len(unmarked)} instances of {args.after} alone are not marked new, first {unmarked[0]}")
+    old_marked = sorted(set(marked) & set(before))
+    if old_marked:
+        fail(f"{len(old_marked)} instances marked new were in {args.before}, first {old_marked[0]}")
+    absent = sorted(name for name, cell in marked.items()
+                    if name not in after and not PHYSICAL.match(cell))
+    if absent:
+        fail(f"{len(absent)} cells marked new are not in {args.after}, first {absent[0]}")
+    lost = sorted(name for name, cell in removed.items() if is_flop(cell))
+    if lost:
+        fail(f"{len(lost)} flip-flops of {args.before} are gone, first {lost[0]}")
+elif set(before) != set(after):
     fail(f"{len(set(before) ^ set(after))} instances differ between the netlists")
 swaps = collections.Counter()
 for instance, cell in before.items():
-    if after[instance] == cell:
+    if instance not in after or after[instance] == cell:
         continue
     old = CELL.match(f"{cell} x (")
     new = CELL.match(f"{after[instance]} x (")
@@ -163,12 +205,16 @@ counts_after, leak_after = figures(after, leakage)
 flops_before, _ = figures(before, leakage, is_flop)
 flops_after, _ = figures(after, leakage, is_flop)
 total = len(before)
+total_after = len(after)
 flop_total = sum(flops_before.values())
+flop_total_after = sum(flops_after.values())
 if flop_total == 0:
     fail(f"no flip-flops in {args.before}")
+change = "the ECO" if args.new_cells else "recovery"
 
 lines = [
-    f"Vt mix and TT leakage of {total} logic cells (fill, tap and decap cells left out)",
+    f"Vt mix and TT leakage of {total} logic cells before and {total_after} after "
+    f"{change} (fill, tap and decap cells left out)",
     f"TT leakage: sum of each cell's state-free leakage_power in {len(args.lib)} Liberty files",
     "",
     f"{'vt':<6} {'cells before':>12} {'share':>7} {'cells after':>12} {'share':>7} "
@@ -177,41 +223,69 @@ lines = [
 for tag, name in VT_NAMES:
     lines.append(
         f"{name:<6} {counts_before[tag]:>12} {100.0 * counts_before[tag] / total:>6.1f}% "
-        f"{counts_after[tag]:>12} {100.0 * counts_after[tag] / total:>6.1f}% "
+        f"{counts_after[tag]:>12} {100.0 * counts_after[tag] / total_after:>6.1f}% "
         f"{leak_before[tag] * 1e6:>18.2f} {leak_after[tag] * 1e6:>17.2f}"
     )
 sum_before = sum(leak_before.values())
 sum_after = sum(leak_after.values())
 lines.append(
-    f"{'total':<6} {total:>12} {100.0:>6.1f}% {total:>12} {100.0:>6.1f}% "
+    f"{'total':<6} {total:>12} {100.0:>6.1f}% {total_after:>12} {100.0:>6.1f}% "
     f"{sum_before * 1e6:>18.2f} {sum_after * 1e6:>17.2f}"
 )
 lines.append("")
-lines.append(f"Flip-flops, {flop_total} cells")
+lines.append(f"Flip-flops, {flop_total} cells before and {flop_total_after} after")
 for tag, name in VT_NAMES:
     lines.append(
         f"{name:<6} {flops_before[tag]:>12} {100.0 * flops_before[tag] / flop_total:>6.1f}% "
-        f"{flops_after[tag]:>12} {100.0 * flops_after[tag] / flop_total:>6.1f}%"
+        f"{flops_after[tag]:>12} {100.0 * flops_after[tag] / flop_total_after:>6.1f}%"
     )
 lines.append("")
 for (old, new), count in sorted(swaps.items()):
     lines.append(f"swapped {dict(VT_NAMES)[old]} to {dict(VT_NAMES)[new]}: {count}")
 lines.append(f"cells swapped: {sum(swaps.values())}")
-lines.append(f"TT leakage saved: {(sum_before - sum_after) * 1e6:.2f} uW "
-             f"({100.0 * (sum_before - sum_after) / sum_before:.1f}%)")
+if not args.new_cells:
+    lines.append(f"TT leakage saved: {(sum_before - sum_after) * 1e6:.2f} uW "
+                 f"({100.0 * (sum_before - sum_after) / sum_before:.1f}%)")
+
+# New and removed cells of a functional ECO, by name group and Vt
+sum_added = 0.0
+if args.new_cells:
+    patterns = args.new_groups.split()
+    counts_added, leak_added = figures(added, leakage)
+    sum_added = sum(leak_added.values())
+    _, leak_removed = figures(removed, leakage) if removed else (None, collections.Counter())
+    lines.append("")
+    lines.append(f"New cells, {len(added)} with {len([c for c in added.values() if is_flop(c)])} "
+                 f"flip-flops, TT leakage {sum_added * 1e6:.3f} uW")
+    lines.append(f"{'group':<28} {'cells':>7} {'LVT':>6} {'RVT':>6} {'SLVT':>6} {'leakage uW':>11}")
+    grouped = collections.defaultdict(dict)
+    for name, cell in added.items():
+        group = next((pattern for pattern in patterns if fnmatch.fnmatchcase(name, pattern)), "other")
+        grouped[group][name] = cell
+    for group in patterns + ["other"]:
+        if group not in grouped:
+            continue
+        counts, leak = figures(grouped[group], leakage)
+        lines.append(f"{group:<28} {sum(counts.values()):>7} {counts['L']:>6} {counts['R']:>6} "
+                     f"{counts['SL']:>6} {sum(leak.values()) * 1e6:>11.3f}")
+    lines.append(f"{'all new cells':<28} {len(added):>7} {counts_added['L']:>6} {counts_added['R']:>6} "
+                 f"{counts_added['SL']:>6} {sum_added * 1e6:>11.3f}")
+    lines.append(f"removed cells: {len(removed)}, TT leakage {sum(leak_removed.values()) * 1e6:.3f} uW")
+    lines.append(f"TT leakage after the ECO {sum_after * 1e6:.2f} uW, allowed "
+                 f"{(sum_before + sum_added) * 1e6:.2f} uW (before plus the new cells)")
 
 # A share of the requirements that is missed fails unless its key stands
 # in the pending list
 pending = read_pending(args.pending)
-rvt_pct = 100.0 * counts_after["R"] / total
-slvt_pct = 100.0 * counts_after["SL"] / total
+rvt_pct = 100.0 * counts_after["R"] / total_after
+slvt_pct = 100.0 * counts_after["SL"] / total_after
 misses = {
     "vt_mix_rvt_share": rvt_pct < RVT_FLOOR_PCT,
     "vt_mix_slvt_share": slvt_pct > SLVT_LIMIT_PCT,
 }
 texts = {
-    "vt_mix_rvt_share": f"RVT is {rvt_pct:.1f}% of cells after recovery, at least {RVT_FLOOR_PCT}% required",
-    "vt_mix_slvt_share": f"SLVT is {slvt_pct:.1f}% of cells after recovery, at most {SLVT_LIMIT_PCT}% allowed",
+    "vt_mix_rvt_share": f"RVT is {rvt_pct:.1f}% of cells after {change}, at least {RVT_FLOOR_PCT}% required",
+    "vt_mix_slvt_share": f"SLVT is {slvt_pct:.1f}% of cells after {change}, at most {SLVT_LIMIT_PCT}% allowed",
 }
 verdict = []
 notes = []
@@ -224,15 +298,16 @@ for key in PENDING_KEYS:
         verdict.append(f"{key} stands in the pending list but is met: {texts[key]}")
     else:
         notes.append(f"PASS {key}: {texts[key]}")
-if sum_after > sum_before:
-    verdict.append("TT leakage rose")
+if sum_after > sum_before + sum_added:
+    verdict.append("TT leakage rose beyond the new cells' own" if args.new_cells else "TT leakage rose")
 rank = {"SL": 0, "L": 1, "R": 2}
 if any(rank[new] <= rank[old] for old, new in swaps):
     verdict.append("a swap went to a lower or equal Vt")
 lines.append("")
 lines.extend(notes)
 lines.extend(f"FAIL {text}" for text in verdict)
-lines.append("leakage recovery: " + ("FAIL" if verdict else "PASS"))
+lines.append(("leakage of the ECO: " if args.new_cells else "leakage recovery: ")
+             + ("FAIL" if verdict else "PASS"))
 
 with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
