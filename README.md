@@ -76,6 +76,7 @@ off as `tssb_slice-lanes1`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | Single stages of the flow, the last being leakage recovery |
 | `make timing`, `picture`, `unit-tests` | Timing reports, the layout picture, the unit benches |
 | `make check-floorplan`, `clock-skew`, `vt-mix`, `check-sources`, `netlist-checks` | Own checks of what the sign-off command does not measure |
+| `make monitor-checks` | Own checks of the monitor ECO's final database against the patched copy, each timed: equivalence, scan shift, four-state reset, clock skew, clock arrival against the recovered database, floorplan, Vt mix and leakage |
 | `python3 tests/run_bench.py` | Testbench outside sign-off (`--lanes 1` for one lane) |
 
 The two whole sign-offs of `make signoff` run in series, because one of
