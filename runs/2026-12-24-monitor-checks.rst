@@ -47,38 +47,42 @@ move in opposite directions, so every sink may move by half of that.
 =========
 
 The final stage (``8_8_final``) did not exist while these runs were made,
-because the stages were still being changed. The checks therefore ran on
-the routed stage before repair and refill (``8_6_route``), copied with its
-parasitics, together with the chain report of its scan stage, the
-recovered database of release 2.0 and the patched synthesis that the ECO
-took its cones from. The results are given in the table below.
+because the stages were still being changed. The checks therefore ran
+twice on the routed stage before repair and refill (``8_6_route``), as the
+stages built it in two successive runs, each copied with its parasitics,
+the chain report of its scan stage, the recovered database of release 2.0
+and the patched synthesis that the ECO took its cones from. The results
+are given in the table below, with the figures of the second database.
 
-=========================  =======  ======  =======================================
-Check                      Result   Time,   Figure
-                                    s
-=========================  =======  ======  =======================================
-Equivalence                pass     288     Direct proof without an answer after
-                                            212 s, then 53 s and 5 s for the steps
-Scan shift                 fail     3       The chain report lists 19,089 flops,
-                                            the netlist holds 29,400
-Four-state reset           pass     3       RTL and netlist
-Clock skew                 pass     21      Register skew 66.7 ps at SS, 45.0 ps
-                                            at FF
-Clock arrival              fail     36      13.0 ps at ``dm_upper_valid``,
-                                            2,599 sinks beyond 3.3 ps
-Floorplan                  fail     30      29,400 scan flops against 29,401
-                                            flip-flops of the patched netlist
-Vt mix and leakage         pass     11      SLVT 11.3%, RVT 68.0%, new cells
-                                            12.0 uW
-=========================  =======  ======  =======================================
+=========================  =======  =======  =======  ====================================
+Check                      Result   First,   Second,  Figure of the second database
+                                    s        s
+=========================  =======  =======  =======  ====================================
+Equivalence                pass     288      314      Direct proof without an answer after
+                                                      237 s, then 52 s and 6 s for the
+                                                      steps
+Scan shift                 fail     3        2        The chain report lists 19,089 flops,
+                                                      the netlist holds 29,400
+Four-state reset           pass     3        3        RTL and netlist
+Clock skew                 pass     21       18       Register skew 58.6 ps at SS, 38.3 ps
+                                                      at FF
+Clock arrival              fail     36       28       9.1 ps at most, 4.8 ps at the port
+                                                      registers, 1,024 sinks beyond 3.3 ps
+Floorplan                  fail     30       25       29,400 scan flops against 29,401
+                                                      flip-flops of the patched netlist
+Vt mix and leakage         pass     11       9        SLVT 11.4%, RVT 68.0%, new cells
+                                                      12.8 uW
+=========================  =======  =======  =======  ====================================
 
-The whole run took 392 s. The scan shift passes with the lengths that the
-chains really have (section 4.1), in 3 s.
+The whole run took 392 s on the first database and 399 s on the second.
+The scan shift of the first passes with the lengths that its chains really
+have (section 4.1), in 3 s.
 
 3 Failures on bad inputs
 ========================
 
-Each check was run once on an input with a fault put in, and failed. The
+Each check was run once on an input with a fault put in, made from the
+first database or its placed scan stage (``8_4_scan``), and failed. The
 table below lists the inputs.
 
 ==================  ==============================================  ==========================================
@@ -124,38 +128,62 @@ stops at output port registers whose output reaches a ``dm_*`` port
 through one buffer, while the scan link behind them passes a hold buffer.
 A trace of the recovered netlist with the same rule gives exactly these
 four lengths, ending at ``dm_lower_i[4]``, ``dm_lower_q[9]``,
-``dm_upper_i[5]`` and ``dm_upper_q[5]``::
+``dm_upper_i[5]`` and ``dm_upper_q[5]``. The first database's report
+reads::
 
     chain    before    added    after
     1           457        0      457
     4          1035      206     1241
     spread before 3295, after 3295
 
-Because chain 4 looked short, it took 206 of the 364 new flops. The
-stitched chains hold 3,752, 3,612, 3,617, 3,752, 3,818, 3,625, 3,612 and
-3,612 flops (floorplan check trace, and a shift simulation that passes
-with these lengths), so the spread grows from 140 to 206 flops, where the
-stitch stage means to keep it. The tracer must take only the scan output
-ports as chain ends.
+Because chain 4 looked short, it took 206 of the 364 new flops in the
+first database. Its stitched chains hold 3,752, 3,612, 3,617, 3,752,
+3,818, 3,625, 3,612 and 3,612 flops (floorplan check trace, and a shift
+simulation that passes with these lengths), so the spread grows from 140
+to 206 flops, where the stitch stage means to keep it. In the second
+database chain 4 took 84 flops and the chains hold 3,612 to 3,752, which
+keeps the spread of 140 by chance, and the shift simulation passes with
+those lengths too. The tracer must take only the scan output ports as
+chain ends, and the report then serves the scan check.
 
 4.2 Clock arrival
 -----------------
 
-Every clk_dsp sink arrives 1.6 to 13.0 ps later at SS than in the
-recovered database, and 398 sinks by more than 6.7 ps. The output port
-registers move by 3.2 to 13.0 ps (``dm_upper_valid`` from 317.5 to
-330.5 ps), which is more than the 6.7 ps that ``dm_upper_valid`` keeps of
-its output budget, while the Specification, section 4.6, has no existing
-register's clock move. The node that the two new branch buffers load
-(``clknet_5_2_0_clk_dsp_trunk_tap_out``) carries the port registers of
-both sidebands, and its extracted capacitance grows from 12.31 to 18.11 fF,
-not by the two input pins that the ECO plan counts. The branch buffers
-stand 14 to 19 um from the node's driver. The trunk nets above gain
-coupling to the new wires (``clk_dsp_trunk_root_out`` from 10.32 to
-11.40 fF), which moves every sink. The new flip-flops arrive at 345.6 to
-365.9 ps against 315.7 to 330.5 ps at the port registers, so the register
-skew at SS grows from 24.3 to 66.7 ps (31.2 ps among the existing
-registers).
+In the first database every clk_dsp sink arrives 1.6 to 13.0 ps later at
+SS than in the recovered database, and 398 sinks by more than 6.7 ps. The
+output port registers move by 3.2 to 13.0 ps (``dm_upper_valid`` from
+317.5 to 330.5 ps), which is more than the 6.7 ps that ``dm_upper_valid``
+keeps of its output budget, while the Specification, section 4.6, has no
+existing register's clock move. The node that the two new branch buffers
+load (``clknet_5_2_0_clk_dsp_trunk_tap_out``) carries the port registers
+of both sidebands, and its extracted capacitance grows from 12.31 to
+18.11 fF, not by the two input pins that the ECO plan counts. The branch
+buffers stand 14 to 19 um from the node's driver. The trunk nets above
+gain coupling to the new wires (``clk_dsp_trunk_root_out`` from 10.32 to
+11.40 fF), which moves every sink.
+
+In the second database the branch buffers stand nearer, the node grows
+by 2.26 fF and the port registers move by 0.6 to 4.8 ps
+(``dm_lower_valid`` from 317.4 to 322.2 ps). The neighbouring node
+``clknet_5_1_0_clk_dsp_trunk_tap_out`` gains 3.67 fF from new wires
+beside it, and the registers below it (``u_regs``, the lower dispersion
+memory's read data) move by up to 9.1 ps. 518 sinks move by more than
+6.7 ps. The table below compares the two databases.
+
+==============================  ==========  ==========  ==========
+Figure at SS                    Recovered   First       Second
+==============================  ==========  ==========  ==========
+Largest change, ps              0           13.0        9.1
+Port registers' change, ps      0           3.2 - 13.0  0.6 - 4.8
+Sinks beyond 3.3 ps             0           2,599       1,024
+Register skew, ps               24.3        66.7        58.6
+Skew of the old registers, ps   24.3        31.2        26.1
+New flip-flops' arrival, ps     none        345.6 -     345.0 -
+                                            365.9       356.3
+==============================  ==========  ==========  ==========
+
+The new flip-flops arrive 15 to 50 ps after the port registers, which
+share their node and their number of stages.
 
 4.3 Registers against the patched netlist
 -----------------------------------------
@@ -172,10 +200,10 @@ count until the ECO builds them or the miss is listed as pending.
 4.4 New cells
 -------------
 
-The ECO marks 2,409 cells as new, 851 of them SLVT. They leak 12.0 uW at
-TT, 4.5% of the 264.9 uW of the recovered database's logic cells, 10.8 uW
-of it in the ``eco_*`` cone gates. 154 new cells carry none of the ECO's
-name prefixes.
+The second database marks 2,497 cells as new, 914 of them SLVT. They leak
+12.8 uW at TT, 4.8% of the 264.9 uW of the recovered database's logic
+cells, 11.9 uW of it in the ``eco_*`` cone gates. 106 new cells carry none
+of the ECO's name prefixes (154 in the first).
 
 5 Not checked
 =============

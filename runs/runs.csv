@@ -64,5 +64,6 @@ mutants-10,2026-12-24,230407a,signoff run --only mutants at -j 3,,,,,,,,PASS in 
 mutants-11,2026-12-24,230407a,signoff run --only mutants at -j 3 with the proof models of mutant 1 copied,,,,,,,,PASS in 613 s: all 30 of 30 (mutant 1 proved equivalent at 20.37 s) and control 17 of 20 (survivors 92 99 103); the two-step proof then took 26.6 to 30.2 s of processor time in six runs of its model
 mutants-12,2026-12-24,a10ed26,signoff run --only mutants at -j 3 after the freeze check in a busy slot,,,,,,,,PASS in 669 s: all 29 of 30 (mutant 1 cut off again) and control 18 of 20 (92 caught by test=freeze; survivors 99 103)
 bench-lanes2-1,2026-12-24,a10ed26,testbench in Verilator at two lanes (python3 tests/run_bench.py --jobs 3),,,,,,,,12 of 12 runs pass in 4.6 s of processor time; built in 593 s; the freeze check in a busy slot read STATUS with 8 output beats to spare at clk_dsp 4 ns
-monitor-checks-1,2026-12-24,6097bbe,make monitor-checks on the routed monitor ECO stage 8_6_route (before repair and refill),,,,,,,120660,4 of 7 pass in 392 s: equivalence in two steps after the direct proof gave no answer; reset; clock skew 66.7 ps at SS; Vt mix and leakage (SLVT 11.3%; new cells 12.0 uW); scan fails on the chain report (19089 of 29400 flops); clock arrival fails (13.0 ps at dm_upper_valid against 3.3); floorplan fails (29400 of 29401 flops)
+monitor-checks-1,2026-12-24,6097bbe,make monitor-checks on a first routed monitor ECO stage 8_6_route (before repair and refill),,,,,,,120660,4 of 7 pass in 392 s: equivalence in two steps after the direct proof gave no answer; reset; clock skew 66.7 ps at SS; Vt mix and leakage (SLVT 11.3%; new cells 12.0 uW); scan fails on the chain report (19089 of 29400 flops); clock arrival fails (13.0 ps at dm_upper_valid against 3.3); floorplan fails (29400 of 29401 flops)
+monitor-checks-2,2026-12-24,6097bbe,make monitor-checks on the next run's routed stage 8_6_route (before repair and refill),,,,,,,120748,4 of 7 pass in 399 s: equivalence in two steps after the direct proof gave no answer; reset; clock skew 58.6 ps at SS; Vt mix and leakage (SLVT 11.4%; new cells 12.8 uW); scan fails on the chain report (19089 of 29400 flops); clock arrival fails (9.1 ps at u_regs and 4.8 ps at the port registers against 3.3); floorplan fails (29400 of 29401 flops)
 monitor-checks-faults-1,2026-12-24,6097bbe,the monitor ECO checks on inputs with a fault put in,,,,,,,,each of the 7 checks failed once (monitor checks record section 3)
