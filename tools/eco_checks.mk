@@ -3,7 +3,7 @@
 # ======================================================================
 
 # Outside the new cones the ECO netlist keeps the released synthesis, to
-# which the patched synthesis' hints do not lead, so the proof against the
+# which the patched synthesis' hints do not reach, so the proof against the
 # patched RTL can end without an answer (exit 2). The netlist is then
 # proved in two steps: the patched synthesis against the patched RTL, and
 # the ECO netlist against that synthesis register by register. A
