@@ -200,9 +200,21 @@ R35    The floorplan check judges macro centres    Minor     None in the check. 
        only: the framer and forward transform                cell at the workload's power, and its worst   signoff-8.
        strip by the notch edge lies up to 46 um              nodes lie elsewhere (VDD at (53.9, 112.1)).
        from VDD, and macro corners up to 40 um.              Listed as a weakness of the check.
-R37    The monitor of release 2.1 was sized at     Serious   Goals of the monitor ECO are set from a       Run monitor-synth-1 (monitor trial synthesis
-       150 flip-flops and 1,500 cells; a 1.5 GHz             trial synthesis of the patched RTL, and its   record): 325 flip-flops and 3,562 cells
-       squarer and adder pipeline needs about                whole sign-off's peak memory is measured      added, 112,419 in all. The ECO's whole
-       290 and 2,000 to 2,500, near the sign-off             before its release run.                       sign-off has not been run.
-       command's fit on this machine.
+R36    The monitor ECO moves signed-off paths:     Serious   New leaves under a branch buffer on the       Run monitor-eco-1 (setup -23.9 ps on old paths
+       new loads on old clock and data nets delay            ungated node of the port registers, one       beside the monitor, not met) and the clock
+       old registers' clocks and paths, the                  buffer on each old net that the new logic     arrival check of run monitor-checks-3 (5.7 ps
+       output port registers among them, and a               reads, and repair and check of every path     at the port registers against 3.3 ps, not
+       monitor flip-flop on a gated leaf would               through a new, changed or rerouted net.       met). The directed test of run 0 to 1 while
+       miss the run 0 to 1 clear.                                                                          the sideband is gated runs in the patched
+                                                                                                           copy's testbench.
+R37    The monitor of release 2.1 was sized at     Serious   Goals of the monitor ECO are set from a       Runs monitor-synth-1 (325 flip-flops and 3,562
+       150 flip-flops and 1,500 cells; a 1.5 GHz             trial synthesis of the patched RTL, and its   cells added) and monitor-synth-2 (squares in
+       squarer and adder pipeline needs about 290            whole sign-off's peak memory is measured      pieces: 365 registers, 112,407 cells in all),
+       and 2,000 to 2,500, near the sign-off                 before its release run.                       and monitor-eco-1 (2,616 cells and 364
+       command's fit on this machine.                                                                      flip-flops added). The ECO's whole sign-off
+                                                                                                           has not been run.
+R40    The recovered database is filled, so new    Minor     The placement stage removes fill and decap    Run monitor-eco-1: 12,776 fillers and 3,485
+       cells find no free site.                              cells within reach of the new cells'          decaps removed, 10,328 fill and decap cells
+                                                             estimates, three times their area, and        added (stage reports 8_2 and 8_9), and the
+                                                             refills after the route.                      frozen check of run monitor-frozen-1.
 =====  ==========================================  ========  ============================================  ==============================================

@@ -83,7 +83,7 @@ monitor-layout: $(MONITOR_ECO)/$(MONITOR_FINAL).gds
 # ----------------------------------------------------------------------
 
 MONITOR_PICTURE := $(MONITOR_ECO)/monitor.png
-MONITOR_NEW_CELLS := ^(eco_|u_error_power_monitor_|clkbuf_monitor_)
+MONITOR_NEW_PATTERN := ^(eco_|u_error_power_monitor_|clkbuf_monitor_)
 
 $(MONITOR_PICTURE): $(MONITOR_ECO)/$(MONITOR_FINAL).odb flow/monitor_picture.tcl flow/mark_cells.py
 	@QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@).raw.png PICTURE_WIDTH=2700 \
@@ -91,7 +91,7 @@ $(MONITOR_PICTURE): $(MONITOR_ECO)/$(MONITOR_FINAL).odb flow/monitor_picture.tcl
 	  openroad -no_init -exit flow/monitor_picture.tcl > $(MONITOR_ECO)/logs/picture.log 2>&1 \
 	  || { tail -20 $(MONITOR_ECO)/logs/picture.log; exit 1; }
 	@python3 flow/mark_cells.py --def $(MONITOR_ECO)/$(MONITOR_FINAL).def --picture $@.raw.png \
-	  --pattern '$(MONITOR_NEW_CELLS)' --out $@
+	  --pattern '$(MONITOR_NEW_PATTERN)' --out $@
 	@convert $@ -resize 900x -colors 64 $@
 
 monitor-picture: $(MONITOR_PICTURE)
@@ -112,7 +112,7 @@ MONITOR_ARGS        ?=
 
 .PHONY: monitor-signoff check-monitor-sources
 
-monitor-signoff: $(MONITOR_ECO)/$(MONITOR_FINAL).gds check-monitor-sources
+monitor-signoff: $(MONITOR_SRC)/.applied $(MONITOR_ECO)/$(MONITOR_FINAL).gds check-monitor-sources
 	cd $(MONITOR_SRC) && signoff run $(MONITOR_CONFIG) $(if $(MONITOR_ONLY),--only $(MONITOR_ONLY)) \
 	  $(MONITOR_ARGS) -j $(SIGNOFF_JOBS) --out $(MONITOR_SIGNOFF_OUT) $(SIGNOFF_RECORD)
 

@@ -46,7 +46,7 @@ move in opposite directions, so every sink may move by half of that.
 2 Results
 =========
 
-The final stage (``8_8_final``) did not exist while these runs were made,
+The final stage (then ``8_8_final``) did not exist while these runs were made,
 because the stages were still being changed. The checks therefore ran
 twice on the routed stage before repair and refill (``8_6_route``), as the
 stages built it in two successive runs, each copied with its parasitics,
@@ -77,6 +77,30 @@ Vt mix and leakage         pass     11       9        SLVT 11.4%, RVT 68.0%, new
 The whole run took 392 s on the first database and 399 s on the second.
 The scan shift of the first passes with the lengths that its chains really
 have (section 4.1), in 3 s.
+
+2.1 Final database
+------------------
+
+Run ``monitor-checks-3`` took the checks to the final stage
+``8_9_final`` of run ``monitor-eco-1`` (monitor ECO record), after the
+scan tracer was mended, in 451 s. Five of the seven pass, as the table
+below gives.
+
+=========================  =======  =====  ==========================================
+Check                      Result   Time,  Figure
+                                    s
+=========================  =======  =====  ==========================================
+Equivalence                pass     343    In two steps
+Scan shift                 pass     6      Eight chains of 3,612 to 3,752 flops
+Four-state reset           pass     3      RTL and netlist
+Clock skew                 pass     19
+Clock arrival              fail     32     11.4 ps at ``u_regs.register_read``,
+                                           5.7 ps at the port registers, 1,561
+                                           sinks beyond 3.3 ps
+Floorplan                  fail     25     29,400 scan flops against 29,401 (4.3)
+Vt mix and leakage         pass     11     SLVT 11.5%, RVT 68.0%, 2,616 new cells
+                                           leak 16.1 uW at TT
+=========================  =======  =====  ==========================================
 
 3 Failures on bad inputs
 ========================
@@ -208,7 +232,6 @@ of the ECO's name prefixes (154 in the first).
 5 Not checked
 =============
 
-The final database, its repair stages and its refill were not checked.
 The four-state reset testbench reads only the CONTROL register, so it does
 not show whether the new registers at 0x014 and 0x018 are known after
 reset. No run of the sign-off command was made here.

@@ -67,3 +67,6 @@ bench-lanes2-1,2026-12-24,a10ed26,testbench in Verilator at two lanes (python3 t
 monitor-checks-1,2026-12-24,6097bbe,make monitor-checks on a first routed monitor ECO stage 8_6_route (before repair and refill),,,,,,,120660,4 of 7 pass in 392 s: equivalence in two steps after the direct proof gave no answer; reset; clock skew 66.7 ps at SS; Vt mix and leakage (SLVT 11.3%; new cells 12.0 uW); scan fails on the chain report (19089 of 29400 flops); clock arrival fails (13.0 ps at dm_upper_valid against 3.3); floorplan fails (29400 of 29401 flops)
 monitor-checks-2,2026-12-24,6097bbe,make monitor-checks on the next run's routed stage 8_6_route (before repair and refill),,,,,,,120748,4 of 7 pass in 399 s: equivalence in two steps after the direct proof gave no answer; reset; clock skew 58.6 ps at SS; Vt mix and leakage (SLVT 11.4%; new cells 12.8 uW); scan fails on the chain report (19089 of 29400 flops); clock arrival fails (9.1 ps at u_regs and 4.8 ps at the port registers against 3.3); floorplan fails (29400 of 29401 flops)
 monitor-checks-faults-1,2026-12-24,6097bbe,the monitor ECO checks on inputs with a fault put in,,,,,,,,each of the 7 checks failed once (monitor checks record section 3)
+monitor-synth-2,2026-12-24,928f352,synthesis of the patched copy with the squares in pieces and the monitor's own paths at 400 ps (make monitor-synth),,,,,,21093,112407,29401 registers; 3550 cells and 365 registers more than the released netlist; the proof of the two netlists finds 32 changed registers in 6 s
+monitor-eco-1,2026-12-24,928f352,make monitor-layout (stages 8_1 to 8_9 on the recovered database) at 8 threads,-23.9,-309.5,8.7,,0,24467,120782,2616 cells added (364 flip-flops) and 58 swept; no old cell moved; setup missed on old paths beside the monitor (u_regs.table_entry[0] to the coefficient memories; combiner products); 1262 old nets routed again; stages 293 s in all (monitor ECO record)
+monitor-checks-3,2026-12-24,c509826,make monitor-checks on the final stage 8_9_final of run monitor-eco-1,,,,,,,120782,5 of 7 pass in 451 s: equivalence (two steps; 343 s); scan shift; reset; clock skew; Vt mix and leakage (SLVT 11.5%; RVT 68.0%; new cells 16.1 uW); clock arrival fails (11.4 ps at u_regs.register_read and 5.7 ps at the port registers against 3.3); floorplan fails (29400 scan flops against 29401 in the patched synthesis: the unread dispersion bits that the ECO does not build)

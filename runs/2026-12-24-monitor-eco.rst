@@ -1,0 +1,146 @@
+.. ======================================================================
+.. 2026-12-24-monitor-eco.rst    First whole run of the monitor ECO stages
+.. ======================================================================
+
+###################################
+Monitor ECO on the recovered layout
+###################################
+
+1 Flow
+======
+
+The decision-error power monitor of release 2.1 is built as a functional
+ECO on the recovered two-lane database of release 2.0
+(``build/eco/7_2_leakage``). ``make monitor-layout`` runs the stages below
+from the patched copy's synthesis, each saving a database, and
+``make monitor-picture`` draws ``doc/images/monitor.png`` with the new cells
+in red. The stage times are those of run ``monitor-eco-1`` at 8 threads.
+
+========================  ================================================  ======
+Stage                     Work                                              Time,
+                                                                            s
+========================  ================================================  ======
+proof and plan            Register-paired proof of the released and         12
+                          patched netlists with one-sided registers cut,
+                          then the cones of the new and changed registers
+8_1_cones                 New cells and connections, sweep of the old       7
+                          read multiplexer cone, one buffer on each old
+                          net that the new logic reads
+8_2_place                 Estimates from connectivity, fill and decap       9
+                          removed around them, legalization with every old
+                          cell locked
+8_3_clock                 A branch buffer beside the port registers'        6
+                          branch on the ungated node, and 8 leaves a
+                          sideband
+8_4_scan                  New flip-flops stitched into the chains of their  15
+                          nearest clk_dsp flip-flops
+8_5_global_route          RVT first, incremental global route, setup and    33
+                          hold repair of the touched paths
+8_6_route                 Detailed route, extraction                        87
+8_7_repair                Repair of the touched paths on extracted wires    103
+8_8_shift_repair          The same in scan shift                            19
+8_9_final                 Refill, renaming of repair cells, netlist         18
+========================  ================================================  ======
+
+2 Synthesis and cones
+=====================
+
+The squares of the monitor were first taken in one edge. That form missed
+1.5 GHz by 147 ps after repair on a routed database, and its adders came
+out as ripple chains of full adders, because synthesis saw time to spare in
+its estimate. Each square is now taken in pieces (Specification,
+section 4.6) and the patched copy is synthesized with the monitor's own
+paths at 400 ps (``constraints/tssb_slice_monitor_synth.sdc``), which gives
+its adders carry networks. The latency and every load are as before, and
+the monitor's unit testbench passes unchanged (338,225 cycles).
+
+The patched synthesis has 112,407 cells and 29,401 registers, 3,550 cells
+and 365 registers more than the released netlist. The cell difference
+holds changes of the unchanged logic, which the ECO does not take. The
+proof found 32 registers whose next state differs (``register_read`` and
+``decoded_refused`` of the register file) in 6 s. The plan takes the table
+below into the database.
+
+==================================  ======
+Item                                Count
+==================================  ======
+Registers added                     364
+Registers changed                   32
+Cone gates                          1,884
+Cone ends on old pins and ports     156
+Old gates swept                     58
+Registers not built                 2
+Registers left in place             1
+==================================  ======
+
+The three registers of the last two rows are unread bits of the dispersion
+sums (``sum_re[6]``, ``sum_im[6]``) that the two syntheses keep or sweep
+differently. The proof cuts them to free inputs and finds no point that
+reads them, so the ECO neither builds nor removes them.
+
+3 Results
+=========
+
+The table below gives the figures of each stage in the functional mode on
+its own parasitics: estimates at global route, extraction from stage 8_6.
+"Touched" takes every path through a new net, a net whose pins changed, or
+an old net that the router took up again.
+
+=================  =========  =========  ========  ========  =========
+Stage              Setup      Touched    Hold SS,  Hold FF,  Repair
+                   WNS, ps    setup, ps  ps        ps        cells
+=================  =========  =========  ========  ========  =========
+8_5 before repair  -384.8     -384.8     20.7      20.7      ..
+8_5 after repair   -54.5      -35.4      24.1      10.3      136
+8_6_route          -44.2      -44.2      24.6      8.6       ..
+8_7_repair         -25.5      -25.5      24.3      8.7       114
+8_9_final          -23.9      -23.9      24.3      8.7       ..
+=================  =========  =========  ========  ========  =========
+
+The ECO added 2,616 cells, 364 of them flip-flops, and 10,328 fill and
+decap cells after removing 12,776 fillers and 3,485 decaps. Scan shift
+closes with 590.9 ps of setup. No old cell moved: the repair stages lock
+every old cell and fail if one moves.
+
+Setup is not met. The worst paths end in the register file's table write
+(``u_regs.table_entry[0]`` to the coefficient memories' ``wen_in``, -23.9
+and -18.8 ps) and in the combiner's dispersion and mirror products (-20.5
+to -13.3 ps). Their cells are old, and they lost time because the detailed
+route took up 1,262 old nets near the new wires and because the new wires
+add coupling. Repair may only buffer such nets, since old cells keep their
+sizes, and it did not close them. Release 2.0 signed off these paths with
++10.7 ps.
+
+4 Causes met and fixed
+======================
+
+Each cause below was read from the paths, the router's log or the stage
+reports of a run, and fixed in the next.
+
+- The new leaves first hung on the port registers' own node and raised
+  its slew to 117 ps. They now hang on a branch buffer of the same master
+  beside the existing branch.
+- Drawing each monitor into a square of two or four times its area made
+  its region too dense: routing took three times as long and repair ended
+  100 ps worse. The cells now stay at their connectivity estimates.
+- Repair at high effort moved 112 old cells for shorter wires, with or
+  without its own option against cell moves, until old cells were locked.
+- The monitor's reset and strobe loads on old nets slowed the reset paths
+  to the clock gates by 40 ps. Every old net that the new logic reads now
+  drives it through one new buffer.
+- Repair only after the detailed route took two detailed routes of 18
+  minutes. Repairing at global route first brought the route to 87 s.
+- The scan tracer ended a chain at a port register whose output reaches a
+  ``dm_*`` port through a buffer, which gave four chains the wrong length.
+  It now ends a chain only at a scan output.
+
+5 Not checked or open
+=====================
+
+- Setup misses by 23.9 ps, TNS -309.5 ps, on old paths near the monitor.
+- The own checks of the final database and the sign-off's frozen check are
+  in the monitor checks record and run ``monitor-frozen-1``. No whole
+  sign-off of the ECO has been run, so its time and peak memory are not
+  measured.
+- The patched copy's testbench ran on the RTL of this run only in the
+  monitor's unit testbench.

@@ -76,6 +76,7 @@ off as `tssb_slice-lanes1`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | Single stages of the flow, the last being leakage recovery |
 | `make timing`, `picture`, `unit-tests` | Timing reports, the layout picture, the unit benches |
 | `make check-floorplan`, `clock-skew`, `vt-mix`, `check-sources`, `netlist-checks` | Own checks of what the sign-off command does not measure |
+| `make monitor-layout`, `monitor-picture`, `monitor-signoff` | Release 2.1's patched copy, its synthesis, the monitor ECO's layout stages on the recovered database, its picture, and its sign-off from the copy (`MONITOR_ONLY=` for some checks) |
 | `make monitor-checks` | Own checks of the monitor ECO's final database against the patched copy, each timed: equivalence, scan shift, four-state reset, clock skew, clock arrival against the recovered database, floorplan, Vt mix and leakage |
 | `python3 tests/run_bench.py` | Testbench outside sign-off (`--lanes 1` for one lane) |
 
@@ -89,12 +90,17 @@ colon. Every run is listed in `runs/runs.csv`.
 
 ## Open items
 
-- Release 2.1, a decision-error power monitor added as a functional ECO, is
-  in progress. Its RTL and model stand as a patch in `eco/`, and
-  `make monitor-synth` synthesizes the patched copy (325 flip-flops and
-  3,562 cells added, run `monitor-synth-1`). The testbench part of the
-  patch, the ECO's layout stages on the recovered database and its
-  sign-off have not been run (monitor trial synthesis record).
+- Release 2.1, a decision-error power monitor added as a functional ECO on
+  the recovered database of release 2.0, is in progress and not signed
+  off. Its RTL, model and tests stand as a patch in `eco/`, which
+  `make monitor-src` applies to a copy of the sources. `make monitor-layout`
+  runs the ECO's stages in about 5 minutes, and `make monitor-checks` and
+  `make monitor-signoff` judge them from the copy. The first whole run of
+  the stages (run `monitor-eco-1`, [record](runs/2026-12-24-monitor-eco.rst))
+  adds 2,616 cells, 364 of them flip-flops, with no old cell moved, and
+  misses setup by 23.9 ps on old paths beside the monitor. The picture is
+  `doc/images/monitor.png`, with the new cells in red. The ECO's whole
+  sign-off, its time and memory, the views and the release run are open.
 - The one-lane variant is not released. It takes 128 cycles a block pair,
   starts placement at 59.3% of its frozen core and keeps macros up to
   31.5 um from a VDD pad, as `signoff/pending` lists.
