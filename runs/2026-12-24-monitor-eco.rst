@@ -111,6 +111,23 @@ add coupling. Repair may only buffer such nets, since old cells keep their
 sizes, and it did not close them. Release 2.0 signed off these paths with
 +10.7 ps.
 
+The sign-off command's timing of the final stage (run
+``monitor-slack-1``, ``make monitor-signoff MONITOR_ONLY=slack,electrical``,
+645 s at ``-j 3``) reads::
+
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.015366 ns (at least 0), ... piece_product[1][9]$_DFF_P_/QN
+          to ... u_dispersion.sum_re[26]$_DFF_P_/D; 19 of 60338 endpoints miss, by 0.1288 ns in all
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 272 pins over; worst rebuffer478/Y 0.7846 ns (at most 0.32)
+    figures: period_ns=0.6667 setup_slack_ns=-0.015366 hold_slack_ns=0.00851
+
+Its setup is 8.5 ps better than the flow's own figure, and hold is met.
+The slew misses are on old nets that the ECO loads: the repair stages run
+setup and hold repair only, not the repair of slew and capacitance limits,
+so an old buffer that now also drives a new end buffer across the region
+breaks the limit.
+
 4 Causes met and fixed
 ======================
 
@@ -137,10 +154,13 @@ reports of a run, and fixed in the next.
 5 Not checked or open
 =====================
 
-- Setup misses by 23.9 ps, TNS -309.5 ps, on old paths near the monitor.
-- The own checks of the final database and the sign-off's frozen check are
-  in the monitor checks record and run ``monitor-frozen-1``. No whole
-  sign-off of the ECO has been run, so its time and peak memory are not
-  measured.
+- Setup misses by 15.4 ps at sign-off (19 endpoints), and 272 pins break
+  the slew limit, on old paths and nets near the monitor. The repair stages
+  need a repair of the electrical limits of touched nets.
+- The own checks of the final database are in the monitor checks record
+  (run ``monitor-checks-3``, five of seven pass). The sign-off's frozen
+  check passes on it (run ``monitor-frozen-1``, 190 s), with the 58 swept
+  gates and 382 clock tree changes allowed. No whole sign-off of the ECO
+  has been run, so its time and peak memory are not measured.
 - The patched copy's testbench ran on the RTL of this run only in the
   monitor's unit testbench.

@@ -70,3 +70,5 @@ monitor-checks-faults-1,2026-12-24,6097bbe,the monitor ECO checks on inputs with
 monitor-synth-2,2026-12-24,928f352,synthesis of the patched copy with the squares in pieces and the monitor's own paths at 400 ps (make monitor-synth),,,,,,21093,112407,29401 registers; 3550 cells and 365 registers more than the released netlist; the proof of the two netlists finds 32 changed registers in 6 s
 monitor-eco-1,2026-12-24,928f352,make monitor-layout (stages 8_1 to 8_9 on the recovered database) at 8 threads,-23.9,-309.5,8.7,,0,24467,120782,2616 cells added (364 flip-flops) and 58 swept; no old cell moved; setup missed on old paths beside the monitor (u_regs.table_entry[0] to the coefficient memories; combiner products); 1262 old nets routed again; stages 293 s in all (monitor ECO record)
 monitor-checks-3,2026-12-24,c509826,make monitor-checks on the final stage 8_9_final of run monitor-eco-1,,,,,,,120782,5 of 7 pass in 451 s: equivalence (two steps; 343 s); scan shift; reset; clock skew; Vt mix and leakage (SLVT 11.5%; RVT 68.0%; new cells 16.1 uW); clock arrival fails (11.4 ps at u_regs.register_read and 5.7 ps at the port registers against 3.3); floorplan fails (29400 scan flops against 29401 in the patched synthesis: the unread dispersion bits that the ECO does not build)
+monitor-frozen-1,2026-12-24,ca0f7da,make monitor-signoff MONITOR_ONLY=frozen on the final stage of run monitor-eco-1 (from the patched copy; -j 3),,,,,,,120782,PASS in 190 s: 6 of 6 items; the except list allows the 58 swept gates and 382 clock tree changes (new flip-flops; branch and leaf buffers)
+monitor-slack-1,2026-12-24,ca0f7da,make monitor-signoff MONITOR_ONLY=slack;electrical on the final stage of run monitor-eco-1 (-j 3),-15.4,-128.8,8.5,,,,120782,FAIL in 645 s: setup 19 of 60338 endpoints miss (worst u_dispersion.sum_re[26] of the lower combiner); hold met; 272 pins over the slew limit at SS (worst rebuffer478/Y 0.785 ns) on old nets that the ECO loads
