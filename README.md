@@ -97,8 +97,10 @@ colon. Every run is listed in `runs/runs.csv`.
   runs the ECO's stages in about 5 minutes, and `make monitor-checks` and
   `make monitor-signoff` judge them from the copy. The first whole run of
   the stages (run `monitor-eco-1`, [record](runs/2026-12-24-monitor-eco.rst))
-  adds 2,616 cells, 364 of them flip-flops, with no old cell moved, and
-  misses setup by 23.9 ps on old paths beside the monitor. The picture is
+  adds 2,616 cells, 364 of them flip-flops, with no old cell moved. The
+  sign-off's frozen check passes on it (run `monitor-frozen-1`), and its
+  timing misses setup by 15.4 ps on 19 endpoints and the slew limit on 272
+  pins of old nets beside the monitor (run `monitor-slack-1`). The picture is
   `doc/images/monitor.png`, with the new cells in red. The ECO's whole
   sign-off, its time and memory, the views and the release run are open.
 - The one-lane variant is not released. It takes 128 cycles a block pair,
