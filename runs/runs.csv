@@ -70,3 +70,11 @@ monitor-faults-1,2026-12-24,79461f6,broken copies of the patched RTL (16 faults 
 mutants-monitor-1,2026-12-24,79461f6,signoff run --only mutants and coverage at -j 3 in the patched copy,,,,,,,,PASS in 987 s with a peak of 3.7 GB: mutants all 30 of 30 and control 18 of 20 (survivors 100 105 as released); coverage lines 99.4% branches 97.9%
 ci-monitor-1,2026-12-24,16a651f,python3 checks/ci_steps.py monitor on a clone with the lock beside it,,,,,,,,PASS in 309 s beside other jobs: sign-off of the copy 224 s (bench 222 s); lock of the checkout PASS; lock of the copy not applicable
 bench-lanes1-2,2026-12-24,59fd8f0,released testbench without the monitor patch at one lane (python3 tests/run_bench.py --lanes 1 --jobs 4),,,,,,,,12 of 12 runs pass at 128 cycles a block pair in 4.4 s of processor time; built in 552 s; tables still expects PSLVERR at 0x014 and 0x018
+monitor-checks-1,2026-12-24,6097bbe,make monitor-checks on a first routed monitor ECO stage 8_6_route (before repair and refill),,,,,,,120660,4 of 7 pass in 392 s: equivalence in two steps after the direct proof gave no answer; reset; clock skew 66.7 ps at SS; Vt mix and leakage (SLVT 11.3%; new cells 12.0 uW); scan fails on the chain report (19089 of 29400 flops); clock arrival fails (13.0 ps at dm_upper_valid against 3.3); floorplan fails (29400 of 29401 flops)
+monitor-checks-2,2026-12-24,6097bbe,make monitor-checks on the next run's routed stage 8_6_route (before repair and refill),,,,,,,120748,4 of 7 pass in 399 s: equivalence in two steps after the direct proof gave no answer; reset; clock skew 58.6 ps at SS; Vt mix and leakage (SLVT 11.4%; new cells 12.8 uW); scan fails on the chain report (19089 of 29400 flops); clock arrival fails (9.1 ps at u_regs and 4.8 ps at the port registers against 3.3); floorplan fails (29400 of 29401 flops)
+monitor-checks-faults-1,2026-12-24,6097bbe,the monitor ECO checks on inputs with a fault put in,,,,,,,,each of the 7 checks failed once (monitor checks record section 3)
+monitor-synth-2,2026-12-24,928f352,synthesis of the patched copy with the squares in pieces and the monitor's own paths at 400 ps (make monitor-synth),,,,,,21093,112407,29401 registers; 3550 cells and 365 registers more than the released netlist; the proof of the two netlists finds 32 changed registers in 6 s
+monitor-eco-1,2026-12-24,928f352,make monitor-layout (stages 8_1 to 8_9 on the recovered database) at 8 threads,-23.9,-309.5,8.7,,0,24467,120782,2616 cells added (364 flip-flops) and 58 swept; no old cell moved; setup missed on old paths beside the monitor (u_regs.table_entry[0] to the coefficient memories; combiner products); 1262 old nets routed again; stages 293 s in all (monitor ECO record)
+monitor-checks-3,2026-12-24,c509826,make monitor-checks on the final stage 8_9_final of run monitor-eco-1,,,,,,,120782,5 of 7 pass in 451 s: equivalence (two steps; 343 s); scan shift; reset; clock skew; Vt mix and leakage (SLVT 11.5%; RVT 68.0%; new cells 16.1 uW); clock arrival fails (11.4 ps at u_regs.register_read and 5.7 ps at the port registers against 3.3); floorplan fails (29400 scan flops against 29401 in the patched synthesis: the unread dispersion bits that the ECO does not build)
+monitor-frozen-1,2026-12-24,ca0f7da,make monitor-signoff MONITOR_ONLY=frozen on the final stage of run monitor-eco-1 (from the patched copy; -j 3),,,,,,,120782,PASS in 190 s: 6 of 6 items; the except list allows the 58 swept gates and 382 clock tree changes (new flip-flops; branch and leaf buffers)
+monitor-slack-1,2026-12-24,ca0f7da,make monitor-signoff MONITOR_ONLY=slack;electrical on the final stage of run monitor-eco-1 (-j 3),-15.4,-128.8,8.5,,,,120782,FAIL in 645 s: setup 19 of 60338 endpoints miss (worst u_dispersion.sum_re[26] of the lower combiner); hold met; 272 pins over the slew limit at SS (worst rebuffer478/Y 0.785 ns) on old nets that the ECO loads
