@@ -200,19 +200,24 @@ R35    The floorplan check judges macro centres    Minor     None in the check. 
        only: the framer and forward transform                cell at the workload's power, and its worst   signoff-8.
        strip by the notch edge lies up to 46 um              nodes lie elsewhere (VDD at (53.9, 112.1)).
        from VDD, and macro corners up to 40 um.              Listed as a weakness of the check.
-R36    The monitor ECO moves signed-off paths:     Serious   New leaves under a branch buffer on the       Run monitor-eco-1 (setup -23.9 ps on old paths
-       new loads on old clock and data nets delay            ungated node of the port registers, one       beside the monitor, not met) and the clock
-       old registers' clocks and paths, the                  buffer on each old net that the new logic     arrival check of run monitor-checks-3 (5.7 ps
-       output port registers among them, and a               reads, and repair and check of every path     at the port registers against 3.3 ps, not
-       monitor flip-flop on a gated leaf would               through a new, changed or rerouted net.       met). The directed test of run 0 to 1 while
-       miss the run 0 to 1 clear.                                                                          the sideband is gated runs in the patched
-                                                                                                           copy's testbench.
+R36    The monitor ECO moves signed-off paths:     Serious   New leaves under a branch buffer on the       Runs monitor-eco-2 and monitor-slack-2 (setup
+       new loads on old clock and data nets delay            ungated node of the port registers, one       -14.8 ps on old paths beside the monitor, not
+       old registers' clocks and paths, the                  buffer on each old net that the new logic     met), the clock arrival check of run
+       output port registers among them, and a               reads, and repair and check of every path     monitor-checks-4 (5.7 ps at the port registers
+       monitor flip-flop on a gated leaf would               through a new, changed or rerouted net.       against 3.3 ps, not met), and test=freeze of
+       miss the run 0 to 1 clear.                                                                          the patched copy, which sets run while the
+                                                                                                           sideband is gated (monitor bench record).
 R37    The monitor of release 2.1 was sized at     Serious   Goals of the monitor ECO are set from a       Runs monitor-synth-1 (325 flip-flops and 3,562
        150 flip-flops and 1,500 cells; a 1.5 GHz             trial synthesis of the patched RTL, and its   cells added) and monitor-synth-2 (squares in
        squarer and adder pipeline needs about 290            whole sign-off's peak memory is measured      pieces: 365 registers, 112,407 cells in all),
        and 2,000 to 2,500, near the sign-off                 before its release run.                       and monitor-eco-1 (2,616 cells and 364
        command's fit on this machine.                                                                      flip-flops added). The ECO's whole sign-off
                                                                                                            has not been run.
+R39    The register map depends on the lane        Minor     The patch is lane-generic and its copy is     Runs monitor-bench-lanes1-1 and
+       count: a patch written for two lanes alone            simulated at one lane too; the released       monitor-bench-lanes2-1 (monitor bench record:
+       would not serve one lane, and the                     one-lane variant stays unpatched and answers  12 of 12 runs at each lane count), and
+       Interface did not say what the one-lane               PSLVERR there, as the Interface states.       test=tables of the released bench at one lane,
+       slice answers at 0x014 and 0x018.                                                                   which expects PSLVERR at both addresses.
 R40    The recovered database is filled, so new    Minor     The placement stage removes fill and decap    Run monitor-eco-1: 12,776 fillers and 3,485
        cells find no free site.                              cells within reach of the new cells'          decaps removed, 10,328 fill and decap cells
                                                              estimates, three times their area, and        added (stage reports 8_2 and 8_9), and the

@@ -151,9 +151,11 @@ proc moved_since {before} {
 }
 
 # Repair may resize and buffer only what the ECO made: every old cell and
-# every untouched net is left as signed off. New cells are legalized with
-# the others locked, and their nets lose their wires and are routed again
-# globally; the cells that repair made are returned.
+# every untouched net is left as signed off. Slew and capacitance limits
+# come first, since an old driver may now reach a new end buffer. New
+# cells are legalized with the others locked, and their nets lose their
+# wires and are routed again globally; the cells that repair made are
+# returned.
 proc repair_touched {setup hold} {
     foreach inst [[block] getInsts] {
         if {![marked $inst eco_new]} {
@@ -175,6 +177,8 @@ proc repair_touched {setup hold} {
     set locked [lock_except [new_cells]]
     global_route -start_incremental
     if {$setup} {
+        repair_limits
+        puts "monitor repair: [moved_since $before] old cells moved by limit repair"
         set effort [tool_options "monitor setup effort"]
         if {[llength $effort]} {
             {*}$effort

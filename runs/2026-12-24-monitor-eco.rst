@@ -128,6 +128,33 @@ setup and hold repair only, not the repair of slew and capacitance limits,
 so an old buffer that now also drives a new end buffer across the region
 breaks the limit.
 
+The repair stages therefore also repair slew and capacitance limits of
+the touched nets, with the scan enable's case lifted, as the slice's own
+repair does. Run ``monitor-eco-2`` repeats the stages with that change
+(stage times 7, 8, 6, 10, 33, 82, 130, 19 and 12 s). Its figures are
+given in the table below, beside run ``monitor-eco-1``.
+
+===================================  ================  ================
+Figure                               monitor-eco-1     monitor-eco-2
+===================================  ================  ================
+Cells added (flip-flops)             2,616 (364)       2,670 (364)
+Old nets routed again                1,262             1,320
+Flow setup WNS / TNS, ps             -23.9 / -309.5    -25.9 / -392.9
+Sign-off setup, ps (endpoints)       -15.4 (19)        -14.8 (29)
+Sign-off hold, ps                    +8.5              +8.7
+Sign-off electrical                  272 slew misses   PASS, 13 of 13
+New cells' TT leakage, uW            16.1              16.1
+SLVT / RVT share                     11.5% / 68.0%     11.4% / 68.0%
+===================================  ================  ================
+
+The sign-off figures of the second run come from run ``monitor-slack-2``
+(594 s at ``-j 3``)::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.014799 ns (at least 0), ... piece_product[1][9]$_DFF_P_/QN
+          to ... u_dispersion.sum_re[26]$_DFF_P_/D; 29 of 60338 endpoints miss, by 0.1789 ns in all
+
 4 Causes met and fixed
 ======================
 
@@ -154,11 +181,12 @@ reports of a run, and fixed in the next.
 5 Not checked or open
 =====================
 
-- Setup misses by 15.4 ps at sign-off (19 endpoints), and 272 pins break
-  the slew limit, on old paths and nets near the monitor. The repair stages
-  need a repair of the electrical limits of touched nets.
+- Setup misses by 14.8 ps at sign-off on 29 endpoints of old paths near
+  the monitor (run ``monitor-eco-2``). Those paths keep their old cells,
+  and the detailed route took up 1,320 old nets beside the new wires.
 - The own checks of the final database are in the monitor checks record
-  (run ``monitor-checks-3``, five of seven pass). The sign-off's frozen
+  (runs ``monitor-checks-3`` and ``monitor-checks-4``, five of seven pass
+  on each). The sign-off's frozen
   check passes on it (run ``monitor-frozen-1``, 190 s), with the 58 swept
   gates and 382 clock tree changes allowed. No whole sign-off of the ECO
   has been run, so its time and peak memory are not measured.

@@ -95,12 +95,14 @@ colon. Every run is listed in `runs/runs.csv`.
   off. Its RTL, model and tests stand as a patch in `eco/`, which
   `make monitor-src` applies to a copy of the sources. `make monitor-layout`
   runs the ECO's stages in about 5 minutes, and `make monitor-checks` and
-  `make monitor-signoff` judge them from the copy. The first whole run of
-  the stages (run `monitor-eco-1`, [record](runs/2026-12-24-monitor-eco.rst))
-  adds 2,616 cells, 364 of them flip-flops, with no old cell moved. The
-  sign-off's frozen check passes on it (run `monitor-frozen-1`), and its
-  timing misses setup by 15.4 ps on 19 endpoints and the slew limit on 272
-  pins of old nets beside the monitor (run `monitor-slack-1`). The picture is
+  `make monitor-signoff` judge them from the copy. The second whole run of
+  the stages ([record](runs/2026-12-24-monitor-eco.rst))
+  adds 2,670 cells, 364 of them flip-flops, with no old cell moved (run
+  `monitor-eco-2`). The sign-off's frozen check passes (run
+  `monitor-frozen-1`) and so do its electrical limits, but its timing
+  misses setup by 14.8 ps on 29 endpoints of old paths beside the monitor
+  (run `monitor-slack-2`). The own checks' clock arrival check finds old
+  clocks moved by up to 10.8 ps (run `monitor-checks-4`). The picture is
   `doc/images/monitor.png`, with the new cells in red. The ECO's whole
   sign-off, its time and memory, the views and the release run are open.
 - The one-lane variant is not released. It takes 128 cycles a block pair,
