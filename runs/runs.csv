@@ -78,6 +78,6 @@ monitor-eco-1,2026-12-24,928f352,make monitor-layout (stages 8_1 to 8_9 on the r
 monitor-checks-3,2026-12-24,c509826,make monitor-checks on the final stage 8_9_final of run monitor-eco-1,,,,,,,120782,5 of 7 pass in 451 s: equivalence (two steps; 343 s); scan shift; reset; clock skew; Vt mix and leakage (SLVT 11.5%; RVT 68.0%; new cells 16.1 uW); clock arrival fails (11.4 ps at u_regs.register_read and 5.7 ps at the port registers against 3.3); floorplan fails (29400 scan flops against 29401 in the patched synthesis: the unread dispersion bits that the ECO does not build)
 monitor-frozen-1,2026-12-24,ca0f7da,make monitor-signoff MONITOR_ONLY=frozen on the final stage of run monitor-eco-1 (from the patched copy; -j 3),,,,,,,120782,PASS in 190 s: 6 of 6 items; the except list allows the 58 swept gates and 382 clock tree changes (new flip-flops; branch and leaf buffers)
 monitor-slack-1,2026-12-24,ca0f7da,make monitor-signoff MONITOR_ONLY=slack;electrical on the final stage of run monitor-eco-1 (-j 3),-15.4,-128.8,8.5,,,,120782,FAIL in 645 s: setup 19 of 60338 endpoints miss (worst u_dispersion.sum_re[26] of the lower combiner); hold met; 272 pins over the slew limit at SS (worst rebuffer478/Y 0.785 ns) on old nets that the ECO loads
-monitor-eco-2,2026-12-24,b2d8aab,make monitor-layout with limit repair in every repair stage (8 threads),-25.9,-392.9,8.8,,0,24472,120836,2670 cells added (364 flip-flops); no old cell moved; 1320 old nets routed again; stages 307 s in all (monitor ECO record)
-monitor-checks-4,2026-12-24,b2d8aab,make monitor-checks on the final stage of run monitor-eco-2,,,,,,,120836,5 of 7 pass: equivalence (two steps; 257 s); scan shift; reset; clock skew; Vt mix and leakage (SLVT 11.4%; RVT 68.0%; 2670 new cells 16.1 uW); clock arrival fails (10.8 ps at u_regs.staging[7] and 5.7 ps at the port registers against 3.3); floorplan fails (29400 against 29401 scan flops)
-monitor-slack-2,2026-12-24,b2d8aab,make monitor-signoff MONITOR_ONLY=slack;electrical on the final stage of run monitor-eco-2 (-j 3),-14.8,-178.9,8.7,,,,120836,slack FAIL (29 of 60338 endpoints; worst u_dispersion.sum_re[26] of the lower combiner) and electrical PASS (13 of 13) in 594 s
+monitor-eco-2,2026-12-24,bdc339d,make monitor-layout with limit repair in every repair stage (8 threads),-25.9,-392.9,8.8,,0,24472,120836,2670 cells added (364 flip-flops); no old cell moved; 1320 old nets routed again; stages 307 s in all (monitor ECO record)
+monitor-checks-4,2026-12-24,bdc339d,make monitor-checks on the final stage of run monitor-eco-2,,,,,,,120836,5 of 7 pass: equivalence (two steps; 257 s); scan shift; reset; clock skew; Vt mix and leakage (SLVT 11.4%; RVT 68.0%; 2670 new cells 16.1 uW); clock arrival fails (10.8 ps at u_regs.staging[7] and 5.7 ps at the port registers against 3.3); floorplan fails (29400 against 29401 scan flops)
+monitor-slack-2,2026-12-24,bdc339d,make monitor-signoff MONITOR_ONLY=slack;electrical on the final stage of run monitor-eco-2 (-j 3),-14.8,-178.9,8.7,,,,120836,slack FAIL (29 of 60338 endpoints; worst u_dispersion.sum_re[26] of the lower combiner) and electrical PASS (13 of 13) in 594 s
