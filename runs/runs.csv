@@ -81,3 +81,4 @@ monitor-slack-1,2026-12-24,ca0f7da,make monitor-signoff MONITOR_ONLY=slack;elect
 monitor-eco-2,2026-12-24,bdc339d,make monitor-layout with limit repair in every repair stage (8 threads),-25.9,-392.9,8.8,,0,24472,120836,2670 cells added (364 flip-flops); no old cell moved; 1320 old nets routed again; stages 307 s in all (monitor ECO record)
 monitor-checks-4,2026-12-24,bdc339d,make monitor-checks on the final stage of run monitor-eco-2,,,,,,,120836,5 of 7 pass: equivalence (two steps; 257 s); scan shift; reset; clock skew; Vt mix and leakage (SLVT 11.4%; RVT 68.0%; 2670 new cells 16.1 uW); clock arrival fails (10.8 ps at u_regs.staging[7] and 5.7 ps at the port registers against 3.3); floorplan fails (29400 against 29401 scan flops)
 monitor-slack-2,2026-12-24,bdc339d,make monitor-signoff MONITOR_ONLY=slack;electrical on the final stage of run monitor-eco-2 (-j 3),-14.8,-178.9,8.7,,,,120836,slack FAIL (29 of 60338 endpoints; worst u_dispersion.sum_re[26] of the lower combiner) and electrical PASS (13 of 13) in 594 s
+ci-2c58d35,2026-12-24,2c58d35,.ci/run on a clean clone (empty HOME),,,,,,,,10 of 10 passed in 1563 s alone: bench 221 s; mutants 342 s; monitor (patched copy bench and unit tests) 308 s; layout 267 s; route 334 s; equivalence 64 s; reset 5 s; scan 8 s

@@ -82,8 +82,9 @@ off as `tssb_slice-lanes1`.
 
 The two whole sign-offs of `make signoff` run in series, because one of
 them takes up to 26.9 GB at `-j 3`. The release run of release 2.0 took
-176 minutes against the 5 hours of the Specification, section 9. A CI run
-took 1,158 s alone (run `ci-d9d60b9`). `SIGNOFF_RECORD=--record` renews
+176 minutes against the 5 hours of the Specification, section 9. A CI run,
+which also runs the patched copy's bench, took 1,563 s alone (run
+`ci-2c58d35`). `SIGNOFF_RECORD=--record` renews
 `runs/signoff.csv`, which the record check of a later run compares. A
 miss of an own check stands in `signoff/pending` under a key without a
 colon. Every run is listed in `runs/runs.csv`.
