@@ -7,6 +7,11 @@
 Usage: check_floorplan.py --def PLACED.def --start-def FLOORPLAN.def
                           --settings flow/settings.tcl --netlist SYNTH.v
                           --lef FILE [--lef FILE ...] [--without-fill]
+                          [--register-plan CONES.txt]
+
+An ECO layout is compared with the synthesis of its new RTL, less the
+registers that its cone report lists as not built and plus those left in
+place, each of which must be absent from or present in the layout.
 
 Exit 0 when every check passes, 1 when one fails, 2 when an input cannot
 be read.
@@ -91,6 +96,25 @@ def read_netlist_flops(path):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def read_register_plan(path):
+    """Registers of an ECO's cone report that are not built or left in place."""
+    not_built, left_in_place, counts = [], [], {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("not built "):
+                    not_built.append(line[len("not built "):].strip())
+                elif line.startswith("left in place "):
+                    left_in_place.append(line[len("left in place "):].strip())
+                elif line.startswith(("registers not built", "registers left in place")):
+                    counts[line.rsplit(None, 1)[0].strip()] = int(line.split()[-1])
+    except (OSError, ValueError) as error:
+        raise InputError(f"cannot read register plan {path}: {error}")
+    if counts != {"registers not built": len(not_built), "registers left in place": len(left_in_place)}:
+        raise InputError(f"register plan {path}: counts {counts} do not match its lists")
+    return not_built, left_in_place
 
 
 def def_sections(path):
@@ -438,8 +462,19 @@ def run(args):
     scan_flops = {name for name, item in placed.components.items() if item["master"].startswith("SDFH")}
     plain_flops = [name for name, item in placed.components.items()
                    if re.match(r"(DFF|DHL)", item["master"])]
-    checks.report("scan flops", len(scan_flops) == netlist_flops and not plain_flops,
-                  f"{len(scan_flops)} scan flops, {netlist_flops} flops in the netlist, "
+    expected_flops = netlist_flops
+    plan_note = ""
+    if args.register_plan:
+        not_built, left_in_place = read_register_plan(args.register_plan)
+        placed_names = {unescape(name) for name in placed.components}
+        wrong = [name for name in not_built if name in placed_names]
+        wrong += [name for name in left_in_place if name not in placed_names]
+        if wrong:
+            raise InputError(f"register plan does not match the layout at {wrong[0]}")
+        expected_flops += len(left_in_place) - len(not_built)
+        plan_note = f" less {len(not_built)} not built, plus {len(left_in_place)} left in place"
+    checks.report("scan flops", len(scan_flops) == expected_flops and not plain_flops,
+                  f"{len(scan_flops)} scan flops, {netlist_flops} flops in the netlist{plan_note}, "
                   f"{len(plain_flops)} without scan")
 
     net_of = {}
@@ -515,6 +550,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--pending", required=True, help="open items of the slice")
+    parser.add_argument("--register-plan", help="cone report of an ECO, for its unbuilt and kept registers")
     parser.add_argument("--without-fill", action="store_true",
                         help="leave fill and decap cells out of the utilization")
     args = parser.parse_args()

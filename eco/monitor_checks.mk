@@ -105,11 +105,11 @@ monitor-clock-arrival:
 # The final layout is filled, so its fill and decap cells stay out of
 # the utilization
 monitor-floorplan:
-	$(call need,$(MONITOR_DB).def $(FLOW_DIR)/2_6_pins.def $(MONITOR_NETLIST))
+	$(call need,$(MONITOR_DB).def $(FLOW_DIR)/2_6_pins.def $(MONITOR_NETLIST) $(MONITOR_ECO)/reports/8_0_cones.txt)
 	python3 checks/check_floorplan.py --without-fill \
 	  --def $(MONITOR_DB).def --start-def $(FLOW_DIR)/2_6_pins.def \
 	  --settings flow/settings.tcl --netlist $(MONITOR_NETLIST) --pending signoff/pending \
-	  $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS))
+	  --register-plan $(MONITOR_ECO)/reports/8_0_cones.txt $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS))
 
 # Vt mix and TT leakage against the start database, with the cells that
 # the ECO marked as new read from its database
