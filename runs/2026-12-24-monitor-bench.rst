@@ -204,15 +204,113 @@ checkout without a lock folder beside it the step fails at its first
 command. The workload's steady window, which gives the activity for power,
 now spans 21.9 us instead of 1.8 us.
 
-7 Not checked
+7 Run set inside a slot, and reads after reset
+==============================================
+
+Two tests were added to the patch (commits 555e250 and 60002f0). The vector
+run ``monitor_restart`` is played in ``test=freeze`` after
+``monitor_gating``. It completes one window, puts 100 peak blocks into the
+next, and then clears and sets ``run`` after the first output beat of the
+slot that takes one more block. Two writes do not fit in a 64-cycle slot at
+the rated clocks, so clk_dsp runs at 4 ns from before that block until its
+slot has ended. The rise cuts the leaving block short, and the testbench
+fails unless it does so on both sidebands. Both registers are read before
+and after the rise and after a whole window of the new run, and every read
+must equal the model's.
+
+The model takes the two writes after the slot, so it counts the cut block
+whole before it clears the partial window. The register values are the
+same, because a cut block cannot end a window, and the generator fails if
+the slot of the rise ends one. The RTL agreed with the model at both lane
+counts, so neither was changed.
+
+The four-state reset check of the patched copy now also reads
+ERROR_POWER_UPPER and ERROR_POWER_LOWER after both resets end. Each read
+must give PRDATA zero with no unknown bit and PSLVERR low. The released
+check, which the unpatched one-lane and two-lane designs run, is unchanged.
+
+The table below gives how far the leaving block got before the rise cut it.
+
+=====  ==============  ==============  =====================
+Lanes  Symbols left    Symbols cut     ``test=freeze`` ends
+=====  ==============  ==============  =====================
+2      21              11              235.3 us
+1      11              21              314.2 us
+=====  ==============  ==============  =====================
+
+Note that the bench's watchdog ends a run at 400 us, so the one-lane
+``test=freeze`` now ends 86 us short of it.
+
+Each test was seen to fail on a broken copy of the patched RTL in a scratch
+folder, which was then deleted. The two monitor faults were switched by
+plusarg in one build at each lane count. The table below gives the outcome,
+the same at both lane counts.
+
+===========================================  ===================  ===============================
+Fault                                        Check                Outcome
+===========================================  ===================  ===============================
+``run`` rise never clears the partial        Bench                ``monitor_restart`` and
+window                                                            ``monitor_gating`` fail, and so
+                                                                  does ``test=freeze``
+``run`` rise lost while a slot runs          Bench                ``monitor_restart`` and
+                                                                  ``test=freeze`` fail.
+                                                                  ``monitor_gating`` passes.
+Result register not reset                    Four-state reset     Fails, both reads unknown
+===========================================  ===================  ===============================
+
+The second fault is the one that only the new test finds. The lines below
+are from the two-lane run with it::
+
+    event 5: run set again in a slot at clk_dsp 4.00 ns, 11 upper and 11 lower symbols of the leaving block cut
+    ERROR event 8: read of 0x014 gave 0x289f0000 with PSLVERR 0, expected 0x04000000 with PSLVERR 0 at 216229.000 ns
+    ERROR event 9: read of 0x018 gave 0x26c9261f with PSLVERR 0, expected 0x01086000 with PSLVERR 0 at 216379.000 ns
+
+The upper value is the kept partial window of 97 peak blocks and the 21
+peak symbols of the cut block, completed by zero symbols of the new run
+(0x289F0000 = 3,125 x 204,800 + 5,067 x 8,192). At one lane the same read
+gave 0x28810000, with 11 symbols of the cut block counted. The reset fault
+gave the lines below, and the check without the new reads passed on the
+same copy::
+
+    read of 0x014 after reset: PRDATA Xxxxxxxx, PSLVERR 0
+    read of 0x018 after reset: PRDATA Xxxxxxxx, PSLVERR 0
+    RESET CHECK FAIL: 2 checks failed
+
+The patched copy of commit 60002f0 then passed every check in the table
+below, each run alone with at most four jobs.
+
+====================================================  ===========  ==========
+Check                                                 Two lanes    One lane
+====================================================  ===========  ==========
+``python3 tests/run_bench.py --jobs 4``, 12 runs      6.9 s cpu    7.7 s cpu
+Of which ``test=freeze``                              1.19 s cpu   1.43 s cpu
+Bench build and runs (wall)                           337 s        201 s
+``make reset-check-rtl`` (wall)                       0.5 s        0.6 s
+``signoff run --only lock,design,bench -j 3``         173 s        not run
+====================================================  ===========  ==========
+
+The model tests (56 in 5 s), the vector check, which replays every run at
+both lane counts (54 s), and the monitor and APB unit tests (3 s) passed
+too.
+
+``make reset-check-rtl`` simulates the one-lane slice, because the RTL
+package defaults to one lane, and the two-lane figure is the same target
+with ``TSSB_LANES=2`` defined. The sign-off run reported design (14 of 14)
+and bench (16 of 16) as passed and lock as not applicable in the copy. The
+lock check of the checkout, the first step of ``make monitor-bench``, was
+not run, because no lock lies beside this checkout.
+
+8 Not checked
 =============
 
-No test sets ``run`` from 0 to 1 while a slot runs. Every run rise of the
-bench comes between slots, with the sideband's transforms gated. The sweep
-reads show that a read returns exactly the old or the new window and that
-the change comes at one setup edge, but the edge at which the read takes
-the register is checked only in the APB unit test, where a sum that loads
-with the edge ending the decode state is read as before it. The reset runs
+The run rise inside a slot is tested at clk_dsp 4 ns only, and at one point
+of the leaving block for each lane count, not swept over the slot. The
+four-state reset check with the new reads was not run on the ECO netlist
+(``make monitor-checks``). The sweep reads show that a read returns
+exactly the old or the new window and that the change comes at one setup
+edge, but the edge at which the read takes the register is checked only in
+the APB unit test, where a sum that loads with the edge ending the decode
+state is read as before it. The reset runs
 use the minimum reset length from one start state, not from random ones.
 The patched copy was not simulated from random start states (no gatesim),
 and the power and sign-off checks that read the workload's activity were

@@ -82,3 +82,8 @@ monitor-eco-2,2026-12-24,bdc339d,make monitor-layout with limit repair in every 
 monitor-checks-4,2026-12-24,bdc339d,make monitor-checks on the final stage of run monitor-eco-2,,,,,,,120836,5 of 7 pass: equivalence (two steps; 257 s); scan shift; reset; clock skew; Vt mix and leakage (SLVT 11.4%; RVT 68.0%; 2670 new cells 16.1 uW); clock arrival fails (10.8 ps at u_regs.staging[7] and 5.7 ps at the port registers against 3.3); floorplan fails (29400 against 29401 scan flops)
 monitor-slack-2,2026-12-24,bdc339d,make monitor-signoff MONITOR_ONLY=slack;electrical on the final stage of run monitor-eco-2 (-j 3),-14.8,-178.9,8.7,,,,120836,slack FAIL (29 of 60338 endpoints; worst u_dispersion.sum_re[26] of the lower combiner) and electrical PASS (13 of 13) in 594 s
 ci-2c58d35,2026-12-24,2c58d35,.ci/run on a clean clone (empty HOME),,,,,,,,10 of 10 passed in 1563 s alone: bench 221 s; mutants 342 s; monitor (patched copy bench and unit tests) 308 s; layout 267 s; route 334 s; equivalence 64 s; reset 5 s; scan 8 s
+monitor-bench-lanes2-2,2026-12-25,60002f0,patched copy's testbench in Verilator at two lanes (python3 tests/run_bench.py --jobs 4 in build/monitor/src),,,,,,,,12 of 12 runs pass at 64 cycles a block pair in 6.9 s of processor time; built in 335 s; run set inside a slot in test=freeze cut the leaving block after 21 symbols and both registers matched the model
+monitor-bench-lanes1-2,2026-12-25,60002f0,patched copy's testbench in Verilator at one lane (python3 tests/run_bench.py --lanes 1 --jobs 4 in build/monitor/src),,,,,,,,12 of 12 runs pass at 128 cycles a block pair in 7.7 s of processor time; built in 197 s; run set inside a slot cut the leaving block after 11 symbols; test=freeze ends at 314 us of the 400 us watchdog
+monitor-reset-rtl-1,2026-12-25,60002f0,make reset-check-rtl in build/monitor/src (one lane; again with TSSB_LANES=2),,,,,,,,PASS at both lane counts in under 1 s: ERROR_POWER_UPPER and ERROR_POWER_LOWER read 0 with PSLVERR 0 after both resets
+monitor-signoff-bench-1,2026-12-25,60002f0,signoff run --only lock and design and bench at -j 3 in build/monitor/src,,,,,,,,PASS in 173 s: design 14 of 14; bench 16 of 16 (172 s); lock not applicable in the copy; model tests and vector check and unit tests pass; the checkout's lock step of make monitor-bench not run
+monitor-faults-2,2026-12-25,60002f0,broken copies of the patched RTL for the run rise inside a slot and the reset reads (both lane counts),,,,,,,,run rise lost while a slot runs fails only monitor_restart (upper read 0x289f0000 against 0x04000000); no clear on a run rise fails monitor_restart and monitor_gating; result register without reset fails the four-state reset check (reads unknown) which passed on it before
