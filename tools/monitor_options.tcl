@@ -13,3 +13,7 @@ dict set ::tool_options "monitor setup effort" {set_opt_config -effort high -are
 # region again and touch the clock tree; the ECO moves no old cell.
 dict set ::tool_options "monitor repair_timing -setup" {-skip_cell_moves -skip_placing_again}
 dict set ::tool_options "monitor repair_timing -hold" {-hold_missed_only -skip_cell_moves -skip_placing_again}
+
+# The router routes these nets first and has them give way last; the
+# monitor's route stages pass every net that already has wire.
+dict set ::tool_options "monitor detailed_route nets kept" {-first_nets}
