@@ -15,8 +15,10 @@ set db [ord::get_db]
 # The new leaves hang on a new branch buffer beside the one that drives
 # the port registers' leaf, so that the new flip-flops see the same number
 # of stages and the old node gains one input pin a sideband, not a
-# leaf's worth of load. Every driver up to the clock port is checked to
-# be a buffer or an inverter, not a gate.
+# leaf's worth of load. The branch buffer sits at the node's driver, so
+# that the old node gains little wire and the new branch net carries the
+# way to the leaves. Every driver up to the clock port is checked to be a
+# buffer or an inverter, not a gate.
 proc port_register {port} {
     set net [[[block] findBTerm $port] getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -89,8 +91,6 @@ foreach {side port} {upper dm_upper_valid lower dm_lower_valid} {
     [$branch findITerm Y] connect $branch_net
     touch $node
     touch $branch_net
-    set branch_x 0.0
-    set branch_y 0.0
     for {set group 0} {$group < $groups} {incr group} {
         set first [expr {$group * [llength $flops] / $groups}]
         set last  [expr {($group + 1) * [llength $flops] / $groups - 1}]
@@ -116,10 +116,10 @@ foreach {side port} {upper dm_upper_valid lower dm_lower_valid} {
         $buffer setLocation [dbu [expr {$xs / [llength $members]}]] [dbu [expr {$ys / [llength $members]}]]
         $buffer setPlacementStatus PLACED
         lappend buffers $buffer
-        set branch_x [expr {$branch_x + $xs / [llength $members] / $groups}]
-        set branch_y [expr {$branch_y + $ys / [llength $members] / $groups}]
         puts $report [format "  %-28s %3d flops" $name [llength $members]]
     }
+    lassign [location_um [[driver_of $node] getInst]] branch_x branch_y
+    free_room $branch_x $branch_y [$branch getMaster]
     $branch setLocation [dbu $branch_x] [dbu $branch_y]
     $branch setPlacementStatus PLACED
     lappend buffers $branch

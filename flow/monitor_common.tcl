@@ -83,6 +83,33 @@ proc distance_um {a b} {
     return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
 }
 
+# Fill and decap cells nearest a place give way to a new cell, twice its
+# area, within $monitor_room_reach um
+proc free_room {x y master} {
+    set need [expr {2.0 * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set near {}
+    foreach inst [[block] getInsts] {
+        if {[is_fill $inst]} {
+            set gap [distance_um [location_um $inst] [list $x $y]]
+            if {$gap <= $::monitor_room_reach} {
+                lappend near [list $inst $gap]
+            }
+        }
+    }
+    set freed 0.0
+    foreach item [lsort -real -index 1 $near] {
+        if {$freed >= $need} {
+            break
+        }
+        set fill_master [[lindex $item 0] getMaster]
+        set freed [expr {$freed + [microns [$fill_master getWidth]] * [microns [$fill_master getHeight]]}]
+        odb::dbInst_destroy [lindex $item 0]
+    }
+    if {$freed < $need} {
+        utl::error FLW 814 [format "only %.2f um2 of fill near (%.1f, %.1f)" $freed $x $y]
+    }
+}
+
 # Every cell but those given is locked around a legalization and gets
 # its status back after it
 proc lock_except {movable} {
@@ -169,8 +196,10 @@ proc repair_touched {setup hold} {
     }
 
     set before {}
+    set masters {}
     foreach inst [[block] getInsts] {
         dict set before [$inst getName] [$inst getLocation]
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     # Old cells are locked as well, because repair moves cells for shorter
     # wires even where they are not to be touched
@@ -202,7 +231,15 @@ proc repair_touched {setup hold} {
     restore_status $locked
     puts "monitor repair: [moved_since $before] old cells moved after legalization"
 
+    # Only the nets of added, resized or moved cells lose their wires, so
+    # that the route after repair leaves the rest of the ECO's wiring and
+    # the old wires beside it as they were
     foreach inst [new_cells] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [dict get $before $name] eq [$inst getLocation]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -227,4 +264,25 @@ proc repair_touched {setup hold} {
         utl::error FLW 852 "repair moved $moved old cells"
     }
     return $added
+}
+
+# ----------------------------------------------------------------------
+# Detailed route of the nets without wire
+# ----------------------------------------------------------------------
+
+# Nets that have wire are handed to the router as the ones that give
+# way last, where the tool options name a way to do so
+proc route_touched {drc_report} {
+    set wired {}
+    foreach net [[block] getNets] {
+        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            lappend wired [$net getName]
+        }
+    }
+    set option [tool_options "monitor detailed_route nets kept"]
+    if {[llength $option]} {
+        detailed_route -output_drc $drc_report -verbose 1 {*}$option $wired
+    } else {
+        detailed_route -output_drc $drc_report -verbose 1
+    }
 }

@@ -10,9 +10,11 @@ load_corner_stage $::env(FLOW_SDC)
 # ----------------------------------------------------------------------
 
 # The router may take up old wires near the new ones to clear its
-# violations. Each old net keeps its wire length on record, and one that
-# was routed again counts as touched, so that repair and its checks take
-# the paths through it.
+# violations, and such a detour can cost an old path over 100 ps. Every
+# net that has wire is therefore routed first and gives way last. Each
+# old net keeps its wire length on record, and one that was routed again
+# counts as touched, so that repair and its checks take the paths
+# through it.
 set old_lengths {}
 foreach net [[block] getNets] {
     if {![$net isSpecial] && ![marked $net eco_touched] && [$net getWire] ne "NULL"} {
@@ -20,7 +22,7 @@ foreach net [[block] getNets] {
     }
 }
 
-detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+route_touched $report_dir/${stage}_drc.rpt
 
 # A violation that the router repeats on its own net goes by routing the
 # nets around it again, as in the slice's own route
@@ -65,7 +67,7 @@ foreach reach {1.0 2.0 4.0} {
         touch $net
         odb::dbWire_destroy [$net getWire]
     }
-    detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+    route_touched $report_dir/${stage}_drc.rpt
     incr repair_rounds
 }
 
