@@ -47,3 +47,38 @@ except = [
     "_187737_", "_187738_", "_187900_", "_187959_",
 ]
 reason = "the monitor of release 2.1 is a functional ECO (Specification, section 4.6): its flip-flops and clock branch join the clock tree, and the old read multiplexer cone that the new one replaces is swept; every other change is an added cell"
+
+# ======================================================================
+# Goals
+# ======================================================================
+
+# The trial synthesis of the patched RTL has 3,550 cells more than the
+# released netlist (run monitor-synth-2); the ECO adds at most that many,
+# fill and decap aside. Its flip-flops are counted by the own floorplan
+# check against the same synthesis.
+[[goal]]
+figure = "cells_added"
+max    = 3550
+
+# Only the 58 gates of the old read multiplexer cone go
+[[goal]]
+figure = "cells_removed"
+max    = 58
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Old nets that the router took up again are recorded, not bounded
+[[goal]]
+figure = "nets_rerouted"
+
+# TT leakage at most the recovered database's 2.013 mW (release 2.0, run
+# leakage-9) plus the new cells' 0.0131 mW (own Vt mix and leakage check
+# of the final ECO database, run monitor-checks-5), rounded up to the
+# figure's third decimal. The Vt mix of the requirements (SLVT at most
+# 35%, RVT at least 30%) has no figure in the sign-off command; the own
+# check monitor-leakage judges it.
+[[goal]]
+figure = "leakage_power_mw"
+max    = 2.027
