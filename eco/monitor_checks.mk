@@ -125,3 +125,26 @@ monitor-leakage:
 	python3 flow/leakage_report.py --before $(MONITOR_START).v --after $(MONITOR_DB).v \
 	  --new-cells $(MONITOR_NEW_CELLS) $(addprefix --lib ,$(TT_LIB_FILES)) \
 	  --pending signoff/pending --out $(MONITOR_LEAKAGE)
+
+# ----------------------------------------------------------------------
+# Hand-off views of release 2.1
+# ----------------------------------------------------------------------
+
+# The views of the monitor ECO's final database come by the same steps as
+# release 2.0's (each corner in a session of its own), with the Vt mix
+# and TT leakage report of monitor-leakage. Their abstract and timing
+# models are then compared with release 2.0's views in $(VIEW_DIR), which
+# make handoff builds.
+MONITOR_VIEWS := $(MONITOR_ROOT)/views
+MONITOR_VIEW_COMPARE := $(MONITOR_VIEWS)/check/compare_release_2.0.txt
+
+.PHONY: monitor-views
+
+monitor-views: $(MONITOR_DB).gds
+	$(call need,$(MONITOR_LEAKAGE) $(VIEW_DIR)/tssb_slice.lef $(VIEW_DIR)/tssb_slice_ss.lib $(VIEW_DIR)/tssb_slice_ff.lib)
+	@$(MAKE) --no-print-directory views VIEW_LAYOUT=$(MONITOR_DB) VIEW_MIX=$(MONITOR_LEAKAGE) \
+	  VIEW_DIR=$(MONITOR_VIEWS) VIEW_RUN="$(VIEW_RUN), monitor ECO"
+	@python3 checks/compare_views.py --lef $(VIEW_DIR)/tssb_slice.lef $(MONITOR_VIEWS)/tssb_slice.lef \
+	  --liberty ss $(VIEW_DIR)/tssb_slice_ss.lib $(MONITOR_VIEWS)/tssb_slice_ss.lib \
+	  --liberty ff $(VIEW_DIR)/tssb_slice_ff.lib $(MONITOR_VIEWS)/tssb_slice_ff.lib \
+	  > $(MONITOR_VIEW_COMPARE); status=$$?; cat $(MONITOR_VIEW_COMPARE); exit $$status
