@@ -484,18 +484,31 @@ ci-layout: timing check-floorplan early-placed
 # then the leakage recovery ECO under its own configuration
 LEAKAGE_CONFIG := signoff/tssb_slice_leakage.toml
 
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run
-SIGNOFF_RECORD ?=
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, and
+# SIGNOFF_RELEASE=--release applies the release bars on every level
+SIGNOFF_RECORD  ?=
+SIGNOFF_RELEASE ?=
 
 signoff: finish check-floorplan clock-skew vt-mix check-sources netlist-checks lane-design
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 	$(MAKE) signoff-leakage
+	$(MAKE) signoff-monitor
 
-.PHONY: signoff-leakage
+.PHONY: signoff-leakage signoff-monitor
 
 signoff-leakage: eco
 	$(MAKE) --no-print-directory netlist-checks FINAL_DB=$(ECO_DIR)/$(ECO_FINAL).odb
-	signoff run $(LEAKAGE_CONFIG) $(LEAKAGE_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run $(LEAKAGE_CONFIG) $(LEAKAGE_ARGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+
+# Release 2.1's level: the monitor ECO, its own checks, its whole sign-off
+# and its views. A failed own check does not stop the sign-off, so that
+# every verdict is read, but it fails the target.
+signoff-monitor: monitor-layout
+	@status=0; \
+	$(MAKE) --no-print-directory monitor-checks || status=1; \
+	$(MAKE) --no-print-directory monitor-signoff MONITOR_ARGS="$(MONITOR_ARGS) $(SIGNOFF_RELEASE)" || status=1; \
+	$(MAKE) --no-print-directory monitor-views || status=1; \
+	exit $$status
 
 # Every CI step runs, and a summary line counts them
 ci:
