@@ -229,9 +229,49 @@ The second database marks 2,497 cells as new, 914 of them SLVT. They leak
 cells, 11.9 uW of it in the ``eco_*`` cone gates. 106 new cells carry none
 of the ECO's name prefixes (154 in the first).
 
-5 Not checked
+5 Third ECO run
+===============
+
+Run ``monitor-checks-5`` (commit 85aa6e5) took the checks to the final
+stage of run ``monitor-eco-3`` (monitor ECO record, section 5) in 365 s.
+The floorplan check now takes the ECO's unbuilt and kept registers from
+the cone report (``--register-plan``), checks their names against the
+layout, and counts 29,401 flip-flops less 2 not built plus 1 left in
+place; it failed once on a wrong register name and once on a wrong count
+given in a copy of that report. The reset check reads both error power
+registers after each reset. Six of the seven checks pass, as the table
+below gives.
+
+=========================  =======  =====  ==========================================
+Check                      Result   Time,  Figure
+                                    s
+=========================  =======  =====  ==========================================
+Equivalence                pass     284    In two steps
+Scan shift                 pass     5      Eight chains of 3,612 to 3,753 flops
+Four-state reset           pass     3      RTL and netlist, ERROR_POWER_UPPER and
+                                           ERROR_POWER_LOWER read after reset
+Clock skew                 pass     14     Registers 63.3 ps at SS (first 297.6,
+                                           mean 305.3, last 360.9 ps), 42.5 ps at FF
+Clock arrival              fail     27     10.1 ps at the lower dispersion
+                                           memory's ``read_data``, 3.8 ps at the
+                                           port registers (``dm_valid`` of the lower
+                                           sideband), 970 sinks beyond 3.3 ps
+Floorplan                  pass     24     11 of 11
+Vt mix and leakage         pass     8      SLVT 11.4%, RVT 68.0%, 2,512 new cells
+                                           leak 13.1 uW at TT
+=========================  =======  =====  ==========================================
+
+The new flip-flops arrive at 343.5 to 360.9 ps and the port registers at
+314.6 to 321.2 ps. Against run ``monitor-checks-4`` (11.65 ps at most,
+5.99 ps at the port registers, 1,476 sinks beyond the limit) the branch
+buffers at their node's driver and the route that keeps old wires first
+moved fewer clocks, but the limit of 3.3 ps is not met. The clock arrival
+check stays a listed miss; its limit is not changed.
+
+6 Not checked
 =============
 
-The four-state reset testbench reads only the CONTROL register, so it does
-not show whether the new registers at 0x014 and 0x018 are known after
-reset. No run of the sign-off command was made here.
+Runs ``monitor-checks-1`` to ``monitor-checks-4`` read only the CONTROL
+register in the four-state reset testbench; from run ``monitor-checks-5``
+on, both error power registers are read too. No run of the sign-off
+command was made here; the monitor ECO record gives those.

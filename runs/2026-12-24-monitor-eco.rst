@@ -178,12 +178,95 @@ reports of a run, and fixed in the next.
   ``dm_*`` port through a buffer, which gave four chains the wrong length.
   It now ends a chain only at a scan output.
 
-5 Not checked or open
+5 Third run: old wires first, repair taken back
+===============================================
+
+The misses of run ``monitor-eco-2`` came from old paths whose cells the
+ECO may not touch. Their losses were read in the flow's timing of both
+databases (recovered database with the slice's routed parasitics against
+the ECO's final stage): the launch clocks of the failing paths arrived 5 to
+12 ps later, the capture clocks 1 to 4 ps later, and the data 10 to 45 ps
+later, on nets that the detailed route had taken up again (for example the
+lower dispersion memory's ``read_data[23]`` output, 7.9 to 13.3 fF) and on
+clock nets beside the new wires (``clknet_5_1_0_clk_dsp_trunk_tap_out``
+4.8 fF more by coupling). Run ``monitor-eco-3`` (commit 85aa6e5, 8
+threads) makes four changes:
+
+- Every detailed route of the ECO hands each net that already has wire
+  to the router as a net to route first and to give way last
+  (``tools/monitor_options.tcl``). Old nets routed again fell from 1,320
+  to 584.
+- The branch buffer of each sideband stands at the driver of its node, so
+  that the node gains one pin beside its driver and the branch net carries
+  the way to the new leaves. Fill nearest the driver gives way to it.
+- After a repair only the nets of cells that the repair added, resized or
+  moved lose their wires; before, every new cell's nets were routed again.
+- A setup repair that leaves the touched paths worse on their routed
+  wires than it found them, with hold met before it, is taken back, and
+  the stage keeps its input database. In this run repair on the extracted
+  wires resized gates on 71 nets, whose incremental global route left an
+  overflow of 21 and took up the nets around it, and the touched setup
+  went from -20.3 to -28.3 ps, so stage 8_7 took it back.
+
+Trials not kept, each run once: the holding of old wires as special
+wires in a scratch database for the router (the router routed over them,
+about 16,000 shorts), and the same in a scratch session of the open
+router (it kept them, but each of three passes took about 14 minutes and
+13 to 15 GB and the violations fell only from 10,631 to 8,630, because the
+new nets need the old nets' tracks). Placing the new end buffers at
+their drivers raised the old nets routed again to 777 and the flow setup
+to -49.7 ps, so it was reverted.
+
+The stage times of run ``monitor-eco-3`` were 7, 9, 10, 11, 30, 74, 50, 16
+and 13 s (220 s in all). The table below compares the three runs; the
+sign-off figures come from ``make monitor-signoff
+MONITOR_ONLY=slack,electrical`` at ``-j 3`` (run ``monitor-slack-3``,
+591 s for this run).
+
+===================================  ==============  ==============  ==============
+Figure                               monitor-eco-1   monitor-eco-2   monitor-eco-3
+===================================  ==============  ==============  ==============
+Cells added (flip-flops)             2,616 (364)     2,670 (364)     2,512 (364)
+Old nets routed again                1,262           1,320           584
+Flow setup WNS / TNS, ps             -23.9 / -309.5  -25.9 / -392.9  -20.3 / -335.7
+Sign-off setup, ps (endpoints)       -15.4 (19)      -14.8 (29)      -8.7 (12)
+Sign-off setup TNS, ps               -128.8          -178.9          -40.0
+Sign-off hold, ps                    +8.5            +8.7            +4.2
+Sign-off electrical                  272 slew        PASS, 13 of 13  PASS, 13 of 13
+New cells' TT leakage, uW            16.1            16.1            13.1
+SLVT / RVT share                     11.5% / 68.0%   11.4% / 68.0%   11.4% / 68.0%
+===================================  ==============  ==============  ==============
+
+The sign-off's lines of run ``monitor-slack-3``::
+
+    PASS  electrical   13 of 13 items passed, 588 s
+    FAIL  slack        35 of 36 items passed, 591 s
+          fail setup/func/SS: -0.008686 ns (at least 0), u_dispersion_memory_upper.read_data[35]$_DFFE_PP_/QN
+          to g_lanes.u_combiner_upper.dispersion_plus_q[10]$_DFF_P_/D; 12 of 60338 endpoints miss, by 0.04003 ns in all
+    figures: period_ns=0.6667 setup_slack_ns=-0.008686 hold_slack_ns=0.004182
+
+The 12 failing endpoints are the combiners' ``dispersion_plus_q`` and
+``dispersion_minus_q`` bits 9 to 11 of both sidebands and the two
+coefficient memories' write enables. In the flow's timing the worst lower
+path lost 28.9 ps against the recovered database (+10.6 to -18.3 ps):
+its launch clock (``u_dispersion_memory_lower.read_data[24]``) arrives
+9.1 ps later, its capture clock 3.4 ps later, and the flip-flop's output
+takes 13.5 ps longer, its net's capacitance up from 8.7 to 10.7 fF with
+the same wire length (37.3 um). None of the nets on the 12 paths was
+routed again: their lengths match the recovered database. The time goes
+in later clock arrivals (monitor checks record, run ``monitor-checks-5``)
+and in the capacitance that unchanged nets gain from new wires beside
+them, which repair cannot mend on old cells that keep their sizes. Whether
+the clock nets above these registers were routed again in this run was not
+read.
+
+6 Not checked or open
 =====================
 
-- Setup misses by 14.8 ps at sign-off on 29 endpoints of old paths near
-  the monitor (run ``monitor-eco-2``). Those paths keep their old cells,
-  and the detailed route took up 1,320 old nets beside the new wires.
+- Setup misses by 8.7 ps at sign-off on 12 endpoints of old paths near
+  the monitor (runs ``monitor-eco-3`` and ``monitor-slack-3``, section 5).
+  Those paths keep their old cells and lose their time to coupling with
+  the new wires.
 - The own checks of the final database are in the monitor checks record
   (runs ``monitor-checks-3`` and ``monitor-checks-4``, five of seven pass
   on each). The sign-off's frozen

@@ -87,3 +87,8 @@ monitor-bench-lanes1-2,2026-12-25,60002f0,patched copy's testbench in Verilator 
 monitor-reset-rtl-1,2026-12-25,60002f0,make reset-check-rtl in build/monitor/src (one lane; again with TSSB_LANES=2),,,,,,,,PASS at both lane counts in under 1 s: ERROR_POWER_UPPER and ERROR_POWER_LOWER read 0 with PSLVERR 0 after both resets
 monitor-signoff-bench-1,2026-12-25,60002f0,signoff run --only lock and design and bench at -j 3 in build/monitor/src,,,,,,,,PASS in 173 s: design 14 of 14; bench 16 of 16 (172 s); lock not applicable in the copy; model tests and vector check and unit tests pass; the checkout's lock step of make monitor-bench not run
 monitor-faults-2,2026-12-25,60002f0,broken copies of the patched RTL for the run rise inside a slot and the reset reads (both lane counts),,,,,,,,run rise lost while a slot runs fails only monitor_restart (upper read 0x289f0000 against 0x04000000); no clear on a run rise fails monitor_restart and monitor_gating; result register without reset fails the four-state reset check (reads unknown) which passed on it before
+monitor-eco-3,2026-12-25,85aa6e5,make monitor-layout (stages 8_1 to 8_9 on the recovered database) at 8 threads,-20.3,-335.7,8.8,,0,24456,120763,2512 cells added (364 flip-flops) and 58 swept; no old cell moved; 584 old nets routed again (wired nets routed first); stage 8_7 took its setup repair back (-20.3 to -28.3 ps); stages 220 s in all (monitor ECO record section 5)
+monitor-slack-3,2026-12-25,85aa6e5,make monitor-signoff MONITOR_ONLY=slack;electrical on the final stage of run monitor-eco-3 (-j 3),-8.7,-40.0,4.2,,,,120763,slack FAIL in 591 s (12 of 60338 endpoints; worst u_dispersion_memory_upper.read_data[35] to the upper combiner's dispersion_plus_q[10]); electrical PASS 13 of 13 in 588 s
+monitor-checks-5,2026-12-25,85aa6e5,make monitor-checks on the final stage of run monitor-eco-3,,,,,,,120763,6 of 7 pass in 365 s: equivalence (two steps; 284 s); scan shift (8 chains of 3612 to 3753); reset (RTL and netlist with both error power registers read); clock skew (registers 63.3 ps SS); floorplan 11 of 11; Vt mix and leakage (SLVT 11.4%; RVT 68.0%; 2512 new cells 13.1 uW); clock arrival FAIL (970 sinks beyond 3.3 ps; 10.1 ps at most; 3.8 ps at the port registers)
+monitor-views-1,2026-12-25,031f6c7,make monitor-views on the final stage of run monitor-eco-3 (after make handoff of release 2.0),,,,,,,120763,views in 54 s; port slacks of the delivered SDC match in 4 of 4 modes and corners; comparison with release 2.0 PASS: outline and 191 pins unchanged; 270 arcs each corner; largest clock-to-output move +14.6 ps (dm_upper_valid at SS); clk_dsp minimum period +25.9 ps at SS
+compare-views-faults-1,2026-12-25,031f6c7,checks/compare_views.py on release 2.0 views with a fault put in,,,,,,,,FAIL (exit 1) on a LEF without pin apb_paddr[0] and a Liberty model without one setup arc (2 interface changes); ERROR (exit 2) on a Liberty file with its first brace removed; PASS (exit 0) on release 2.0 against itself
