@@ -14,8 +14,9 @@ set db [ord::get_db]
 # The symbol port registers of a sideband run on clk_dsp without a gate.
 # The new leaves hang on a new branch buffer beside the one that drives
 # the port registers' leaf, so that the new flip-flops see the same number
-# of stages and the old node gains one input pin a sideband, not a
-# leaf's worth of load. The branch buffer sits at the node's driver, so
+# of stages and the old node gains one input pin, not a leaf's worth of
+# load: both sidebands' port registers hang on one node, and their new
+# leaves share the branch buffer. The branch buffer sits at the node's driver, so
 # that the old node gains little wire and the new branch net carries the
 # way to the leaves. Every driver up to the clock port is checked to be a
 # buffer or an inverter, not a gate.
@@ -68,6 +69,7 @@ proc flop_order {flops} {
 }
 
 set buffers {}
+set branches {}
 set report [open $report_dir/$stage.txt w]
 foreach {side port} {upper dm_upper_valid lower dm_lower_valid} {
     set register [port_register $port]
@@ -83,14 +85,23 @@ foreach {side port} {upper dm_upper_valid lower dm_lower_valid} {
     puts $report [format "%-6s node %s (%s), %d flops in %d leaves of %s under a branch of %s" $side \
         [$node getName] [$register getName] [llength $flops] $groups [$leaf_master getName] \
         [$branch_master getName]]
-    set branch [odb::dbInst_create [block] $branch_master clkbuf_monitor_${side}_branch]
-    mark $branch eco_new
-    set branch_net [odb::dbNet_create [block] clknet_monitor_${side}_branch]
-    $branch_net setSigType CLOCK
-    [$branch findITerm A] connect $node
-    [$branch findITerm Y] connect $branch_net
-    touch $node
-    touch $branch_net
+    # Sidebands whose port registers share a node share one branch buffer,
+    # so that the node gains a single input pin
+    if {[dict exists $branches [$node getName]]} {
+        lassign [dict get $branches [$node getName]] branch branch_net
+        set shared 1
+    } else {
+        set branch [odb::dbInst_create [block] $branch_master clkbuf_monitor_${side}_branch]
+        mark $branch eco_new
+        set branch_net [odb::dbNet_create [block] clknet_monitor_${side}_branch]
+        $branch_net setSigType CLOCK
+        [$branch findITerm A] connect $node
+        [$branch findITerm Y] connect $branch_net
+        touch $node
+        touch $branch_net
+        dict set branches [$node getName] [list $branch $branch_net]
+        set shared 0
+    }
     for {set group 0} {$group < $groups} {incr group} {
         set first [expr {$group * [llength $flops] / $groups}]
         set last  [expr {($group + 1) * [llength $flops] / $groups - 1}]
@@ -118,11 +129,15 @@ foreach {side port} {upper dm_upper_valid lower dm_lower_valid} {
         lappend buffers $buffer
         puts $report [format "  %-28s %3d flops" $name [llength $members]]
     }
-    lassign [location_um [[driver_of $node] getInst]] branch_x branch_y
-    free_room $branch_x $branch_y [$branch getMaster]
-    $branch setLocation [dbu $branch_x] [dbu $branch_y]
-    $branch setPlacementStatus PLACED
-    lappend buffers $branch
+    if {!$shared} {
+        lassign [location_um [[driver_of $node] getInst]] branch_x branch_y
+        free_room $branch_x $branch_y [$branch getMaster]
+        $branch setLocation [dbu $branch_x] [dbu $branch_y]
+        $branch setPlacementStatus PLACED
+        lappend buffers $branch
+    } else {
+        puts $report "  branch [$branch getName] shared with the other sideband"
+    }
 }
 
 # Every new flip-flop must now have a clock

@@ -23,7 +23,18 @@ proc eco_register {name master} {
     eco_gate $name $master
 }
 
+# Names keep brackets escaped in the database, as the netlist reader
+# writes those of the slice's own registers, so that a written netlist and
+# its parasitics name the new registers alike
+proc db_name {name} {
+    if {[string first "\\\[" $name] >= 0} {
+        return $name
+    }
+    return [string map {\[ \\\[ \] \\\]} $name]
+}
+
 proc eco_gate {name master} {
+    set name [db_name $name]
     set cell [$::db findMaster $master]
     if {$cell eq "NULL"} {
         utl::error FLW 801 "no master $master for $name"
@@ -70,7 +81,7 @@ proc plan_net {kind args} {
             set iterm [[[block] findInst $inst_name] findITerm $pin]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create [block] "${inst_name}_$pin"]
+                set net [odb::dbNet_create [block] [db_name "${inst_name}_$pin"]]
                 $iterm connect $net
             }
             set net [end_net $net]
