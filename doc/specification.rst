@@ -1177,22 +1177,24 @@ no miss. The whole sign-off of the recovered database (run
 =============
 
 A release is signed off by ``make signoff SIGNOFF_JOBS=3
-SIGNOFF_RECORD=--record`` from a clean checkout of the release commit. It
-builds the layout to GDS, runs the own checks and the whole sign-off of the
-routed slice, then the leakage recovery ECO, the own checks of the
-recovered netlist and the whole sign-off of the recovered database. The two
-whole sign-offs run in series, because one two-lane whole run takes up to
-26.9 GB of the machine's 47 GB at three jobs (run ``signoff-8``), and two
-side by side would not fit. The release run starts at the opening of a
-session with nothing else on the machine, and must end within 5 hours.
-The table below gives the budget at two lanes, from the runs named, each
-at ``THREADS=8``, and the minutes that the release run of release 2.0
-took (runs ``signoff-9``, ``leakage-9`` and ``handoff-9``, commit e9babe9,
+SIGNOFF_RECORD=--record SIGNOFF_RELEASE=--release`` from a clean checkout
+of the release commit. It builds the layout to GDS, runs the own checks and
+the whole sign-off of the routed slice, then the leakage recovery ECO, the
+own checks of the recovered netlist and the whole sign-off of the recovered
+database, and from release 2.1 the monitor ECO on the recovered database,
+its own checks, its whole sign-off and its views. The whole sign-offs run
+in series, because one two-lane whole run takes up to 28.7 GB of the
+machine's 47 GB at three jobs (run ``monitor-signoff-1``), and two side by
+side would not fit. The release run starts at the opening of a session
+with nothing else on the machine, and must end within 5 hours. The table
+below gives the budget at two lanes, from the runs named, each at
+``THREADS=8``, and the minutes that the release run of release 2.0 took
+(runs ``signoff-9``, ``leakage-9`` and ``handoff-9``, commit e9babe9,
 alone on the machine; release 2.0 record).
 
 ======================================  ========  ========  ===========================
 Step                                    Budget    Release   Basis of the budget
-                                                  run
+                                                  2.0 run
 ======================================  ========  ========  ===========================
 Synthesis and layout to GDS             6         5.8       ``route-lanes2-2``: 12 s
                                                             synthesis, 5 min layout
@@ -1204,19 +1206,29 @@ Whole sign-off of the routed slice      80        75.6      ``signoff-8`` at ``-
 Leakage recovery ECO                    5         3.6       ``leakage-lanes2-1``: 3.6
                                                             min
 Own checks of the recovered netlist     2         2.2       equivalence, scan, reset
-Whole sign-off of the recovered         86        86.6      ``leakage-lanes2-2`` at
-database                                                    ``-j 3``, beside two CI
-                                                            runs for 42 min
+Whole sign-off of the recovered         87        86.6      ``leakage-9`` at ``-j 3``,
+database                                                    alone
 Views (``make handoff``)                2         1.2       ``handoff-lanes2-1``: 68 s
-Total                                   184       176.3     against 300
+Patched copy, its synthesis and the     6         ..        ``monitor-eco-3``: about 1
+monitor ECO to GDS                                          min synthesis and proof,
+                                                            220 s of stages
+Own checks of the monitor ECO           7         ..        ``monitor-checks-5``: 365 s
+Whole sign-off of the monitor ECO       91        ..        ``monitor-signoff-1`` at
+                                                            ``-j 3``, alone: 90.9 min
+Views of release 2.1                    1         ..        ``monitor-views-1``: 54 s
+Total                                   290       ..        against 300
 ======================================  ========  ========  ===========================
 
-The budget leaves 2 hours for a slower machine or a check that runs long.
-The whole run of the recovered database took as long alone in the release
-run as beside CI before; its timing checks ended about 10 minutes later
-than the routed slice's, for a cause not looked into.
+The release 2.0 steps took 176.3 minutes, and the monitor level's steps
+measured one by one come to about 100 more, so the release run of release
+2.1 is planned at about 280 minutes, under the 5 hours with about 20 minutes
+to spare. Three jobs stay, since the monitor's whole run reached 28.7 GB at
+three (its DRC tiles and the functional timing together), and a fourth job
+was not measured. The order stays as above: each whole sign-off starts
+when the one before it ends.
 The longest checks of ``signoff-8`` were the mutants (ended at 80 min),
 drc (76 min) and the gate-level simulations (66 min), which run after the
-shared timing and extraction (26 min). A run that passes 4 hours must be
-stopped and the check that holds it found from the run's folder before any
-other run.
+shared timing and extraction (26 min); in ``monitor-signoff-1`` they ended
+at 91, 87 and 75 min. A whole run that passes 100 minutes must be stopped
+and the check that holds it found from the run's folder before any other
+run.
