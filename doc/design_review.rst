@@ -200,19 +200,30 @@ R35    The floorplan check judges macro centres    Minor     None in the check. 
        only: the framer and forward transform                cell at the workload's power, and its worst   signoff-8.
        strip by the notch edge lies up to 46 um              nodes lie elsewhere (VDD at (53.9, 112.1)).
        from VDD, and macro corners up to 40 um.              Listed as a weakness of the check.
-R36    The monitor ECO moves signed-off paths:     Serious   New leaves under a branch buffer on the       Runs monitor-eco-2 and monitor-slack-2 (setup
-       new loads on old clock and data nets delay            ungated node of the port registers, one       -14.8 ps on old paths beside the monitor, not
-       old registers' clocks and paths, the                  buffer on each old net that the new logic     met), the clock arrival check of run
-       output port registers among them, and a               reads, and repair and check of every path     monitor-checks-4 (5.7 ps at the port registers
-       monitor flip-flop on a gated leaf would               through a new, changed or rerouted net.       against 3.3 ps, not met), and test=freeze of
-       miss the run 0 to 1 clear.                                                                          the patched copy, which sets run while the
-                                                                                                           sideband is gated (monitor bench record).
+R36    The monitor ECO moves signed-off paths:     Serious   New leaves under one branch buffer on the     Not met. Runs monitor-eco-5 and
+       new loads on old clock and data nets delay            ungated node of the port registers, shared    monitor-signoff-2 (setup -6.2 ps on 9 old
+       old registers' clocks and paths, the                  by both sidebands, one buffer on each old     endpoints), the clock arrival check of run
+       output port registers among them, and a               net that the new logic reads, old wires       monitor-checks-7 (3.6 ps at the port registers
+       monitor flip-flop on a gated leaf would               routed first, and repair and check of every   against 3.3 ps, 1,319 sinks beyond), the views
+       miss the run 0 to 1 clear.                            path through a new, changed or rerouted net.  of run monitor-views-2 (dm_upper_valid over
+                                                                                                           its budget against the clock port), and
+                                                                                                           test=freeze of the patched copy, which sets
+                                                                                                           run while the sideband is gated and, in test
+                                                                                                           monitor_restart, inside a running slot
+                                                                                                           (monitor bench record, section 7).
 R37    The monitor of release 2.1 was sized at     Serious   Goals of the monitor ECO are set from a       Runs monitor-synth-1 (325 flip-flops and 3,562
        150 flip-flops and 1,500 cells; a 1.5 GHz             trial synthesis of the patched RTL, and its   cells added) and monitor-synth-2 (squares in
        squarer and adder pipeline needs about 290            whole sign-off's peak memory is measured      pieces: 365 registers, 112,407 cells in all),
-       and 2,000 to 2,500, near the sign-off                 before its release run.                       and monitor-eco-1 (2,616 cells and 364
-       command's fit on this machine.                                                                      flip-flops added). The ECO's whole sign-off
-                                                                                                           has not been run.
+       and 2,000 to 2,500, near the sign-off                 before its release run.                       monitor-eco-5 (2,512 cells and 364 flip-flops
+       command's fit on this machine.                                                                      added), and monitor-signoff-1 (whole run alone
+                                                                                                           at -j 3: 90.9 min, peak 28.7 GB of 47 GB).
+R38    A third whole sign-off in series leaves     Serious   The ECO takes only the changed cones from a   Run monitor-signoff-1 (90.9 min alone, 28.7
+       the release run little slack: 176 minutes             synthesis of the patched copy; its whole      GB) and the Specification, section 9. The
+       for release 2.0's levels and about 90 for             sign-off was timed alone with its memory,     release run of release 2.1 has not been made.
+       the ECO's.                                            and the Specification, section 9, plans the
+                                                             release run from the measured steps (about
+                                                             280 of 300 minutes, whole runs in series at
+                                                             three jobs).
 R39    The register map depends on the lane        Minor     The patch is lane-generic and its copy is     Runs monitor-bench-lanes1-1 and
        count: a patch written for two lanes alone            simulated at one lane too; the released       monitor-bench-lanes2-1 (monitor bench record:
        would not serve one lane, and the                     one-lane variant stays unpatched and answers  12 of 12 runs at each lane count), and

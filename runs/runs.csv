@@ -92,3 +92,10 @@ monitor-slack-3,2026-12-25,85aa6e5,make monitor-signoff MONITOR_ONLY=slack;elect
 monitor-checks-5,2026-12-25,85aa6e5,make monitor-checks on the final stage of run monitor-eco-3,,,,,,,120763,6 of 7 pass in 365 s: equivalence (two steps; 284 s); scan shift (8 chains of 3612 to 3753); reset (RTL and netlist with both error power registers read); clock skew (registers 63.3 ps SS); floorplan 11 of 11; Vt mix and leakage (SLVT 11.4%; RVT 68.0%; 2512 new cells 13.1 uW); clock arrival FAIL (970 sinks beyond 3.3 ps; 10.1 ps at most; 3.8 ps at the port registers)
 monitor-views-1,2026-12-25,031f6c7,make monitor-views on the final stage of run monitor-eco-3 (after make handoff of release 2.0),,,,,,,120763,views in 54 s; port slacks of the delivered SDC match in 4 of 4 modes and corners; comparison with release 2.0 PASS: outline and 191 pins unchanged; 270 arcs each corner; largest clock-to-output move +14.6 ps (dm_upper_valid at SS); clk_dsp minimum period +25.9 ps at SS
 compare-views-faults-1,2026-12-25,031f6c7,checks/compare_views.py on release 2.0 views with a fault put in,,,,,,,,FAIL (exit 1) on a LEF without pin apb_paddr[0] and a Liberty model without one setup arc (2 interface changes); ERROR (exit 2) on a Liberty file with its first brace removed; PASS (exit 0) on release 2.0 against itself
+monitor-signoff-1,2026-12-25,1424991,whole sign-off of the monitor ECO (final stage of run monitor-eco-3) alone at -j 3 with --release (make monitor-signoff),-8.7,-40.0,4.2,,,,120763,SIGNOFF FAIL with 23 passed in 5453 s alone; peak 28.70 GB at 2554 s (DRC tiles 11.0 GB); failed slack (12 endpoints) and parasitics (737 nets: the new registers' unescaped names); power and ir stopped on those names so goals had no leakage figure; record had no row (monitor sign-off record)
+monitor-eco-4,2026-12-25,afa6b60,make monitor-layout with new names escaped and the branch buffers one stage higher (working tree; not kept),-19.9,-374.1,8.2,,0,,120751,2500 cells added (364 flip-flops); 570 old nets routed again; stage 8_7 took its repair back; register skew 28.4 ps SS; port registers' clock 7.3 ps later
+monitor-slack-4,2026-12-25,afa6b60,make monitor-signoff MONITOR_ONLY=slack;electrical;parasitics on the final stage of run monitor-eco-4 (-j 3),-9.2,-44.2,7.5,,,,120751,slack FAIL in 509 s (12 endpoints; worst u_dispersion_memory_upper.read_data[0] to the upper combiner's dispersion_minus_q[10]); electrical PASS; parasitics PASS 3 of 3
+monitor-checks-6,2026-12-25,afa6b60,make monitor-checks on the final stage of run monitor-eco-4,,,,,,,120751,6 of 7 pass: equivalence (242 s); scan; reset; clock skew (registers 28.4 ps SS); floorplan; Vt mix and leakage (SLVT 11.4%; RVT 68.0%; 2500 new cells 12.4 uW); clock arrival FAIL (1124 sinks beyond 3.3 ps; 10.1 ps at most; 7.3 ps at the port registers)
+monitor-eco-5,2026-12-25,afcf018,make monitor-layout with new names escaped and one branch buffer shared by both sidebands on the port registers' node (8 threads),-21.3,-307.5,9.2,,0,,120763,2512 cells added (364 flip-flops) and 58 swept; no old cell moved; 534 old nets routed again; stage 8_7 took its repair back; stages 189 s in all
+monitor-slack-5,2026-12-25,afcf018,make monitor-signoff MONITOR_ONLY=slack;electrical;parasitics on the final stage of run monitor-eco-5 (-j 3),-6.2,-25.9,8.6,,,,120763,slack FAIL in 553 s (9 of 60338 endpoints; worst u_dispersion_memory_upper.read_data[35] to the upper combiner's dispersion_plus_q[10]); electrical PASS 13 of 13; parasitics PASS 3 of 3
+monitor-checks-7,2026-12-25,afcf018,make monitor-checks on the final stage of run monitor-eco-5,,,,,,,120763,6 of 7 pass in 348 s: equivalence (two steps; 273 s); scan shift; reset; clock skew (registers 80.0 ps SS; new flip-flops 366.9 to 378.4 ps); floorplan 11 of 11; Vt mix and leakage (SLVT 11.4%; RVT 68.0%; 2512 new cells 12.7 uW); clock arrival FAIL (1319 sinks beyond 3.3 ps; 9.8 ps at most; 3.6 ps at the port registers)

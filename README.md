@@ -48,6 +48,7 @@ The table below names each release by its commits and runs.
 |---|---|---|---|---|---|
 | 1.0 | one lane (`LANES = 1`) | 9cc8cdb | 5e382d7 | `signoff-7`, `leakage-7`, `leakage-7b` | Routed slice SIGNOFF OPEN (throughput); recovered database SIGNOFF FAIL on the frozen clock tree, which passes with clock buffer Vt swaps allowed (1e89848) |
 | 2.0 | two lanes (`LANES = 2`) | e9babe9 | 4c17e67 | `signoff-9`, `leakage-9`, `handoff-9` | SIGNOFF PASS for the routed slice and the recovered database, own checks passed |
+| 2.1 | two lanes with the error power monitor as an ECO on 2.0's recovered database | afcf018 | not released | `monitor-eco-5`, `monitor-signoff-2` | In progress: SIGNOFF FAIL of the ECO on setup (-6.2 ps on 9 old endpoints); see open items |
 
 Release 2.0 is signed off
 ([record](runs/2026-12-24-release-2.0.rst)), and release 1.0 is kept as a
@@ -71,41 +72,41 @@ off as `tssb_slice-lanes1`.
 | Command | Result |
 |---|---|
 | `make ci` | The CI steps, which `.ci/run` calls: model and vector checks, `signoff run --only lock,design,bench,coverage`, mutants, the flow through placement with the floorplan check and `signoff run --early`, the flow through detailed routing, and the equivalence, reset and scan checks of the routed netlist |
-| `make signoff SIGNOFF_JOBS=3` | Layout to GDS, own checks and whole sign-off of the routed slice, then the leakage recovery ECO with its own checks and sign-off |
+| `make signoff SIGNOFF_JOBS=3` | Layout to GDS, own checks and whole sign-off of the routed slice, then the leakage recovery ECO with its own checks and sign-off, then release 2.1's monitor ECO with its own checks, sign-off and views (`SIGNOFF_RELEASE=--release` for the release bars on every level) |
 | `make handoff` | Views for chip integration in `build/views` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | Single stages of the flow, the last being leakage recovery |
 | `make timing`, `picture`, `unit-tests` | Timing reports, the layout picture, the unit benches |
 | `make check-floorplan`, `clock-skew`, `vt-mix`, `check-sources`, `netlist-checks` | Own checks of what the sign-off command does not measure |
-| `make monitor-layout`, `monitor-picture`, `monitor-signoff` | Release 2.1's patched copy, its synthesis, the monitor ECO's layout stages on the recovered database, its picture, and its sign-off from the copy (`MONITOR_ONLY=` for some checks) |
+| `make monitor-layout`, `monitor-picture`, `monitor-signoff`, `monitor-views` | Release 2.1's patched copy, its synthesis, the monitor ECO's layout stages on the recovered database, its picture, its sign-off from the copy (`MONITOR_ONLY=` for some checks), and its views compared with release 2.0's |
 | `make monitor-checks` | Own checks of the monitor ECO's final database against the patched copy, each timed: equivalence, scan shift, four-state reset, clock skew, clock arrival against the recovered database, floorplan, Vt mix and leakage |
 | `python3 tests/run_bench.py` | Testbench outside sign-off (`--lanes 1` for one lane) |
 
-The two whole sign-offs of `make signoff` run in series, because one of
-them takes up to 26.9 GB at `-j 3`. The release run of release 2.0 took
-176 minutes against the 5 hours of the Specification, section 9. A CI run,
-which also runs the patched copy's bench, took 1,563 s alone (run
-`ci-2c58d35`). `SIGNOFF_RECORD=--record` renews
+The whole sign-offs of `make signoff` run in series, because one of them
+takes up to 28.7 GB at `-j 3` (run `monitor-signoff-1`). The release run
+of release 2.0 took 176 minutes against the 5 hours of the Specification,
+section 9, which plans release 2.1's at about 280 minutes from its measured
+steps. A CI run, which also runs the patched copy's bench, took 1,563 s
+alone (run `ci-2c58d35`). `SIGNOFF_RECORD=--record` renews
 `runs/signoff.csv`, which the record check of a later run compares. A
 miss of an own check stands in `signoff/pending` under a key without a
 colon. Every run is listed in `runs/runs.csv`.
 
 ## Open items
 
-- Release 2.1, a decision-error power monitor added as a functional ECO on
-  the recovered database of release 2.0, is in progress and not signed
-  off. Its RTL, model and tests stand as a patch in `eco/`, which
-  `make monitor-src` applies to a copy of the sources. `make monitor-layout`
-  runs the ECO's stages in about 5 minutes, and `make monitor-checks` and
-  `make monitor-signoff` judge them from the copy. The second whole run of
-  the stages ([record](runs/2026-12-24-monitor-eco.rst))
-  adds 2,670 cells, 364 of them flip-flops, with no old cell moved (run
-  `monitor-eco-2`). The sign-off's frozen check passes (run
-  `monitor-frozen-1`) and so do its electrical limits, but its timing
-  misses setup by 14.8 ps on 29 endpoints of old paths beside the monitor
-  (run `monitor-slack-2`). The own checks' clock arrival check finds old
-  clocks moved by up to 10.8 ps (run `monitor-checks-4`). The picture is
-  `doc/images/monitor.png`, with the new cells in red. The ECO's whole
-  sign-off, its time and memory, the views and the release run are open.
+- Release 2.1 is not signed off. Its decision-error power monitor is a
+  patch in `eco/` (RTL, model, bench and vectors), which `make monitor-src`
+  applies to a copy of the frozen sources; the copy's bench passes at both
+  lane counts. The ECO's stages (`make monitor-layout`, about 3 minutes at
+  8 threads) add 2,512 cells, 364 of them flip-flops, and move no old cell
+  (run `monitor-eco-5`, [record](runs/2026-12-25-monitor-signoff.rst));
+  the picture is `doc/images/monitor.png`, with the new cells in red. Its
+  whole sign-off fails on setup: 9 old endpoints beside the monitor miss
+  by up to 6.2 ps, as the new wires load the old nets and clocks near them,
+  and old cells may not change (run `monitor-signoff-2`). The own clock
+  arrival check fails too: the port registers' clock moves by 3.6 ps
+  against 3.3 ps, and 1,319 old sinks move by more (run `monitor-checks-7`).
+  Against the clock port, `dm_upper_valid` misses its 300 ps output budget
+  by 7.7 ps in release 2.1's views (run `monitor-views-1`).
 - The one-lane variant is not released. It takes 128 cycles a block pair,
   starts placement at 59.3% of its frozen core and keeps macros up to
   31.5 um from a VDD pad, as `signoff/pending` lists.
