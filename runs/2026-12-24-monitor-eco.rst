@@ -265,13 +265,15 @@ read.
 
 - Setup misses by 8.7 ps at sign-off on 12 endpoints of old paths near
   the monitor (runs ``monitor-eco-3`` and ``monitor-slack-3``, section 5).
-  Those paths keep their old cells and lose their time to coupling with
-  the new wires.
+  Those paths keep their old cells and lose their time to the clock
+  arrivals and the capacitance that the new wires bring. Runs
+  ``monitor-eco-4`` and ``monitor-eco-5`` and the whole sign-off runs
+  follow in the monitor sign-off record; the kept run misses by 6.2 ps on
+  9 endpoints.
 - The own checks of the final database are in the monitor checks record
-  (runs ``monitor-checks-3`` and ``monitor-checks-4``, five of seven pass
-  on each). The sign-off's frozen
+  (runs ``monitor-checks-3`` to ``monitor-checks-5``) and in the monitor
+  sign-off record (``monitor-checks-6`` and ``-7``). The sign-off's frozen
   check passes on it (run ``monitor-frozen-1``, 190 s), with the 58 swept
-  gates and 382 clock tree changes allowed. No whole sign-off of the ECO
-  has been run, so its time and peak memory are not measured.
+  gates and 382 clock tree changes allowed.
 - The patched copy's testbench ran on the RTL of this run only in the
   monitor's unit testbench.

@@ -131,3 +131,86 @@ equivalence in two steps (273 s), scan shift, four-state reset, clock
 skew, floorplan (11 of 11), and Vt mix and leakage (SLVT 11.4%, RVT
 68.0%); clock arrival fails with 9.8 ps at most and 1,319 sinks beyond
 3.3 ps.
+
+3 Whole run of the kept database
+================================
+
+Run ``monitor-signoff-2`` judged the final database of run
+``monitor-eco-5`` with the configuration of commit ef7ae1d, writing the
+configuration's first row into ``runs/signoff.csv`` (``--record``, which
+the command does not take together with ``--release``)::
+
+    make monitor-signoff LANES=2 SIGNOFF_JOBS=3 SIGNOFF_RECORD=--record \
+        MONITOR_SIGNOFF_OUT=build/monitor/signoff_whole2
+
+A CI run (``ci-efc492a``) ran beside it for its first 24 minutes. It took
+5,059 s (84.3 min), and its process tree peaked at 30.69 GB at 2,003 s
+(DRC tiles 11.3 GB, scan shift timing 3.2 GB, functional timing 2.5 GB),
+by the same sampling as section 1. The table below gives the time from the
+run's start at which each check ended.
+
+============  =======  =====  ============  =======  =====
+Check         Result   s      Check         Result   s
+============  =======  =====  ============  =======  =====
+size          pass     68     sdc           pass     3198
+placement     pass     83     clocks        pass     3198
+structure     pass     105    constrained   pass     3198
+design        pass     169    macros        pass     3254
+frozen        pass     277    rtl           pass     3335
+lvs           pass     461    coverage      pass     3474
+grid          pass     540    ir            pass     3658
+crossings     pass     547    bench         pass     3677
+equiv         pass     980    routing       pass     3837
+electrical    pass     2054   gatesim       pass     4186
+parasitics    pass     2056   drc           pass     4822
+slack         fail     2062   mutants       pass     5059
+corners       pass     2062   goals         pass     0
+power         pass     2769   exceptions    pass     3196
+============  =======  =====  ============  =======  =====
+
+Its last lines::
+
+    FAIL  slack        35 of 36 items passed, 2062 s
+          fail setup/func/SS: -0.006222 ns (at least 0), u_dispersion_memory_upper.read_data[35]$_DFFE_PP_/QN
+          to g_lanes.u_combiner_upper.dispersion_plus_q[10]$_DFF_P_/D; 9 of 60338 endpoints miss, by 0.02591 ns in all
+    PASS  goals        6 of 6 items passed, 0 s
+          note: nets_rerouted = 3606, with no bound
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tssb_slice_monitor-lanes2 (not signed off): 27 passed; failed: slack; not applicable:
+    lock, antenna, rebuilt, levels, faults, record
+
+The figures of the ECO against release 2.0's recovered database (run
+``leakage-9``) are given in the table below.
+
+================================  ==================  ==================
+Figure                            Release 2.0         Monitor ECO
+                                  (``leakage-9``)     (``monitor-signoff-2``)
+================================  ==================  ==================
+Setup WNS, ps                     +10.7               -6.2 (9 endpoints)
+Setup TNS, ps                     0                   -25.9
+Hold WNS, ps                      +6.7                +8.6
+Leakage at TT, mW                 2.013               2.0005 (goal 2.027)
+SLVT / RVT share                  10.8% / 68.2%       11.4% / 68.0%
+Static IR drop VDD / VSS          1.12% / 1.18%       1.22% / 1.27%
+Cells added (flip-flops)          ..                  2,512 (364), goal 3,550
+Cells removed / moved             ..                  58 / 0
+Cell area, um2                    20,576              20,905.2
+Power at TT, mW                   150.2               193.6
+================================  ==================  ==================
+
+The power figures are not comparable: the patched copy's ``test=workload``
+runs 523 blocks at full rate where the released bench ran 51, so that the
+monitor sees two whole windows, and the sign-off's power is the mean over
+that run. The leakage is the sign-off's own figure, lower than release
+2.0's although 2,512 cells were added; the cause was not read. The
+sign-off counts 3,606 nets routed again, where the flow counts 534 old nets
+routed again: the sign-off's figure takes in the new and changed nets as
+well, by a rule it does not state. The Vt shares are those of the own
+check (run ``monitor-checks-7``).
+
+Every check but slack passes. The nine failing endpoints are the
+combiners' ``dispersion_plus_q`` and ``dispersion_minus_q`` bits 9 to 11
+and the coefficient memories' write enables, as in section 5 of the
+monitor ECO record. The time of this run was not used for the release
+plan, which takes run ``monitor-signoff-1``, made alone; its peak memory
+is the larger, and the plan takes it.

@@ -99,3 +99,6 @@ monitor-checks-6,2026-12-25,afa6b60,make monitor-checks on the final stage of ru
 monitor-eco-5,2026-12-25,afcf018,make monitor-layout with new names escaped and one branch buffer shared by both sidebands on the port registers' node (8 threads),-21.3,-307.5,9.2,,0,,120763,2512 cells added (364 flip-flops) and 58 swept; no old cell moved; 534 old nets routed again; stage 8_7 took its repair back; stages 189 s in all
 monitor-slack-5,2026-12-25,afcf018,make monitor-signoff MONITOR_ONLY=slack;electrical;parasitics on the final stage of run monitor-eco-5 (-j 3),-6.2,-25.9,8.6,,,,120763,slack FAIL in 553 s (9 of 60338 endpoints; worst u_dispersion_memory_upper.read_data[35] to the upper combiner's dispersion_plus_q[10]); electrical PASS 13 of 13; parasitics PASS 3 of 3
 monitor-checks-7,2026-12-25,afcf018,make monitor-checks on the final stage of run monitor-eco-5,,,,,,,120763,6 of 7 pass in 348 s: equivalence (two steps; 273 s); scan shift; reset; clock skew (registers 80.0 ps SS; new flip-flops 366.9 to 378.4 ps); floorplan 11 of 11; Vt mix and leakage (SLVT 11.4%; RVT 68.0%; 2512 new cells 12.7 uW); clock arrival FAIL (1319 sinks beyond 3.3 ps; 9.8 ps at most; 3.6 ps at the port registers)
+ci-efc492a,2026-12-25,efc492a,.ci/run on a clean clone (empty HOME),,,,,,,,10 of 10 passed in 1429 s beside the whole sign-off run monitor-signoff-2: bench 203 s; mutants 318 s; monitor (patched copy bench and unit tests) 314 s; layout 255 s; route 262 s; equivalence 54 s; reset 5 s; scan 7 s
+monitor-signoff-2,2026-12-25,ef7ae1d,whole sign-off of the monitor ECO (final stage of run monitor-eco-5) at -j 3 with --record (make monitor-signoff),-6.2,-25.9,8.6,0,0,,120763,SIGNOFF FAIL with 27 passed and only slack failed (9 of 60338 endpoints); 5059 s with CI beside it for 24 min; peak 30.69 GB at 2003 s; leakage 2.0005 mW (goal 2.027); ir 1.22% VDD 1.27% VSS; cells added 2512; removed 58; moved 0; first rows of tssb_slice_monitor-lanes2 in runs/signoff.csv
+monitor-views-2,2026-12-25,efc492a,make monitor-views on the final stage of run monitor-eco-5 (release 2.0 views of make handoff beside it),,,,,,,120763,views in 45 s; port slacks of the delivered SDC match in 4 of 4 modes and corners; comparison with release 2.0 PASS (outline; 191 pins; 270 arcs each corner); dm_upper_valid -7.0 ps against the clock port at SS (+6.7 in release 2.0); clock-to-output +14.9 ps at SS; clk_dsp model minimum period 661.2 to 688.1 ps at SS

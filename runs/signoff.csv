@@ -79,3 +79,19 @@ tssb_slice_leakage-lanes2,setup_slack_ns,0.010707
 tssb_slice_leakage-lanes2,synth_cells,108843
 tssb_slice_leakage-lanes2,timed_endpoints,119416
 tssb_slice_leakage-lanes2,wire_length_um,588295
+tssb_slice_monitor-lanes2,bench_cycles_per_block,64
+tssb_slice_monitor-lanes2,bench_steady_from_ns,27990.7
+tssb_slice_monitor-lanes2,bench_steady_to_ns,49932.3
+tssb_slice_monitor-lanes2,cell_area_um2,20905.2
+tssb_slice_monitor-lanes2,core_area_um2,46810
+tssb_slice_monitor-lanes2,die_area_um2,47775.7
+tssb_slice_monitor-lanes2,excepted_endpoints,172
+tssb_slice_monitor-lanes2,exceptions,9
+tssb_slice_monitor-lanes2,hold_slack_ns,0.008605
+tssb_slice_monitor-lanes2,max_delays_ns,0.6667
+tssb_slice_monitor-lanes2,period_ns,0.6667
+tssb_slice_monitor-lanes2,power_mw,193.646
+tssb_slice_monitor-lanes2,setup_slack_ns,-0.006222
+tssb_slice_monitor-lanes2,synth_cells,112393
+tssb_slice_monitor-lanes2,timed_endpoints,120856
+tssb_slice_monitor-lanes2,wire_length_um,621713
