@@ -205,8 +205,8 @@ R36    The monitor ECO moves signed-off paths:     Serious   New leaves under on
        old registers' clocks and paths, the                  by both sidebands, one buffer on each old     endpoints), the clock arrival check of run
        output port registers among them, and a               net that the new logic reads, old wires       monitor-checks-7 (3.6 ps at the port registers
        monitor flip-flop on a gated leaf would               routed first, and repair and check of every   against 3.3 ps, 1,319 sinks beyond), the views
-       miss the run 0 to 1 clear.                            path through a new, changed or rerouted net.  of run monitor-views-2 (dm_upper_valid over
-                                                                                                           its budget against the clock port), and
+       miss the run 0 to 1 clear.                            path through a new, changed or rerouted net.  of run monitor-views-2 (dm_upper_valid 7.0 ps
+                                                                                                           over its budget against the clock port), and
                                                                                                            test=freeze of the patched copy, which sets
                                                                                                            run while the sideband is gated and, in test
                                                                                                            monitor_restart, inside a running slot
@@ -216,11 +216,12 @@ R37    The monitor of release 2.1 was sized at     Serious   Goals of the monito
        squarer and adder pipeline needs about 290            whole sign-off's peak memory is measured      pieces: 365 registers, 112,407 cells in all),
        and 2,000 to 2,500, near the sign-off                 before its release run.                       monitor-eco-5 (2,512 cells and 364 flip-flops
        command's fit on this machine.                                                                      added), and monitor-signoff-1 (whole run alone
-                                                                                                           at -j 3: 90.9 min, peak 28.7 GB of 47 GB).
-R38    A third whole sign-off in series leaves     Serious   The ECO takes only the changed cones from a   Run monitor-signoff-1 (90.9 min alone, 28.7
-       the release run little slack: 176 minutes             synthesis of the patched copy; its whole      GB) and the Specification, section 9. The
-       for release 2.0's levels and about 90 for             sign-off was timed alone with its memory,     release run of release 2.1 has not been made.
-       the ECO's.                                            and the Specification, section 9, plans the
+                                                                                                           at -j 3: 90.9 min, peak 28.7 GB of 47 GB) and
+                                                                                                           monitor-signoff-2 (30.7 GB).
+R38    A third whole sign-off in series leaves     Serious   The ECO takes only the changed cones from a   Runs monitor-signoff-1 (90.9 min alone, 28.7
+       the release run little slack: 176 minutes             synthesis of the patched copy; its whole      GB) and monitor-signoff-2 (30.7 GB), and the
+       for release 2.0's levels and about 90 for             sign-off was timed alone with its memory,     Specification, section 9. The release run of
+       the ECO's.                                            and the Specification, section 9, plans the   release 2.1 has not been made.
                                                              release run from the measured steps (about
                                                              280 of 300 minutes, whole runs in series at
                                                              three jobs).

@@ -1183,8 +1183,8 @@ the whole sign-off of the routed slice, then the leakage recovery ECO, the
 own checks of the recovered netlist and the whole sign-off of the recovered
 database, and from release 2.1 the monitor ECO on the recovered database,
 its own checks, its whole sign-off and its views. The whole sign-offs run
-in series, because one two-lane whole run takes up to 28.7 GB of the
-machine's 47 GB at three jobs (run ``monitor-signoff-1``), and two side by
+in series, because one two-lane whole run takes up to 30.7 GB of the
+machine's 47 GB at three jobs (run ``monitor-signoff-2``), and two side by
 side would not fit. The release run starts at the opening of a session
 with nothing else on the machine, and must end within 5 hours. The table
 below gives the budget at two lanes, from the runs named, each at
@@ -1222,8 +1222,8 @@ Total                                   290       ..        against 300
 The release 2.0 steps took 176.3 minutes, and the monitor level's steps
 measured one by one come to about 100 more, so the release run of release
 2.1 is planned at about 280 minutes, under the 5 hours with about 20 minutes
-to spare. Three jobs stay, since the monitor's whole run reached 28.7 GB at
-three (its DRC tiles and the functional timing together), and a fourth job
+to spare. Three jobs stay, since the monitor's whole runs reached 28.7 and
+30.7 GB at three (their DRC tiles and timing together), and a fourth job
 was not measured. The order stays as above: each whole sign-off starts
 when the one before it ends.
 The longest checks of ``signoff-8`` were the mutants (ended at 80 min),

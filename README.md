@@ -48,7 +48,7 @@ The table below names each release by its commits and runs.
 |---|---|---|---|---|---|
 | 1.0 | one lane (`LANES = 1`) | 9cc8cdb | 5e382d7 | `signoff-7`, `leakage-7`, `leakage-7b` | Routed slice SIGNOFF OPEN (throughput); recovered database SIGNOFF FAIL on the frozen clock tree, which passes with clock buffer Vt swaps allowed (1e89848) |
 | 2.0 | two lanes (`LANES = 2`) | e9babe9 | 4c17e67 | `signoff-9`, `leakage-9`, `handoff-9` | SIGNOFF PASS for the routed slice and the recovered database, own checks passed |
-| 2.1 | two lanes with the error power monitor as an ECO on 2.0's recovered database | afcf018 | not released | `monitor-eco-5`, `monitor-signoff-2` | In progress: SIGNOFF FAIL of the ECO on setup (-6.2 ps on 9 old endpoints); see open items |
+| 2.1 | two lanes with the error power monitor as an ECO on 2.0's recovered database | afcf018 | not released | `monitor-eco-5`, `monitor-signoff-2` | In progress: SIGNOFF FAIL of the ECO with 27 checks passed and slack failed (setup -6.2 ps on 9 old endpoints); see open items |
 
 Release 2.0 is signed off
 ([record](runs/2026-12-24-release-2.0.rst)), and release 1.0 is kept as a
@@ -82,7 +82,7 @@ off as `tssb_slice-lanes1`.
 | `python3 tests/run_bench.py` | Testbench outside sign-off (`--lanes 1` for one lane) |
 
 The whole sign-offs of `make signoff` run in series, because one of them
-takes up to 28.7 GB at `-j 3` (run `monitor-signoff-1`). The release run
+takes up to 30.7 GB at `-j 3` (run `monitor-signoff-2`). The release run
 of release 2.0 took 176 minutes against the 5 hours of the Specification,
 section 9, which plans release 2.1's at about 280 minutes from its measured
 steps. A CI run, which also runs the patched copy's bench, took 1,563 s
@@ -106,7 +106,9 @@ colon. Every run is listed in `runs/runs.csv`.
   arrival check fails too: the port registers' clock moves by 3.6 ps
   against 3.3 ps, and 1,319 old sinks move by more (run `monitor-checks-7`).
   Against the clock port, `dm_upper_valid` misses its 300 ps output budget
-  by 7.7 ps in release 2.1's views (run `monitor-views-1`).
+  by 7.0 ps in release 2.1's views (run `monitor-views-2`). Every other
+  check of its whole sign-off passes, the leakage goal among them
+  (2.0005 mW against 2.027 mW).
 - The one-lane variant is not released. It takes 128 cycles a block pair,
   starts placement at 59.3% of its frozen core and keeps macros up to
   31.5 um from a VDD pad, as `signoff/pending` lists.
