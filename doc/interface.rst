@@ -43,11 +43,9 @@ scan_out        out  8      ..       Scan chain outputs
 ==============  ===  =====  =======  ==============================================
 
 The two clocks are asynchronous. clk_dsp may also run slower than its
-1.5 GHz target relative to pclk, and the rules of this document do not
-depend on the ratio of the two clocks, as long as a reset of the minimum
-length (section 6) spans the clk_dsp edges that the Specification counts
-for it (section 2.2). One check of the testbench runs clk_dsp at a 4 ns
-period.
+1.5 GHz target, at a period of up to 4 ns, and the rules of this document
+hold at every ratio in that range. One check of the testbench runs clk_dsp
+at a 4 ns period.
 
 2 Field input framing
 =====================
@@ -95,9 +93,11 @@ resynchronizes, and nothing is counted until the first block has begun.
 2.3 Resynchronization
 ---------------------
 
-While the framer resynchronizes, a beat pair with ``start`` on every active
-sideband begins a block, unless a sideband holds or skips as described
-below. Otherwise every active sideband follows its own beats:
+After a fault of section 2.2, the beats of the beat pair that was the fault
+are the first beats that the resynchronization takes. While the framer
+resynchronizes, a beat pair with ``start`` on every active sideband begins a
+block, unless a sideband holds or skips as described below. Otherwise every
+active sideband follows its own beats:
 
 * A sideband without a start discards its beats until one has ``start``.
 * A sideband whose beat has ``start`` takes that beat and the next one as
@@ -131,7 +131,9 @@ long as the discarding sidebands present a beat in every cycle their
 An enable change during a resynchronization drops the held beats of a
 sideband that leaves the active set. A sideband that joins resynchronizes
 like the others, so it joins at the first start that pairs with a start of
-every other active sideband.
+every other active sideband. If the beat pair that should begin the next
+block has no start on the joining sideband, it is a fault of section 2.2
+and is counted once.
 
 3 Output stream
 ===============
@@ -168,6 +170,10 @@ access ends with ``apb_pslverr`` high and changes nothing in these cases:
 * the APB side sees the clk_dsp reset during the access, before the
   answer arrives.
 
+An access that begins while the APB side sees the clk_dsp reset first waits
+up to three pclk cycles, and goes on normally if the reset is no longer seen
+by then.
+
 Register writes honour ``apb_pstrb`` per byte. ``apb_pprot`` is ignored.
 
 ``apb_prdata`` changes only with the pclk edge that raises ``apb_pready``
@@ -189,7 +195,9 @@ Address  Name               Type  Reset         Fields
 0x004    STEP               RW    0x0000_0000   [3:0] step_upper, [11:8] step_lower
 0x008    STATUS             RO    ..            [0] slot running, [1] freeze in effect upper,
                                                 [2] freeze in effect lower, [7:4] blocks in
-                                                the input buffers (0 to 8)
+                                                the input buffers (0 to 8), counting the
+                                                block pair of the running slot until it
+                                                has been read
 0x00C    BLOCK_COUNT        RO    0             Slots started since reset, wraps
 0x010    DROP_COUNT         RO    0             Dropped block pairs since reset, wraps
 0x014    ERROR_POWER_UPPER  RO    0             [30:0] error power of the upper sideband
@@ -198,11 +206,12 @@ Address  Name               Type  Reset         Fields
                                                 (section 4.4), from release 2.1
 =======  =================  ====  ============  ===========================================
 
-Undefined bits read as zero and are ignored on writes. ``run``, the enables,
-the freeze bits and the step exponents are sampled at each slot start
-(section 4.2 of the Specification). Setting ``run`` from 0 to 1 clears the
-valid tags inside the pipeline and restarts the slot numbering. Clearing
-``run`` lets the running slot finish and starts no other.
+Undefined bits read as zero and are ignored on writes. ``run``, the freeze
+bits and the step exponents are sampled at each slot start (section 4.2 of
+the Specification). Setting ``run`` from 0 to 1 clears the valid tags inside
+the pipeline and restarts the slot numbering. Block pairs in the input
+buffers keep their tags and are processed in the new run. Clearing ``run``
+lets the running slot finish and starts no other.
 
 4.3 Tables
 ----------
@@ -227,7 +236,8 @@ returns copy B.
 A dispersion entry is written in two accesses. A write of word 0 is held in
 a staging register shared by both tables. A write of word 1 commits the
 staging register and its own bits 13:0 to the entry, so word 0 must be
-written first. A read of either word reads the entry.
+written first. A read of either word reads the entry. ``dsp_rst_n`` clears
+the staging register to zero, and ``presetn`` leaves it.
 
 4.4 Error power
 ---------------
@@ -359,7 +369,9 @@ combiner reads copy A            in which the combiner does not read that entry.
 APB dispersion access while the  Allowed only while ``run`` is clear and no slot
 combiner reads the table         runs, else PSLVERR. The two never meet.
 Freeze changed in mid-slot       Takes effect at the next slot start.
-Freeze set while no slot runs    Takes effect at once, and also counts for the
+Freeze set while no slot runs    Takes effect at once. A freeze bit that is set
+                                 at any time while no slot runs, whether written
+                                 then or before, also sets the freeze tag of the
                                  last slot that ran (Specification, section
                                  4.4).
 Enable changed in mid-slot       Takes effect in the framer at once (a change
@@ -370,7 +382,10 @@ ERROR_POWER read served near     Returns exactly the previous or the new
 the edge that loads the          window's value, as the edge rule of section 4.4
 register                         gives.
 ``run`` set in mid-slot          The running slot finishes. Its blocks and every
-                                 block inside the pipeline become invalid.
+                                 block inside the pipeline become invalid. The
+                                 update that the slot is writing keeps the bins
+                                 written before the setting and writes no
+                                 others.
 clk_dsp reset during an APB      The access ends with PSLVERR. A write may have
 access                           landed before the reset. A read whose
                                  acknowledge was raised before the reset ends
@@ -396,7 +411,7 @@ Reset        Clears                                         Leaves working
 ===========  =============================================  ==========================
 dsp_rst_n    Datapath, tags, framers, buffer pointers,      APB slave, which ends
              slot state, counters, registers, handshake     accesses with PSLVERR
-             on the clk_dsp side                            while it sees the reset
+             on the clk_dsp side                            as section 4.1 gives
 presetn      APB slave and handshake on the pclk side       clk_dsp domain, streams
 ===========  =============================================  ==========================
 

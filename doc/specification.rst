@@ -107,7 +107,10 @@ asserted, so gated registers see the reset. Memory contents are not reset.
 The minimum length of either reset is four pclk periods (40 ns, 60 clk_dsp
 periods). This covers the two-flop synchronizer of the reset in its own
 domain, one clock edge through the open clock gates, and the two pclk edges
-that the APB side needs to see a clk_dsp reset.
+that the APB side needs to see a clk_dsp reset. For presetn it also covers
+the answer of the clk_dsp side to a request that the reset cuts, which
+comes up to five clk_dsp edges after the request is taken, as long as the
+clk_dsp period is at most 4 ns.
 
 A reset of one domain alone leaves the other domain working:
 
@@ -406,7 +409,9 @@ its state between slots, so the sequence of results depends only on the
 sequence of input blocks and register writes, never on their timing.
 
 Slots are numbered from 0 after each reset and each setting of ``run``.
-Slot n reads block pair n from the input buffers. The work on block n is
+Slot n reads block pair n from the input buffers. The cycles of running
+slots are the ticks. Counted from the start of slot n, tick t is cycle
+t mod S of slot n + t div S, for S cycles a slot. The work on block n is
 spread over the slots below.
 
 ========  ==================================================================
@@ -414,7 +419,10 @@ Slot      Work on block n
 ========  ==================================================================
 n         Forward transforms read block n from the input buffers
 n+1       Bins written to the mirror and input spectra memories
-n+2       Combiner reads the mirror memories, inverse transform input
+n+1, n+2  Combiner takes bin bitrev6(p) of block n at tick 110 + p from the
+          start of slot n at two lanes (212 + 2p upper and 213 + 2p lower at
+          one lane), reading its memories two clk_dsp cycles earlier; inverse
+          transform input
 n+3       Inverse transform output, output stage, symbols and errors
 n+4..n+6  Errors held in the error delay, error transform input in n+6
 n+7       Error transform output and coefficient read, update and write
@@ -434,8 +442,8 @@ Tag             Meaning
 valid_upper     The upper sideband was enabled when the block pair was framed
 valid_lower     The lower sideband was enabled when the block pair was framed
 freeze_upper    Freeze bit of the upper sideband, sampled at the slot start
-                and set later if the bit is set while no slot runs
-                (section 4.4)
+                and set later if the bit is set at any time while no slot
+                runs (section 4.4)
 freeze_lower    As freeze_upper for the lower sideband
 step_upper      Step exponent of the upper sideband, sampled at the slot start
 step_lower      Step exponent of the lower sideband, sampled at the slot start
@@ -467,11 +475,11 @@ so a freeze in that slot already cuts the block. The update engine takes bin
 0 in slot n+6, before the step of slot n+7 is known, so the step of slot n+6
 applies.
 
-The combiner reads bin k of block n+5 in slot n+7 as well. The update engine
-follows the combiner in the same bin order at a fixed offset of fewer than
-64 cycles, so each bin is rewritten after block n+5 has read it and before
-block n+6 reads it. The coefficients written from block n are therefore in
-use from block n+6, exactly:
+The combiner reads bin k of block n+5 in slots n+6 and n+7 (section 4.1).
+The update engine follows the combiner in the same bin order at a fixed
+offset of fewer than 64 cycles, so each bin is rewritten after block n+5 has
+read it and before block n+6 reads it. The coefficients written from block n
+are therefore in use from block n+6, exactly:
 
     C_s in use for block j = C_s at the last setting of run
                              + every update written from blocks 0 .. j-6.
@@ -502,19 +510,20 @@ a slot ends within that slot, so once the slot has ended a freeze set while
 the streams are stopped is in effect. After reset the update engine is idle,
 so the freeze of reset is in effect at once.
 
-The update engine reads the first bins of block n in the last cycles of
-slot n+6 and writes them in slot n+7. A coefficient written over APB between
+The update engine reads the first bins of block n in the last cycles of slot
+n+6 and writes them in slot n+7. A coefficient written over APB between
 those two slots would therefore be overwritten with a sum formed from its
-old value. To avoid this, a freeze bit that is set while no slot runs also
-sets the freeze tag of the last slot that ran, as if the bit had been set at
-that slot's start. If slot L was the last, the updates from blocks L-6 and
-L-5 are not written. The updates from blocks L-4 to L are written when the
-stream resumes if their own freeze tags in slots n+5 to n+7 are clear, and
-they add to the coefficients that were in the tables then, including any
-written over APB while the freeze was in effect. The combining of the last
-block pair is also left part done at a stop, so it uses a coefficient
-written while the stream is stopped for the bins that it reads after the
-stream resumes (Interface, section 5).
+old value. To avoid this, a freeze bit that is set at any time while no slot
+runs, whether written then or before, also sets the freeze tag of the last
+slot that ran, as if the bit had been set at that slot's start. If slot L
+was the last, the updates from blocks L-6 and L-5 are not written. The
+updates from blocks L-4 to L are written when the stream resumes if their
+own freeze tags in slots n+5 to n+7 are clear, and they add to the
+coefficients that were in the tables then, including any written over APB
+while the freeze was in effect. The combining of the last block pair is also
+left part done at a stop, so it uses a coefficient written while the stream
+is stopped for the bins that it reads after the stream resumes (Interface,
+section 5).
 
 An enabled sideband joins at the first start that pairs with a start of
 every other active sideband (Interface, section 2.3). A cross term of a
