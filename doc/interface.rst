@@ -21,11 +21,13 @@ dsp_rst_n       in   1      async    clk_dsp domain reset, active low
 presetn         in   1      async    pclk domain reset, active low
 fe_upper_valid  in   1      clk_dsp  Upper sample valid
 fe_upper_ready  out  1      clk_dsp  Upper sample accepted when valid and ready
-fe_upper_i,     _q   in     8        + 8   clk_dsp  Upper sample, signed
+fe_upper_i      in   8      clk_dsp  Upper sample, signed
+fe_upper_q      in   8      clk_dsp  Upper sample, signed
 fe_upper_start  in   1      clk_dsp  First sample of an upper block
 fe_lower_*      ..   ..     clk_dsp  As fe_upper_* for the lower sideband
 dm_upper_valid  out  1      clk_dsp  Upper symbol valid, one symbol a beat
-dm_upper_i,     _q   out    10       + 10 clk_dsp  Upper equalized symbol y, signed
+dm_upper_i      out  10     clk_dsp  Upper equalized symbol y, signed
+dm_upper_q      out  10     clk_dsp  Upper equalized symbol y, signed
 dm_lower_*      out  ..     clk_dsp  As dm_upper_* for the lower sideband
 apb_psel        in   1      pclk     APB4 select
 apb_penable     in   1      pclk     APB4 enable
@@ -353,52 +355,64 @@ every unmapped address.
 Requests can meet on one address or resource in the cases below, each with
 its outcome.
 
-===============================  ===============================================
-Case                             Outcome
-===============================  ===============================================
-APB coefficient access while     Allowed only while the freeze of that sideband
-the update engine runs           is in effect (STATUS), else PSLVERR. While it is
-                                 in effect the update engine writes nothing, so
-                                 the two never meet.
-APB coefficient write while the  Allowed. Copy A takes the write in a cycle
-combiner reads copy A            in which the combiner does not read that entry.
-                                 A block whose bins are being combined uses the
-                                 new half if it reads the entry after the write
-                                 and the old half if before. Every later block
-                                 uses the new half.
-APB dispersion access while the  Allowed only while ``run`` is clear and no slot
-combiner reads the table         runs, else PSLVERR. The two never meet.
-Freeze changed in mid-slot       Takes effect at the next slot start.
-Freeze set while no slot runs    Takes effect at once. A freeze bit that is set
-                                 at any time while no slot runs, whether written
-                                 then or before, also sets the freeze tag of the
-                                 last slot that ran (Specification, section
-                                 4.4).
-Enable changed in mid-slot       Takes effect in the framer at once (a change
-                                 inside a block drops it) and in the tags of
-                                 the next block pair framed.
-Step changed in mid-slot         Takes effect at the next slot start.
-ERROR_POWER read served near     Returns exactly the previous or the new
-the edge that loads the          window's value, as the edge rule of section 4.4
-register                         gives.
-``run`` set in mid-slot          The running slot finishes. Its blocks and every
-                                 block inside the pipeline become invalid. The
-                                 update that the slot is writing keeps the bins
-                                 written before the setting and writes no
-                                 others.
-clk_dsp reset during an APB      The access ends with PSLVERR. A write may have
-access                           landed before the reset. A read whose
-                                 acknowledge was raised before the reset ends
-                                 either with its data and PSLVERR low or with
-                                 PSLVERR.
-pclk reset during an APB access  The access is lost on the APB side. A write that
-                                 reached clk_dsp lands.
-Access in the first pclk cycle   Waits until the slave leaves reset and the
-after presetn ends               handshake is idle, then completes normally.
-Access in the first pclk cycle   Waits until the APB side no longer sees the
-after dsp_rst_n ends             reset and the handshake is idle, then completes
-                                 normally.
-===============================  ===============================================
++---------------------------------+--------------------------------------------------+
+| Case                            | Outcome                                          |
++=================================+==================================================+
+| APB coefficient access while    | Allowed only while the freeze of that sideband   |
+| the update engine runs          | is in effect (STATUS), else PSLVERR. While it is |
+|                                 | in effect the update engine writes nothing, so   |
+|                                 | the two never meet.                              |
++---------------------------------+--------------------------------------------------+
+| APB coefficient write while the | Allowed. Copy A takes the write in a cycle       |
+| combiner reads copy A           | in which the combiner does not read that entry.  |
+|                                 | A block whose bins are being combined uses the   |
+|                                 | new half if it reads the entry after the write   |
+|                                 | and the old half if before. Every later block    |
+|                                 | uses the new half.                               |
++---------------------------------+--------------------------------------------------+
+| APB dispersion access while the | Allowed only while ``run`` is clear and no slot  |
+| combiner reads the table        | runs, else PSLVERR. The two never meet.          |
++---------------------------------+--------------------------------------------------+
+| Freeze changed in mid-slot      | Takes effect at the next slot start.             |
++---------------------------------+--------------------------------------------------+
+| Freeze set while no slot runs   | Takes effect at once. A freeze bit that is set   |
+|                                 | at any time while no slot runs, whether written  |
+|                                 | then or before, also sets the freeze tag of the  |
+|                                 | last slot that ran (Specification, section       |
+|                                 | 4.4).                                            |
++---------------------------------+--------------------------------------------------+
+| Enable changed in mid-slot      | Takes effect in the framer at once (a change     |
+|                                 | inside a block drops it) and in the tags of      |
+|                                 | the next block pair framed.                      |
++---------------------------------+--------------------------------------------------+
+| Step changed in mid-slot        | Takes effect at the next slot start.             |
++---------------------------------+--------------------------------------------------+
+| ERROR_POWER read served near    | Returns exactly the previous or the new          |
+| the edge that loads the         | window's value, as the edge rule of section 4.4  |
+| register                        | gives.                                           |
++---------------------------------+--------------------------------------------------+
+| ``run`` set in mid-slot         | The running slot finishes. Its blocks and every  |
+|                                 | block inside the pipeline become invalid. The    |
+|                                 | update that the slot is writing keeps the bins   |
+|                                 | written before the setting and writes no         |
+|                                 | others.                                          |
++---------------------------------+--------------------------------------------------+
+| clk_dsp reset during an APB     | The access ends with PSLVERR. A write may have   |
+| access                          | landed before the reset. A read whose            |
+|                                 | acknowledge was raised before the reset ends     |
+|                                 | either with its data and PSLVERR low or with     |
+|                                 | PSLVERR.                                         |
++---------------------------------+--------------------------------------------------+
+| pclk reset during an APB access | The access is lost on the APB side. A write that |
+|                                 | reached clk_dsp lands.                           |
++---------------------------------+--------------------------------------------------+
+| Access in the first pclk cycle  | Waits until the slave leaves reset and the       |
+| after presetn ends              | handshake is idle, then completes normally.      |
++---------------------------------+--------------------------------------------------+
+| Access in the first pclk cycle  | Waits until the APB side no longer sees the      |
+| after dsp_rst_n ends            | reset and the handshake is idle, then completes  |
+|                                 | normally.                                        |
++---------------------------------+--------------------------------------------------+
 
 6 Resets
 ========

@@ -1201,32 +1201,43 @@ below gives the budget at two lanes, from the runs named, each at
 (runs ``signoff-9``, ``leakage-9`` and ``handoff-9``, commit e9babe9,
 alone on the machine; release 2.0 record).
 
-======================================  ========  ========  ===========================
-Step                                    Budget    Release   Basis of the budget
-                                                  2.0 run
-======================================  ========  ========  ===========================
-Synthesis and layout to GDS             6         5.8       ``route-lanes2-2``: 12 s
-                                                            synthesis, 5 min layout
-Own checks of the routed slice          3         1.3       floorplan, clock skew, feed
-                                                            points, equivalence (1
-                                                            min), scan, reset
-Whole sign-off of the routed slice      80        75.6      ``signoff-8`` at ``-j 3``,
-                                                            alone
-Leakage recovery ECO                    5         3.6       ``leakage-lanes2-1``: 3.6
-                                                            min
-Own checks of the recovered netlist     2         2.2       equivalence, scan, reset
-Whole sign-off of the recovered         87        86.6      ``leakage-9`` at ``-j 3``,
-database                                                    alone
-Views (``make handoff``)                2         1.2       ``handoff-lanes2-1``: 68 s
-Patched copy, its synthesis and the     6         ..        ``monitor-eco-3``: about 1
-monitor ECO to GDS                                          min synthesis and proof,
-                                                            220 s of stages
-Own checks of the monitor ECO           7         ..        ``monitor-checks-5``: 365 s
-Whole sign-off of the monitor ECO       91        ..        ``monitor-signoff-1`` at
-                                                            ``-j 3``, alone: 90.9 min
-Views of release 2.1                    1         ..        ``monitor-views-1``: 54 s
-Total                                   290       ..        against 300
-======================================  ========  ========  ===========================
++----------------------------------------+----------+----------+-----------------------------+
+| Step                                   | Budget   | Release  | Basis of the budget         |
+|                                        |          | 2.0 run  |                             |
++========================================+==========+==========+=============================+
+| Synthesis and layout to GDS            | 6        | 5.8      | ``route-lanes2-2``: 12 s    |
+|                                        |          |          | synthesis, 5 min layout     |
++----------------------------------------+----------+----------+-----------------------------+
+| Own checks of the routed slice         | 3        | 1.3      | floorplan, clock skew, feed |
+|                                        |          |          | points, equivalence (1      |
+|                                        |          |          | min), scan, reset           |
++----------------------------------------+----------+----------+-----------------------------+
+| Whole sign-off of the routed slice     | 80       | 75.6     | ``signoff-8`` at ``-j 3``,  |
+|                                        |          |          | alone                       |
++----------------------------------------+----------+----------+-----------------------------+
+| Leakage recovery ECO                   | 5        | 3.6      | ``leakage-lanes2-1``: 3.6   |
+|                                        |          |          | min                         |
++----------------------------------------+----------+----------+-----------------------------+
+| Own checks of the recovered netlist    | 2        | 2.2      | equivalence, scan, reset    |
++----------------------------------------+----------+----------+-----------------------------+
+| Whole sign-off of the recovered        | 87       | 86.6     | ``leakage-9`` at ``-j 3``,  |
+| database                               |          |          | alone                       |
++----------------------------------------+----------+----------+-----------------------------+
+| Views (``make handoff``)               | 2        | 1.2      | ``handoff-lanes2-1``: 68 s  |
++----------------------------------------+----------+----------+-----------------------------+
+| Patched copy, its synthesis and the    | 6        | ..       | ``monitor-eco-3``: about 1  |
+| monitor ECO to GDS                     |          |          | min synthesis and proof,    |
+|                                        |          |          | 220 s of stages             |
++----------------------------------------+----------+----------+-----------------------------+
+| Own checks of the monitor ECO          | 7        | ..       | ``monitor-checks-5``: 365 s |
++----------------------------------------+----------+----------+-----------------------------+
+| Whole sign-off of the monitor ECO      | 91       | ..       | ``monitor-signoff-1`` at    |
+|                                        |          |          | ``-j 3``, alone: 90.9 min   |
++----------------------------------------+----------+----------+-----------------------------+
+| Views of release 2.1                   | 1        | ..       | ``monitor-views-1``: 54 s   |
++----------------------------------------+----------+----------+-----------------------------+
+| Total                                  | 290      | ..       | against 300                 |
++----------------------------------------+----------+----------+-----------------------------+
 
 The release 2.0 steps took 176.3 minutes, and the monitor level's steps
 measured one by one come to about 100 more, so the release run of release
