@@ -104,3 +104,4 @@ monitor-signoff-2,2026-12-25,ef7ae1d,whole sign-off of the monitor ECO (final st
 monitor-views-2,2026-12-25,efc492a,make monitor-views on the final stage of run monitor-eco-5 (release 2.0 views of make handoff beside it),,,,,,,120763,views in 45 s; port slacks of the delivered SDC match in 4 of 4 modes and corners; comparison with release 2.0 PASS (outline; 191 pins; 270 arcs each corner); dm_upper_valid -7.0 ps against the clock port at SS (+6.7 in release 2.0); clock-to-output +14.9 ps at SS; clk_dsp model minimum period 661.2 to 688.1 ps at SS
 ci-ca56df2,2026-12-25,ca56df2,.ci/run on a clean clone (empty HOME),,,,,,,,10 of 10 passed in 1262 s alone: bench 189 s; mutants 303 s; monitor (patched copy bench and unit tests) 272 s; layout 206 s; route 233 s; equivalence 43 s; reset 4 s; scan 5 s
 ci-2f14653,2026-12-25,2f14653,.ci/run on a clean clone (empty HOME),,,,,,,,10 of 10 passed in about 1944 s alone: bench 281 s; mutants 377 s; monitor (patched copy bench and unit tests) 455 s; layout 347 s; route 392 s; equivalence 73 s; reset 6 s; scan 9 s
+ci-1a69002,2026-12-25,1a69002,.ci/run on a clean clone (empty HOME),,,,,,,,10 of 10 passed in 2061 s alone: bench 263 s; mutants 366 s; monitor (patched copy bench and unit tests) 502 s; layout 403 s; route 422 s; equivalence 73 s; reset 6 s; scan 8 s
